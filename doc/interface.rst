@@ -1,0 +1,490 @@
+Vratsa-WCP interface specification
+==================================
+
+The water-column processor ``wcp`` takes range rows of 512 beams from the
+beamformer, two beams per cycle, and sends flagged, roll-stabilized samples
+to the record DMA. This document gives everything that can be seen at the
+ports and registers, with the arithmetic of every stage, so that a model and
+a testbench can be written from it alone. Where two requests can meet on one
+resource, the outcome is stated, or the order is stated to be free.
+
+Numbers are two's complement where called signed. ``>>>`` is an arithmetic
+shift right (rounding toward minus infinity), ``>>`` a logical one.
+``CORDIC_ITERATIONS`` is the top-level parameter N (12 in this design) and the
+phase width P equals N.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - core clock, 100 MHz
+   * - ``clk_axi``
+     - in
+     - 1
+     - 
+     - AXI4-Lite clock, ``clk_core`` divided by two, rising edges aligned
+   * - ``clk_fbus``
+     - in
+     - 1
+     - 
+     - foreign bus clock, 125 MHz, asynchronous to the others
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``rst_axi_n``
+     - in
+     - 1
+     - async
+     - AXI domain reset, active low
+   * - ``fbus_rst_n``
+     - in
+     - 1
+     - ``clk_fbus``
+     - foreign bus reset, synchronous, active low
+   * - ``bf_valid``, ``bf_ready``
+     - in, out
+     - 1
+     - ``clk_core``
+     - beamformer stream handshake
+   * - ``bf_data``
+     - in
+     - 64
+     - ``clk_core``
+     - ``{Q_odd, I_odd, Q_even, I_even}``, 16 bits each
+   * - ``bf_row_last``
+     - in
+     - 1
+     - ``clk_core``
+     - last beat of a row
+   * - ``bf_ping_last``
+     - in
+     - 1
+     - ``clk_core``
+     - the row of this beat is the last row of the ping
+   * - ``rec_valid``, ``rec_ready``
+     - out, in
+     - 1
+     - ``clk_core``
+     - record stream handshake
+   * - ``rec_data``
+     - out
+     - 64
+     - ``clk_core``
+     - record word
+   * - ``rec_last``
+     - out
+     - 1
+     - ``clk_core``
+     - marks the end record of a ping
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - ``clk_axi``
+     - AXI4-Lite slave, 12-bit address, 32-bit data (no PROT signals)
+   * - ``fbus_in_data``, ``fbus_in_strobe``
+     - in
+     - 128, 16
+     - ``clk_fbus``
+     - DDR write-data beat and byte enables, from the north edge
+   * - ``fbus_out_data``, ``fbus_out_strobe``
+     - out
+     - 128, 16
+     - ``clk_fbus``
+     - the same beat two cycles later, to the south edge
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - shift
+     - scan chains; ``scan_out`` is low until the chains are stitched
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - 
+     - scan shift enable and test mode, both 0 in functional use
+
+The AXI4-Lite ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``,
+``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``,
+``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``,
+``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
+``axi_rdata[31:0]`` and ``axi_rresp[1:0]``.
+
+The chip must deliver ``clk_core`` and ``clk_axi`` with their rising edges
+aligned within 150 ps at the block's ports. The block's timing allows for that
+skew on every path between the two clocks, in both directions, and chip
+integration must check it (see the integration notes).
+
+Both streams follow the usual valid/ready rules: a transfer happens at a
+rising edge of ``clk_core`` where valid and ready are both high, and a source
+never withdraws valid or changes data before its transfer.
+
+Beamformer stream
+-----------------
+
+A row is 256 beats. Beat j of a row carries beam 2j in ``bf_data[31:0]``
+(I in bits 15:0, Q in bits 31:16) and beam 2j+1 in ``bf_data[63:32]``
+(I in bits 47:32, Q in bits 63:48). ``bf_row_last`` is set on beat 255.
+``bf_ping_last`` is set on at least the last beat of the last row of a ping.
+The even beams (lane 0) and the odd beams (lane 1) are processed alike.
+
+The ingress counts beats itself, so every row that enters the datapath has
+exactly 256 beats.
+
+- A ``bf_row_last`` on a beat other than 255, or its absence on beat 255,
+  sets ``STATUS.ROW_ERROR``. The beat counter is not changed by it.
+- ``bf_ping_last`` on any beat of a row makes that row the last of its ping.
+  The ping ends after beat 255 of that row (by the counter).
+- A gap (``bf_valid`` low) stalls nothing and changes no result.
+
+After every core reset, power-up included, the ingress is out of step with
+the beamformer. It then accepts and discards every beat up to and including
+the next beat with ``bf_ping_last`` set (``STATUS.SYNC`` reads 1 meanwhile).
+The beat after that is beat 0 of row 0 of a new ping. A beamformer that has
+just started can send a single beat with ``bf_ping_last`` set to end this
+state at once.
+
+``bf_ready`` is low while the core domain is in reset. Otherwise it is high,
+except at the first beat of a row that needs a new tile bank while none is
+free (see the tile section). With ``rec_ready`` held high, no bank is ever
+missing, so a row takes 256 cycles.
+
+Pings are numbered from 0 after each core reset, counting only pings that
+were processed (not the discarded one). The ping number wraps at 4,096.
+
+Configuration and commit
+------------------------
+
+The filter coefficients, the threshold offset and the roll offset have an
+AXI-side register each (the shadow set, written by software) and an active
+copy in every unit that uses them. Software writes the shadow set in any
+order and then writes 1 to ``CTRL.COMMIT``, which sets ``STATUS.COMMIT_PENDING``.
+
+A ping takes the shadow set when its first beat is accepted by the ingress
+and a commit is pending. The ingress then copies the whole shadow set, in
+that cycle, into a staged set in the core domain, and clears the commit.
+``STATUS.TAKEN_PING`` is set to that ping's number. Each unit loads its active
+copy from the staged set when the ping's start reaches it in the pipeline, so
+every unit uses the new set from the first sample of that ping on, and no
+sample of an earlier ping uses it.
+
+- The first ping after a core reset always takes the shadow set, as if a
+  commit were pending.
+- While a taken set has not reached every unit (``STATUS.CONFIG_BUSY``), a
+  further ping does not take the shadow set; the commit stays pending for a
+  later ping. This lasts a few dozen cycles and, with pings of at least one
+  row, never delays a take in normal use.
+- Shadow writes are accepted at any time. A shadow write that completes after
+  the take waits for the next commit. A ``CTRL.COMMIT`` write that meets the
+  first beat of a ping in the same cycle applies to this ping or the next;
+  the order is free and ``STATUS.TAKEN_PING`` tells which.
+
+The gain curve is not shadowed (see below).
+
+Processing
+----------
+
+Each lane processes its beams in the following steps. The row index n
+counts rows within a ping from 0.
+
+Time-varying gain
+~~~~~~~~~~~~~~~~~
+
+The curve holds 256 unsigned 16-bit breakpoints g[0..255] in Q4.12 (4,096
+is unity), one every 16 rows. For row n let k = min(n >> 4, 255) and
+f = n & 15. The row gain is
+
+``G = g[k] + (((g[k+1] - g[k]) * f) >>> 4)`` for k < 255, and ``G = g[255]``
+for k = 255.
+
+The difference is signed (17 bits). Rows from 4,080 on use g[255]. Each I and
+Q of the row becomes ``sat16((x * G + 2048) >>> 12)``, where sat16 clamps to
+-32,768 and 32,767.
+
+The gain of row n is computed during row n-1 from the curve as it then
+stands, so a curve write changes rows whose gain is computed after the write
+has completed. For the row whose gain is computed in the cycles in which the
+write lands, either value may be used. The gain of row 0 comes from a copy
+of g[0] that every write of breakpoint 0 updates.
+
+Magnitude and phase
+~~~~~~~~~~~~~~~~~~~
+
+A vectoring CORDIC of N iterations turns (I, Q) into magnitude and phase,
+with two guard bits on x and y and a 20-bit angle z that counts a full turn
+as 2^20.
+
+1. If I < 0: x = -I, y = -Q, z = 2^19. Otherwise x = I, y = Q, z = 0.
+   Then x = x * 4 and y = y * 4 (20-bit signed).
+2. For i = 0 to N-1, with the old x and y on the right-hand side:
+   if y >= 0: ``x = x + (y >>> i)``, ``y = y - (x >>> i)``, ``z = z + a[i]``;
+   otherwise: ``x = x - (y >>> i)``, ``y = y + (x >>> i)``, ``z = z - a[i]``.
+   z wraps modulo 2^20.
+3. Magnitude ``m = x >>> 2`` (17 bits unsigned, at most about 76,400, as the
+   CORDIC gain of about 1.6468 is not removed). Phase
+   ``ph = ((z + 2^(19-P)) mod 2^20) >> (20-P)``, P bits, a full turn being 2^P.
+
+a[i] = round(atan(2^-i) / 2π × 2^20): 131072, 77376, 40884, 20753, 10417,
+5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5 for i = 0 to 15.
+
+Range decimator
+~~~~~~~~~~~~~~~
+
+A 16-tap filter with signed 12-bit coefficients h[0..15] decimates the
+magnitude of each beam by 8. Decimated row d of a ping is
+
+``y[d] = sum over t = 0..15 of ((m[8d+t] * h[t]) >>> 8)``
+
+where m[r] is the beam's magnitude in row r. Each product is shifted before
+the sum, and the sum fits 25 signed bits. Window d covers rows 8d to 8d+15 and
+is complete at row 8d+15, so the first decimated row of a ping leaves with
+row 15 and a ping of R rows gives max(0, floor((R - 8) / 8)) decimated rows.
+Windows that are incomplete when the ping ends are dropped. The phase of the
+decimated sample is that of row 8d+8 (the centre sample). The active
+coefficients are those the ping took (see Configuration and commit).
+
+Log compression
+~~~~~~~~~~~~~~~
+
+The 12-bit log amplitude of y is 0 for y <= 0. Otherwise, with
+e = floor(log2(y)) (0 to 23), and q the seven bits that follow the leading
+one (``(y >> (e-7)) & 127`` for e >= 7, ``(y << (7-e)) & 127`` below), it is
+``a = e * 128 + q``.
+
+Threshold
+~~~~~~~~~
+
+For a decimated row, let x[0..511] be the log amplitudes in beam order and
+pair j = (x[2j], x[2j+1]), j = 0 to 255. The neighbourhood of pair j is
+pairs j-3 to j+4, where a pair index below 0 counts as pair 0 and one above
+255 as pair 255 (the swath edges repeat the edge pair). With S the sum of the
+16 amplitudes of those pairs, beam b of pair j is flagged when
+
+``x[b] > (S >> 4) + T``
+
+where T is the active 12-bit threshold offset. Comparisons use at least
+14 bits, so nothing wraps.
+
+Corner turn and beam-pointing reader
+------------------------------------
+
+Each lane has two tile banks of 1,024 words, each holding up to four
+decimated rows of that lane's 256 beams. A bank is opened at the first beat
+of row 0 of every ping, and again at the first beat of every row
+32k + 15 (k >= 1) of the ping, which completes the first window of bank k.
+Opening bank k >= 1 closes bank k-1 with four rows. The ping's end closes
+its open bank with the rows it holds (0 to 4) and marks it as the ping's
+last. A closed bank carries its ping number, the number of its first
+decimated row, its row count and the roll offset that the ping took.
+
+A bank is free once the reader has finished it. When a row needs a bank
+and both are taken, the ingress holds ``bf_ready`` low at that row's first
+beat until one is free.
+
+The reader handles closed banks in order. For each bank it walks the
+stabilized beams s = 0 to 511, and for each s the bank's rows in order
+(beam-major order). With R the bank's roll offset in 1/256 beam,
+``p = 256 * s + R``, ``m = p >>> 8`` and ``f = p & 255``. The sample exists if
+0 <= m <= 511 and (f = 0 or m <= 510). Its amplitude is
+
+``A = (a[m] * (256 - f) + a[m+1] * f + 128) >> 8``
+
+and its phase and flag are those of beam m if f < 128, and of beam m+1
+otherwise. A sample that exists and is flagged is sent as a sample record.
+After the last bank of a ping (even one with no rows), the reader sends the
+ping's end record.
+
+The reader's latency from its tile address register to its output register
+is at most 5 clock cycles.
+
+Record stream
+-------------
+
+Every record is one 64-bit word. ``rec_last`` is 1 on end records only.
+
+.. list-table:: Sample record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 0 (sample)
+   * - 62:60
+     - 0
+   * - 59:48
+     - ping number
+   * - 47:35
+     - decimated row number within the ping, modulo 8,192
+   * - 34:26
+     - stabilized beam s
+   * - 25:14
+     - amplitude A
+   * - 13:0
+     - phase, P bits in the low bits, the rest 0
+
+.. list-table:: End record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 1 (end of ping)
+   * - 62:60
+     - 0
+   * - 59:48
+     - ping number
+   * - 47:35
+     - decimated rows in the ping, modulo 8,192
+   * - 34:32
+     - 0
+   * - 31:0
+     - sample records sent for the ping
+
+Records leave in order: all samples of a ping, then its end record, then the
+next ping's records. ``rec_valid`` is low while the core domain is in reset.
+A record held by ``rec_ready`` low stays unchanged, and back-pressure of any
+length loses nothing (it can stall the beamformer stream through the banks).
+
+Register map
+------------
+
+Byte addresses on the AXI4-Lite port. Byte strobes are ignored: a write
+writes the whole register. Addresses not listed return SLVERR, with read
+data 0, and a write there changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5743_5001
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 COMMIT: writing 1 requests a commit, reads 1 while pending
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0
+     - bit 0 COMMIT_PENDING, bit 1 CONFIG_BUSY, bit 2 ROW_ERROR (write 1 to
+       clear), bit 3 SYNC, bits 27:16 TAKEN_PING
+   * - 0x00C
+     - ROLL
+     - RW
+     - 0
+     - roll offset, bits 15:0 signed in 1/256 beam; a write outside
+       -16,384 to 16,384 (64 beams) is stored saturated
+   * - 0x010
+     - THRESHOLD
+     - RW
+     - 256
+     - threshold offset T, bits 11:0
+   * - 0x014
+     - INFO
+     - RO
+     - 
+     - bits 7:0 CORDIC iterations N, bits 15:8 phase width P
+   * - 0x018
+     - PINGS
+     - RO
+     - 0
+     - bits 11:0 the number of the ping now entering the ingress
+   * - 0x040 to 0x07C
+     - COEF0 to COEF15
+     - RW
+     - 64
+     - h[t] at 0x040 + 4t, bits 11:0 signed
+   * - 0x400 to 0x7FC
+     - GAIN0 to GAIN255
+     - RW
+     - not reset
+     - g[k] at 0x400 + 4k, bits 15:0, held in the gain SRAM
+
+Unused bits read 0. ROLL reads back sign-extended to 32 bits. STATUS bits that
+come from the core domain read 0 while it is in reset.
+
+The AXI4-Lite slave takes one write and one read at a time. It raises
+``axi_awready`` and ``axi_wready`` together, in the same cycle, once both
+valids are high. Reads and writes are independent, and where a read and a
+write meet on one register or breakpoint, the read returns either value.
+
+The gain SRAM is shared with the curve unit, which has priority, so an
+access of GAIN waits at most a few cycles. A write completes (``axi_bvalid``)
+after the SRAM has been written; a read returns the SRAM's data.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Cleared
+     - Kept
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - datapath, banks' state, reader, packer, staged and active
+       configuration, ping number; the ingress enters the discard state
+     - SRAM contents (gain curve included), the AXI side with its shadow
+       set and pending commit
+   * - ``rst_axi_n``
+     - 4 ``clk_axi`` cycles
+     - AXI handshakes, shadow set to its reset values, COMMIT_PENDING,
+       ROW_ERROR
+     - the core domain, which goes on with its staged and active copies;
+       the gain SRAM
+   * - ``fbus_rst_n``
+     - 1 ``clk_fbus`` cycle
+     - byte enables of both foreign bus stages
+     - foreign bus data
+
+Both asynchronous resets are asserted and released inside the block on their
+own domain's clock. While either of them is active, the AXI slave accepts
+nothing (``axi_awready``, ``axi_wready`` and ``axi_arready`` low).
+
+- A GAIN access that was accepted before a core reset completes with SLVERR
+  (read data 0), and the curve SRAM is left either written or untouched,
+  never with a half-cleared address. Register accesses already accepted
+  complete normally.
+- An access accepted before an AXI reset is dropped with its response. A GAIN
+  write that had reached the core side completes there in full.
+- After a core reset the first processed ping takes the shadow set.
+- The reset values are reached from any state, and every output is known
+  after each reset's minimum length.
+
+Foreign bus
+-----------
+
+The 144-bit beat passes through exactly two registers on ``clk_fbus``: a beat
+presented at rising edge t appears on ``fbus_out_*`` after edge t+1 and stays
+until edge t+2. There is no handshake. At an edge with ``fbus_rst_n`` low, both
+stages load byte enables of 0, while their data registers load as usual. The
+beat presented at the first edge with ``fbus_rst_n`` high passes unchanged.
+This interface shares no logic with the others.
+
+Test
+----
+
+``test_mode`` bypasses the reset synchronizers, so the reset ports drive the
+domains' resets directly, and ``scan_en`` selects the scan path of every
+scan flop and opens every clock gate. Both are 0 in functional use.
