@@ -1,6 +1,121 @@
 Vratsa-WCP implementation plan
 ==============================
 
+The water-column processor ``wcp`` turns range rows of 512 beams from the
+beamformer into a sparse record of flagged, roll-stabilized samples. Even
+beams run in lane 0 and odd beams in lane 1, two beams a cycle at 100 MHz, so
+a row takes 256 cycles and the block accepts 390,625 rows/s against the
+transducer's 300,000. The block is implemented flat as one level, ``wcp``, on
+IHP SG13G2 with nine kit SRAMs. What is seen at the ports is specified in the
+interface specification; this plan covers how the block is built.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port edge
+     - Functional
+     - Shift
+     - Domain
+   * - ``clk_core``
+     - west
+     - 10 ns
+     - 40 ns
+     - datapath and all nine SRAMs
+   * - ``clk_axi``
+     - south
+     - 20 ns
+     - 40 ns
+     - AXI4-Lite slave and the shadow registers
+   * - ``clk_fbus``
+     - north
+     - 8 ns
+     - 40 ns
+     - the two foreign bus stages
+
+``clk_axi`` is ``clk_core`` divided by two outside the block, with rising edges
+aligned at our ports within 150 ps. We declare it as a generated clock of
+``clk_core``, so paths between the two are timed as synchronous paths at 10 ns,
+with the 150 ps added to their uncertainty, and need no synchronizer. Signals
+that go from the core domain to the AXI domain as events are held for two
+core cycles so that exactly one AXI edge samples them. ``clk_fbus`` is
+asynchronous and its domain exchanges no data with the others. In shift
+mode the tester drives all three clocks in phase at 25 MHz.
+
+Each asynchronous reset passes a two-flop synchronizer (``wcp_reset_sync``)
+on its own clock, which asserts and releases it there. Every flop is reset
+synchronously through its D input, so that a reset of one domain is timed
+like any data path into the other and into the ports. In test mode the
+synchronizer is bypassed and the port drives the domain's reset. The
+minimum reset lengths of the interface specification follow from this: two
+cycles through the synchronizer, one to clear, and for the core reset one
+more ``clk_axi`` cycle so that the AXI side sees it and closes a curve access.
+We state 8 core cycles and 4 AXI cycles to leave margin.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Copies
+     - Function
+   * - Ingress
+     - ``wcp_ingress``
+     - 1
+     - input register, beat, row and ping counters, marker checks, discard
+       state, bank credits, configuration take and staged set
+   * - Gain curve
+     - ``wcp_tvg_curve``
+     - 1
+     - gain SRAM, g[0] copy, interpolation once per row, AXI access port
+   * - Lane
+     - ``wcp_lane``
+     - 2
+     - gain (``wcp_gain``), CORDIC (``wcp_cordic``), decimator
+       (``wcp_decimator``) and log (``wcp_logcomp``)
+   * - Threshold
+     - ``wcp_threshold``
+     - 1
+     - 16-beam running mean over an 8-pair delay line, flags
+   * - Tile
+     - ``wcp_tile``
+     - 2
+     - two 1024x32 banks per lane, ping-pong
+   * - Bank control, reader
+     - ``wcp_bank_ctrl``, ``wcp_reader``
+     - 1
+     - bank hand-over, beam-major walk with roll and interpolation
+   * - Packer
+     - ``wcp_packer``
+     - 1
+     - sample and end records on the record stream
+   * - AXI4-Lite
+     - ``wcp_axil_regs``
+     - 1
+     - slave, register file, shadow set, gain SRAM window
+   * - Foreign bus
+     - ``wcp_fbus_pipe``
+     - 1
+     - exactly two stages of 144 bits
+
+The front end has no stall. Valid bits travel with the data, so gaps on the
+input stream become bubbles, and the ping start and end flags travel with
+them in order. Every SRAM output goes straight into a capture register in its
+wrapper, placed beside the macro's pins, because the slow-corner access times
+(5.0 ns for the gain SRAM, 5.25 ns for the 2P SRAMs, 7.25 ns for the tile
+SRAMs) leave 4.4 ns, 4.2 ns and 2.2 ns of a 10 ns cycle once 0.3 ns of
+uncertainty and the capture flop's setup are taken off.
+
+The sizing parameter is ``CORDIC_ITERATIONS`` (N, 10 to 14), which sets the
+CORDIC depth and the phase width. It is chosen after the first synthesis so
+that the logic-cell count comes nearest the planned 32,000.
+
 Internal interfaces
 -------------------
 

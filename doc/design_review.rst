@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+readers who had no part in it, and reviewed again later from the plan and
+the requirements alone. Each entry is a case that was worked through the plan
+and failed there. The plan and the interface specification were changed as
+shown, and no requirement was eased. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Configuration loaded at the ingress on a ping's first beat reaches the
+       rows of the previous ping still in the gain, CORDIC and threshold
+       stages, and the last bank is read with the next ping's roll.
+     - serious
+     - A ping-start flag travels with the data and each unit loads its
+       active copy when the flag reaches it. The roll is stored with each
+       tile bank.
+     - ``test=vectors,case=config`` (back-to-back pings with different
+       coefficients, offsets and roll, checked record by record)
+   * - 2
+     - Partial sums of an unfinished window leak into the next ping, and a
+       part-filled bank waits for a ping that may never come.
+     - serious
+     - The first rows of a ping write fresh sums, incomplete windows are
+       dropped, and the ping's end closes its bank with its row count.
+     - ``test=vectors,case=lengths`` (1 to 47 rows, the last ping with none
+       after it)
+   * - 3
+     - With a fractional roll the two beams of a pair sit at different
+       indices in the two lanes, and at the swath edge the pair runs past
+       beam 511.
+     - serious
+     - Separate lane addresses, a swap bit, and a sample sent only when its
+       pair lies inside beams 0 to 511. The roll register saturates at
+       64 beams.
+     - ``test=vectors,case=roll`` (zero, odd and even fractions, both limits,
+       saturation)
+   * - 4
+     - A core reset during a gain-curve read leaves ``axi_rvalid`` low for
+       ever, and an AXI reset clears address bits of a queued curve write.
+     - serious
+     - Resets are asserted and released on their own clock. A curve access
+       accepted before a core reset ends with SLVERR, and the core side
+       latches a request whole before it starts.
+     - ``test=reset_core``, ``test=reset_axi`` (a reset in each cycle of a
+       curve access, then a read-back of the curve)
+   * - 5
+     - A ping that starts between coefficient writes is filtered with a mix
+       of old and new taps.
+     - moderate
+     - A commit bit: a ping takes the shadow set only when a commit is
+       pending.
+     - ``test=vectors,case=config`` (a ping starting in mid-update)
+   * - 6
+     - At 300k rows/s one cycle in four is empty, and a delay line that
+       shifts every cycle reads the mean 25% low.
+     - moderate
+     - The line shifts only on valid pairs and drains after a row.
+     - ``test=gaps,case=gaps`` and the random gaps of every vector run
+   * - 7
+     - Padded flops two sites apart leave their NWells under the kit's
+       NW.b spacing, and filling the gap puts a neighbour into the padding.
+     - serious
+     - Padding sites hold only ``sg13g2_fill_1`` or ``sg13g2_fill_2`` and
+       count as empty. The compliance report fails on any other cell there.
+     - DRC in the full sign-off run and the compliance report (not yet run)
+   * - 8
+     - A Metal1 rail on a reserved Metal5 track can't be joined to TopMetal1
+       by a straight stack.
+     - serious
+     - Jogged stacks through a short Metal4 stub to a free Metal5 band.
+     - Power grid and IR checks of the sign-off run, and the compliance
+       report (not yet run)
+   * - 9
+     - The threshold band overlapped tile bank A and the lowest decimator
+       SRAM.
+     - serious
+     - Tile cluster at y 0 to 880 um, threshold band 920 to 1000 um,
+       decimator SRAMs from 1040 um, scaled to the real core.
+     - Macro placement check and ``scripts/check_floorplan.py`` in CI
+   * - 10
+     - A two-flop synchronizer on the foreign bus reset drops the byte
+       enables of the first two beats after release.
+     - moderate
+     - ``fbus_rst_n`` is a synchronous input on ``clk_fbus`` and clears only
+       the byte enables.
+     - ``test=fbus`` (a beat in the first cycle after release)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A commit that arrives while a ping's start flag is between the
+       decimator and the tile is taken by the later units only, so one ping
+       runs with a mixed set, and every later one too.
+     - serious
+     - The commit is sampled once, at the ingress with the ping's first
+       beat, which copies the whole shadow set into a staged set. Units load
+       from the staged set, and no further take happens until the last unit
+       has loaded.
+     - ``test=vectors,case=config`` (commit written in mid-ping)
+   * - 12
+     - Asynchronous clear pins let one domain's reset change its flops in
+       mid-cycle on paths that static timing does not check, reaching the
+       other domain and the ports.
+     - serious
+     - Every flop is reset synchronously, through its D input, from its
+       domain's synchronized reset, so assertion is timed as a data path.
+     - Static timing of both modes, and ``test=reset_min``
+   * - 13
+     - After a core reset in mid-row the ingress counts the held beat as
+       beam 0 of row 0, and plausible but wrong records go out.
+     - serious
+     - After every core reset, power-up included, the ingress discards beats
+       up to and including the next ``bf_ping_last``.
+     - ``test=reset_core``
+   * - 14
+     - ``rec_last`` was undefined, and a ping with no flagged sample at its
+       end, or none at all, never marks its end.
+     - serious
+     - Every ping ends with an end record (``rec_last`` = 1) that carries its
+       row and sample counts, even when its last bank is empty.
+     - ``test=vectors,case=lengths``
+   * - 15
+     - Paths between ``clk_core`` and ``clk_axi`` had no allowance for skew
+       between the two clock ports, so a near-zero hold path fails on
+       silicon while sign-off is clean.
+     - moderate
+     - The ports' edges must be aligned within 150 ps. That skew is added to
+       the uncertainty of every path between the two clocks, and chip
+       integration checks it.
+     - Static timing of the func mode; the integration notes
