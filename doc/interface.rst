@@ -143,7 +143,8 @@ The ingress counts beats itself, so every row that enters the datapath has
 exactly 256 beats.
 
 - A ``bf_row_last`` on a beat other than 255, or its absence on beat 255,
-  sets ``STATUS.ROW_ERROR``. The beat counter is not changed by it.
+  sets ``STATUS.ROW_ERROR``. The beat counter is not changed by it. Beats
+  discarded after a reset are not checked.
 - ``bf_ping_last`` on any beat of a row makes that row the last of its ping.
   The ping ends after beat 255 of that row (by the counter).
 - A gap (``bf_valid`` low) stalls nothing and changes no result.
@@ -180,7 +181,7 @@ every unit uses the new set from the first sample of that ping on, and no
 sample of an earlier ping uses it.
 
 - The first ping after a core reset always takes the shadow set, as if a
-  commit were pending.
+  commit were pending, and clears a pending commit like any take.
 - While a taken set has not reached every unit (``STATUS.CONFIG_BUSY``), a
   further ping does not take the shadow set; the commit stays pending for a
   later ping. This lasts a few dozen cycles and, with pings of at least one
@@ -215,8 +216,12 @@ Q of the row becomes ``sat16((x * G + 2048) >>> 12)``, where sat16 clamps to
 The gain of row n is computed during row n-1 from the curve as it then
 stands, so a curve write changes rows whose gain is computed after the write
 has completed. For the row whose gain is computed in the cycles in which the
-write lands, either value may be used. The gain of row 0 comes from a copy
-of g[0] that every write of breakpoint 0 updates.
+write lands, either value may be used. A write of breakpoint k therefore
+takes effect in a known row only while the row being sent is below
+16 (k - 2). The gain of row 0 comes from a copy of g[0] that every write of
+breakpoint 0 updates. Every other row reads g[k] and g[k+1] (g[255] alone for
+k = 255) from the SRAM, which is not reset, so those breakpoints must have
+been written.
 
 Magnitude and phase
 ~~~~~~~~~~~~~~~~~~~
@@ -359,9 +364,11 @@ length loses nothing (it can stall the beamformer stream through the banks).
 Register map
 ------------
 
-Byte addresses on the AXI4-Lite port. Byte strobes are ignored: a write
-writes the whole register. Addresses not listed return SLVERR, with read
-data 0, and a write there changes nothing.
+Byte addresses on the AXI4-Lite port. A write with any byte strobe set
+writes the whole register, and a write with all strobes low changes nothing.
+Addresses not listed, and addresses that are not a multiple of 4, return
+SLVERR, with read data 0, and a write there changes nothing. Writes to
+read-only registers are answered OKAY and change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +398,9 @@ data 0, and a write there changes nothing.
      - ROLL
      - RW
      - 0
-     - roll offset, bits 15:0 signed in 1/256 beam; a write outside
-       -16,384 to 16,384 (64 beams) is stored saturated
+     - roll offset, bits 15:0 signed in 1/256 beam; the 32-bit write data
+       is taken as signed, and a value outside -16,384 to 16,384 (64 beams)
+       is stored saturated
    * - 0x010
      - THRESHOLD
      - RW
@@ -407,7 +415,8 @@ data 0, and a write there changes nothing.
      - PINGS
      - RO
      - 0
-     - bits 11:0 the number of the ping now entering the ingress
+     - bits 11:0 the number of the ping now entering the ingress, or
+       between pings the number that the next ping will get
    * - 0x040 to 0x07C
      - COEF0 to COEF15
      - RW
@@ -419,7 +428,10 @@ data 0, and a write there changes nothing.
      - not reset
      - g[k] at 0x400 + 4k, bits 15:0, held in the gain SRAM
 
-Unused bits read 0. ROLL reads back sign-extended to 32 bits. STATUS bits that
+Status from the core domain (STATUS bits 1, 2, 3 and 27:16, PINGS) is
+visible to reads within 8 ``clk_core`` cycles of the event. Unused bits read 0. ROLL reads back sign-extended to 32 bits, COEF and
+THRESHOLD zero-extended. A ROW_ERROR event in the same cycle as a write that
+clears the bit leaves it set. STATUS bits that
 come from the core domain read 0 while it is in reset.
 
 The AXI4-Lite slave takes one write and one read at a time. It raises
@@ -446,7 +458,7 @@ Resets
      - datapath, banks' state, reader, packer, staged and active
        configuration, ping number; the ingress enters the discard state
      - SRAM contents (gain curve included), the AXI side with its shadow
-       set and pending commit
+       set, pending commit and ROW_ERROR
    * - ``rst_axi_n``
      - 4 ``clk_axi`` cycles
      - AXI handshakes, shadow set to its reset values, COMMIT_PENDING,
@@ -460,7 +472,9 @@ Resets
 
 Both asynchronous resets are asserted and released inside the block on their
 own domain's clock. While either of them is active, the AXI slave accepts
-nothing (``axi_awready``, ``axi_wready`` and ``axi_arready`` low).
+nothing (``axi_awready``, ``axi_wready`` and ``axi_arready`` low). The slave
+stops accepting from the ``clk_axi`` edge before the core domain enters reset,
+and starts again once both domains are out of reset.
 
 - A GAIN access that was accepted before a core reset completes with SLVERR
   (read data 0), and the curve SRAM is left either written or untouched,
