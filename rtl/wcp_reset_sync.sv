@@ -1,21 +1,24 @@
 // Reset synchronizer: asserts and releases on the domain's clock.
-// In test mode the port drives the domain's reset directly, so that scan
-// can control it.
-module wcp_reset_sync (
+// The first two stages synchronize; further stages only delay the reset, so
+// that reset_notice warns other logic STAGES-2 cycles before the domain
+// enters reset. In test mode the port drives both outputs directly.
+module wcp_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_notice
 );
 
-  logic stage1_n;
-  logic stage2_n;
+  logic [STAGES-1:0] stage_n;
 
   always_ff @(posedge clk) begin
-    stage1_n <= rst_async_n;
-    stage2_n <= stage1_n;
+    stage_n <= {stage_n[STAGES-2:0], rst_async_n};
   end
 
-  assign reset = test_mode ? !rst_async_n : !stage2_n;
+  assign reset = test_mode ? !rst_async_n : !stage_n[STAGES-1];
+  assign reset_notice = test_mode ? !rst_async_n : !(&stage_n[STAGES-1:1]);
 
 endmodule
