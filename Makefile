@@ -1,0 +1,123 @@
+# wcp build, checks and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+REAL_BUILD = $(shell mkdir -p $(BUILD) && realpath $(BUILD))
+STAMPS := $(BUILD)/stamps
+THREADS ?= 4
+SIGNOFF_CONFIG := signoff/wcp.toml
+
+read_design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES := $(call read_design,["files"])
+BENCH_TOP := $(call read_design,["bench"]["top"].split())
+BENCH_FILES := $(call read_design,["bench"]["files"])
+FIRST_PERIOD_NS := $(call read_design,["clocks"][0]["period_ns"].__str__().split())
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/wcp.v
+BENCH_DIR := $(BUILD)/bench
+
+# Placed design, as the layout flow leaves it
+FLOW_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/wcp/base
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
+
+include tools/flow.mk
+
+.PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan signoff-ci check signoff views clean FORCE
+
+all: check
+
+# Content stamps
+# A stamp holds the hash of its inputs and is written again only when that
+# hash changes, so a stage reruns on new content and never on a new date.
+hash_inputs = mkdir -p $(@D); sha256sum $(1) | sha256sum > $@.new; \
+  if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sha: FORCE
+	@$(call hash_inputs,design.json $(RTL_FILES) constraints/wcp_func.sdc tools/synth.tcl tools/flow.mk)
+
+$(STAMPS)/bench.sha: FORCE
+	@$(call hash_inputs,design.json $(RTL_FILES) $(BENCH_FILES) $(shell find tests/cases -type f | sort) tools/flow.mk)
+
+$(STAMPS)/place.sha: FORCE
+	@$(call hash_inputs,$(SYNTH_NETLIST) constraints/wcp_func.sdc constraints/wcp_shift.sdc $(sort $(wildcard flow/* scripts/*)))
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+
+synth-units: $(SYNTH_DIR)/units/synth.log
+
+# Simulation
+bench: $(BENCH_DIR)/bench.txt
+
+# Layout through global placement
+# The flow scripts live under flow/ and scripts/, and flow/run_place.sh runs
+# them up to the placed design.
+floorplan place: $(PLACED_DEF)
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place.sha $(SYNTH_NETLIST)
+	@if [ ! -x flow/run_place.sh ]; then echo "flow/run_place.sh is missing: the layout flow can't run"; exit 1; fi
+	flow/run_place.sh $(abspath $(SYNTH_NETLIST)) $(abspath $(BUILD)/flow)
+	@test -s $(PLACED_DEF) && test -s $(PLACED_NETLIST) || { echo "the flow left no $(PLACED_DEF) and $(PLACED_NETLIST)"; exit 1; }
+
+# Equivalence with the RTL
+equiv-synth: $(BUILD)/equiv/synth.ok
+
+equiv: $(BUILD)/equiv/placed.ok
+
+# Constraints and taps on the placed design
+early: $(BUILD)/signoff-early/done
+
+$(BUILD)/signoff-early/done: $(PLACED_DEF) constraints/wcp_func.sdc constraints/wcp_shift.sdc $(SIGNOFF_CONFIG)
+	mkdir -p $(@D)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(@D)
+	touch $@
+
+check-floorplan: $(PLACED_DEF)
+	@if [ ! -f scripts/check_floorplan.py ]; then echo "scripts/check_floorplan.py is missing"; exit 1; fi
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+signoff-ci:
+	mkdir -p $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+# CI set
+# Every step runs even when an earlier one fails, and the last line counts them.
+CHECK_STEPS := signoff-ci synth equiv-synth place equiv early check-floorplan
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "check $$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "check $$step: FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Whole sign-off, outside CI
+signoff: $(BUILD)/flow/done
+	mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+
+$(BUILD)/flow/done: $(STAMPS)/place.sha $(SYNTH_NETLIST)
+	@if [ ! -x flow/run_all.sh ]; then echo "flow/run_all.sh is missing: the layout can't be built to GDS"; exit 1; fi
+	flow/run_all.sh $(abspath $(SYNTH_NETLIST)) $(abspath $(BUILD)/flow)
+	touch $@
+
+# Hand-off views
+views:
+	@echo "views: not built yet, since the routed layout does not exist"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early

@@ -1,0 +1,107 @@
+{
+  "top": "wcp",
+  "files": [
+    "rtl/wcp_clock_gate.sv",
+    "rtl/wcp_reset_sync.sv",
+    "rtl/wcp_sram_gain.sv",
+    "rtl/wcp_sram_dec.sv",
+    "rtl/wcp_fbus_pipe.sv",
+    "rtl/wcp_axil_regs.sv",
+    "rtl/wcp_ingress.sv",
+    "rtl/wcp_tvg_curve.sv",
+    "rtl/wcp_gain.sv",
+    "rtl/wcp_cordic.sv",
+    "rtl/wcp_decimator.sv",
+    "rtl/wcp_logcomp.sv",
+    "rtl/wcp_lane.sv",
+    "rtl/wcp_threshold.sv",
+    "rtl/wcp_tile.sv",
+    "rtl/wcp_bank_ctrl.sv",
+    "rtl/wcp_reader.sv",
+    "rtl/wcp_packer.sv",
+    "rtl/wcp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "clk_fbus",
+      "period_ns": 8,
+      "target_ns": 8
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fbus_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "wcp_tb",
+    "files": [
+      "tb/models/sg13g2_slgcp_1.v",
+      "tb/wcp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors +case=lengths_a",
+      "+test=vectors +case=lengths_b",
+      "+test=vectors +case=roll",
+      "+test=vectors +case=config",
+      "+test=vectors +case=curve",
+      "+test=gaps +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_axi +seed=4",
+      "+test=reset_min +seed=5",
+      "+test=fbus +seed=6",
+      "+test=axi +seed=7"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wcp_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/wcp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rows_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

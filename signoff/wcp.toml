@@ -1,0 +1,40 @@
+include = "signoff/wcp.limits.toml"
+design = "design.json"
+
+# The tester drives clk_core and clk_axi from one source in shift, and the
+# chip divides clk_axi from clk_core in functional use.
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/synth/wcp.v"
+def = "build/flow/results/ihp-sg13g2/wcp/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/wcp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wcp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wcp_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are put in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each asserted and released through a two-flop synchronizer on its own domain's clock"
