@@ -455,10 +455,11 @@ Resets
      - Kept
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
-     - datapath, banks' state, reader, packer, staged and active
-       configuration, ping number; the ingress enters the discard state
-     - SRAM contents (gain curve included), the AXI side with its shadow
-       set, pending commit and ROW_ERROR
+     - datapath control, banks' state, reader, packer, ping number; the
+       ingress enters the discard state, and the staged and active
+       configuration are reloaded by the first ping after the reset
+     - SRAM contents (gain curve and its copy of g[0] included), the AXI
+       side with its shadow set, pending commit and ROW_ERROR
    * - ``rst_axi_n``
      - 4 ``clk_axi`` cycles
      - AXI handshakes, shadow set to its reset values, COMMIT_PENDING,
