@@ -1,0 +1,67 @@
+# wcp on IHP SG13G2, for OpenROAD-flow-scripts
+
+export DESIGN_NAME = wcp
+export DESIGN_NICKNAME = wcp
+export PLATFORM = ihp-sg13g2
+
+WCP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export WCP_FLOW = $(WCP_ROOT)/flow
+export WCP_WORK ?= $(WCP_ROOT)/build/pnr
+
+# Run-time copy of the platform with the manufacturing rules applied
+export PLATFORM_DIR = $(WCP_ROOT)/build/kit/ihp-sg13g2
+export WCP_MACROS = RM_IHPSG13_1P_256x16_c2_bm_bist \
+                    RM_IHPSG13_2P_256x32_c2_bm_bist \
+                    RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+# Netlist and constraints
+export WCP_NETLIST ?= $(WCP_ROOT)/build/synth/wcp.v
+export SYNTH_NETLIST_FILES = $(WCP_NETLIST)
+export SDC_FILE ?= $(WCP_ROOT)/constraints/wcp_func.sdc
+export WCP_SDC = $(SDC_FILE)
+
+# Views, two corners
+export ADDITIONAL_LEFS = $(foreach m,$(WCP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(WCP_MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(WCP_MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(WCP_MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+export NUM_CORES = 4
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan: die and core come from the sizing script until the outline is frozen
+-include $(WCP_WORK)/floorplan.mk
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(WCP_FLOW)/hooks/fastroute.tcl
+
+# Macros, then pins, rules and the scan swap ahead of the grid
+export MACRO_PLACEMENT_TCL = $(WCP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export POST_MACRO_PLACE_TCL = $(WCP_FLOW)/hooks/post_macro_place.tcl
+export TAPCELL_TCL =
+
+# Power grid
+export PDN_TCL = $(WCP_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(WCP_FLOW)/hooks/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(WCP_FLOW)/hooks/pre_legalize.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(WCP_FLOW)/hooks/pre_legalize.tcl
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(WCP_FLOW)/hooks/pre_global_route.tcl
+
+# Finishing: padding sites may hold only the two smallest fill cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,7 @@
+# Global routing capacity. A crowded Metal2 slows detailed routing, and the
+# reserved Metal5 tracks are taken out by their obstructions already.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,2 @@
+source $::env(WCP_FLOW)/scan.tcl
+scan_stitch

@@ -1,0 +1,105 @@
+#!/bin/bash
+# wcp from the synthesized netlist through global placement.
+# The router comes from OPENROAD_EXE, which the tools' make include sets.
+set -euo pipefail
+
+: "${OPENROAD_EXE:?set OPENROAD_EXE to the router}"
+: "${FLOW_HOME:?set FLOW_HOME to OpenROAD-flow-scripts}"
+root=$(cd "$(dirname "$0")/.." && pwd)
+export WCP_NETLIST=${1:-${WCP_NETLIST:-$root/build/synth/wcp.v}}
+export WCP_WORK=${2:-${WCP_WORK:-$root/build/pnr}}
+export SDC_FILE=${SDC_FILE:-$root/constraints/wcp_func.sdc}
+config=$root/flow/config.mk
+kit=$root/build/kit/ihp-sg13g2
+results=$WCP_WORK/results/ihp-sg13g2/wcp/base
+mkdir -p "$WCP_WORK"
+
+for input in "$WCP_NETLIST" "$SDC_FILE"; do
+  [ -s "$input" ] || { echo "run_place: missing $input" >&2; exit 1; }
+done
+
+newer() {
+  local target=$1; shift
+  [ -e "$target" ] || return 0
+  for source in "$@"; do
+    [ "$source" -nt "$target" ] && return 0
+  done
+  return 1
+}
+
+flow_make() {
+  timeout 3600 make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" WORK_HOME="$WCP_WORK" \
+    OPENROAD_EXE="$OPENROAD_EXE" "$@"
+}
+
+config_value() {
+  printf 'include %s\nprint:\n\t@echo $(%s)\n' "$config" "$1" | make -s -f - print
+}
+
+# Kit copy with the rules
+if newer "$kit/padded_masters.txt" "$root/flow/rules.tcl"; then
+  # shellcheck disable=SC2046
+  tclsh "$root/flow/rules.tcl" "$kit" "$FLOW_HOME/platforms/ihp-sg13g2" \
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram" $(config_value WCP_MACROS)
+fi
+
+# Die and core from the netlist
+if newer "$WCP_WORK/floorplan.mk" "$WCP_NETLIST" "$root/flow/floorplan.tcl"; then
+  TECH_LEF=$kit/lef/sg13g2_tech.lef SC_LEF=$kit/lef/sg13g2_stdcell.lef \
+    ADDITIONAL_LEFS="$(config_value ADDITIONAL_LEFS)" DESIGN_NAME=wcp \
+    WCP_FLOORPLAN_MK=$WCP_WORK/floorplan.mk \
+    timeout 600 "$OPENROAD_EXE" -exit -threads 4 "$root/flow/floorplan.tcl" >"$WCP_WORK/floorplan.log" 2>&1 \
+    || { echo "run_place: floorplan sizing failed, see $WCP_WORK/floorplan.log" >&2; exit 1; }
+fi
+grep "^floorplan:" "$WCP_WORK/floorplan.log"
+
+# Restart from the first stage whose inputs changed. The netlist and the
+# constraints are compared by content, the scripts by date.
+mkdir -p "$results"
+if ! cmp -s "$WCP_NETLIST" "$results/1_2_yosys.v" || ! cmp -s "$SDC_FILE" "$results/1_2_yosys.sdc"; then
+  cp "$WCP_NETLIST" "$results/1_2_yosys.v"
+  cp "$SDC_FILE" "$results/1_2_yosys.sdc"
+fi
+stage_inputs=(
+  "1_synth.odb:$results/1_2_yosys.v $results/1_2_yosys.sdc $config $WCP_WORK/floorplan.mk"
+  "2_1_floorplan.odb:$root/flow/hooks/fastroute.tcl"
+  "2_2_floorplan_macro.odb:$root/flow/macros.tcl $root/flow/pins.tcl $root/flow/rules.tcl $root/flow/scan.tcl $root/flow/hooks/post_macro_place.tcl"
+  "2_4_floorplan_pdn.odb:$root/flow/pdn.tcl"
+  "3_3_place_gp.odb:$root/flow/hooks/post_global_place.tcl"
+  "3_5_place_dp.odb:$root/flow/hooks/pre_legalize.tcl"
+)
+stale=0
+for entry in "${stage_inputs[@]}"; do
+  stage=${entry%%:*}
+  # shellcheck disable=SC2086
+  if [ $stale = 1 ] || newer "$results/$stage" ${entry#*:}; then
+    stale=1
+    rm -f "$results/$stage"
+  fi
+done
+
+set +e
+flow_make -o "$results/1_2_yosys.v" -o "$results/1_2_yosys.sdc" place >"$WCP_WORK/place.log" 2>&1
+status=$?
+set -e
+grep -E "^(floorplan|macros|pins|rules|scan|pdn):|ERROR" "$WCP_WORK/place.log" || true
+[ $status = 0 ] || { echo "run_place: flow failed, see $WCP_WORK/place.log" >&2; exit 1; }
+
+WCP_RESULTS=$results WCP_SDC=$SDC_FILE SLOW_LIB_FILES="$(config_value SLOW_LIB_FILES)" PLATFORM_DIR=$kit \
+  timeout 900 "$OPENROAD_EXE" -exit -threads 4 "$root/flow/report_place.tcl" \
+  | tee "$WCP_WORK/report_place.log"
+[ "${PIPESTATUS[0]}" = 0 ] || { echo "run_place: the placed report failed" >&2; exit 1; }
+
+# Constraints that match nothing, unconstrained endpoints, loose supplies
+if grep -E "STA-0(363|366|367|368|471)|unconstrained endpoints|without a supply" "$WCP_WORK/report_place.log"; then
+  echo "run_place: the placed design fails its constraint or supply checks" >&2
+  exit 1
+fi
+
+# Picture, drawn by OpenROAD itself
+if command -v openroad >/dev/null; then
+  WCP_DEF=$results/3_place.def WCP_PICTURE=$WCP_WORK/3_place.png PLATFORM_DIR=$kit \
+    ADDITIONAL_LEFS="$(config_value ADDITIONAL_LEFS)" QT_QPA_PLATFORM=offscreen \
+    timeout 300 openroad -exit "$root/flow/picture.tcl" >"$WCP_WORK/picture.log" 2>&1 \
+    || echo "run_place: no picture, see $WCP_WORK/picture.log" >&2
+fi
