@@ -5,6 +5,7 @@
     "rtl/wcp_reset_sync.sv",
     "rtl/wcp_sram_gain.sv",
     "rtl/wcp_sram_dec.sv",
+    "rtl/wcp_sram_tile.sv",
     "rtl/wcp_fbus_pipe.sv",
     "rtl/wcp_axil_regs.sv",
     "rtl/wcp_ingress.sv",

@@ -1,0 +1,137 @@
+// Tile bank control. It opens a bank at every ping start and at the first
+// sample of decimated rows 4, 8, 12 and so on, closing the previous bank with
+// four rows, and closes the open bank at the ping end with the rows it holds.
+// Each closed bank keeps its ping number, its first decimated row (in fours),
+// row count, roll offset and last-of-ping mark until the reader releases it.
+// Banks alternate, so the reader takes them in order with its own pointer.
+module wcp_bank_ctrl (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        thr_valid,
+  input  logic [7:0]  thr_index,
+  input  logic        thr_row_last,
+  input  logic        thr_ping_start,
+  input  logic        thr_ping_take,
+  input  logic        thr_ping_end,
+  input  logic [15:0] staged_roll,
+  output logic        config_loaded,
+
+  output logic        write_bank,
+  output logic [1:0]  write_row,
+
+  input  logic        bank_release,
+  output logic        read_ready,
+  output logic        read_bank,
+  output logic [11:0] read_ping,
+  output logic [10:0] read_quad,
+  output logic [2:0]  read_rows,
+  output logic [15:0] read_roll,
+  output logic        read_last
+);
+
+  // Filling bank
+  logic        open_bank;
+  logic [2:0]  rows;
+  logic [10:0] quad;
+  logic [12:0] row_number;
+  logic [11:0] ping;
+  logic [15:0] roll;
+  logic        opening;
+  logic [2:0]  rows_after;
+
+  // A bank holding four rows is closed by the first sample of the next row
+  assign opening = thr_valid && thr_index == 8'd0 && rows[2];
+  assign write_bank = opening ? !open_bank : open_bank;
+  assign write_row = opening ? 2'd0 : rows[1:0];
+  assign rows_after = (opening ? 3'd0 : rows) + {2'b00, thr_valid && thr_row_last};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_bank <= 1'b1;
+      rows <= 3'd0;
+      quad <= 11'd0;
+      row_number <= 13'd0;
+      ping <= 12'hfff;
+      roll <= 16'd0;
+      config_loaded <= 1'b0;
+    end else begin
+      config_loaded <= thr_ping_start && thr_ping_take;
+      if (thr_ping_start) begin
+        open_bank <= !open_bank;
+        rows <= 3'd0;
+        quad <= 11'd0;
+        row_number <= 13'd0;
+        ping <= ping + 12'd1;
+        if (thr_ping_take) begin
+          roll <= staged_roll;
+        end
+      end else begin
+        if (opening) begin
+          open_bank <= !open_bank;
+          quad <= row_number[12:2];
+        end
+        rows <= rows_after;
+        if (thr_valid && thr_row_last) begin
+          row_number <= row_number + 13'd1;
+        end
+      end
+    end
+  end
+
+  // Closed banks
+  logic [1:0]  closed;
+  logic [11:0] closed_ping [0:1];
+  logic [10:0] closed_quad [0:1];
+  logic [2:0]  closed_rows [0:1];
+  logic [15:0] closed_roll [0:1];
+  logic        closed_last [0:1];
+  logic        closing;
+  logic        read_pointer;
+
+  assign closing = opening || thr_ping_end;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closed <= 2'b00;
+      read_pointer <= 1'b0;
+    end else begin
+      if (closing) begin
+        closed[open_bank] <= 1'b1;
+      end
+      if (bank_release) begin
+        closed[read_pointer] <= 1'b0;
+        read_pointer <= !read_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (closing) begin
+      closed_ping[open_bank] <= ping;
+      closed_quad[open_bank] <= quad;
+      closed_rows[open_bank] <= opening ? 3'd4 : rows_after;
+      closed_roll[open_bank] <= roll;
+      closed_last[open_bank] <= !opening;
+    end
+  end
+
+  assign read_ready = closed[read_pointer];
+  assign read_bank = read_pointer;
+  assign read_ping = closed_ping[read_pointer];
+  assign read_quad = closed_quad[read_pointer];
+  assign read_rows = closed_rows[read_pointer];
+  assign read_roll = closed_roll[read_pointer];
+  assign read_last = closed_last[read_pointer];
+
+  // Bank hand-over rules
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(closing && closed[open_bank]));
+      assert (!(bank_release && !closed[read_pointer]));
+      assert (!(opening && thr_ping_end));
+      assert (!(thr_ping_start && (thr_valid || thr_ping_end)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,373 @@
+// Beam-pointing reader. For each closed bank it walks the stabilized beams
+// s = 0 to 511 and, for each, the bank's rows, one position a cycle. With
+// m = s + (roll >>> 8) and f = roll & 255 it reads beam m and m+1, one from
+// each lane (lane 0 at index ceil(m/2), lane 1 at floor(m/2)), swaps them
+// back into beam order and interpolates the amplitude. The read pipeline never
+// stalls: a read is issued only while the output queue has room for every
+// read in flight, so back-pressure from the packer loses nothing.
+module wcp_reader #(
+  parameter int CORDIC_ITERATIONS = 12
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  input  logic        bank_ready,
+  input  logic        bank_id,
+  input  logic [11:0] bank_ping,
+  input  logic [10:0] bank_quad,
+  input  logic [2:0]  bank_rows,
+  input  logic [15:0] bank_roll,
+  input  logic        bank_last,
+  output logic        bank_release,
+
+  output logic        read_enable0,
+  output logic        read_enable1,
+  output logic        read_bank,
+  output logic [1:0]  read_row,
+  output logic [7:0]  read_index0,
+  output logic [7:0]  read_index1,
+  input  logic [11:0] lane0_amp,
+  input  logic [CORDIC_ITERATIONS-1:0] lane0_phase,
+  input  logic        lane0_flag,
+  input  logic [11:0] lane1_amp,
+  input  logic [CORDIC_ITERATIONS-1:0] lane1_phase,
+  input  logic        lane1_flag,
+
+  output logic        rd_valid,
+  input  logic        rd_ready,
+  output logic        rd_end,
+  output logic [11:0] rd_ping,
+  output logic [12:0] rd_row,
+  output logic [8:0]  rd_beam,
+  output logic [11:0] rd_amp,
+  output logic [13:0] rd_phase
+);
+
+  localparam int PHASE_BITS = CORDIC_ITERATIONS;
+  localparam int QUEUE_DEPTH = 6;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WALK,
+    FINISH
+  } state_t;
+
+  // Bank being read
+  state_t      state;
+  logic        info_bank;
+  logic [11:0] info_ping;
+  logic [10:0] info_quad;
+  logic [2:0]  info_rows;
+  logic        info_last;
+  logic [7:0]  fraction;
+
+  // Walk position
+  logic [8:0]  beam;
+  logic [1:0]  row;
+  logic [10:0] source;
+  logic        exists;
+  logic        last_row;
+  logic        last_position;
+
+  // Queue accounting
+  logic [2:0]  total;
+  logic [2:0]  queue_count;
+  logic        pop;
+  logic        credit;
+  logic        issue;
+  logic        advance;
+  logic        start;
+  logic        end_push;
+  logic        pipe_busy;
+  logic        drop;
+
+  assign pop = rd_valid && rd_ready;
+  assign credit = total != QUEUE_DEPTH[2:0] || pop;
+
+  assign exists = source[10:9] == 2'b00 && (fraction == 8'd0 || source[8:0] != 9'd511);
+  assign last_row = {1'b0, row} == info_rows - 3'd1;
+  assign last_position = last_row && beam == 9'd511;
+  assign issue = state == WALK && exists && credit;
+  assign advance = state == WALK && (!exists || credit);
+  assign start = state == IDLE && bank_ready && total == 3'd0 && !bank_release;
+  assign end_push = state == FINISH && !pipe_busy && credit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      bank_release <= 1'b0;
+    end else begin
+      bank_release <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            if (bank_rows == 3'd0) begin
+              bank_release <= 1'b1;
+              state <= bank_last ? FINISH : IDLE;
+            end else begin
+              state <= WALK;
+            end
+          end
+        end
+        WALK: begin
+          if (advance && last_position) begin
+            bank_release <= 1'b1;
+            state <= info_last ? FINISH : IDLE;
+          end
+        end
+        FINISH: begin
+          if (end_push) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      info_bank <= bank_id;
+      info_ping <= bank_ping;
+      info_quad <= bank_quad;
+      info_rows <= bank_rows;
+      info_last <= bank_last;
+      fraction <= bank_roll[7:0];
+      beam <= 9'd0;
+      row <= 2'd0;
+      source <= {{3{bank_roll[15]}}, bank_roll[15:8]};
+    end else if (advance) begin
+      if (last_row) begin
+        row <= 2'd0;
+        beam <= beam + 9'd1;
+        source <= source + 11'd1;
+      end else begin
+        row <= row + 2'd1;
+      end
+    end
+  end
+
+  // Tile read request, registered in the tiles
+  assign read_enable0 = issue && (fraction != 8'd0 || !source[0]);
+  assign read_enable1 = issue && (fraction != 8'd0 || source[0]);
+  assign read_bank = info_bank;
+  assign read_row = row;
+  assign read_index0 = source[8:1] + {7'd0, source[0]};
+  assign read_index1 = source[8:1];
+
+  // Read pipeline: address, macro, capture, operands, products
+  logic       pipe_clk;
+  logic       address_valid;
+  logic       sram_valid;
+  logic       capture_valid;
+  logic       operand_valid;
+  logic       product_valid;
+  logic [8:0] address_beam;
+  logic [8:0] sram_beam;
+  logic [8:0] capture_beam;
+  logic [8:0] operand_beam;
+  logic [8:0] product_beam;
+  logic [1:0] address_row;
+  logic [1:0] sram_row;
+  logic [1:0] capture_row;
+  logic [1:0] operand_row;
+  logic [1:0] product_row;
+  logic       address_swap;
+  logic       sram_swap;
+  logic       capture_swap;
+
+  assign pipe_busy = address_valid || sram_valid || capture_valid || operand_valid || product_valid;
+
+  wcp_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (issue || pipe_busy || reset),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  // Operand selection
+  logic [11:0] low_amp;
+  logic [11:0] high_amp;
+  logic [PHASE_BITS-1:0] low_phase;
+  logic [PHASE_BITS-1:0] high_phase;
+  logic        low_flag;
+  logic        high_flag;
+  logic        near_flag;
+  logic [PHASE_BITS-1:0] near_phase;
+
+  assign low_amp = capture_swap ? lane1_amp : lane0_amp;
+  assign high_amp = capture_swap ? lane0_amp : lane1_amp;
+  assign low_phase = capture_swap ? lane1_phase : lane0_phase;
+  assign high_phase = capture_swap ? lane0_phase : lane1_phase;
+  assign low_flag = capture_swap ? lane1_flag : lane0_flag;
+  assign high_flag = capture_swap ? lane0_flag : lane1_flag;
+  assign near_flag = fraction[7] ? high_flag : low_flag;
+  assign near_phase = fraction[7] ? high_phase : low_phase;
+  assign drop = capture_valid && !near_flag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      address_valid <= 1'b0;
+      sram_valid <= 1'b0;
+      capture_valid <= 1'b0;
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      address_valid <= issue;
+      sram_valid <= address_valid;
+      capture_valid <= sram_valid;
+      operand_valid <= capture_valid && near_flag;
+      product_valid <= operand_valid;
+    end
+  end
+
+  // The high beam is not read when f is 0, so its operand is forced to zero
+  logic        [11:0]           operand_low;
+  logic signed [12:0]           operand_difference;
+  logic        [PHASE_BITS-1:0] operand_phase;
+  logic        [11:0]           product_low;
+  logic signed [16:0]           product_fine;
+  logic signed [16:0]           product_coarse;
+  logic        [PHASE_BITS-1:0] product_phase;
+
+  always_ff @(posedge pipe_clk) begin
+    address_beam <= beam;
+    address_row <= row;
+    address_swap <= source[0];
+    sram_beam <= address_beam;
+    sram_row <= address_row;
+    sram_swap <= address_swap;
+    capture_beam <= sram_beam;
+    capture_row <= sram_row;
+    capture_swap <= sram_swap;
+
+    operand_beam <= capture_beam;
+    operand_row <= capture_row;
+    operand_low <= low_amp;
+    operand_phase <= near_phase;
+    if (fraction == 8'd0) begin
+      operand_difference <= 13'sd0;
+    end else begin
+      operand_difference <= $signed({1'b0, high_amp}) - $signed({1'b0, low_amp});
+    end
+
+    product_beam <= operand_beam;
+    product_row <= operand_row;
+    product_low <= operand_low;
+    product_phase <= operand_phase;
+    product_fine <= operand_difference * $signed({1'b0, fraction[3:0]});
+    product_coarse <= operand_difference * $signed({1'b0, fraction[7:4]});
+  end
+
+
+  // Interpolated amplitude a[m] + ((a[m+1] - a[m]) * f + 128) >>> 8, with
+  // the product in two halves of f. The result always fits 12 bits, so the
+  // sum is formed modulo 2^20, and its low byte only carries into bit 8.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [19:0] interpolation;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign interpolation = {product_low, 8'h80} + 20'(product_fine) + (20'(product_coarse) << 4);
+
+  // Output queue; entry 0 drives the packer
+  logic        queue_clk;
+  logic        push;
+  logic        push_end;
+  logic [2:0]  push_offset;
+  logic [8:0]  push_beam;
+  logic [11:0] push_amp;
+  logic [PHASE_BITS-1:0] push_phase;
+  logic        queue_end [0:QUEUE_DEPTH-1];
+  logic [2:0]  queue_offset [0:QUEUE_DEPTH-1];
+  logic [8:0]  queue_beam [0:QUEUE_DEPTH-1];
+  logic [11:0] queue_amp [0:QUEUE_DEPTH-1];
+  logic [PHASE_BITS-1:0] queue_phase [0:QUEUE_DEPTH-1];
+  logic [2:0]  push_slot;
+
+  assign push = product_valid || end_push;
+  assign push_end = end_push;
+  assign push_offset = end_push ? info_rows : {1'b0, product_row};
+  assign push_beam = product_beam;
+  assign push_amp = interpolation[19:8];
+  assign push_phase = product_phase;
+  assign push_slot = queue_count - {2'b00, pop};
+
+  wcp_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push || pop || reset),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (push && push_slot == i[2:0]) begin
+        queue_end[i] <= push_end;
+        queue_offset[i] <= push_offset;
+        queue_beam[i] <= push_beam;
+        queue_amp[i] <= push_amp;
+        queue_phase[i] <= push_phase;
+      end else if (pop && i < QUEUE_DEPTH - 1) begin
+        queue_end[i] <= queue_end[i+1];
+        queue_offset[i] <= queue_offset[i+1];
+        queue_beam[i] <= queue_beam[i+1];
+        queue_amp[i] <= queue_amp[i+1];
+        queue_phase[i] <= queue_phase[i+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_count <= 3'd0;
+      total <= 3'd0;
+    end else begin
+      queue_count <= queue_count + {2'b00, push} - {2'b00, pop};
+      total <= total + {2'b00, issue || end_push} - {2'b00, pop} - {2'b00, drop};
+    end
+  end
+
+  assign rd_valid = queue_count != 3'd0;
+  assign rd_end = queue_end[0];
+  assign rd_ping = info_ping;
+  assign rd_row = {info_quad, 2'b00} + {10'd0, queue_offset[0]};
+  assign rd_beam = queue_beam[0];
+  assign rd_amp = queue_amp[0];
+  assign rd_phase = 14'(queue_phase[0]);
+
+  // Read latency, from the tile address register to the queue entry
+  localparam logic [2:0] READ_LATENCY = 3'd5;
+
+  logic [2:0] cycle;
+  logic [2:0] address_tag;
+  logic [2:0] sram_tag;
+  logic [2:0] capture_tag;
+  logic [2:0] operand_tag;
+  logic [2:0] product_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle <= 3'd0;
+    end else begin
+      cycle <= cycle + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_tag <= cycle;
+    sram_tag <= address_tag;
+    capture_tag <= sram_tag;
+    operand_tag <= capture_tag;
+    product_tag <= operand_tag;
+  end
+
+  read_latency: assert property (@(posedge clk) disable iff (reset)
+    product_valid |-> cycle - product_tag <= READ_LATENCY);
+
+  queue_room: assert property (@(posedge clk) disable iff (reset)
+    push |-> queue_count != QUEUE_DEPTH[2:0] || pop);
+
+endmodule
