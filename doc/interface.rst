@@ -10,7 +10,7 @@ resource, the outcome is stated, or the order is stated to be free.
 
 Numbers are two's complement where called signed. ``>>>`` is an arithmetic
 shift right (rounding toward minus infinity), ``>>`` a logical one.
-``CORDIC_ITERATIONS`` is the top-level parameter N (12 in this design) and the
+``CORDIC_ITERATIONS`` is the top-level parameter N (14 in this design) and the
 phase width P equals N.
 
 Ports

@@ -38,10 +38,10 @@ check("apply -1 x 2049", model.apply_gain(-1, 2049), -1)
 check("apply 3 x 6144", model.apply_gain(3, 6144), 5)
 
 # CORDIC, 12 iterations
-check("cordic (3, 4)", model.cordic(3, 4), (8, 614))
-check("cordic (-5, 0)", model.cordic(-5, 0), (8, 2057))
-check("cordic (0, -7)", model.cordic(0, -7), (12, 3081))
-check("cordic (0, 0)", model.cordic(0, 0), (0, 1136))
+check("cordic (3, 4)", model.cordic(3, 4, 12), (8, 614))
+check("cordic (-5, 0)", model.cordic(-5, 0, 12), (8, 2057))
+check("cordic (0, -7)", model.cordic(0, -7, 12), (12, 3081))
+check("cordic (0, 0)", model.cordic(0, 0, 12), (0, 1136))
 
 # Decimator
 check("decimate flat", model.decimate([1000] * 16, [64] * 16), 4000)
@@ -92,7 +92,7 @@ check("sample record", model.sample_record(5, 3, 511, 0xABC, 0xFFF), 0x0005001FF
 check("end record", model.end_record(4095, 7, 300), 0x8FFF00380000012C)
 
 # Registers
-registers = model.WcpModel()
+registers = model.WcpModel(12)
 registers.write(model.ADDR_ROLL, 20000)
 check("roll 20000", registers.read(model.ADDR_ROLL, 0xFFFFFFFF), 0x00004000)
 registers.write(model.ADDR_ROLL, -20000 & 0xFFFFFFFF)

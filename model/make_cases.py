@@ -202,7 +202,7 @@ def case_smoke():
     rng = random.Random(101)
     stim = Stim("one ping with the reset configuration and the read-only registers")
     reads = [(model.ADDR_ID, model.ID_VALUE, 0xFFFFFFFF),
-             (model.ADDR_INFO, 0x0C0C, 0xFFFFFFFF),
+             (model.ADDR_INFO, model.CORDIC_ITERATIONS * 0x0101, 0xFFFFFFFF),
              (model.ADDR_STATUS, model.STATUS_SYNC, model.STATUS_SYNC),
              (model.ADDR_THRESHOLD, 256, 0xFFFFFFFF),
              (model.ADDR_COEF + 4 * 9, 64, 0xFFFFFFFF),

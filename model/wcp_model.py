@@ -8,7 +8,7 @@ Run as a script on a stim file, it prints the expected records.
 
 import sys
 
-CORDIC_ITERATIONS = 12
+CORDIC_ITERATIONS = 14
 ATAN_TABLE = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
               652, 326, 163, 81, 41, 20, 10, 5)
 
