@@ -60,7 +60,6 @@
   "bench": {
     "top": "wcp_tb",
     "files": [
-      "tb/models/sg13g2_slgcp_1.v",
       "tb/wcp_tb.sv"
     ],
     "inc": [],
@@ -69,18 +68,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=vectors +case=lengths_a",
-      "+test=vectors +case=lengths_b",
-      "+test=vectors +case=roll",
-      "+test=vectors +case=config",
-      "+test=vectors +case=curve",
-      "+test=gaps +seed=2",
-      "+test=reset_core +seed=3",
-      "+test=reset_axi +seed=4",
-      "+test=reset_min +seed=5",
-      "+test=fbus +seed=6",
-      "+test=axi +seed=7"
+      "+test=workload +case=workload",
+      "+test=vectors +case=config +seed=1",
+      "+test=vectors +case=lengths_a,lengths_b +seed=2",
+      "+test=vectors +case=roll +seed=3",
+      "+test=vectors +case=curve +seed=4",
+      "+test=vectors +case=rows +seed=5",
+      "+test=gaps +case=gaps +seed=6",
+      "+test=reset_core +case=smoke +seed=7",
+      "+test=reset_axi +seed=8",
+      "+test=reset_min +seed=9",
+      "+test=fbus +seed=10",
+      "+test=axi +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

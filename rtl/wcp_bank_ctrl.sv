@@ -124,9 +124,19 @@ module wcp_bank_ctrl (
   assign read_roll = closed_roll[read_pointer];
   assign read_last = closed_last[read_pointer];
 
+  // Checks start after the first reset, since the start state is arbitrary
+  // and a lone flag could start set.
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 8'hA5;
+    end
+  end
+
   // Bank hand-over rules
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed == 8'hA5) begin
       assert (!(closing && closed[open_bank]));
       assert (!(bank_release && !closed[read_pointer]));
       assert (!(opening && thr_ping_end));

@@ -92,7 +92,7 @@ module wcp_packer (
   end
 
   assign rec_data = {out_data[60], 3'b000, out_data[59:0]};
-  assign rec_last = out_data[60];
+  assign rec_last = rec_valid & out_data[60];
 
   // No record leaves while the core domain is in reset
   assign rec_valid = out_valid && !reset;

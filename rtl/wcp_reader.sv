@@ -364,10 +364,20 @@ module wcp_reader #(
     product_tag <= operand_tag;
   end
 
-  read_latency: assert property (@(posedge clk) disable iff (reset)
+  // Checks start after the first reset, since the start state is arbitrary
+  // and a lone flag could start set.
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 8'hA5;
+    end
+  end
+
+  read_latency: assert property (@(posedge clk) disable iff (reset || checks_armed != 8'hA5)
     product_valid |-> cycle - product_tag <= READ_LATENCY);
 
-  queue_room: assert property (@(posedge clk) disable iff (reset)
+  queue_room: assert property (@(posedge clk) disable iff (reset || checks_armed != 8'hA5)
     push |-> queue_count != QUEUE_DEPTH[2:0] || pop);
 
 endmodule

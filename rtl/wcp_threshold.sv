@@ -278,9 +278,19 @@ module wcp_threshold #(
     end
   end
 
+  // Checks start after the first reset, since the start state is arbitrary
+  // and a lone flag could start set.
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 8'hA5;
+    end
+  end
+
   // Input rules this unit relies on
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed == 8'hA5) begin
       assert (lane0_valid == lane1_valid);
       assert (!lane0_valid || ((lane0_phase | lane1_phase) >> PHASE_BITS) == 14'd0);
       assert (!(in_valid && draining));

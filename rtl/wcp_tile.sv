@@ -109,9 +109,19 @@ module wcp_tile #(
   assign read_phase = bank_data[capture_bank][12 +: PHASE_BITS];
   assign read_flag = bank_data[capture_bank][WORD_BITS-1];
 
+  // Checks start after the first reset, since the start state is arbitrary
+  // and a lone flag could start set.
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 8'hA5;
+    end
+  end
+
   // One access per bank and cycle
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed == 8'hA5) begin
       assert (!(bank_write[0] && bank_read[0]));
       assert (!(bank_write[1] && bank_read[1]));
     end
