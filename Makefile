@@ -28,7 +28,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 
 include tools/flow.mk
 
-.PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan signoff-ci check signoff views clean FORCE
+.PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci check signoff views clean FORCE
 
 all: check
 
@@ -80,17 +80,20 @@ $(BUILD)/signoff-early/done: $(PLACED_DEF) constraints/wcp_func.sdc constraints/
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(@D)
 	touch $@
 
+check-sync-reset: $(PLACED_NETLIST)
+	python3 scripts/check_sync_reset.py $(PLACED_NETLIST)
+
 check-floorplan: $(PLACED_DEF)
 	@if [ ! -f scripts/check_floorplan.py ]; then echo "scripts/check_floorplan.py is missing"; exit 1; fi
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
 signoff-ci:
 	mkdir -p $(BUILD)/signoff-ci
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # CI set
 # Every step runs even when an earlier one fails, and the last line counts them.
-CHECK_STEPS := signoff-ci synth equiv-synth place equiv early check-floorplan
+CHECK_STEPS := signoff-ci synth equiv-synth place equiv early check-floorplan check-sync-reset
 
 check:
 	@passed=0; failed=0; \

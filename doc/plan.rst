@@ -46,14 +46,18 @@ asynchronous and its domain exchanges no data with the others. In shift
 mode the tester drives all three clocks in phase at 25 MHz.
 
 Each asynchronous reset passes a two-flop synchronizer (``wcp_reset_sync``)
-on its own clock, which asserts and releases it there. Every flop is reset
+on its own clock, which asserts and releases it there. The core reset then
+passes two more flops, and the AXI slave stops accepting on a notice taken
+after the second, two core cycles before the core domain enters reset. That
+covers both phases of ``clk_axi``, so no AXI transfer is accepted at an edge at
+which the core domain is already in reset. Every flop is reset
 synchronously through its D input, so that a reset of one domain is timed
 like any data path into the other and into the ports. In test mode the
 synchronizer is bypassed and the port drives the domain's reset. The
 minimum reset lengths of the interface specification follow from this: two
-cycles through the synchronizer, one to clear, and for the core reset one
-more ``clk_axi`` cycle so that the AXI side sees it and closes a curve access.
-We state 8 core cycles and 4 AXI cycles to leave margin.
+cycles through the synchronizer, two more for the core notice, one to
+clear, and one ``clk_axi`` cycle so that the AXI side sees the core reset and
+closes a curve access. We state 8 core cycles and 4 AXI cycles.
 
 Units and pipeline
 ------------------
@@ -113,8 +117,151 @@ SRAMs) leave 4.4 ns, 4.2 ns and 2.2 ns of a 10 ns cycle once 0.3 ns of
 uncertainty and the capture flop's setup are taken off.
 
 The sizing parameter is ``CORDIC_ITERATIONS`` (N, 10 to 14), which sets the
-CORDIC depth and the phase width. It is chosen after the first synthesis so
-that the logic-cell count comes nearest the planned 32,000.
+CORDIC depth and the phase width. It was chosen after the first synthesis so
+that the logic-cell count comes nearest the planned 32,000. Run S1 counted
+25,847, 27,124 and 28,683 logic cells (buffers, ties and macros left out) at
+10, 12 and 14 iterations, so N is 14 and the phase is 14 bits. The design
+stays about 10% under the planned count with every unit at full function.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_tvg/u_ram``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.8 x 118.8
+     - gain curve
+   * - two in each lane's ``u_dec``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - two partial sums and the centre phase of every beam
+   * - two in each ``u_tile0``, ``u_tile1``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.6 x 336.5
+     - corner-turn banks
+
+BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1, and a
+port is enabled only for an access that is used.
+
+Outline
+-------
+
+The outline follows from the synthesized netlist at the starting
+utilization of 52%, counted as cells and macros over the core, and a core
+1.4 times as tall as it is wide. With ``CORDIC_ITERATIONS`` at 14 the netlist
+holds 508,854 um2 of cells and the macros take 973,924 um2, so the core needs
+(508,854 + 973,924) / 0.52 = 2,851,500 um2. That gives a core of
+1,427.04 x 1,999.62 um once snapped to the placement grid, and a die of
+1,447.20 x 2,022.30 um with 10.08 um and 11.34 um margins. These figures are
+from placement run P1 and become the fixed outline at RTL freeze.
+
+Floorplan
+---------
+
+The floor is dominated by the macros, which block Metal1 to Metal4, so the
+plan keeps a clear corridor from north to south for the foreign bus and the
+core clock spine, and places every macro with its pin edge facing the logic
+that uses it. Macros are placed only in N or FS orientation with 20 um
+halos, by a script that finds them by master and hierarchy.
+
+.. list-table:: Macro placement, run P1 (lower-left corners)
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - lane 0 tile banks A and B
+     - N, FS
+     - 117.12
+     - 544.32, 11.34
+   * - lane 1 tile banks A and B
+     - N, FS
+     - 713.76
+     - 544.32, 11.34
+   * - lane 0 decimator SRAMs
+     - FS, N
+     - 733.92
+     - 1,020.60, 1,304.10
+   * - lane 1 decimator SRAMs
+     - FS, N
+     - 733.92
+     - 1,515.78, 1,803.06
+   * - gain SRAM
+     - N
+     - 10.08
+     - 1,890.00
+
+The tile banks form a cluster at the bottom, lane 0 west of the corridor
+and lane 1 east of it, bank B flipped with its pins up and bank A above it
+with its pins down, so the reader and the bank control sit in the channel
+between them, where every output sample pairs an even-lane bank with an
+odd-lane bank. The threshold unit sits in the band above the tile cluster.
+The front end (ingress, gain curve, gain and CORDIC) fills the north-west
+beside the west ``bf_`` pins, with the gain SRAM in the corner. The four
+decimator SRAMs are stacked against the east edge in two pairs, each pair
+around the channel that holds its lane's decimator and log. The packer sits
+near the east ``rec_`` pins and the AXI slave near the south ``axi_`` pins.
+The corridor spans x = 560/1,470 of the core width and is 140 um wide.
+
+Pins are placed by interface: ``bf_`` and ``clk_core`` on the west edge,
+``rec_`` on the east, ``axi_``, ``clk_axi``, the scan ports and ``fbus_out_``
+on the south, ``fbus_in_``, ``fbus_rst_n`` and ``clk_fbus`` on the north at the
+corridor, each reset beside its clock.
+
+Power grid
+----------
+
+Metal1 rails carry the cells' supplies. Metal5 straps (0.96 um wide, one
+pair every 40.32 um) run horizontally between the reserved Metal5 tracks and
+cross every SRAM's Metal4 supply pins. TopMetal1 straps (4 um wide, one pair
+every 80.64 um) run vertically and are the block's supply pins. Nothing is
+drawn on TopMetal2. The Metal5 tracks lie at the kit's 0.42 um pitch from
+the die's origin, and every fourth one (track 4j + 2, at y = 0.84 + 1.68j um)
+is reserved for the chip. A row is nine tracks tall, so many rails lie on or
+beside a reserved track, and each rail reaches TopMetal1 through a jogged
+stack: Via1 to Via3 on the rail, a short Metal4 stub to the nearest free
+Metal5 band, then Via4 and TopVia1.
+
+We budget 100 mW for the block, 60 mW of it in the cells over about
+3.0 mm2. That is about 7.5e-8 A per um of rail, and a rail fed from both
+sides every 80.64 um drops 0.02 mV; a jogged stack carries 6 uA and adds
+0.5 mV. A decimator SRAM at 10 mA shares three Metal5 straps of each net
+fed every 80.64 um and drops under 1 mV. The estimate stays under 2 mV per
+rail, a tenth of the 2% limit, so the pitch is set by the SRAM strap
+crossings and the chip's access to the pins. These are estimates; the
+measured drop comes from the sign-off run.
+
+Manufacturability rules
+-----------------------
+
+A script applies the product's rules to a run-time copy of the kit views
+at build time, outside the repository. Every reserved Metal5 track gets a
+routing obstruction across the die, and TopMetal2 has no tracks. Masters
+with five or more signal pins, and every flop, get one site of placement
+padding on each side before every legalization, and padding sites are
+filled only with ``sg13g2_fill_1`` or ``sg13g2_fill_2``, which hold no device,
+because two padded flops two sites apart would leave their NWells under the
+kit's NW.b spacing. Core clock nets from the port to the last buffer level
+are restricted to Metal4 and Metal5 before global routing. Signals route on
+Metal2 to Metal5; Metal1 is left to cell pins and rails.
+
+Scan
+----
+
+Every flop is swapped for a scan flop after the floorplan, ahead of the
+power grid, and eight chains are stitched by location after global
+placement, from ``scan_in[i]`` to ``scan_out[i]``. Chains cross clock domains
+only through a lockup latch, and none ends on a synchronizer's first stage.
+Run P1 gave eight chains of 694 or 695 flops with two lockup latches. Clock
+gates are ``sg13g2_slgcp_1`` behind ``wcp_clock_gate`` with the test enable on
+``scan_en``.
 
 Internal interfaces
 -------------------
