@@ -1,0 +1,45 @@
+#!/bin/bash
+# Clock figures of wcp at both corners in both modes
+# Usage: clock_report.sh [DEF] [SPEF | extract | placement], the DEF by default $WCP_FINAL_DEF
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+def=${1:-${WCP_FINAL_DEF:-$root/build/flow/results/ihp-sg13g2/wcp/base/6_final.def}}
+parasitics=${2:-extract}
+out=$root/build/own/clock
+mkdir -p "$out"
+[ -s "$def" ] || { echo "clock_report: missing $def" >&2; exit 1; }
+
+# One extraction serves both corners, so both see nominal wire RC
+if [ "$parasitics" = extract ]; then
+  spef=$out/wcp.spef
+  rm -f "$spef"
+  CLOCK_DEF=$def CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_PARASITICS=extract:$spef \
+    timeout 1800 openroad -no_init -exit -threads 4 "$root/scripts/clock_report.tcl" >"$out/extract.log" 2>&1 \
+    || { echo "clock_report: extraction failed, see $out/extract.log" >&2; exit 1; }
+  [ -s "$spef" ] || { echo "clock_report: extraction wrote no $spef" >&2; exit 1; }
+  parasitics=$spef
+elif [ "$parasitics" != placement ] && [ ! -s "$parasitics" ]; then
+  echo "clock_report: missing $parasitics" >&2
+  exit 1
+fi
+echo "clock_report: $def with parasitics from $parasitics"
+
+failed=0
+for mode in func shift; do
+  for corner in slow fast; do
+    log=$out/${mode}_$corner.log
+    if CLOCK_DEF=$def CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_PARASITICS=$parasitics \
+        timeout 1800 openroad -no_init -exit -threads 4 "$root/scripts/clock_report.tcl" >"$log" 2>&1 \
+        && grep -q "^clock_report: ${mode}_$corner PASS" "$log"; then
+      status=PASS
+    else
+      status=FAIL
+      failed=$((failed + 1))
+    fi
+    grep -E "^(FIGURE|clock_report:)" "$log" | grep -v "PASS$" || true
+    echo "clock_report: $mode $corner $status ($log)"
+  done
+done
+[ $failed -eq 0 ] || { echo "clock_report: $failed of 4 corner and mode runs failed"; exit 1; }
+echo "clock_report: PASS"
