@@ -69,7 +69,7 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=vectors +case=config +seed=1",
+      "+test=vectors +case=config,commit_race +seed=1",
       "+test=vectors +case=lengths_a,lengths_b +seed=2",
       "+test=vectors +case=roll +seed=3",
       "+test=vectors +case=curve +seed=4",

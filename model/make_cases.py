@@ -69,6 +69,10 @@ class Echoes:
             for offset in range(width):
                 self.add(row + step, beam + offset, level, direction)
 
+    def add_column(self, beam, amplitude):
+        for row in range(self.rows):
+            self.add(row, beam, amplitude, self.direction())
+
     def add_floor(self, top, bottom, amplitude):
         for beam in range(model.BEAMS):
             centre = top + (bottom - top) * beam // (model.BEAMS - 1)
@@ -273,6 +277,66 @@ def case_config():
     return stim
 
 
+def last_position_beam(roll):
+    """Beam whose flag the reader uses at the last stabilized beam that exists for this roll."""
+    for beam in reversed(range(model.BEAMS)):
+        position = 256 * beam + roll
+        source = position >> 8
+        fraction = position & 255
+        if 0 <= source <= model.BEAMS - 1 and (fraction == 0 or source <= model.BEAMS - 2):
+            return source if fraction < 128 else source + 1
+    raise ValueError("no stabilized beam exists for roll %d" % roll)
+
+
+def case_commit_race():
+    rng = random.Random(909)
+    stim = Stim("commits that land while the start of the ping is still in the pipeline")
+    offsets = [1, 2, 4, 8, 16, 32, 64, 200]
+    rolls = [0, 300, -450, 700, -128, 77, -1000, 512, -37]
+    thresholds = [256, 180, 320, 150, 290, 210, 350, 170, 240]
+    coef_sets = [COEF_LOWPASS]
+    for _ in offsets:
+        coef_sets.append([rng.randint(-60, 250) for _ in range(model.TAPS)])
+    stim.preamble(tvg_curve(curve_points(24)), coef_sets[0], thresholds[0], rolls[0])
+
+    def write_next(ping):
+        # The next set goes into the shadow registers late in this ping,
+        # with no commit, so that this ping and the next one start without
+        # a pending commit
+        def hook():
+            stim.set_config(coef_sets[ping + 1], thresholds[ping + 1], rolls[ping + 1], commit=False)
+        return hook
+
+    def commit_now(ping):
+        # The commit alone, a dozen cycles after the write starts, lands while
+        # the ping's start is still on its way to the last unit that loads
+        # the staged set. This ping keeps the set it started with, and the
+        # next one takes the whole new set.
+        def hook():
+            stim.write(model.ADDR_CTRL, 1)
+            stim.read(model.ADDR_CTRL, 1, 1)
+            stim.read(model.ADDR_STATUS, status_taken(ping if ping >= 2 else 0), TAKEN_MASK)
+        return hook
+
+    for ping in range(len(offsets) + 1):
+        rows = rng.randint(16, 24)
+        hooks = {}
+        if ping > 0:
+            hooks[(0, offsets[ping - 1])] = commit_now(ping)
+        if ping < len(offsets):
+            hooks[(rows - 4, 100)] = write_next(ping)
+        else:
+            hooks[(1, 10)] = lambda: stim.read(model.ADDR_STATUS, status_taken(ping), TAKEN_MASK)
+        echoes = Echoes(rng, rows, floor=(rows // 3, rows - 2, 4000))
+        # A strong column under the last position that the reader visits, so
+        # that the ping's last sample record comes right before its end record
+        echoes.add_column(last_position_beam(rolls[ping] if ping >= 2 else rolls[0]), 20000)
+        stim.ping(echoes, rows, "ping %d, commit after beat %s of row 0" % (
+            ping, offsets[ping - 1] if ping > 0 else "none"), hooks=hooks)
+    stim.flush()
+    return stim
+
+
 def case_lengths(seed, lengths):
     rng = random.Random(seed)
     stim = Stim("ping lengths %s, the last with no ping after it" % ", ".join(map(str, lengths)))
@@ -397,6 +461,7 @@ CASES = [
     ("smoke", case_smoke),
     ("workload", case_workload),
     ("config", case_config),
+    ("commit_race", case_commit_race),
     ("lengths_a", lambda: case_lengths(404, [1, 7, 15, 16, 17, 23, 33])),
     ("lengths_b", lambda: case_lengths(414, [40, 47])),
     ("roll", case_roll),
