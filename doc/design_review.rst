@@ -27,7 +27,7 @@ First review
      - A ping-start flag travels with the data and each unit loads its
        active copy when the flag reaches it. The roll is stored with each
        tile bank.
-     - ``test=vectors,case=config`` (back-to-back pings with different
+     - ``test=vectors,case=config,commit_race`` (back-to-back pings with different
        coefficients, offsets and roll, checked record by record)
    * - 2
      - Partial sums of an unfinished window leak into the next ping, and a
@@ -35,8 +35,8 @@ First review
      - serious
      - The first rows of a ping write fresh sums, incomplete windows are
        dropped, and the ping's end closes its bank with its row count.
-     - ``test=vectors,case=lengths`` (1 to 47 rows, the last ping with none
-       after it)
+     - ``test=vectors,case=lengths_a,lengths_b`` (1 to 47 rows, the last
+       ping with none after it)
    * - 3
      - With a fractional roll the two beams of a pair sit at different
        indices in the two lanes, and at the swath edge the pair runs past
@@ -62,7 +62,8 @@ First review
      - moderate
      - A commit bit: a ping takes the shadow set only when a commit is
        pending.
-     - ``test=vectors,case=config`` (a ping starting in mid-update)
+     - ``test=vectors,case=config,commit_race`` (a ping starting in
+       mid-update)
    * - 6
      - At 300k rows/s one cycle in four is empty, and a delay line that
        shifts every cycle reads the mean 25% low.
@@ -119,7 +120,8 @@ Second review
        beat, which copies the whole shadow set into a staged set. Units load
        from the staged set, and no further take happens until the last unit
        has loaded.
-     - ``test=vectors,case=config`` (commit written in mid-ping)
+     - ``test=vectors,case=config,commit_race`` (a commit 1 to 200 beats
+       into a ping, while its start is still in flight)
    * - 12
      - Asynchronous clear pins let one domain's reset change its flops in
        mid-cycle on paths that static timing does not check, reaching the
@@ -127,7 +129,8 @@ Second review
      - serious
      - Every flop is reset synchronously, through its D input, from its
        domain's synchronized reset, so assertion is timed as a data path.
-     - Static timing of both modes, and ``test=reset_min``
+     - ``scripts/check_sync_reset.py`` on every netlist in CI, static
+       timing of both modes, and ``test=reset_min``
    * - 13
      - After a core reset in mid-row the ingress counts the held beat as
        beam 0 of row 0, and plausible but wrong records go out.
@@ -141,7 +144,7 @@ Second review
      - serious
      - Every ping ends with an end record (``rec_last`` = 1) that carries its
        row and sample counts, even when its last bank is empty.
-     - ``test=vectors,case=lengths``
+     - ``test=vectors,case=lengths_a,lengths_b``
    * - 15
      - Paths between ``clk_core`` and ``clk_axi`` had no allowance for skew
        between the two clock ports, so a near-zero hold path fails on
