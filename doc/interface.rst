@@ -108,7 +108,8 @@ Ports
      - in, out
      - 8, 8
      - shift
-     - scan chains; ``scan_out`` is low until the chains are stitched
+     - scan chains; ``scan_out`` carries the last flop of each chain, and
+       its value in functional use is not specified
    * - ``scan_en``, ``test_mode``
      - in
      - 1
