@@ -1,0 +1,11 @@
+# Options of the place-and-route tool that stock OpenROAD does not take,
+# included by flow/config.mk
+
+# The tree builder trades skew for slack unless it is bounded, and would
+# clock the SRAMs far ahead of their capture registers.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -max_skew $(WCP_CLOCK_SKEW_BOUND)
+
+# Clock trunk layers in detailed routing, sourced by the global route hook
+export WCP_ROUTER_HOOK = $(WCP_ROOT)/tools/router_trunk.tcl
