@@ -28,7 +28,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 
 include tools/flow.mk
 
-.PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci check signoff views clean FORCE
+.PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci check signoff views route gds own-checks clean FORCE
 
 all: check
 
@@ -107,20 +107,62 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Whole sign-off, outside CI
-signoff: $(BUILD)/flow/done
-	mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+# Layout to GDS
+# flow/run_all.sh takes the placed design through the clock trees, routing,
+# the timing ECO and the final report; its last result is the ECO variant.
+FINAL_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/wcp/eco
+VIEWS_DIR := $(BUILD)/views
 
-$(BUILD)/flow/done: $(STAMPS)/place.sha $(SYNTH_NETLIST)
+$(STAMPS)/finish.sha: $(STAMPS)/place.sha FORCE
+	@$(call hash_inputs,$(STAMPS)/place.sha tools/pnr_flow.mk)
+
+route gds: $(BUILD)/flow/done
+
+$(BUILD)/flow/done: $(STAMPS)/finish.sha $(SYNTH_NETLIST)
 	@if [ ! -x flow/run_all.sh ]; then echo "flow/run_all.sh is missing: the layout can't be built to GDS"; exit 1; fi
 	flow/run_all.sh $(abspath $(SYNTH_NETLIST)) $(abspath $(BUILD)/flow)
 	touch $@
 
 # Hand-off views
-views:
-	@echo "views: not built yet, since the routed layout does not exist"
-	@exit 1
+views: $(VIEWS_DIR)/done
+
+$(VIEWS_DIR)/done: $(BUILD)/flow/done
+	flow/views.sh $(abspath $(BUILD)/flow) $(abspath $(VIEWS_DIR))
+	touch $@
+
+# Own checks beside the sign-off command
+# Each line of scripts/own_checks.txt is one command, run from the project's
+# root with the final layout's files in the environment. A missing list or
+# an empty one fails, as does any command.
+OWN_CHECKS_LIST := scripts/own_checks.txt
+
+own-checks: $(BUILD)/flow/done
+	@if [ ! -s $(OWN_CHECKS_LIST) ]; then echo "own-checks: $(OWN_CHECKS_LIST) lists no check"; exit 1; fi
+	@export WCP_FINAL_DEF=$(abspath $(FINAL_RESULTS))/6_final.def WCP_FINAL_GDS=$(abspath $(FINAL_RESULTS))/6_final.gds \
+	  WCP_FINAL_NETLIST=$(abspath $(FINAL_RESULTS))/6_final.v WCP_FINAL_ODB=$(abspath $(FINAL_RESULTS))/6_final.odb; \
+	passed=0; failed=0; \
+	while IFS= read -r command; do \
+	  [ -n "$$command" ] || continue; \
+	  if bash -c "$$command" </dev/null; then \
+	    passed=$$((passed + 1)); echo "own-checks $$command: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "own-checks $$command: FAILED"; \
+	  fi; \
+	done < $(OWN_CHECKS_LIST); \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Whole sign-off, outside CI
+# RECORD=1 renews runs/signoff.csv. The own checks run even when the command
+# fails, and either failure fails the target.
+SIGNOFF_OUT := $(BUILD)/signoff-full
+
+signoff: views
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) && status=0 || status=$$?; \
+	  echo $$status > $(SIGNOFF_OUT).status
+	$(MAKE) --no-print-directory own-checks
+	@if [ "$$(cat $(SIGNOFF_OUT).status)" != 0 ]; then echo "signoff: the sign-off command failed, see $(SIGNOFF_OUT)"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early

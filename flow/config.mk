@@ -33,8 +33,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export NUM_CORES = 4
 export SKIP_REPORT_METRICS = 1
 
-# Floorplan: die and core come from the sizing script until the outline is frozen
--include $(WCP_WORK)/floorplan.mk
+# Floorplan
+# The outline is fixed since RTL freeze: 52.0% of the frozen netlist's cells
+# and macros over the core, 1.4 tall to 1 wide (run P1).
+export DIE_AREA = 0 0 1447.20 2022.30
+export CORE_AREA = 10.08 11.34 1437.12 2010.96
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(WCP_FLOW)/hooks/fastroute.tcl
@@ -56,12 +59,21 @@ export POST_GLOBAL_PLACE_TCL = $(WCP_FLOW)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(WCP_FLOW)/hooks/pre_legalize.tcl
 
 # Clock tree
+# The kit's fanout limit of 8 binds the tree too. Timing is repaired in our
+# own hook, after the constraints are read again against the built tree.
 export PRE_CTS_TCL = $(WCP_FLOW)/hooks/pre_legalize.tcl
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export WCP_CLOCK_SKEW_BOUND = 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WCP_FLOW)/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(WCP_FLOW)/hooks/pre_global_route.tcl
+
+# Settings that only the installed router takes
+-include $(WCP_ROOT)/tools/pnr_flow.mk
 
 # Finishing: padding sites may hold only the two smallest fill cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -129,7 +129,10 @@ puts "pdn: $strap_vias TopVia1 arrays between the straps"
 
 # SRAM supply pins: a Via4 array wherever a Metal5 strap of the net crosses
 # one of the pin's Metal4 shapes
-set cut_pitch [expr { round(0.41 * $dbu) }]
+# Cuts of an array two rows deep have three neighbours, so they keep the
+# kit's wider spacing for such cuts (0.29 um, Via4 ADJACENTCUTS).
+set cut_spacing 0.29
+set cut_pitch [expr { round((0.19 + $cut_spacing) * $dbu) }]
 set sram_vias 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -155,8 +158,8 @@ foreach inst [$block getInsts] {
           if { $y1 < [$rect yMin] || $y2 > [$rect yMax] || $x2 < [$rect xMax] || $x1 > [$rect xMin] } {
             continue
           }
-          set columns [expr { ([$rect dx] - round(0.1 * $dbu) + round(0.22 * $dbu)) / $cut_pitch }]
-          set via [pdn_via sram_via4_$columns Metal4 Via4 Metal5 0.19 2 $columns 0.22 0.05 0.05]
+          set columns [expr { ([$rect dx] - round(0.1 * $dbu) + round($cut_spacing * $dbu)) / $cut_pitch }]
+          set via [pdn_via sram_via4_$columns Metal4 Via4 Metal5 0.19 2 $columns $cut_spacing 0.05 0.05]
           odb::dbSBox_create [dict get $wires [$net getName]] $via \
             [expr { ([$rect xMin] + [$rect xMax]) / 2 }] [expr { ($y1 + $y2) / 2 }] STRIPE
           incr sram_vias
@@ -205,6 +208,10 @@ set stub_half_width [expr { round(0.36 * $dbu) }]
 set stub_end [expr { round(0.145 * $dbu) }]
 set patch_half_height [expr { round(0.31 * $dbu) }]
 
+# A band that holds a strap of the rail's own net needs no TopVia1 of the
+# stack, since the strap has its own arrays there. The TopVia1 enclosure
+# must also stay on the TopMetal1 strap, which ends at the core's edge.
+set topvia1_reach [expr { round(0.63 * $dbu) }]
 set stacks 0
 foreach net $nets other [lreverse $nets] {
   set name [$net getName]
@@ -214,17 +221,26 @@ foreach net $nets other [lreverse $nets] {
     lassign $box x1 y1 x2 y2
     lappend blocked [expr { ($y1 + $y2) / 2 / $band }]
   }
+  set own {}
+  foreach box [pdn_shapes $net Metal5] {
+    lassign $box x1 y1 x2 y2
+    if { $y2 - $y1 > 2 * $patch_half_height } {
+      lappend own [expr { ($y1 + $y2) / 2 / $band }]
+    }
+  }
   set pins [pdn_shapes $net TopMetal1]
   foreach rail [dict get $rails $name] {
     lassign $rail rail_x1 y rail_x2
     set below [expr { $y / $band }]
     set choices {}
-    foreach candidate [list $below [expr { $below + 1 }] [expr { $below - 1 }] [expr { $below + 2 }]] {
+    for { set candidate [expr { $below - 3 }] } { $candidate <= $below + 4 } { incr candidate } {
       lappend choices [list [expr { abs($y - $candidate * $band) }] $candidate]
     }
     set target ""
     foreach choice [lsort -integer -index 0 $choices] {
-      if { [lindex $choice 1] ni $blocked } {
+      set centre [expr { [lindex $choice 1] * $band }]
+      if { [lindex $choice 1] ni $blocked && $centre - $topvia1_reach >= [$core yMin]
+           && $centre + $topvia1_reach <= [$core yMax] } {
         set target [expr { [lindex $choice 1] * $band }]
         break
       }
@@ -244,8 +260,9 @@ foreach net $nets other [lreverse $nets] {
       odb::dbSBox_create $swire $metal5 [expr { $x - $stub_half_width }] \
         [expr { $target - $patch_half_height }] [expr { $x + $stub_half_width }] \
         [expr { $target + $patch_half_height }] STRIPE
-      foreach via $band_vias {
-        odb::dbSBox_create $swire $via $x $target STRIPE
+      odb::dbSBox_create $swire [lindex $band_vias 0] $x $target STRIPE
+      if { $target / $band ni $own } {
+        odb::dbSBox_create $swire [lindex $band_vias 1] $x $target STRIPE
       }
       incr stacks
     }

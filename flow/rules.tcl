@@ -130,9 +130,10 @@ proc rules_pad_dense_masters { } {
 }
 
 # Clock trunks: every net of a clock tree that reaches no register or macro
-# clock pin, which is also what set_routing_layers -clock limits. The core
-# clock's trunk is among them, and the other clocks' trunks get the same
-# range, which only tightens the rule. Called before global routing.
+# clock pin, which is also what set_routing_layers -clock limits. The trace
+# passes through clock gates, so the trees behind them have trunks too. The
+# core clock's trunk is among them, and the other clocks' trunks get the
+# same range, which only tightens the rule. Called before global routing.
 proc rules_clock_trunk_nets { } {
   set block [ord::get_db_block]
   set queue {}
@@ -158,7 +159,8 @@ proc rules_clock_trunk_nets { } {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if { [$master isBlock] || [$master isSequential] } {
+      set gate [string match *lgcp* [$master getName]]
+      if { [$master isBlock] || ([$master isSequential] && !$gate) } {
         set leaf 1
         continue
       }
@@ -180,6 +182,7 @@ proc rules_clock_trunk_layers { } {
   set_routing_layers -clock $rules_trunk_layers
   set trunk [rules_clock_trunk_nets]
   puts "rules: [llength $trunk] clock trunk nets limited to $rules_trunk_layers"
+  return $trunk
 }
 
 if { [info exists argv0] && [file tail $argv0] eq "rules.tcl" } {

@@ -98,8 +98,9 @@ fi
 
 # Picture, drawn by OpenROAD itself
 if command -v openroad >/dev/null; then
-  WCP_DEF=$results/3_place.def WCP_PICTURE=$WCP_WORK/3_place.png PLATFORM_DIR=$kit \
+  WCP_DEF=$results/3_place.def WCP_PICTURE=$WCP_WORK/3_place.png WCP_RESOLUTION=4.5 WCP_ROUTING=false \
+    PLATFORM_DIR=$kit \
     ADDITIONAL_LEFS="$(config_value ADDITIONAL_LEFS)" QT_QPA_PLATFORM=offscreen \
-    timeout 300 openroad -exit "$root/flow/picture.tcl" >"$WCP_WORK/picture.log" 2>&1 \
+    timeout 300 openroad -exit "$root/flow/picture.tcl" </dev/null >"$WCP_WORK/picture.log" 2>&1 \
     || echo "run_place: no picture, see $WCP_WORK/picture.log" >&2
 fi

@@ -136,8 +136,11 @@ proc scan_stitch { } {
   set die [$block getDieArea]
   set band_height [expr { [$die dy] / $scan_bands + 1 }]
 
+  # The foreign bus flops stand between the other two domains, so that no
+  # chain ends on them: scan_out is timed against clk_core, and clk_fbus is
+  # asynchronous to it.
   set keyed {}
-  set domains {clk_core clk_axi clk_fbus}
+  set domains {clk_core clk_fbus clk_axi}
   foreach inst [$block getInsts] {
     if { ![scan_is_flop $inst] } {
       continue
