@@ -416,7 +416,7 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", nargs="?", default=ROOT / "build/pnr/results/ihp-sg13g2/wcp/base/3_place.def")
+    parser.add_argument("def_file", nargs="?", default=ROOT / "build/flow/results/ihp-sg13g2/wcp/base/3_place.def")
     parser.add_argument("--config", default=ROOT / "flow/config.mk")
     parser.add_argument("--floorplan", help="sizes written by the floorplan step; found beside the DEF's run by default")
     parser.add_argument("--netlist", default=ROOT / "build/synth/wcp.v")

@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RESULTS = ROOT / "build/flow/results/ihp-sg13g2/wcp/base"
+RESULTS = ROOT / "build/flow/results/ihp-sg13g2/wcp/eco"
 KIT = ROOT / "build/kit/ihp-sg13g2"
 
 # Every fourth Metal5 track, index 4j+2 from the die origin, is the chip's

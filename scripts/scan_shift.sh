@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=$(realpath -m "${1:-${WCP_FINAL_NETLIST:-$root/build/flow/results/ihp-sg13g2/wcp/base/6_final.v}}")
+netlist=$(realpath -m "${1:-${WCP_FINAL_NETLIST:-$root/build/flow/results/ihp-sg13g2/wcp/eco/6_final.v}}")
 out=$root/build/own/scan
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 [ -s "$netlist" ] || { echo "scan_shift: missing $netlist" >&2; exit 1; }

@@ -7,7 +7,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set kit $root/build/kit/ihp-sg13g2
-set results $root/build/flow/results/ihp-sg13g2/wcp/base
+set results $root/build/flow/results/ihp-sg13g2/wcp/eco
 if { [info exists ::env(UTILIZATION_DEF)] } {
   set def_file $::env(UTILIZATION_DEF)
 } elseif { [info exists ::env(WCP_FINAL_DEF)] } {
