@@ -7,8 +7,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/synth/wcp.v"
-def = "build/flow/results/ihp-sg13g2/wcp/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/wcp/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/wcp/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/wcp/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,3 +38,18 @@ scheme = "reset"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each asserted and released through a two-flop synchronizer on its own domain's clock"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[60]", "rec_data[61]", "rec_data[62]"]
+reason = "bits 62:60 of every record are 0 by the record format of the interface specification"
