@@ -76,14 +76,16 @@ First review
      - serious
      - Padding sites hold only ``sg13g2_fill_1`` or ``sg13g2_fill_2`` and
        count as empty. The compliance report fails on any other cell there.
-     - DRC in the full sign-off run and the compliance report (not yet run)
+     - DRC in the whole sign-off run (clean), and the compliance report's
+       padding check (clean on the final layout, and seen to fail on a
+       logic cell in a padding site)
    * - 8
      - A Metal1 rail on a reserved Metal5 track can't be joined to TopMetal1
        by a straight stack.
      - serious
      - Jogged stacks through a short Metal4 stub to a free Metal5 band.
-     - Power grid and IR checks of the sign-off run, and the compliance
-       report (not yet run)
+     - Grid and IR checks of the whole sign-off run (0.26% drop), and the
+       compliance report's reserved-track check (clean)
    * - 9
      - The threshold band overlapped tile bank A and the lowest decimator
        SRAM.

@@ -79,9 +79,20 @@ edge.
 Physical
 --------
 
-- The block's supply pins are its TopMetal1 straps. The block draws nothing
-  on TopMetal2, and leaves every fourth Metal5 track free across the whole
-  block for the chip's own nets.
+- The block's supply pins are its TopMetal1 straps, 4 um wide, one pair
+  every 80.64 um. The block draws nothing on TopMetal2, and leaves every
+  fourth Metal5 track free across the whole block for the chip's own nets:
+  with Metal5 tracks at 0.42 um from the die's origin, the free ones are
+  tracks 4j + 2, at y = 0.84 + 1.68j um.
+- The outline is a rectangle of 1,447.20 x 2,022.30 um (2.927 mm2), fixed
+  at RTL freeze.
 - Signals use Metal1 to Metal5. The abstract shows the reserved Metal5 tracks
   and TopMetal2 free of obstructions.
-- The outline is fixed at RTL freeze and is stated in the README.
+
+Hand-off views
+--------------
+
+``make views`` writes the GDS, the LEF abstract (Metal5 blocked only between
+the reserved tracks, TopMetal2 free), Liberty for the slow, typical and fast
+corners, each written in a session of its own, SPEF for each corner, the
+final netlist and both constraint files into ``build/views``.

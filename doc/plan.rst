@@ -263,6 +263,25 @@ Run P1 gave eight chains of 694 or 695 flops with two lockup latches. Clock
 gates are ``sg13g2_slgcp_1`` behind ``wcp_clock_gate`` with the test enable on
 ``scan_en``.
 
+Clock trees
+-----------
+
+Each clock gets its own tree, with clusters of at most eight sinks because
+the kit's Liberty limits fanout to 8. The tree builder's skew is bounded at
+0.3 ns, since without a bound it clocked the SRAMs 0.65 ns ahead of their
+capture registers (run F1). ``clk_axi`` and ``clk_fbus`` have no path from the
+``clk_core`` port inside the block, so their roots are delayed with buffers
+to the mean ``clk_core`` insertion delay: the chip balances the clocks at our
+ports, and shift mode times all three together. The core clock's trunk,
+from the port to the last buffer level and through the clock gates, is
+kept on Metal4 and Metal5 in global and detailed routing.
+
+After the tree the constraints are read again with the tree built, so the
+port budgets count from the mean clock arrival, and timing is repaired at
+both corners. A scripted ECO stage on the routed database repairs what is
+left over four scenes (func and shift at the slow and fast corners), with
+margins of 0.05 ns for setup and 0.08 ns for hold.
+
 Internal interfaces
 -------------------
 

@@ -37,4 +37,42 @@ SRAMs are timed by the kit's Liberty at each corner.
      - not routed
      - 626,365
 
-Records: :doc:`s1_sizing`, :doc:`p1_placement`.
+   * - F1
+     - e427d4b (flow under development)
+     - clock tree and repair
+     - +1.595
+     - 0
+     - +0.100 fast, func; -0.54 shift
+     - not routed
+     - not routed
+     - 
+   * - F2
+     - e427d4b (flow under development)
+     - global and detailed route
+     - 
+     - 
+     - 
+     - 38, then 0
+     - 71,191, then 0
+     - 
+   * - F3
+     - e427d4b (flow under development)
+     - GDS, ECO, whole sign-off
+     - +1.649 (sign-off +1.668)
+     - 0
+     - +0.100 (sign-off +0.091)
+     - 0
+     - 0
+     - 650,827
+   * - F4
+     - e427d4b
+     - GDS, ECO, whole sign-off
+     - +1.760 (sign-off +1.763)
+     - 0
+     - +0.106 (sign-off +0.079)
+     - 0
+     - 0
+     - 651,762
+
+Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
+:doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`.
