@@ -73,6 +73,16 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 651,762
+   * - W1
+     - 58d0415
+     - whole sign-off, SIGNOFF PASS; compliance fails
+     - +1.763
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 651,762
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
-:doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`.
+:doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
+:doc:`w1_signoff`.
