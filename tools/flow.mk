@@ -114,3 +114,8 @@ $(BUILD)/equiv/synth.ok: $(SYNTH_NETLIST)
 $(BUILD)/equiv/placed.ok: $(PLACED_NETLIST)
 	$(call equivalence_job,placed,$(PLACED_NETLIST),)
 	touch $@
+
+# The final netlist, after clock trees, repair and the ECO stage
+$(BUILD)/equiv/final.ok: $(BUILD)/flow/done
+	$(call equivalence_job,final,$(FINAL_RESULTS)/6_final.v,)
+	touch $@
