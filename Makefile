@@ -28,7 +28,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 
 include tools/flow.mk
 
-.PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci check signoff views route gds own-checks clean FORCE
+.PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci check signoff views route gds own-checks equiv-final clean FORCE
 
 all: check
 
@@ -136,6 +136,8 @@ $(VIEWS_DIR)/done: $(BUILD)/flow/done
 # an empty one fails, as does any command.
 OWN_CHECKS_LIST := scripts/own_checks.txt
 
+equiv-final: $(BUILD)/equiv/final.ok
+
 own-checks: $(BUILD)/flow/done
 	@if [ ! -s $(OWN_CHECKS_LIST) ]; then echo "own-checks: $(OWN_CHECKS_LIST) lists no check"; exit 1; fi
 	@export WCP_FINAL_DEF=$(abspath $(FINAL_RESULTS))/6_final.def WCP_FINAL_GDS=$(abspath $(FINAL_RESULTS))/6_final.gds \
@@ -157,7 +159,7 @@ own-checks: $(BUILD)/flow/done
 # fails, and either failure fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff-full
 
-signoff: views
+signoff: views equiv-final
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) && status=0 || status=$$?; \
 	  echo $$status > $(SIGNOFF_OUT).status
