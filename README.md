@@ -41,6 +41,7 @@ figures are recorded in `runs/signoff.csv`.
 | Reader latency | <= 5 cycles | 5 cycles, asserted in every bench run | W1, bench |
 | Port budgets and skew at port registers | specification | pass, port skew 0.148 ns | W1 |
 | DRC (with the extra rules) and LVS | clean | clean | W1 |
+| Final netlist against the RTL | equivalent | proved equivalent (scan held off), and sign-off's equiv and rtl checks pass | W1, `make equiv-final` at caa534d |
 | Coverage | 90% lines and branches | 99.5% lines, 97.5% branches | W1 |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | W1 |
 | Power (workload, typical corner) | none | 55.6 mW | W1 |
