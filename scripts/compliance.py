@@ -168,29 +168,79 @@ def check_database(args, out, rules, report, figures):
                   f"{facts['OBSTRUCTIONS_CHECKED_LAYERS'][0]}")
 
     report.append("Core clock trunk (clk_core port to the last buffer level)")
+    report.append("  A pin stack (Via1, Via2 and Via3 straight above a cell's Metal1 pin, their enclosures and "
+                  "minimum-area patches on Metal2 and Metal3 at the stack) is the pin's connection. Every other "
+                  "shape of a trunk net below Metal4 is trunk wire.")
     trunk = int(facts["TRUNK_NETS"][0])
     figures["compliance_trunk_nets"] = trunk
     figures["compliance_leaf_nets"] = int(facts["LEAF_NETS"][0])
+    ports = facts.get("TRUNK_PORT_LAYER", [])
+    if not ports:
+        raise Failure("the clk_core port has no pin shape")
+    for entry in ports:
+        layer, *box = entry.split()
+        x1, y1, x2, y2 = (int(value) / 1000 for value in box)
+        verdict = "" if layer in TRUNK_LAYERS else "MISS "
+        report.append(f"  {verdict}port clk_core on {layer} at ({x1:.3f} {y1:.3f}) ({x2:.3f} {y2:.3f})")
+        if verdict:
+            misses += 1
+    figures["compliance_trunk_port_layer"] = ports[0].split()[0]
+
+    by_net = {}
     by_layer = {}
-    off_layer = {}
     for entry in facts.get("TRUNK_WIRE", []):
         net, layer, length = entry.rsplit(" ", 2)
+        by_net.setdefault(net, {})[layer] = int(length)
         by_layer[layer] = by_layer.get(layer, 0) + int(length)
-        if layer not in TRUNK_LAYERS and int(length) > 0:
-            off_layer.setdefault(net, []).append(f"{layer} {int(length) / 1000:.2f} um")
-    for layer, length in sorted(by_layer.items()):
-        figures[f"compliance_trunk_wire_{layer}_um"] = f"{length / 1000:.2f}"
-    figures["compliance_trunk_wire_off_layers_um"] = \
-        f"{sum(v for k, v in by_layer.items() if k not in TRUNK_LAYERS) / 1000:.2f}"
-    figures["compliance_trunk_nets_off_layers"] = len(off_layer)
-    for net, pieces in off_layer.items():
-        report.append(f"  MISS trunk net {net}: {', '.join(pieces)}")
-    misses += len(off_layer)
+    first = by_net.get("clk_core")
+    if first is None:
+        raise Failure("the clk_core port net has no wire")
+    report.append("  first wire, net clk_core: " + ", ".join(
+        f"{layer} {length / 1000:.2f} um" for layer, length in sorted(first.items())))
+
+    pieces = []
+    for entry in facts.get("TRUNK_PIECE", []):
+        net, layer, length, x1, y1, x2, y2, pin = entry.split()
+        pieces.append((int(length), net, layer, pin, int(x1), int(y1), int(x2), int(y2)))
+    off_layer = {}
+    for length, net, layer, *_ in pieces:
+        off_layer[layer] = off_layer.get(layer, 0) + length
+    stacks = int(facts["TRUNK_STACKS"][0])
+    partial = facts.get("TRUNK_PARTIAL_STACK", [])
+    figures["compliance_trunk_pin_stacks"] = stacks
+    figures["compliance_trunk_partial_stacks"] = len(partial)
+    for layer in ("Metal1", "Metal2", "Metal3"):
+        figures[f"compliance_trunk_wire_{layer}_um"] = f"{off_layer.get(layer, 0) / 1000:.3f}"
+    vias = sum(1 for piece in pieces if piece[2].startswith("Via"))
+    figures["compliance_trunk_vias_off_stack"] = vias
+    total = sum(length for length, _, layer, *_ in pieces if layer.startswith("Metal"))
+    figures["compliance_trunk_wire_off_layers_um"] = f"{total / 1000:.3f}"
+    nets_off = sorted({piece[1] for piece in pieces})
+    figures["compliance_trunk_nets_off_layers"] = len(nets_off)
+    report.append(f"  {trunk} trunk nets, {stacks} pin stacks, {len(partial)} pin stacks stopping below Metal4, "
+                  f"{vias} vias below Metal4 off the stacks")
+    report.append("  trunk wire below Metal4: " + ", ".join(
+        f"{layer} {off_layer.get(layer, 0) / 1000:.3f} um" for layer in ("Metal1", "Metal2", "Metal3")))
+    for length, net, layer, pin, x1, y1, x2, y2 in sorted(pieces, key=lambda piece: -piece[0])[:10]:
+        report.append(f"  MISS trunk piece {net} {layer} {length / 1000:.3f} um at ({x1 / 1000:.3f} {y1 / 1000:.3f}) "
+                      f"({x2 / 1000:.3f} {y2 / 1000:.3f}) near {pin}")
+    if len(pieces) > 10:
+        report.append(f"  ... {len(pieces) - 10} more pieces")
+    misses += len(pieces)
     unrouted = facts.get("TRUNK_UNROUTED", [])
     figures["compliance_trunk_unrouted_nets"] = len(unrouted)
     if unrouted:
         report.append(f"  MISS {len(unrouted)} trunk nets carry no routing, first {unrouted[0]}")
         misses += len(unrouted)
+    if stacks == 0:
+        report.append("  MISS no pin stack found, so the trunk's pins were not read")
+        misses += 1
+    report.append("  Wire of every trunk net by layer (um):")
+    for net in sorted(by_net):
+        report.append(f"    {net}: " + ", ".join(
+            f"{layer} {length / 1000:.2f}" for layer, length in sorted(by_net[net].items())))
+    for layer, length in sorted(by_layer.items()):
+        figures[f"compliance_trunk_total_{layer}_um"] = f"{length / 1000:.2f}"
 
     report.append("Padding of masters with five or more signal pins")
     figures["compliance_padded_instances"] = int(facts["PADDED_INSTANCES"][0])

@@ -52,8 +52,6 @@ proc put_via { kind owner via x y } {
 }
 
 # Signal and clock wiring
-# Wire length per layer of each net goes to a dictionary for the trunk check.
-set wire_length [dict create]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { $wire eq "NULL" } {
@@ -78,10 +76,6 @@ foreach net [$block getNets] {
       }
       set layer [[$shape getTechLayer] getName]
       put_shape wire $name $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-      set length [expr { [$shape isSegment] ? [$shape getLength] : 0 }]
-      dict update wire_length $name layers {
-        dict incr layers $layer $length
-      }
     }
   }
 }
@@ -171,6 +165,25 @@ dict for {master_name count} $masters_with_shapes {
 }
 close $shapes
 
+# Cell pin nearest to a point, for the listing
+proc nearest_pin { pins x y } {
+  set best "-"
+  set best_distance ""
+  foreach pin $pins {
+    foreach box [lindex $pin 1] {
+      lassign $box x1 y1 x2 y2
+      set dx [expr { max($x1 - $x, 0, $x - $x2) }]
+      set dy [expr { max($y1 - $y, 0, $y - $y2) }]
+      set distance [expr { $dx + $dy }]
+      if { $best_distance eq "" || $distance < $best_distance } {
+        set best [lindex $pin 0]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 # Core clock trunk
 # Sinks are the register, latch and SRAM clock pins that the timer knows.
 # The trace passes through every other cell, clock gates included, and a
@@ -191,7 +204,7 @@ if { $port eq "NULL" || [$port getNet] eq "NULL" } {
 }
 set queue [list [$port getNet]]
 set seen [dict create]
-set trunk_nets 0
+set trunk {}
 set leaf_nets 0
 while { [llength $queue] } {
   set queue [lassign $queue net]
@@ -222,17 +235,171 @@ while { [llength $queue] } {
   }
   if { $leaf } {
     incr leaf_nets
-    continue
+  } else {
+    lappend trunk $net
   }
-  incr trunk_nets
-  if { ![dict exists $wire_length $name] } {
+}
+set trunk_nets [llength $trunk]
+
+# Port of the trunk and the layers of its first wire
+foreach bpin [$port getBPins] {
+  foreach box [$bpin getBoxes] {
+    puts $facts "TRUNK_PORT_LAYER [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+
+# Metal1 shapes of each cell pin, placed
+proc pin_boxes { iterm } {
+  set boxes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if { [$layer getName] eq "Metal1" } {
+      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc inside { x y box } {
+  lassign $box x1 y1 x2 y2
+  return [expr { $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 }]
+}
+
+# Pin stacks and trunk wire
+# A pin stack is a Via1 whose cut centre lies on a Metal1 pin of the net,
+# with Via2 and Via3 at the same point, their enclosures, and patches on
+# Metal2 or Metal3 no larger than the layer's minimum area that touch the
+# stack. Every other shape of a trunk net below Metal4 is trunk wire.
+set tech [[ord::get_db] getTech]
+set patch_reach [expr { round(0.3 * $dbu) }]
+foreach layer_name {Metal2 Metal3} {
+  set min_area($layer_name) [expr { round([[$tech findLayer $layer_name] getArea] * $dbu * $dbu) }]
+}
+set stacks 0
+set partial_stacks 0
+foreach net $trunk {
+  set name [$net getName]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [pin_boxes $iterm]]
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
     puts $facts "TRUNK_UNROUTED $name"
     continue
   }
-  dict for {layer length} [dict get $wire_length $name] {
+  set vias {}
+  set others {}
+  set length_by_layer [dict create]
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while { [$iterator getNextPath $path] } {
+    while { [$iterator getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        set via_name [expr { $via eq "NULL" ? [[$shape getVia] getName] : [$via getName] }]
+        set cut ""
+        foreach box [expr { $via eq "NULL" ? [[$shape getVia] getBoxes] : [$via getBoxes] }] {
+          set layer [$box getTechLayer]
+          if { $layer ne "NULL" && [$layer getType] eq "CUT" } {
+            set cut [$layer getName]
+          }
+        }
+        lappend vias [list $cut [$point getX] [$point getY] $via_name]
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      set length [expr { [$shape isSegment] ? [$shape getLength] : 0 }]
+      dict incr length_by_layer $layer $length
+      if { $layer ni {Metal4 Metal5} } {
+        lappend others [list $layer [$shape isSegment] $length [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  dict for {layer length} $length_by_layer {
     puts $facts "TRUNK_WIRE $name $layer $length"
   }
+
+  # Stack points: Via1 on a pin, then Via2 and Via3 at the same point
+  set stack_points {}
+  set stacked_vias [dict create]
+  set via_points [dict create]
+  foreach entry $vias {
+    dict set via_points [join [lrange $entry 0 2]] 1
+  }
+  foreach entry $vias {
+    lassign $entry cut x y
+    if { $cut ne "Via1" } {
+      continue
+    }
+    set owner ""
+    foreach pin $pins {
+      foreach box [lindex $pin 1] {
+        if { [inside $x $y $box] } {
+          set owner [lindex $pin 0]
+        }
+      }
+    }
+    if { $owner eq "" } {
+      continue
+    }
+    set levels {Via1}
+    foreach upper {Via2 Via3} {
+      if { [dict exists $via_points "$upper $x $y"] } {
+        lappend levels $upper
+      } else {
+        break
+      }
+    }
+    foreach level $levels {
+      dict set stacked_vias "$level $x $y" 1
+    }
+    lappend stack_points [list $x $y $owner]
+    if { [llength $levels] == 3 } {
+      incr stacks
+    } else {
+      incr partial_stacks
+      puts $facts "TRUNK_PARTIAL_STACK $name $owner $x $y [join $levels -]"
+    }
+  }
+
+  # Everything off the stacks, with the nearest pin for the listing
+  foreach entry $vias {
+    lassign $entry cut x y via_name
+    if { $cut ni {Via1 Via2 Via3} || [dict exists $stacked_vias "$cut $x $y"] } {
+      continue
+    }
+    puts $facts "TRUNK_PIECE $name $cut 0 $x $y $x $y [nearest_pin $pins $x $y]"
+  }
+  foreach entry $others {
+    lassign $entry layer is_segment length x1 y1 x2 y2
+    if { $layer in {Metal2 Metal3} && !$is_segment } {
+      set patch 0
+      foreach point $stack_points {
+        lassign $point x y
+        if { $x1 <= $x + $patch_reach && $x2 >= $x - $patch_reach && $y1 <= $y + $patch_reach && $y2 >= $y - $patch_reach
+             && ($x2 - $x1) * ($y2 - $y1) <= $min_area($layer) } {
+          set patch 1
+        }
+      }
+      if { $patch } {
+        continue
+      }
+    }
+    if { !$is_segment } {
+      set length [expr { max($x2 - $x1, $y2 - $y1) }]
+    }
+    set center_x [expr { ($x1 + $x2) / 2 }]
+    set center_y [expr { ($y1 + $y2) / 2 }]
+    puts $facts "TRUNK_PIECE $name $layer $length $x1 $y1 $x2 $y2 [nearest_pin $pins $center_x $center_y]"
+  }
 }
+puts $facts "TRUNK_STACKS $stacks"
+puts $facts "TRUNK_PARTIAL_STACKS $partial_stacks"
 puts $facts "TRUNK_NETS $trunk_nets"
 puts $facts "LEAF_NETS $leaf_nets"
 
