@@ -9,3 +9,9 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
 
 # Clock trunk layers in detailed routing, sourced by the global route hook
 export WCP_ROUTER_HOOK = $(WCP_ROOT)/tools/router_trunk.tcl
+
+# Clock trunk nets first in detailed routing, sourced by the detailed route hook
+export WCP_ROUTER_DETAIL_HOOK = $(WCP_ROOT)/tools/router_first_nets.tcl
+
+# Rule check of the patched layout before it is saved
+export WCP_ROUTER_CHECK = $(WCP_ROOT)/tools/router_check.tcl
