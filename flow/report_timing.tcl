@@ -46,6 +46,47 @@ foreach check {setup hold} delay {max min} {
   report_checks -path_delay $delay -group_path_count 1 -format full_clock_expanded -fields {fanout cap slew}
 }
 
+# SRAM read paths by macro type, and buffers between SRAM outputs and their
+# capture registers
+set block [ord::get_db_block]
+set sram_masters {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $sram_masters } {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
+foreach master [lsort $sram_masters] {
+  set macros [get_cells -filter "ref_name == $master" *]
+  foreach corner {slow fast} delay {max min} {
+    set path [lindex [find_timing_paths -from $macros -path_delay $delay -scenes $corner -sort_by_slack] 0]
+    if { $path eq "" } {
+      puts "sram $mode $master $corner $delay: no timed read path"
+      continue
+    }
+    set stages [llength [get_property $path points]]
+    puts [format "sram %-5s %-32s %-4s %-3s slack %7.3f ns  %s -> %s, %d points" $mode $master $corner $delay \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] $stages]
+  }
+}
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if { ![$load isOutputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]] } {
+        incr output_buffers
+      }
+    }
+  }
+}
+puts "sram $mode buffers on SRAM outputs: $output_buffers"
+
 # Limits
 foreach kind {max_slew max_capacitance max_fanout} {
   with_output_to_variable text { report_check_types -$kind -violators }

@@ -65,7 +65,7 @@ stage_inputs=(
   "2_1_floorplan.odb:$root/flow/hooks/fastroute.tcl"
   "2_2_floorplan_macro.odb:$root/flow/macros.tcl $root/flow/pins.tcl $root/flow/rules.tcl $root/flow/scan.tcl $root/flow/hooks/post_macro_place.tcl"
   "2_4_floorplan_pdn.odb:$root/flow/pdn.tcl"
-  "3_3_place_gp.odb:$root/flow/hooks/post_global_place.tcl"
+  "3_3_place_gp.odb:$root/flow/hooks/post_global_place.tcl $root/flow/sram_registers.tcl"
   "3_5_place_dp.odb:$root/flow/hooks/pre_legalize.tcl"
 )
 stale=0
