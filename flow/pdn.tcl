@@ -97,6 +97,22 @@ foreach net $nets offset [list 0 [expr { $step / 2 }]] {
       [$core xMax] [expr { $y + $strap_half }] STRIPE
   }
 }
+# The core clock's Metal5 port must keep clear of the straps
+set clock_port [$block findBTerm clk_core]
+foreach bpin [$clock_port getBPins] {
+  foreach box [$bpin getBoxes] {
+    if { [[$box getTechLayer] getName] ne "Metal5" } {
+      continue
+    }
+    foreach strap [concat [pdn_shapes [$block findNet VDD] Metal5] [pdn_shapes [$block findNet VSS] Metal5]] {
+      lassign $strap x1 y1 x2 y2
+      if { [$box yMin] < $y2 + $dbu && [$box yMax] > $y1 - $dbu } {
+        utl::error FLW 951 "the clk_core port at y [expr { double([$box yMin]) / $dbu }] lies within 1 um of a Metal5 strap"
+      }
+    }
+  }
+}
+
 set topmetal1 [$tech findLayer TopMetal1]
 set pin_half [expr { round($pin_width * $dbu / 2) }]
 set step [expr { round($pin_pitch * $dbu) }]

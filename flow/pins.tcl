@@ -61,7 +61,15 @@ proc pins_row { names edge center pitch layers } {
 
 # West: beamformer stream below the gain SRAM, core clock and reset at mid height
 pins_row [pins_matching {^bf_}] west $front_end_y 5.04 Metal3
-pins_row {clk_core rst_core_n} west $threshold_y 5.04 Metal3
+
+# The core clock enters on Metal5, since its trunk may use only Metal4 and
+# Metal5 from the port on. Its track is a band centre (index 4j, never a
+# reserved one) midway between two of the grid's Metal5 straps, which stand
+# every 20.16 um from 13.44 um; the grid script checks the clearance.
+set clock_y [expr { 13.44 + 10.08 + round(($threshold_y - 23.52) / 20.16) * 20.16 }]
+place_pin -pin_name clk_core -layer Metal5 -location [list 0 $clock_y] -pin_size {0.72 0.20} -force_to_die_boundary
+lappend ::placed clk_core
+pins_row rst_core_n west [expr { $clock_y - 5.04 }] 5.04 Metal3
 
 # East: record stream beside the packer
 pins_row [pins_matching {^rec_}] east $east_column_y 5.04 Metal3
