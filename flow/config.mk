@@ -71,6 +71,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(WCP_FLOW)/hooks/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(WCP_FLOW)/hooks/pre_detail_route.tcl
 
 # Settings that only the installed router takes
 -include $(WCP_ROOT)/tools/pnr_flow.mk

@@ -69,5 +69,5 @@ if { $misses } {
 }
 
 set_mode func
-write_db $::env(WCP_ECO)/6_1_fill.odb
+write_db $::env(WCP_ECO)/6_0_timing.odb
 write_sdc $::env(WCP_ECO)/6_1_fill.sdc

@@ -42,9 +42,9 @@ run_tool() {
 
 # Restart from the first stage whose scripts changed
 stage_inputs=(
-  "4_1_cts.odb:$results/3_place.odb $root/flow/hooks/post_cts.tcl $root/tools/pnr_flow.mk $config"
+  "4_1_cts.odb:$results/3_place.odb $root/flow/hooks/post_cts.tcl $root/flow/trunk_stacks.tcl $root/tools/pnr_flow.mk $config"
   "5_1_grt.odb:$root/flow/hooks/pre_global_route.tcl $root/flow/rules.tcl"
-  "5_2_route.odb:"
+  "5_2_route.odb:$root/flow/hooks/pre_detail_route.tcl $root/flow/trunk_stacks.tcl"
   "5_3_fillcell.odb:"
   "6_1_fill.odb:"
 )
@@ -70,7 +70,7 @@ grep -E "^(clocks|rules):|ERROR" "$WCP_WORK/finish.log" || true
 # variant, so that the final report and the GDS follow from it
 slow_libs=$(config_value SLOW_LIB_FILES)
 fast_libs=$(config_value FAST_LIB_FILES)
-if newer "$eco/6_1_fill.odb" "$results/6_final.odb" "$root/flow/eco.tcl" "$root/flow/rules.tcl" \
+if newer "$eco/6_0_timing.odb" "$results/6_final.odb" "$root/flow/eco.tcl" "$root/flow/rules.tcl" \
      "$root/flow/hooks/pre_global_route.tcl" "$root/constraints/wcp_func.sdc" \
      "$root/constraints/wcp_shift.sdc"; then
   mkdir -p "$eco" "$WCP_WORK/logs/ihp-sg13g2/wcp/eco"
@@ -80,6 +80,29 @@ if newer "$eco/6_1_fill.odb" "$results/6_final.odb" "$root/flow/eco.tcl" "$root/
     FILL_CELLS="$(config_value FILL_CELLS)" \
     run_tool "$WCP_WORK/logs/ihp-sg13g2/wcp/eco/eco.log" "$root/flow/eco.tcl"
   grep "^eco:" "$WCP_WORK/logs/ihp-sg13g2/wcp/eco/eco.log"
+fi
+# Clock trunk pin stacks patched on the routed layout, as the last change to
+# its wiring. Nets taken up to make room are routed again, which can move a
+# trunk's wire, so the patch repeats until it finds nothing to do.
+trunk=$WCP_WORK/trunk
+if newer "$eco/6_1_fill.odb" "$eco/6_0_timing.odb" "$root/flow/trunk_export.tcl" "$root/flow/trunk_patch.py" \
+     "$root/flow/trunk_import.tcl"; then
+  rm -rf "$trunk"
+  mkdir -p "$trunk"
+  WCP_DB=$eco/6_0_timing.odb WCP_SDC_FUNC=$root/constraints/wcp_func.sdc WCP_FLOW=$root/flow WCP_TRUNK=$trunk \
+    SLOW_LIB_FILES="$slow_libs" run_tool "$trunk/export.log" "$root/flow/trunk_export.tcl"
+  for round in 1 2 3 4; do
+    python3 "$root/flow/trunk_patch.py" --def "$trunk/trunk_routed.def" --pins "$trunk/trunk_pins.txt" \
+      --tech "$kit/lef/sg13g2_tech.lef" --out "$trunk/trunk_patched.def" --reroute "$trunk/trunk_reroute.txt" \
+      >"$trunk/patch_$round.log" || { echo "run_all: the trunk patch failed, see $trunk/patch_$round.log" >&2; exit 1; }
+    grep -v "^trunk: left" "$trunk/patch_$round.log"
+    grep -q "^trunk: .* 0 patched," "$trunk/patch_$round.log" && [ $round -gt 1 ] && break
+    MIN_ROUTING_LAYER=$(config_value MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(config_value MAX_ROUTING_LAYER) \
+      WCP_FLOW=$root/flow WCP_TRUNK=$trunk PLATFORM_DIR=$kit ADDITIONAL_LEFS="$(config_value ADDITIONAL_LEFS)" \
+      WCP_ROUTER_CHECK="$(config_value WCP_ROUTER_CHECK)" run_tool "$trunk/import_$round.log" "$root/flow/trunk_import.tcl"
+    grep "^trunk:" "$trunk/import_$round.log"
+  done
+  cp "$trunk/trunk_patched.odb" "$eco/6_1_fill.odb"
 fi
 if newer "$eco/6_final.gds" "$eco/6_1_fill.odb"; then
   set +e

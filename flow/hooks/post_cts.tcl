@@ -30,8 +30,39 @@ proc delay_clock_root { clock reference } {
 delay_clock_root clk_axi clk_core
 delay_clock_root clk_fbus clk_core
 
+# Root of the core clock tree beside its port, so that the trunk's first wire
+# stays on Metal5 and Metal4
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk_core]
+set clock_root ""
+foreach iterm [[$clock_port getNet] getITerms] {
+  if { [$iterm isInputSignal] } {
+    set clock_root [$iterm getInst]
+  }
+}
+if { $clock_root eq "" } {
+  utl::error FLW 961 "clk_core drives no cell"
+}
+set port_box [$clock_port getBBox]
+$clock_root setLocation [[$block getCoreArea] xMin] [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]
+$clock_root setPlacementStatus PLACED
+
 source $::env(WCP_FLOW)/rules.tcl
 rules_pad_dense_masters
 repair_timing_helper
 detailed_placement
+
+# Trunk cells clear of the grid's stacks, so that each trunk pin can be
+# reached straight from Metal4
+source $::env(WCP_FLOW)/trunk_stacks.tcl
+if { [trunk_legalize_cells [rules_clock_trunk_nets]] } {
+  detailed_placement
+}
 check_placement -verbose
+
+$clock_root setPlacementStatus FIRM
+set root_box [$clock_root getBBox]
+puts [format "clocks: root %s of clk_core at (%.2f %.2f) um, %.2f um from its port" [$clock_root getName] \
+  [expr { double([$root_box xMin]) / [$block getDbUnitsPerMicron] }] \
+  [expr { double([$root_box yMin]) / [$block getDbUnitsPerMicron] }] \
+  [expr { double([$root_box xMin] - [$port_box xMax] + abs([$root_box yMin] - [$port_box yMin])) / [$block getDbUnitsPerMicron] }]]

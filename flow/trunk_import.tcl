@@ -1,0 +1,38 @@
+# Routed wcp read back from the patched DEF, the nets taken up for the pin
+# stacks routed again around the untouched trunks, then checked and saved
+
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(WCP_TRUNK)/trunk_patched.def
+set block [ord::get_db_block]
+
+set listing [open $::env(WCP_TRUNK)/trunk_reroute.txt]
+set reroute [split [string trim [read $listing]] \n]
+close $listing
+if { [llength $reroute] } {
+  set listing [open $::env(WCP_TRUNK)/trunk_pins.txt]
+  set trunk {}
+  foreach line [split [read $listing] \n] {
+    if { [lindex $line 0] eq "NET" } {
+      lappend trunk [$block findNet [lindex $line 1]]
+    }
+  }
+  close $listing
+  set_dont_touch [get_nets [lmap net $trunk { $net getName }]]
+  source $::env(WCP_FLOW)/hooks/fastroute.tcl
+  global_route
+  detailed_route -output_drc $::env(WCP_TRUNK)/reroute_drc.rpt -droute_end_iter 64 -verbose 1
+  unset_dont_touch [get_nets [lmap net $trunk { $net getName }]]
+  puts "trunk: [llength $reroute] nets routed again"
+}
+
+# Rule check of the router, from the tools' layer
+source $::env(WCP_ROUTER_CHECK)
+if { $::router_violations } {
+  utl::error FLW 971 "the patched layout has $::router_violations routing violations, see $::env(WCP_TRUNK)"
+}
+write_db $::env(WCP_TRUNK)/trunk_patched.odb
+write_def $::env(WCP_TRUNK)/trunk_routed.def

@@ -1,0 +1,674 @@
+#!/usr/bin/env python3
+"""Pin stacks of the clock trunks on the routed wcp, patched in its DEF.
+
+The router reaches a trunk pin on Metal2 or Metal3 wherever the Metal4 track
+it chose for the trunk lies beside the pin, because it will not step across
+tracks on Metal4. We take those steps up to Metal4: every pin of a trunk net
+gets Via1, Via2 and Via3 straight above the point where the router entered
+it, the net's Metal2 and Metal3 wire off those stacks is removed, and the
+stacks are joined to where that wire reached Metal4 by Metal4 jogs. A jog or
+a patch that would come within spacing of another net is not drawn, and that
+net keeps its wire and is listed.
+"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+LOWER = ("Metal1", "Metal2", "Metal3")
+CHECKED = ("Metal2", "Metal3", "Metal4")
+SPACING = 210
+BUCKET = 4000
+# Signal nets that may be taken up and routed again to make room for a stack
+RIP_LIMIT = 60
+
+
+class PatchError(Exception):
+    pass
+
+
+# Technology: wire widths, minimum areas and via boxes
+
+def read_tech(path):
+    text = open(path).read()
+    widths = {}
+    areas = {}
+    for name, body in re.findall(r"^LAYER (\S+)\s*$(.*?)^END \1", text, re.S | re.M):
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+        area = re.search(r"^\s*AREA\s+([\d.]+)\s*;", body, re.M)
+        if width:
+            widths[name] = round(float(width.group(1)) * 1000)
+        if area:
+            areas[name] = round(float(area.group(1)) * 1e6)
+    vias = {}
+    for name, body in re.findall(r"^Via\s+(\S+)\s+DEFAULT(.*?)^\s*END \1", text, re.S | re.M | re.I):
+        vias[name] = via_boxes(body)
+    return widths, areas, vias
+
+
+def via_boxes(body):
+    boxes = []
+    layer = None
+    for line in body.splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and layer:
+            x1, y1, x2, y2 = (round(float(value) * 1000) for value in words[1:5])
+            boxes.append((layer, x1, y1, x2, y2))
+    return boxes
+
+
+def read_def_vias(lines, vias):
+    inside = False
+    entry = ""
+    for line in lines:
+        if line.startswith("VIAS "):
+            inside = True
+            continue
+        if line.startswith("END VIAS"):
+            break
+        if not inside:
+            continue
+        entry += " " + line.strip()
+        if entry.rstrip().endswith(";"):
+            words = entry.split()
+            name = words[1]
+            boxes = []
+            for layer, x1, y1, x2, y2 in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+                boxes.append((layer, int(x1), int(y1), int(x2), int(y2)))
+            if "VIARULE" in entry:
+                raise PatchError(f"via {name} is written as a via rule, which this script does not read")
+            vias[name] = boxes
+            entry = ""
+
+
+# Routing statements
+
+def parse_statement(text, widths, rule_width):
+    """Elements of one routed statement: segments, vias and patches."""
+    tokens = text.replace("(", " ( ").replace(")", " ) ").split()
+    layer = tokens[0]
+    position = 1
+    taper = False
+    if position < len(tokens) and tokens[position] == "TAPER":
+        taper = True
+        position += 1
+    elif position < len(tokens) and tokens[position] == "TAPERRULE":
+        raise PatchError(f"TAPERRULE in '{text}'")
+    width = widths.get(layer, 0) if taper or rule_width is None else rule_width.get(layer, widths.get(layer, 0))
+    elements = []
+    last = None
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "(":
+            closing = tokens.index(")", position)
+            values = tokens[position + 1:closing]
+            if len(values) != 2:
+                raise PatchError(f"point with an extension in '{text}'")
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            if last is not None:
+                elements.append(("segment", layer, last, (x, y), taper, width))
+            last = (x, y)
+            position = closing + 1
+        elif token == "RECT":
+            values = [int(value) for value in tokens[position + 2:position + 6]]
+            elements.append(("rect", layer, last, tuple(values), taper))
+            position += 7
+        elif token in ("MASK", "VIRTUAL", "STYLE"):
+            raise PatchError(f"{token} in '{text}'")
+        else:
+            elements.append(("via", layer, last, token))
+            position += 1
+    return elements
+
+
+def element_text(element):
+    kind, layer, point = element[:3]
+    if kind == "segment":
+        taper = " TAPER" if element[4] else ""
+        (x1, y1), (x2, y2) = element[2], element[3]
+        return f"{layer}{taper} ( {x1} {y1} ) ( {x2} {y2} )"
+    if kind == "rect":
+        taper = " TAPER" if element[4] else ""
+        return f"{layer}{taper} ( {point[0]} {point[1]} ) RECT ( {' '.join(str(v) for v in element[3])} )"
+    return f"{layer} ( {point[0]} {point[1]} ) {element[3]}"
+
+
+def segment_box(start, end, width):
+    half = width // 2
+    return (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+            max(start[0], end[0]) + half, max(start[1], end[1]) + half)
+
+
+def element_boxes(element, vias):
+    kind = element[0]
+    if kind == "segment":
+        return [(element[1], *segment_box(element[2], element[3], element[5]))]
+    if kind == "rect":
+        x, y = element[2]
+        x1, y1, x2, y2 = element[3]
+        return [(element[1], x + x1, y + y1, x + x2, y + y2)]
+    x, y = element[2]
+    if element[3] not in vias:
+        raise PatchError(f"unknown via {element[3]}")
+    return [(layer, x + x1, y + y1, x + x2, y + y2) for layer, x1, y1, x2, y2 in vias[element[3]]]
+
+
+def via_cut(name, vias):
+    for layer, *_ in vias[name]:
+        if layer.startswith("Via"):
+            return layer
+    return None
+
+
+# Spatial index of everything on Metal2 to Metal4
+
+class Index:
+    def __init__(self):
+        self.cells = defaultdict(list)
+        self.ripped = set()
+
+    def add(self, owner, layer, box):
+        if layer not in CHECKED:
+            return
+        x1, y1, x2, y2 = box
+        for gx in range(x1 // BUCKET, x2 // BUCKET + 1):
+            for gy in range(y1 // BUCKET, y2 // BUCKET + 1):
+                self.cells[(layer, gx, gy)].append((owner, box))
+
+    def clash(self, owner, layer, box, spacing=SPACING):
+        x1, y1, x2, y2 = box
+        for gx in range((x1 - spacing) // BUCKET, (x2 + spacing) // BUCKET + 1):
+            for gy in range((y1 - spacing) // BUCKET, (y2 + spacing) // BUCKET + 1):
+                for other, (ox1, oy1, ox2, oy2) in self.cells.get((layer, gx, gy), ()):
+                    if other == owner or other in self.ripped:
+                        continue
+                    if x1 < ox2 + spacing and ox1 < x2 + spacing and y1 < oy2 + spacing and oy1 < y2 + spacing:
+                        return other
+        return None
+
+
+# DEF sections
+
+def split_entries(lines, section):
+    """(first line index, last line index, text) of each entry of a section."""
+    entries = []
+    start = None
+    inside = False
+    for number, line in enumerate(lines):
+        if line.startswith(section + " "):
+            inside = True
+            continue
+        if line.startswith("END " + section):
+            break
+        if not inside:
+            continue
+        if start is None and line.strip().startswith("- "):
+            start = number
+        if start is not None and line.rstrip().endswith(";"):
+            entries.append((start, number, " ".join(part.strip() for part in lines[start:number + 1])))
+            start = None
+    return entries
+
+
+def net_routing(text):
+    """Name, header and routed statements of a NETS entry."""
+    name = text.split()[1]
+    match = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) ", text)
+    if not match:
+        return name, text.rstrip(" ;"), []
+    if match.group(1) != "ROUTED":
+        raise PatchError(f"net {name} has {match.group(1)} wiring")
+    header = text[:match.start()].rstrip()
+    body = text[match.end():].rstrip().rstrip(";").strip()
+    return name, header, [part.strip() for part in re.split(r"\s+NEW\s+", body)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_in", required=True)
+    parser.add_argument("--pins", required=True, help="trunk nets and the Metal1 shapes of their pins")
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--reroute", required=True, help="nets taken up, to be routed again")
+    args = parser.parse_args()
+
+    widths, areas, vias = read_tech(args.tech)
+    lines = open(args.def_in).read().split("\n")
+    read_def_vias(lines, vias)
+
+    trunk = {}
+    with open(args.pins) as listing:
+        for line in listing:
+            words = line.split()
+            if words and words[0] == "NET":
+                trunk[words[1]] = []
+            elif words and words[0] == "PIN":
+                trunk[words[1]].append((words[2], *map(int, words[3:7])))
+    if not trunk:
+        raise PatchError(f"{args.pins} names no trunk net")
+
+    rules = {}
+    for _, _, text in split_entries(lines, "NONDEFAULTRULES"):
+        name = text.split()[1]
+        rules[name] = {layer: int(width) for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", text)}
+
+    # Everything on Metal2 to Metal4, by owner
+    index = Index()
+    nets = {}
+    for first, last, text in split_entries(lines, "NETS"):
+        name, header, statements = net_routing(text)
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", header)
+        rule_width = rules.get(rule.group(1)) if rule else None
+        elements = []
+        for statement in statements:
+            elements += parse_statement(statement, widths, rule_width)
+        for element in elements:
+            for layer, *box in element_boxes(element, vias):
+                index.add(name, layer, tuple(box))
+        nets[name] = (first, last, header, elements)
+    for _, _, text in split_entries(lines, "SPECIALNETS"):
+        name = text.split()[1]
+        for statement in re.split(r"\s+(?:\+ ROUTED|NEW)\s+", text)[1:]:
+            words = statement.replace(";", " ").split()
+            layer, width = words[0], int(words[1])
+            points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", statement)]
+            via = words[-1] if not words[-1].startswith(")") and words[-1] in vias else None
+            if via:
+                for via_layer, x1, y1, x2, y2 in vias[via]:
+                    index.add(name, via_layer, (points[0][0] + x1, points[0][1] + y1, points[0][0] + x2, points[0][1] + y2))
+            else:
+                for start, end in zip(points, points[1:]):
+                    index.add(name, layer, segment_box(start, end, width))
+    port_layers = defaultdict(set)
+    for _, _, text in split_entries(lines, "PINS"):
+        name = text.split()[1]
+        net = re.search(r"\+ NET (\S+)", text)
+        for layer in re.findall(r"\+ LAYER (\S+)", text):
+            port_layers[net.group(1) if net else name].add(layer)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        for layer, x1, y1, x2, y2 in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+            x, y = int(placed.group(1)), int(placed.group(2))
+            index.add("PIN " + name, layer, (x + min(int(x1), -int(x2)), y + min(int(y1), -int(y2)),
+                                             x + max(int(x2), -int(x1)), y + max(int(y2), -int(y1))))
+    for line in open(args.pins):
+        words = line.split()
+        if words and words[0] == "MACRO":
+            box = tuple(map(int, words[2:6]))
+            for layer in CHECKED:
+                index.add("MACRO " + words[1], layer, box)
+
+    index.rippable = {name for name, (_, _, header, _) in nets.items()
+                      if name not in trunk and "+ SPECIAL" not in header}
+    patched = {}
+    left = []
+    counts = defaultdict(int)
+    for name, pins in trunk.items():
+        if name not in nets:
+            raise PatchError(f"trunk net {name} is not in the DEF")
+        first, last, header, elements = nets[name]
+        low_ports = port_layers.get(name, set()) & set(LOWER)
+        if low_ports:
+            left.append(f"{name}: its port is on {', '.join(sorted(low_ports))}")
+            continue
+        result = patch_net(name, pins, elements, vias, widths, areas, index, counts)
+        if result is None:
+            continue
+        if isinstance(result, str):
+            left.append(f"{name}: {result}")
+            continue
+        patched[name] = (first, last, header, result)
+
+    out = []
+    skip_until = -1
+    by_first = {value[0]: (key, value) for key, value in patched.items()}
+    ripped_first = {nets[name][0]: name for name in index.ripped}
+    for number, line in enumerate(lines):
+        if number <= skip_until:
+            continue
+        if number in ripped_first:
+            first, last, header, _ = nets[ripped_first[number]]
+            out.append(f"    {header} ;")
+            skip_until = last
+            continue
+        if number in by_first:
+            name, (first, last, header, elements) = by_first[number]
+            out.append(f"    {header}")
+            for position, element in enumerate(elements):
+                keyword = "+ ROUTED" if position == 0 else "NEW"
+                end = " ;" if position == len(elements) - 1 else ""
+                out.append(f"      {keyword} {element_text(element)}{end}")
+            skip_until = last
+            continue
+        out.append(line)
+    with open(args.out, "w") as output:
+        output.write("\n".join(out))
+    with open(args.reroute, "w") as output:
+        output.write("".join(f"{name}\n" for name in sorted(index.ripped)))
+
+    print(f"trunk: {len(trunk)} trunk nets, {len(patched)} patched, {counts['stacks']} stacks completed, "
+          f"{counts['moved']} moved within their pins, {counts['jogs']} Metal4 jogs, {counts['fills']} Metal4 notches filled, {counts['removed']} shapes below "
+          f"Metal4 removed, {len(index.ripped)} signal nets taken up, {len(left)} left as routed")
+    for entry in left:
+        print(f"trunk: left {entry}")
+    return 0
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def patch_net(name, pins, elements, vias, widths, areas, index, counts):
+    """The net's new elements, None if it needs nothing, or the reason it was left."""
+    via_at = defaultdict(dict)
+    for element in elements:
+        if element[0] == "via":
+            cut = via_cut(element[3], vias)
+            via_at[element[2]][cut] = element
+    stacks = {}
+    for point, cuts in via_at.items():
+        if "Via1" in cuts and any(inside(point, pin[1:]) for pin in pins):
+            stacks[point] = cuts
+
+    def at_stack(element):
+        point = element[2]
+        if point not in stacks:
+            return False
+        if element[0] == "via":
+            cut = via_cut(element[3], vias)
+            prefix = []
+            for level in ("Via1", "Via2", "Via3"):
+                if level in stacks[point]:
+                    prefix.append(level)
+                else:
+                    break
+            return cut in prefix
+        if element[0] == "rect" and element[1] in ("Metal2", "Metal3"):
+            # Patches of a stack that changes go with the wire they served
+            complete = all(level in stacks[point] for level in ("Via1", "Via2", "Via3"))
+            x1, y1, x2, y2 = element[3]
+            return complete and (x2 - x1) * (y2 - y1) <= areas[element[1]]
+        return False
+
+    off = []
+    for element in elements:
+        if element[0] == "segment" and element[1] in LOWER:
+            off.append(element)
+        elif element[0] == "rect" and element[1] in LOWER and not at_stack(element):
+            off.append(element)
+        elif element[0] == "via" and via_cut(element[3], vias) in ("Via1", "Via2", "Via3") and not at_stack(element):
+            off.append(element)
+    partial = [point for point, cuts in stacks.items() if not all(level in cuts for level in ("Via1", "Via2", "Via3"))]
+    if not off and not partial:
+        return None
+    if any(element[1] == "Metal1" and element[0] == "segment" for element in off):
+        return "Metal1 wire"
+    if any(element[0] == "via" and via_cut(element[3], vias) == "Via1" for element in off):
+        return "a Via1 off its pins"
+
+    # Groups of stacks and removed shapes that touch below Metal4
+    parent = {}
+
+    def find(node):
+        while parent.setdefault(node, node) != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    def union(a, b):
+        parent[find(a)] = find(b)
+
+    points = set(stacks)
+    for element in off:
+        points.add(element[2])
+        if element[0] == "segment":
+            points.add(element[3])
+    for element in off:
+        if element[0] == "segment":
+            start, end = element[2], element[3]
+            union(start, end)
+            for point in points:
+                if min(start[0], end[0]) <= point[0] <= max(start[0], end[0]) and \
+                   min(start[1], end[1]) <= point[1] <= max(start[1], end[1]):
+                    union(point, start)
+    groups = defaultdict(list)
+    for point in points:
+        groups[find(point)].append(point)
+
+    kept = [element for element in elements if element not in off]
+    added = []
+    drawn = []
+
+    clashes = []
+
+    def free(layer, box, rip=False):
+        other = index.clash(name, layer, box)
+        while other and rip and other in index.rippable and len(index.ripped) < RIP_LIMIT:
+            index.ripped.add(other)
+            counts["ripped"] += 1
+            other = index.clash(name, layer, box)
+        if other:
+            clashes.append(f"{other} on {layer}")
+            return False
+        return True
+
+    def via_room(option, point):
+        boxes = [(layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+                 for layer, x1, y1, x2, y2 in vias[option] if layer in CHECKED]
+        for rip in (False, True):
+            if all(free(layer, tuple(box), rip) for layer, *box in boxes):
+                return True
+        return False
+
+    def complete_stack(point, cuts):
+        if "Via2" not in cuts:
+            chosen = next((option for option in ("Via2_YX_s", "Via2_YY_s") if via_room(option, point)), None)
+            if chosen is None:
+                return f"no room for Via2 at {point} ({clashes[-1]})"
+            metal2 = [element for element in kept if element[2] == point and element[1] == "Metal2"]
+            via1 = cuts["Via1"]
+            if not metal2 and not via1[3].endswith("_s"):
+                longer = via1[3] + "_s"
+                if longer not in vias:
+                    return f"no long form of {via1[3]}"
+                boxes = [(layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+                         for layer, x1, y1, x2, y2 in vias[longer] if layer == "Metal2"]
+                if not all(free(layer, tuple(box), True) for layer, *box in boxes):
+                    return f"no room for Metal2 at {point}"
+                kept[kept.index(via1)] = ("via", via1[1], point, longer)
+            added.append(("via", "Metal2", point, chosen))
+        if "Via3" not in cuts:
+            metal3 = [element for element in kept if element[2] == point and element[1] == "Metal3"]
+            via2 = cuts.get("Via2")
+            if via2 is not None and not metal3 and not via2[3].endswith("_s"):
+                longer = via2[3] + "_s"
+                if longer not in vias:
+                    return f"no long form of {via2[3]}"
+                boxes = [(layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+                         for layer, x1, y1, x2, y2 in vias[longer] if layer == "Metal3"]
+                if not all(free(layer, tuple(box), True) for layer, *box in boxes):
+                    return f"no room for Metal3 at {point}"
+                kept[kept.index(via2)] = ("via", via2[1], point, longer)
+            chosen = next((option for option in ("Via3_XY_s", "Via3_YX_s", "Via3_XY") if via_room(option, point)),
+                          None)
+            if chosen is None:
+                return f"no room for Via3 at {point} ({clashes[-1]})"
+            added.append(("via", "Metal3", point, chosen))
+            counts["stacks"] += 1
+        return None
+
+    def move_stack(point):
+        """A whole stack at another grid point of the same pin, whose Metal1
+        enclosure lies inside the pin, in place of the stack at point."""
+        rects = [pin[1:] for pin in pins if inside(point, pin[1:])]
+        candidates = []
+        for x1, y1, x2, y2 in rects:
+            for x in range((x1 + 479) // 480 * 480, x2 + 1, 480):
+                for y in range((y1 + 419) // 420 * 420, y2 + 1, 420):
+                    for via1 in ("Via1_XY_s", "Via1_YY_s"):
+                        box = next(box for layer, *box in element_boxes(("via", "Metal1", (x, y), via1), vias)
+                                   if layer == "Metal1")
+                        if box[0] >= x1 and box[1] >= y1 and box[2] <= x2 and box[3] <= y2 and (x, y) != point:
+                            candidates.append((abs(x - point[0]) + abs(y - point[1]), (x, y), via1))
+                            break
+        for _, target, via1 in sorted(candidates):
+            if all(via_room(option, target) for option in (via1, "Via2_YX_s", "Via3_XY_s")):
+                for element in [element for element in kept if element[2] == point and
+                                (element[0] == "rect" or via_cut(element[3], vias) in ("Via1", "Via2", "Via3"))]:
+                    kept.remove(element)
+                    counts["removed"] += 1
+                added.extend([("via", "Metal1", target, via1), ("via", "Metal2", target, "Via2_YX_s"),
+                              ("via", "Metal3", target, "Via3_XY_s")])
+                counts["stacks"] += 1
+                counts["moved"] += 1
+                return target
+        return None
+
+    for members in groups.values():
+        up = [point for point in members if point in stacks and "Via3" in stacks[point]]
+        up += [element[2] for element in off if element[0] == "via" and via_cut(element[3], vias) == "Via3"
+               and element[2] in members]
+        stack_points = [point for point in members if point in stacks]
+        if stack_points and not up:
+            return "a group of pins joined below Metal4 only"
+        anchors = sorted(set(up) | set(stack_points))
+        # Complete each stack, or move it to another grid point of its pin
+        for point in stack_points:
+            kept_before, added_before = list(kept), list(added)
+            reason = complete_stack(point, stacks[point])
+            if reason is None:
+                continue
+            kept[:], added[:] = kept_before, added_before
+            moved = move_stack(point)
+            if moved is None:
+                return reason
+            anchors[anchors.index(point)] = moved
+        # Join the group on Metal4, nearest anchor first
+        joined = [anchors[0]]
+        waiting = anchors[1:]
+        width = widths["Metal4"]
+        while waiting:
+            best = None
+            for point in waiting:
+                for other in joined:
+                    distance = abs(point[0] - other[0]) + abs(point[1] - other[1])
+                    if best is None or distance < best[0]:
+                        best = (distance, point, other)
+            _, point, other = best
+            routes = [[point, other]] if point[0] == other[0] or point[1] == other[1] else \
+                [[point, (other[0], point[1]), other], [point, (point[0], other[1]), other]]
+            chosen = None
+            for rip in (False, True):
+                for route in routes:
+                    segments = [("segment", "Metal4", start, end, True, width) for start, end in zip(route, route[1:])]
+                    if all(free("Metal4", segment_box(segment[2], segment[3], width), rip) for segment in segments):
+                        chosen = segments
+                        break
+                if chosen:
+                    break
+            if chosen is None:
+                return f"no room for a Metal4 jog from {point} to {other}"
+            added += chosen
+            counts["jogs"] += len(chosen)
+            joined.append(point)
+            waiting.remove(point)
+
+    result = kept + added
+    # Minimum area of the Metal2 and Metal3 left at each stack, with the
+    # stack's vias in their long form where that is short
+    for point in stacks:
+        for layer, cut in (("Metal2", "Via1"), ("Metal3", "Via2")):
+            if layer_area(result, vias, layer, point) >= areas[layer]:
+                continue
+            via = next((element for element in result if element[0] == "via" and element[2] == point
+                        and via_cut(element[3], vias) == cut), None)
+            longer = via[3] + "_s" if via is not None and not via[3].endswith("_s") else None
+            if longer is None or longer not in vias:
+                return f"{layer} under its minimum area at {point}"
+            boxes = [(point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+                     for via_layer, x1, y1, x2, y2 in vias[longer] if via_layer == layer]
+            if not all(free(layer, box) for box in boxes):
+                return f"no room for {layer} at {point}"
+            result[result.index(via)] = ("via", via[1], point, longer)
+            if layer_area(result, vias, layer, point) < areas[layer]:
+                return f"{layer} under its minimum area at {point}"
+
+    # Notches on Metal4 where a jog meets the net's own shapes
+    metal4 = [box for element in result for layer, *box in element_boxes(element, vias) if layer == "Metal4"]
+    changed = [box for element in added for layer, *box in element_boxes(element, vias) if layer == "Metal4"]
+    filled = set()
+    while changed:
+        box = changed.pop()
+        for other in list(metal4):
+            fill = notch_fill(box, other)
+            if fill is None or fill in filled:
+                continue
+            filled.add(fill)
+            if len(filled) > 20:
+                return "Metal4 notches that do not close"
+            if not free("Metal4", fill):
+                return f"no room to fill a Metal4 notch at {fill[:2]}"
+            x, y = fill[0], fill[1]
+            result.append(("rect", "Metal4", (x, y), (0, 0, fill[2] - x, fill[3] - y), True))
+            metal4.append(fill)
+            changed.append(fill)
+            counts["fills"] += 1
+
+    counts["removed"] += len(off)
+    for element in result:
+        for layer, *box in element_boxes(element, vias):
+            index.add(name, layer, tuple(box))
+    return result
+
+
+def layer_area(elements, vias, layer, point, reach=1000):
+    """Area of the union of a layer's shapes near a point."""
+    boxes = []
+    for element in elements:
+        for box_layer, *box in element_boxes(element, vias):
+            if box_layer == layer and box[0] < point[0] + reach and box[2] > point[0] - reach \
+               and box[1] < point[1] + reach and box[3] > point[1] - reach:
+                boxes.append(box)
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def notch_fill(first, second):
+    """Box that closes a gap under the spacing between two boxes of one net."""
+    if first[0] < second[2] and second[0] < first[2]:
+        low, high = max(first[0], second[0]), min(first[2], second[2])
+        gap = max(second[1] - first[3], first[1] - second[3])
+        if 0 < gap < SPACING:
+            return (low, min(first[3], second[3]), high, max(first[1], second[1]))
+    if first[1] < second[3] and second[1] < first[3]:
+        low, high = max(first[1], second[1]), min(first[3], second[3])
+        gap = max(second[0] - first[2], first[0] - second[2])
+        if 0 < gap < SPACING:
+            return (min(first[2], second[2]), low, max(first[0], second[0]), high)
+    return None
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (PatchError, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"trunk: ERROR {error}", file=sys.stderr)
+        sys.exit(1)
