@@ -71,8 +71,8 @@
       "+test=workload +case=workload",
       "+test=vectors +case=config,commit_race +seed=1",
       "+test=vectors +case=lengths_a,lengths_b +seed=2",
-      "+test=vectors +case=roll +seed=3",
-      "+test=vectors +case=curve +seed=4",
+      "+test=vectors +case=roll,curve +seed=3",
+      "+test=long +case=long_rows +seed=4",
       "+test=vectors +case=rows +seed=5",
       "+test=gaps +case=gaps +seed=6",
       "+test=reset_core +case=smoke +seed=7",

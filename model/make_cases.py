@@ -95,6 +95,19 @@ class Echoes:
         return samples
 
 
+class Quiet:
+    """Echoes in the given row windows only, and zero data in the rows between them."""
+
+    def __init__(self, echoes, windows):
+        self.echoes = echoes
+        self.windows = windows
+
+    def row(self, row):
+        if any(first <= row < last for first, last in self.windows):
+            return self.echoes.row(row)
+        return [(0, 0)] * model.BEAMS
+
+
 def pack_beat(even, odd):
     return ((odd[1] & 0xFFFF) << 48) | ((odd[0] & 0xFFFF) << 32) \
         | ((even[1] & 0xFFFF) << 16) | (even[0] & 0xFFFF)
@@ -185,6 +198,12 @@ class Stim:
 
 def tvg_curve(points, start=3072, step=512):
     return [start + step * point for point in range(points)]
+
+
+def sawtooth_curve():
+    # Rises by 200 a breakpoint and falls back every 32 points, so that both
+    # signs of the difference occur along the whole curve
+    return [3072 + 200 * (point % 32) for point in range(model.CURVE_POINTS)]
 
 
 def curve_points(longest_ping):
@@ -457,6 +476,31 @@ def case_rows():
     return stim
 
 
+# Long pings carry echoes only near their start and in the rows that they are
+# meant to reach. The zero rows between them keep the large files compressible.
+
+def case_long_rows():
+    rng = random.Random(1010)
+    stim = Stim("a ping of 2,080 rows, past decimated row 256, then a short one")
+    stim.preamble(sawtooth_curve(), COEF_SIDELOBE, 230, 150)
+    echoes = Echoes(rng, 2080, floor=(2000, 2070, 5000))
+    stim.ping(Quiet(echoes, [(0, 48), (1976, 2080)]), 2080, "ping 0")
+    stim.ping(Echoes(rng, 24, floor=(6, 20, 4000)), 24, "ping 1")
+    stim.flush()
+    return stim
+
+
+def case_long_curve():
+    rng = random.Random(1111)
+    stim = Stim("a ping of 4,112 rows, through the last gain breakpoint and past row 4,095, then a short one")
+    stim.preamble(sawtooth_curve(), COEF_LOWPASS, 240, -200)
+    echoes = Echoes(rng, 4112, floor=(4030, 4100, 5000))
+    stim.ping(Quiet(echoes, [(0, 32), (2032, 2080), (4016, 4112)]), 4112, "ping 0")
+    stim.ping(Echoes(rng, 20, floor=(4, 18, 4000)), 20, "ping 1")
+    stim.flush()
+    return stim
+
+
 CASES = [
     ("smoke", case_smoke),
     ("workload", case_workload),
@@ -468,6 +512,8 @@ CASES = [
     ("gaps", case_gaps),
     ("curve", case_curve),
     ("rows", case_rows),
+    ("long_rows", case_long_rows),
+    ("long_curve", case_long_curve),
 ]
 
 
