@@ -1,38 +1,506 @@
 Integration notes
 =================
 
-These notes list what the chip must provide to ``wcp`` and what it gets back.
-The port behaviour itself is in the interface specification.
+``wcp`` is a hard block of 1,447.20 x 2,022.30 um with nine kit SRAMs, one
+supply pair on TopMetal1 and three clocks. These notes give what the chip
+must provide to place, power, clock and test it, and what it gets back. The
+port behaviour itself is in the interface specification. Figures name the
+run that measured them. They come from the sign-off command's report of
+that run unless a script is named, and are brought to a later run by
+rerunning ``make signoff`` and the commands given here.
+
+Outline and placement
+---------------------
+
+The block is a rectangle with its origin at the lower left corner of the
+die, which is also the origin of the LEF macro (``FOREIGN wcp 0 0``). The
+core sits at (10.08, 11.34) um and is 1,427.04 x 1,999.62 um. The pin tables
+below hold for the block placed in R0, which is the orientation it was
+timed and checked in. The outline has been fixed since RTL freeze.
+
+Signals use Metal1 to Metal5, and the abstract blocks Metal1 to Metal4 over
+the logic and the macros. Over the whole block the chip may use:
+
+- every fourth Metal5 track, counted from the die's origin at the kit's
+  0.42 um pitch: tracks 4j + 2, at y = 0.84 + 1.68j um. The abstract blocks
+  Metal5 only in the bands between these tracks, and keeps 0.21 um from a
+  minimum-width wire on each track (1,205 bands in run W1).
+- all of TopMetal2, on which the block draws nothing.
+
+TopMetal1 is blocked over the core except at the supply pins.
+
+Pins
+----
+
+The tables below are written from the routed DEF by
+
+    python3 scripts/pin_table.py build/flow/results/ihp-sg13g2/wcp/eco/6_final.def doc/integration.rst --run RUN
+
+which replaces them in place and stops if a Metal5 pin lies on a reserved
+track. In the next layout ``clk_core`` moves to Metal5, on a track that is not
+reserved, at the west edge; the table then follows from that command.
+
+.. Pin tables, written by scripts/pin_table.py
+.. Regenerate with: python3 scripts/pin_table.py DEF doc/integration.rst --run RUN
+
+.. list-table:: Signal pins, run W1 (centre along the edge, um, from the die's lower left corner)
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Direction
+     - Layers
+     - Pins
+     - Position
+     - Pitch
+   * - west
+     - ``clk_core``
+     - input
+     - Metal3
+     - 1
+     - 940.80
+     - 
+   * - west
+     - ``rst_core_n``
+     - input
+     - Metal3
+     - 1
+     - 945.84
+     - 
+   * - west
+     - ``bf_ping_last``
+     - input
+     - Metal3
+     - 1
+     - 1492.68
+     - 
+   * - west
+     - ``bf_ready``
+     - output
+     - Metal3
+     - 1
+     - 1497.72
+     - 
+   * - west
+     - ``bf_row_last``
+     - input
+     - Metal3
+     - 1
+     - 1502.76
+     - 
+   * - west
+     - ``bf_valid``
+     - input
+     - Metal3
+     - 1
+     - 1507.80
+     - 
+   * - west
+     - ``bf_data[63:0]``
+     - input
+     - Metal3
+     - 64
+     - 1512.84 to 1830.36
+     - 5.04
+   * - north
+     - ``clk_fbus``
+     - input
+     - Metal2
+     - 1
+     - 539.52
+     - 
+   * - north
+     - ``fbus_rst_n``
+     - input
+     - Metal2
+     - 1
+     - 544.32
+     - 
+   * - north
+     - ``fbus_in_data[127:0]``
+     - input
+     - Metal2, Metal4
+     - 128
+     - 555.36 to 677.28
+     - 0.96
+   * - north
+     - ``fbus_in_strobe[15:0]``
+     - input
+     - Metal2, Metal4
+     - 16
+     - 678.24 to 692.64
+     - 0.96
+   * - east
+     - ``rec_last``
+     - output
+     - Metal3
+     - 1
+     - 272.16
+     - 
+   * - east
+     - ``rec_ready``
+     - input
+     - Metal3
+     - 1
+     - 277.20
+     - 
+   * - east
+     - ``rec_valid``
+     - output
+     - Metal3
+     - 1
+     - 282.24
+     - 
+   * - east
+     - ``rec_data[63:0]``
+     - output
+     - Metal3
+     - 64
+     - 287.28 to 604.80
+     - 5.04
+   * - south
+     - ``scan_en``
+     - input
+     - Metal2
+     - 1
+     - 14.40
+     - 
+   * - south
+     - ``scan_in[7:0]``
+     - input
+     - Metal2
+     - 8
+     - 19.20 to 52.80
+     - 4.80
+   * - south
+     - ``scan_out[7:0]``
+     - output
+     - Metal2
+     - 8
+     - 57.60 to 91.20
+     - 4.80
+   * - south
+     - ``test_mode``
+     - input
+     - Metal2
+     - 1
+     - 96.00
+     - 
+   * - south
+     - ``fbus_out_data[127:0]``
+     - output
+     - Metal2, Metal4
+     - 128
+     - 555.36 to 677.28
+     - 0.96
+   * - south
+     - ``fbus_out_strobe[15:0]``
+     - output
+     - Metal2, Metal4
+     - 16
+     - 678.24 to 692.64
+     - 0.96
+   * - south
+     - ``clk_axi``
+     - input
+     - Metal2
+     - 1
+     - 1158.24
+     - 
+   * - south
+     - ``rst_axi_n``
+     - input
+     - Metal2
+     - 1
+     - 1160.64
+     - 
+   * - south
+     - ``axi_arready``
+     - output
+     - Metal2
+     - 1
+     - 1163.04
+     - 
+   * - south
+     - ``axi_arvalid``
+     - input
+     - Metal2
+     - 1
+     - 1165.44
+     - 
+   * - south
+     - ``axi_awready``
+     - output
+     - Metal2
+     - 1
+     - 1167.84
+     - 
+   * - south
+     - ``axi_awvalid``
+     - input
+     - Metal2
+     - 1
+     - 1170.24
+     - 
+   * - south
+     - ``axi_bready``
+     - input
+     - Metal2
+     - 1
+     - 1172.64
+     - 
+   * - south
+     - ``axi_bvalid``
+     - output
+     - Metal2
+     - 1
+     - 1175.04
+     - 
+   * - south
+     - ``axi_rready``
+     - input
+     - Metal2
+     - 1
+     - 1177.44
+     - 
+   * - south
+     - ``axi_rvalid``
+     - output
+     - Metal2
+     - 1
+     - 1179.84
+     - 
+   * - south
+     - ``axi_wready``
+     - output
+     - Metal2
+     - 1
+     - 1182.24
+     - 
+   * - south
+     - ``axi_wvalid``
+     - input
+     - Metal2
+     - 1
+     - 1184.64
+     - 
+   * - south
+     - ``axi_araddr[11:0]``
+     - input
+     - Metal2
+     - 12
+     - 1187.04 to 1213.44
+     - 2.40
+   * - south
+     - ``axi_awaddr[11:0]``
+     - input
+     - Metal2
+     - 12
+     - 1215.84 to 1242.24
+     - 2.40
+   * - south
+     - ``axi_bresp[1:0]``
+     - output
+     - Metal2
+     - 2
+     - 1244.64 to 1247.04
+     - 2.40
+   * - south
+     - ``axi_rdata[31:0]``
+     - output
+     - Metal2
+     - 32
+     - 1249.44 to 1323.84
+     - 2.40
+   * - south
+     - ``axi_rresp[1:0]``
+     - output
+     - Metal2
+     - 2
+     - 1326.24 to 1328.64
+     - 2.40
+   * - south
+     - ``axi_wdata[31:0]``
+     - input
+     - Metal2
+     - 32
+     - 1331.04 to 1405.44
+     - 2.40
+   * - south
+     - ``axi_wstrb[3:0]``
+     - input
+     - Metal2
+     - 4
+     - 1407.84 to 1415.04
+     - 2.40
+
+.. list-table:: Supply pins, run W1 (um)
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - y
+     - Centre x
+     - Pitch
+   * - VDD
+     - TopMetal1
+     - 18
+     - 4.00
+     - 11.34 to 2010.96
+     - 30.24 to 1401.12
+     - 80.64
+   * - VSS
+     - TopMetal1
+     - 17
+     - 4.00
+     - 11.34 to 2010.96
+     - 70.56 to 1360.80
+     - 80.64
+
+.. End of the pin tables
+
+Every input is timed as driven by a ``sg13g2_buf_4`` and every output as
+loaded with 20 fF. The abstract carries the antenna areas of every signal
+pin.
+
+Power
+-----
+
+The block's supply pins are its vertical TopMetal1 straps, 4 um wide, VDD
+and VSS alternating every 40.32 um (each net every 80.64 um). The chip
+connects them from TopMetal2 with vias on the straps. Metal5 straps inside
+the block carry the supply to the cells and SRAMs.
+
+.. list-table:: Workload power and current
+   :header-rows: 1
+
+   * - Corner
+     - Power (mW)
+     - Current (mA)
+     - Source
+   * - typical, 1.20 V, 25 C
+     - 55.6
+     - 46.4
+     - W1, sustained bench workload
+   * - slow, 1.08 V, 125 C
+     - 45
+     - 42
+     - estimate
+   * - fast, 1.32 V, -40 C
+     - 67
+     - 51
+     - estimate
+
+Only the typical corner is measured: 44.6 mW internal, 11.1 mW switching
+and 0.01 mW leakage, 16.8 mW of it in the SRAMs. The other two corners scale
+the typical figure with the square of the supply voltage and are estimates.
+The leakage at 125 C is not measured.
+
+The static IR drop inside the block, fed at its TopMetal1 pins with the
+typical workload current, is 2.66 mV (0.22%) on VDD and 3.10 mV (0.26%) on
+VSS in run W1. We keep 0.5% of the specification's 2% per rail for the
+block, which covers that figure with room for the fast corner's higher
+current, so the chip may drop 1.5% (18 mV at 1.20 V) on each rail from its
+supplies to our pins.
 
 Clocks
 ------
 
-- ``clk_core`` at 100 MHz enters on the west edge. ``clk_axi`` is ``clk_core``
-  divided by two, entering on the south edge, with its rising edges aligned to
-  those of ``clk_core`` within 150 ps at our ports. The block is timed with
-  that allowance on every path between the two clocks. Chip timing must
-  check the skew between the two clock ports, because a Liberty abstract has
-  no arc between two clock inputs and will not show it.
-- ``clk_fbus`` at 125 MHz enters on the north edge and is asynchronous to the
-  other two. No data crosses between its domain and theirs.
-- In scan shift the tester drives all three clocks in phase at 25 MHz, with
-  ``scan_en`` and ``test_mode`` high.
-- The ``clk_axi`` tree inside the block is built to the insertion delay of the
-  ``clk_core`` tree, so balancing done by the chip at the ports still holds
-  inside.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port edge
+     - Functional
+     - Shift
+     - Relation
+   * - ``clk_core``
+     - west
+     - 10 ns
+     - 40 ns
+     - reference
+   * - ``clk_axi``
+     - south
+     - 20 ns
+     - 40 ns
+     - ``clk_core`` divided by two in the chip
+   * - ``clk_fbus``
+     - north
+     - 8 ns
+     - 40 ns
+     - asynchronous to the other two
+
+``clk_axi`` is timed inside the block as a generated clock of ``clk_core``.
+The chip must deliver both with their rising edges aligned within 150 ps at
+our ports, and must check that itself, because the Liberty model has no arc
+between two clock inputs and will not show a violation. Every path between
+the two is timed with those 150 ps added to its uncertainty. ``clk_fbus``
+exchanges no data with the other two. In scan shift the tester drives all
+three at 25 MHz with their rising edges together.
+
+Each tree inside the block is built to the mean insertion delay of the
+``clk_core`` tree, so the chip balances the three clocks at our ports. The
+insertion delays below are the mean arrival at the registers, from the port,
+which is also the point that the port budgets count from.
+
+.. list-table:: Mean clock insertion delay (ns), run W1
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 1.717
+     - 1.070
+     - 0.708
+   * - ``clk_axi``
+     - 1.756
+     - 1.095
+     - 0.735
+   * - ``clk_fbus``
+     - 1.778
+     - 1.113
+     - 0.757
+
+The registers of a clock spread by 0.26 ns around that mean at the slow
+corner, and those on port paths by 0.15 ns (W1). The Liberty models carry
+the delay from each clock port to the registers at their corner.
 
 Resets
 ------
 
-- ``rst_core_n`` and ``rst_axi_n`` are asynchronous, active low, with minimum
-  lengths of 8 ``clk_core`` cycles and 4 ``clk_axi`` cycles while the clocks
-  run. Either can be asserted alone at any time.
-- ``fbus_rst_n`` is synchronous to ``clk_fbus``, driven by the bus owner within
-  the interface's 4.0 ns budget.
-- After every core reset the block discards beamformer beats up to and
-  including the next ``bf_ping_last``. A beamformer that starts after the
-  reset should send one beat with ``bf_ping_last`` set first, or the first
-  ping is lost.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kind
+     - Minimum length
+     - Alone, it clears
+   * - ``rst_core_n``
+     - asynchronous, active low
+     - 8 ``clk_core`` cycles
+     - the datapath, banks, reader, packer and ping number; the AXI side
+       and the SRAM contents are kept
+   * - ``rst_axi_n``
+     - asynchronous, active low
+     - 4 ``clk_axi`` cycles
+     - the AXI handshakes and the shadow registers; the core domain goes on
+       with its active configuration
+   * - ``fbus_rst_n``
+     - synchronous to ``clk_fbus``
+     - 1 ``clk_fbus`` cycle
+     - the byte enables of both foreign bus stages
+
+The lengths hold while the clocks run. Each asynchronous reset is asserted
+and released inside the block on its own clock. Either can be asserted alone
+at any time, and while either is active the AXI slave accepts nothing. After
+every core reset the block discards beamformer beats up to and including the
+next ``bf_ping_last``, so a beamformer that starts after the reset should
+send one beat with ``bf_ping_last`` set first. The full outcome of each reset
+is in the interface specification, section Resets.
 
 Port budgets
 ------------
@@ -41,58 +509,118 @@ Port budgets
    :header-rows: 1
 
    * - Ports
-     - Edge
      - Clock
      - Outside delay, in and out
    * - ``bf_*``
-     - west
      - ``clk_core``
      - 4.0 ns
    * - ``rec_*``
-     - east
      - ``clk_core``
      - 5.0 ns
    * - ``axi_*``
-     - south
      - ``clk_axi``
      - 9.0 ns
-   * - ``fbus_in_*``, ``fbus_rst_n``
-     - north
+   * - ``fbus_in_*``, ``fbus_rst_n``, ``fbus_out_*``
      - ``clk_fbus``
      - 4.0 ns
-   * - ``fbus_out_*``
-     - south
-     - ``clk_fbus``
-     - 4.0 ns
-   * - ``scan_*``, ``test_mode``
-     - south
-     - shift clocks
+   * - ``scan_*``, ``test_mode`` in shift
+     - the three shift clocks
      - 10 ns at 40 ns
 
-Budgets count from the mean clock arrival at the port registers. Every port
-is driven and loaded as a ``sg13g2_buf_4`` and 20 fF in the block's timing.
+Budgets count from the mean clock arrival at the port registers, so the
+hand-off constraints measure them from a register clock pin that sits at
+that mean at each corner. The reset ports are bounded to one ``clk_core``
+period in functional mode and have no hold check there.
 
-The foreign bus passes through exactly two ``clk_fbus`` registers, so the
-write data reaches the south edge two cycles after it enters on the north
-edge.
+Foreign bus
+-----------
 
-Physical
---------
+The DDR controller's write-data beat (``fbus_in_data``, 128 bits, and
+``fbus_in_strobe``, 16 bits) enters on the north edge and leaves as
+``fbus_out_data`` and ``fbus_out_strobe`` on the south edge, directly below.
+Port to port it passes exactly two registers on ``clk_fbus`` and no other
+logic, so a beat presented at rising edge t appears at the south edge after
+edge t+1. The bus shares no logic with the rest of the block.
 
-- The block's supply pins are its TopMetal1 straps, 4 um wide, one pair
-  every 80.64 um. The block draws nothing on TopMetal2, and leaves every
-  fourth Metal5 track free across the whole block for the chip's own nets:
-  with Metal5 tracks at 0.42 um from the die's origin, the free ones are
-  tracks 4j + 2, at y = 0.84 + 1.68j um.
-- The outline is a rectangle of 1,447.20 x 2,022.30 um (2.927 mm2), fixed
-  at RTL freeze.
-- Signals use Metal1 to Metal5. The abstract shows the reserved Metal5 tracks
-  and TopMetal2 free of obstructions.
+Test
+----
+
+``test_mode`` and ``scan_en`` are both 0 in functional use. In shift both
+are 1: every scan flop takes its scan data pin, every clock gate is open and
+the reset synchronizers are bypassed, so the reset ports drive the domains
+directly. The tester shifts at 25 MHz on all three clocks.
+
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 694 or 695
+flops (5,555 in all, W1 netlist, ``scripts/scan_chains.py``). Flops are
+ordered by domain and then by location. Chains 0 to 6 hold ``clk_core`` flops
+only. Chain 7 holds the last ``clk_core`` flops, a lockup latch
+(``scan_lockup_0``, ``sg13g2_dllrq_1``, open while ``clk_core`` is low), the
+288 ``clk_fbus`` flops, a second lockup latch (``scan_lockup_1``, open while
+``clk_fbus`` is low) and the ``clk_axi`` flops. No chain is inverted, and no
+chain ends on a ``clk_fbus`` flop.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract (Metal5 blocked only between
-the reserved tracks, TopMetal2 free), Liberty for the slow, typical and fast
-corners, each written in a session of its own, SPEF for each corner, the
-final netlist and both constraint files into ``build/views``.
+``make views`` writes into ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``wcp.gds``
+     - layout with the nine SRAMs merged in
+   * - ``wcp.lef``
+     - abstract with the supply pins on TopMetal1, Metal5 blocked only
+       between the reserved tracks and TopMetal2 free
+   * - ``wcp.v``
+     - final netlist, antenna diodes included and fill cells left out
+   * - ``wcp_CORNER.spef``
+     - parasitics at each corner
+   * - ``wcp_CORNER.lib``
+     - Liberty model of the functional mode at each corner
+   * - ``wcp_MODE_CORNER.sdc``
+     - constraints of the ``func`` and ``shift`` modes at each corner, which
+       load on their own
+   * - ``README``, ``check.txt``
+     - contents, corners, and the slack of each path group timed from these
+       views alone
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Wire capacitance
+   * - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - nominal x 1.12
+   * - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - nominal x 0.88
+
+The kit has no -40 C view of its SRAMs, so the fast corner takes their
+-55 C one. The constraints are written once for each corner because the
+register pin that stands at the mean clock arrival differs between corners.
+Each Liberty model is written in a session of its own, from constraints
+without the driving cell on the inputs.
+
+Models and estimates
+--------------------
+
+Every timing figure above, the slack of the views and the SRAM read paths
+that set the worst setup slack (the tile SRAMs' 7.73 ns access at the slow
+corner) rest on the kit's own Liberty of each SRAM at each corner. The fast
+corner pairs the cells at -40 C with the SRAMs at -55 C. The SRAMs' power
+at the typical corner comes from the same Liberty. The workload current at
+the slow and fast corners is an estimate, as is the share of the IR drop
+that covers the fast corner's current. The layout of the SRAMs in the GDS is
+the kit's, compared shape for shape by ``scripts/views_gds.py``.

@@ -59,3 +59,58 @@ if { !$replaced } {
   utl::error FLW 931 "the abstract has no Metal5 obstruction to redraw"
 }
 puts "views: abstract with [llength $bands] Metal5 bands between the reserved tracks"
+
+# Read the abstract back: supplies on TopMetal1 alone, no obstruction on
+# TopMetal2 and none over a reserved Metal5 track
+read_lef -library $::env(WCP_VIEWS)/wcp.lef
+set master [[ord::get_db] findMaster wcp]
+if { $master eq "NULL" } {
+  utl::error FLW 932 "wcp.lef has no macro wcp"
+}
+set ldbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set supplies {}
+foreach term [$master getMTerms] {
+  if { [$term getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  set layers {}
+  set count 0
+  foreach pin [$term getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend layers [[$box getTechLayer] getName]
+      incr count
+    }
+  }
+  set layers [lsort -unique $layers]
+  if { $layers ne "TopMetal1" } {
+    utl::error FLW 933 "supply pin [$term getName] lies on $layers, not on TopMetal1 alone"
+  }
+  lappend supplies [$term getName]
+  puts "views: abstract supply [$term getName] [$term getSigType]: $count shapes on $layers"
+}
+if { [lsort $supplies] ne {VDD VSS} } {
+  utl::error FLW 934 "the abstract's supply pins are {$supplies}, not VDD and VSS"
+}
+set half [expr { $::rules_reserved_width / 2 }]
+set covered 0
+foreach box [$master getObstructions] {
+  set layer [[$box getTechLayer] getName]
+  if { $layer eq "TopMetal2" } {
+    utl::error FLW 935 "the abstract obstructs TopMetal2"
+  }
+  if { $layer ne "Metal5" } {
+    continue
+  }
+  set low [expr { double([$box yMin]) / $ldbu }]
+  set high [expr { double([$box yMax]) / $ldbu }]
+  set first [expr { int(ceil(($low - $half) / $::rules_metal5_pitch - 1e-6)) }]
+  for { set track $first } { $track * $::rules_metal5_pitch - $half < $high } { incr track } {
+    if { $track % $::rules_reserved_every == $::rules_reserved_phase } {
+      incr covered
+    }
+  }
+}
+if { $covered } {
+  utl::error FLW 936 "$covered Metal5 obstructions of the abstract cover a reserved track"
+}
+puts "views: abstract read back with [llength [$master getMTerms]] pins, no obstruction on a reserved track or TopMetal2"

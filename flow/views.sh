@@ -1,6 +1,5 @@
 #!/bin/bash
-# Hand-off views of the routed wcp: GDS, LEF abstract, Liberty and SPEF for
-# each corner, netlist and constraints.
+# Hand-off views of the routed wcp
 set -euo pipefail
 
 : "${OPENROAD_EXE:?set OPENROAD_EXE to the router}"
@@ -9,15 +8,24 @@ work=${1:-$root/build/flow}
 views=${2:-$root/build/views}
 final=$work/results/ihp-sg13g2/wcp/eco
 kit=$root/build/kit/ihp-sg13g2
+logs=$views/logs
 macros="RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist"
-mkdir -p "$views"
+modes="func shift"
+open_timer=${OPEN_TIMER:-openroad}
 
-for view in 6_final.odb 6_final.gds 6_final.v; do
+# Standard-cell corner, SRAM corner and capacitance factor. The kit's SRAMs
+# have no -40 C view, so the fast corner takes their -55 C one. The wire
+# capacitance is the nominal extraction scaled as in sign-off.
+corners="slow_1p08V_125C:slow_1p08V_125C:1.12
+typ_1p20V_25C:typ_1p20V_25C:1.00
+fast_1p32V_m40C:fast_1p32V_m55C:0.88"
+
+for view in 6_final.odb 6_final.def 6_final.gds; do
   [ -s "$final/$view" ] || { echo "views: missing $final/$view" >&2; exit 1; }
 done
-cp "$final/6_final.gds" "$views/wcp.gds"
-cp "$final/6_final.v" "$views/wcp.v"
-cp "$root/constraints/wcp_func.sdc" "$root/constraints/wcp_shift.sdc" "$views/"
+[ -d "$kit/lib" ] || { echo "views: no kit copy in $kit" >&2; exit 1; }
+mkdir -p "$views" "$logs"
+rm -f "$views"/wcp* "$views/README" "$logs"/*
 
 run_tool() {
   local log=$1; shift
@@ -25,24 +33,89 @@ run_tool() {
     || { echo "views: $* failed, see $log" >&2; exit 1; }
 }
 
-# Abstract
-WCP_DB=$final/6_final.odb WCP_VIEWS=$views WCP_FLOW=$root/flow PLATFORM_DIR=$kit \
-  run_tool "$views/abstract.log" "$root/flow/abstract.tcl"
-grep "^views:" "$views/abstract.log"
-
-# Timing models without the driving cell that the functional constraints put
-# on every input, which would count the slow library's buffer into each arc
-sed '/^ *set_driving_cell/d' "$root/constraints/wcp_func.sdc" >"$views/wcp_model.sdc"
-for corner in slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C; do
-  cells=${corner%%:*}
-  sram=${corner#*:}
-  libs="$kit/lib/sg13g2_stdcell_$cells.lib"
+libraries() {
+  local list="$kit/lib/sg13g2_stdcell_$1.lib" macro
   for macro in $macros; do
-    libs="$libs $kit/lib/${macro}_$sram.lib"
+    list="$list $kit/lib/${macro}_$2.lib"
   done
-  WCP_CORNER=$cells WCP_LIBS=$libs WCP_DB=$final/6_final.odb WCP_VIEW_SDC=$views/wcp_model.sdc \
-    WCP_VIEWS=$views PLATFORM_DIR=$kit run_tool "$views/timing_$cells.log" "$root/flow/views.tcl"
-  [ -s "$views/wcp_$cells.lib" ] && [ -s "$views/wcp_$cells.spef" ] \
-    || { echo "views: no Liberty or SPEF for $cells" >&2; exit 1; }
-done
+  echo "$list"
+}
+
+export WCP_ROOT=$root WCP_VIEWS=$views WCP_LOGS=$logs WCP_DB=$final/6_final.odb
+export WCP_FLOW=$root/flow WCP_MACROS=$macros PLATFORM_DIR=$kit
+
+# Netlist and parasitics
+# The router's own extraction leaves out the via resistance, which on the
+# 1.9 mm wire of fbus_out_strobe[3] gave 916 ohm against the sign-off
+# extraction's 1,697, so the parasitics come from OpenROAD's extraction.
+run_tool "$logs/netlist.log" "$root/flow/views_netlist.tcl"
+WCP_DEF=$final/6_final.def OPENROAD_EXE=$open_timer \
+  run_tool "$logs/extract.log" "$root/flow/views_extract.tcl"
+while IFS=: read -r cells sram factor; do
+  python3 "$root/scripts/views_spef.py" "$logs/wcp_nominal.spef" "$views/wcp_$cells.spef" "$factor"
+done <<<"$corners"
+rm "$logs/wcp_nominal.spef"
+
+# Layout
+cp "$final/6_final.gds" "$views/wcp.gds"
+python3 "$root/scripts/views_gds.py" "$views/wcp.gds" "$views/wcp.v" "$kit/gds" $macros | tee "$logs/gds.log"
+
+# Abstract
+run_tool "$logs/abstract.log" "$root/flow/abstract.tcl"
+grep "^views:" "$logs/abstract.log"
+
+# Constraints of each mode, written by the timer so that they stand alone
+while IFS=: read -r cells sram factor; do
+  for mode in $modes; do
+    WCP_MODE=$mode WCP_CORNER=$cells WCP_LIBS=$(libraries "$cells" "$sram") \
+      run_tool "$logs/sdc_${mode}_$cells.log" "$root/flow/views_sdc.tcl"
+    sdc=$views/wcp_${mode}_$cells.sdc
+    if grep -nE '^[[:space:]]*(source|read_sdc|include)[[:space:]]|[[:space:]"{]/[[:alnum:]_.]' "$sdc"; then
+      echo "views: $sdc names a file outside itself" >&2
+      exit 1
+    fi
+  done
+done <<<"$corners"
+
+# Timing models, from the functional constraints without the driving cell on
+# every input, which would count the slow library's buffer into each arc
+while IFS=: read -r cells sram factor; do
+  grep -v '^set_driving_cell' "$views/wcp_func_$cells.sdc" >"$logs/model_$cells.sdc"
+  WCP_CORNER=$cells WCP_LIBS=$(libraries "$cells" "$sram") WCP_MODEL_SDC=$logs/model_$cells.sdc \
+    run_tool "$logs/model_$cells.log" "$root/flow/views.tcl"
+  [ -s "$views/wcp_$cells.lib" ] || { echo "views: no Liberty for $cells" >&2; exit 1; }
+done <<<"$corners"
+
+# Timing from the views alone, in the router's timer and in OpenROAD's,
+# which sign-off uses
+while IFS=: read -r cells sram factor; do
+  for mode in $modes; do
+    for timer in router openroad; do
+      executable=$OPENROAD_EXE
+      [ "$timer" = router ] || executable=$open_timer
+      WCP_TIMER=$timer WCP_MODE=$mode WCP_CORNER=$cells WCP_LIBS=$(libraries "$cells" "$sram") \
+        OPENROAD_EXE=$executable run_tool "$logs/check_${timer}_${mode}_$cells.log" "$root/flow/views_check.tcl"
+      grep "^views_check:" "$logs/check_${timer}_${mode}_$cells.log"
+    done
+  done
+done <<<"$corners" | tee "$views/check.txt"
+
+# Contents
+{
+  echo "wcp hand-off views, written by flow/views.sh from $final"
+  echo
+  echo "wcp.gds                 layout with the SRAMs merged in"
+  echo "wcp.lef                 abstract; supply pins on TopMetal1, reserved Metal5 tracks and TopMetal2 free"
+  echo "wcp.v                   final netlist"
+  echo "wcp_CORNER.spef         parasitics, nominal extraction with capacitance scaled by the factor below"
+  echo "wcp_CORNER.lib          timing model of the func mode"
+  echo "wcp_MODE_CORNER.sdc     constraints of the func and shift modes"
+  echo "check.txt               worst slack of each path group, timed from these views alone"
+  echo "logs/                   logs of the steps above"
+  echo
+  echo "Corner            Standard cells             SRAMs                                Capacitance"
+  while IFS=: read -r cells sram factor; do
+    printf '%-17s %-26s %-36s %s\n' "$cells" "sg13g2_stdcell_$cells" "RM_IHPSG13_*_$sram" "$factor"
+  done <<<"$corners"
+} >"$views/README"
 ls "$views"
