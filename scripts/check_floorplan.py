@@ -18,6 +18,8 @@ RESERVED_EVERY = 4
 RESERVED_PHASE = 2
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4"}
+# The core clock's trunk may use only Metal4 and Metal5 from its port on
+CLOCK_PIN_LAYERS = {"clk_core": {"Metal5"}}
 CORRIDOR_SHARE = 560.0 / 1470.0
 CORRIDOR_WIDTH = 140.0
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"^u_rst_(core|axi)[./](stage1_n|stage_n\\?\[0\\?\])")
@@ -300,8 +302,13 @@ def check(args):
             if not corridor_x1 <= x / dbu <= corridor_x2:
                 fail(f"pin {name} is outside the corridor")
         for layer in layers:
-            if layer not in PIN_LAYERS:
+            if layer not in CLOCK_PIN_LAYERS.get(name, PIN_LAYERS):
                 fail(f"pin {name} is on {layer}")
+            if layer == "Metal5":
+                pitch = round(METAL5_PITCH * dbu)
+                center = (y1 + y2) // 2
+                if center % pitch or (center // pitch) % RESERVED_EVERY == RESERVED_PHASE:
+                    fail(f"pin {name} is off the Metal5 tracks or on a reserved one")
     for name, entries in design["pins"].items():
         for layers, location, use in entries:
             if use in ("POWER", "GROUND") and any(layer != "TopMetal1" for layer in layers):
