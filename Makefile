@@ -44,7 +44,7 @@ $(STAMPS)/synth.sha: FORCE
 $(STAMPS)/bench.sha: FORCE
 	@$(call hash_inputs,design.json $(RTL_FILES) $(BENCH_FILES) $(shell find tests/cases -type f | sort) tools/flow.mk)
 
-$(STAMPS)/place.sha: FORCE
+$(STAMPS)/place.sha: $(SYNTH_NETLIST) FORCE
 	@$(call hash_inputs,$(SYNTH_NETLIST) constraints/wcp_func.sdc constraints/wcp_shift.sdc $(shell find flow -type f | sort))
 
 # Synthesis
