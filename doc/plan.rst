@@ -213,7 +213,18 @@ The corridor spans x = 560/1,470 of the core width and is 140 um wide.
 Pins are placed by interface: ``bf_`` and ``clk_core`` on the west edge,
 ``rec_`` on the east, ``axi_``, ``clk_axi``, the scan ports and ``fbus_out_``
 on the south, ``fbus_in_``, ``fbus_rst_n`` and ``clk_fbus`` on the north at the
-corridor, each reset beside its clock.
+corridor, each reset beside its clock. Signal pins are on Metal2 to Metal4,
+except ``clk_core``, which enters on Metal5 because its trunk may use only
+Metal4 and Metal5 from the port on. Its track is a band centre (index 4j,
+never reserved) midway between two Metal5 straps, at y = 950.88 um, and the
+grid script fails if a strap comes within 1 um of it.
+
+After global placement a script puts every register that captures an SRAM
+output, or that drives only SRAM inputs, in the first row past the halo on
+its macro's pin edge, above its pin, and legalization does the rest. Only
+the read-data registers qualify (252 of them): the units' address, data and
+enable registers also feed other logic, so the placer keeps them. Run R1
+shows what this gained.
 
 Power grid
 ----------
@@ -252,6 +263,29 @@ kit's NW.b spacing. Core clock nets from the port to the last buffer level
 are restricted to Metal4 and Metal5 before global routing. Signals route on
 Metal2 to Metal5; Metal1 is left to cell pins and rails.
 
+Every pin of a trunk cell is on Metal1, so each trunk net must come down to
+its pins. The compliance report counts as the pin's connection a stack of
+Via1, Via2 and Via3 straight above one point of a Metal1 pin of the net,
+with the enclosures of those vias and any patch on Metal2 or Metal3 at the
+stack no larger than the layer's minimum area (0.144 um2). Every other shape
+of a trunk net on Metal1, Metal2 or Metal3 is trunk wire, and the report
+must find none. It also reports the port's layer and the first wire, the
+number of stacks and of stacks that stop below Metal4, and every trunk net's
+wire by layer.
+
+The router by itself leaves trunk wire below Metal4 wherever the Metal4
+track that it chose for a trunk misses the pin, or another net's wire
+crosses above the pin, because it keeps Metal4 to its vertical direction and
+steps across on Metal2 or Metal3 instead (run T1). The flow therefore moves
+trunk cells whose pins sit under the power grid's stacks along their row,
+draws a stack on a grid point of every trunk pin before detailed routing,
+and routes the trunk nets first. After the timing ECO a scripted patch on
+the routed layout completes every stack that the router moved, joins it to
+the trunk's Metal4 wire with Metal4 jogs, fills the notches that this
+leaves, takes up any signal net in the way and has the router route it
+again. The patch repeats until it finds nothing to do, and the router's rule
+and wiring check must then pass on the result.
+
 Scan
 ----
 
@@ -272,7 +306,9 @@ the kit's Liberty limits fanout to 8. The tree builder's skew is bounded at
 capture registers (run F1). ``clk_axi`` and ``clk_fbus`` have no path from the
 ``clk_core`` port inside the block, so their roots are delayed with buffers
 to the mean ``clk_core`` insertion delay: the chip balances the clocks at our
-ports, and shift mode times all three together. The core clock's trunk,
+ports, and shift mode times all three together. The root buffer of the
+``clk_core`` tree is moved beside its port after the tree is built, so that
+the trunk's first wire is a short Metal5 run. The core clock's trunk,
 from the port to the last buffer level and through the clock gates, is
 kept on Metal4 and Metal5 in global and detailed routing.
 
