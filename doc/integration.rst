@@ -43,7 +43,7 @@ reserved, at the west edge; the table then follows from that command.
 .. Pin tables, written by scripts/pin_table.py
 .. Regenerate with: python3 scripts/pin_table.py DEF doc/integration.rst --run RUN
 
-.. list-table:: Signal pins, run W1 (centre along the edge, um, from the die's lower left corner)
+.. list-table:: Signal pins, run W2 (centre along the edge, um, from the die's lower left corner)
    :header-rows: 1
 
    * - Edge
@@ -54,18 +54,18 @@ reserved, at the west edge; the table then follows from that command.
      - Position
      - Pitch
    * - west
-     - ``clk_core``
-     - input
-     - Metal3
-     - 1
-     - 940.80
-     - 
-   * - west
      - ``rst_core_n``
      - input
      - Metal3
      - 1
      - 945.84
+     - 
+   * - west
+     - ``clk_core``
+     - input
+     - Metal5
+     - 1
+     - 950.88
      - 
    * - west
      - ``bf_ping_last``
@@ -334,7 +334,7 @@ reserved, at the west edge; the table then follows from that command.
      - 1407.84 to 1415.04
      - 2.40
 
-.. list-table:: Supply pins, run W1 (um)
+.. list-table:: Supply pins, run W2 (um)
    :header-rows: 1
 
    * - Net
