@@ -179,7 +179,14 @@ proc scan_stitch { } {
       }
     }
 
-    set previous_net [scan_port_net "scan_in\[$chain\]"]
+    # Buffer at the scan_in port, so that no port meets a flop directly
+    set port_net [scan_port_net "scan_in\[$chain\]"]
+    set port_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set core [$block getCoreArea]
+    set buffer [scan_new_cell $scan_out_buffer "scan_in_buffer_$chain" [$port_box xMin] [$core yMin]]
+    set previous_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $previous_net
     set previous_domain ""
     set previous_clock ""
     foreach member $members {
