@@ -42,7 +42,7 @@ $(STAMPS)/synth.sha: FORCE
 	@$(call hash_inputs,design.json $(RTL_FILES) constraints/wcp_func.sdc tools/synth.tcl tools/flow.mk)
 
 $(STAMPS)/bench.sha: FORCE
-	@$(call hash_inputs,design.json $(RTL_FILES) $(BENCH_FILES) $(shell find tests/cases -type f | sort) tools/flow.mk)
+	@$(call hash_inputs,design.json $(RTL_FILES) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(shell find tests/cases -type f | sort) tools/flow.mk)
 
 $(STAMPS)/place.sha: $(SYNTH_NETLIST) FORCE
 	@$(call hash_inputs,$(SYNTH_NETLIST) constraints/wcp_func.sdc constraints/wcp_shift.sdc $(shell find flow -type f | sort))

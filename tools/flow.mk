@@ -37,7 +37,7 @@ $(SYNTH_DIR)/units/synth.log: $(STAMPS)/synth.sha
 $(BENCH_DIR)/bench.txt: $(STAMPS)/bench.sha
 	rm -rf $(BENCH_DIR)/runs
 	mkdir -p $(BENCH_DIR)/runs
-	printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	printf '%s\n' +define+FUNCTIONAL $(RTL_FILES) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(BENCH_FILES) > $(BENCH_DIR)/files.f
 	passed=0; failed=0; number=0; \
 	while IFS= read -r plusargs; do \
 	  number=$$((number + 1)); \
