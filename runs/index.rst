@@ -83,6 +83,63 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 651,762
 
+   * - T1
+     - 58d0415 to 8a1539b
+     - detailed route and trunk patch, seven attempts
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - trunk wire below Metal4 82.72 um to 0
+   * - R1
+     - 8bbdb8a (W2's layout at 256be4c)
+     - SRAM registers at their macros
+     - +1.690 (flow)
+     - 0
+     - +0.082 (flow)
+     - 43 edges over the adjusted capacity, none short
+     - 0
+     - 
+   * - M1
+     - 3d6f3ce
+     - bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 27 of 30, 20 of 20
+   * - W2
+     - 256be4c
+     - whole sign-off, SIGNOFF PASS; every own check passes
+     - +1.670
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 656,673
+   * - V1
+     - 256be4c (views of W2)
+     - hand-off views, timed alone
+     - see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - REL1
+     - see the record
+     - release bars on W2's build
+     - +1.670
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 656,673
+
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
-:doc:`w1_signoff`.
+:doc:`w1_signoff`, :doc:`t1_trunk_pins`, :doc:`r1_sram_registers`,
+:doc:`m1_mutants`, :doc:`w2_signoff`, :doc:`v1_views`, :doc:`rel1_release`.
+The compliance report of the released layout is ``w2_compliance.txt``.

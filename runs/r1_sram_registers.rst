@@ -21,7 +21,7 @@ The Metal2 adjustment is back at the flow's 0.65.
 
 The "before" column is W1's routed database, timed again with the present
 report script (same extraction and constraints). The "after" column is run
-W2, the whole sign-off run at 604f9aa, from its flow's timing report.
+W2, the whole sign-off run at 256be4c, from its flow's timing report.
 
 .. list-table:: Worst read path of each macro type, func mode
    :header-rows: 1
@@ -33,27 +33,27 @@ W2, the whole sign-off run at 604f9aa, from its flow's timing report.
    * - tile bank, 1024 x 32
      - setup, slow
      - +1.760, through a buffer
-     - +1.635, direct
+     - +1.690, direct
    * - decimator, 256 x 32
      - setup, slow
      - +2.619, through a buffer
-     - +3.768, direct
+     - +3.818, direct
    * - gain, 256 x 16
      - setup, slow
      - +3.147, through a buffer
-     - +4.112, direct
+     - +4.020, direct
    * - tile bank
      - hold, fast
      - +2.388
-     - +2.424
+     - +2.414
    * - decimator
      - hold, fast
      - +1.682
-     - +1.721
+     - +1.703
    * - gain
      - hold, fast
      - +1.812
-     - +1.672
+     - +1.716
 
 .. list-table:: Routing
    :header-rows: 1
@@ -69,7 +69,7 @@ W2, the whole sign-off run at 604f9aa, from its flow's timing report.
      - 0.65 (the flow's)
    * - gcell edges over the adjusted capacity at global route
      - 22, by 22 tracks, none short of tracks
-     - 49, by 91 tracks, none short of tracks
+     - 43, by 64 tracks, none short of tracks
    * - detailed route markers
      - 0
      - 0
@@ -79,16 +79,17 @@ The W1 global route figure comes from rebuilding W1's flow at 58d0415
 against the tighter Metal2 adjustment, and detailed routing cleared it in
 the same way.
 
-The tile bank's read path lost 0.125 ns although its buffer is gone: the
-tree now clocks the capture register 0.18 ns before its SRAM, where in W1 it
-clocked it after. That path is still the worst of the design, at 1.635 ns
-of slack::
+The tile bank's read path lost 0.07 ns although its buffer is gone: the
+tree now clocks the capture register 0.05 ns before its SRAM, where in W1 it
+clocked it 0.15 ns after (1.43 ns at the SRAM, 1.58 ns at the register, in
+the flow's timing report). That path is still the worst of the design, at 1.69 ns of
+slack::
 
-   1.92 ^ u_tile0.g_bank[1].u_sram.u_macro/A_CLK
-   9.59 ^ u_tile0.g_bank[1].u_sram.u_macro/A_DOUT[17]
-   9.59 ^ u_tile0.g_bank[1].u_sram.read_data[17]$_DFF_P_/D
-          (capture clock 11.74, setup 0.32, uncertainty 0.30)
-   1.635  slack (MET)
+   1.76 ^ u_tile1.g_bank[1].u_sram.u_macro/A_CLK
+   9.43 ^ u_tile1.g_bank[1].u_sram.u_macro/A_DOUT[7]
+   9.43 ^ u_tile1.g_bank[1].u_sram.read_data[7]$_DFF_P_/D
+          (capture clock 11.71, setup 0.33, uncertainty 0.30)
+   1.69   slack (MET)
 
 Not done: no useful skew was given to the SRAM clocks, and the SRAM input
 paths (address, data, enables) were not compared between the runs.

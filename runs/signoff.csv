@@ -1,15 +1,15 @@
 name,figure,value
 wcp,bench_rows_per_s,390625
-wcp,cell_area_um2,651762
+wcp,cell_area_um2,656673
 wcp,core_area_um2,2.85354e+06
 wcp,die_area_um2,2.92667e+06
 wcp,excepted_endpoints,52
 wcp,exceptions,14
-wcp,hold_slack_ns,0.079008
+wcp,hold_slack_ns,0.067322
 wcp,max_delays_ns,18
 wcp,period_ns,10
-wcp,power_mw,55.6491
-wcp,setup_slack_ns,1.76275
+wcp,power_mw,57.5426
+wcp,setup_slack_ns,1.6703
 wcp,synth_cells,30170
 wcp,timed_endpoints,23482
-wcp,wire_length_um,2.26725e+06
+wcp,wire_length_um,2.30791e+06

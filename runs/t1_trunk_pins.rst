@@ -149,32 +149,35 @@ Via3 would touch another net, that net is taken up and routed again around
 the finished trunk (25 nets in attempt 6). Routing them again moved a few
 trunk wires once more, which the repeated patch then mends, and one trunk
 buffer sat with its only grid points under a power-grid stack, which the
-move along its row cleared. The final flow's log::
+move along its row cleared. The log of run W2 (the whole sign-off at
+256be4c), which built the final layout::
 
-   rules: 1 clock trunk cells moved clear of the power grid's stacks
-   rules: 1411 pin stacks drawn on 313 clock trunk nets, 0 pins without a free grid point
-   trunk: 313 trunk nets, 106 patched, 137 stacks completed, ... 15 signal nets taken up, 3 left as routed
+   rules: 2 clock trunk cells moved clear of the power grid's stacks
+   rules: 1394 pin stacks drawn on 303 clock trunk nets, 0 pins without a free grid point
+   trunk: 303 trunk nets, 116 patched, 151 stacks completed, ... 25 signal nets taken up, 2 left as routed
+   trunk: 25 nets routed again
    trunk: router check 0 violations, 0 wiring faults
-   ...
-   trunk: 313 trunk nets, 0 patched, ...
+   trunk: 303 trunk nets, 4 patched, ... 1 signal nets taken up, 2 left as routed
+   trunk: 303 trunk nets, 1 patched, ... 0 signal nets taken up, 2 left as routed
+   trunk: 303 trunk nets, 0 patched, ...
 
-The nets left as routed are the ``clk_axi`` and ``clk_fbus`` port nets, whose
-ports are on Metal2, and two trunk nets behind clock gates of the other
-clocks; none of them is part of the core clock's trunk. The compliance
-report on the final layout of run W2 reads::
+The two nets left as routed are the ``clk_axi`` and ``clk_fbus`` port nets,
+whose ports are on Metal2; neither is part of the core clock's trunk. The
+compliance report on W2's final layout reads::
 
    port clk_core on Metal5 at (0.000 950.780) (0.720 950.980)
-   first wire, net clk_core: Metal4 3.78 um, Metal5 10.56 um
-   224 trunk nets, 1142 pin stacks, 0 pin stacks stopping below Metal4, 0 vias below Metal4 off the stacks
+   first wire, net clk_core: Metal4 0.42 um, Metal5 10.56 um
+   225 trunk nets, 1139 pin stacks, 0 pin stacks stopping below Metal4, 0 vias below Metal4 off the stacks
    trunk wire below Metal4: Metal1 0.000 um, Metal2 0.000 um, Metal3 0.000 um
 
-The root buffer of the tree stands 15.14 um from the port (row snapping
-moved it 5.88 um down).
+The root buffer of the tree stands 11.36 um from the port, and the W2
+sign-off command passed DRC and LVS on this layout.
 
 Not checked
 -----------
 
 The patch is checked by the router's own rule check and by the sign-off
-command's DRC and LVS in run W2; it was not run on any other layout. The
+command's DRC and LVS in run W2; no other layout went through sign-off with
+it. The
 trunks of ``clk_axi`` and ``clk_fbus`` are not under the rule and were not
 brought to zero.

@@ -10,57 +10,74 @@ to beam-major order, stabilizes the beams for roll and sends the flagged
 samples to the record DMA. It is built on IHP SG13G2 with nine kit SRAMs,
 and the chip's DDR write-data bus passes through it in two register stages.
 
-![Routed layout, run W1](runs/wcp_routed.png)
+![Routed layout, run W2](runs/wcp_routed.png)
 
-**Status: not signed off.** The whole sign-off run W1 gave SIGNOFF PASS from
-the sign-off command, but the project's own compliance report still finds
-82.7 um of core clock trunk wire on Metal2 and Metal3 (see Open items).
+**Release 1.0.** The block is signed off: the whole sign-off run W2
+(`make signoff RECORD=1` in a clean clone at commit 256be4c) gave SIGNOFF
+PASS from the sign-off command with all 29 checks, and every one of the
+project's own checks passed, the compliance report included. The release
+bars (`signoff run signoff/wcp.toml --release`) were run on the same build
+at the release commit, after W2's `runs/signoff.csv` was committed; run
+REL1 records both runs. Between 256be4c and the release commit only
+documents, run records, `runs/signoff.csv` and the simulator's own bench
+target changed, none of which the layout or the sign-off checks read apart
+from the recorded figures. The hand-off views and the integration notes
+(`doc/integration.rst`) come from the same layout.
 
-**RTL freeze** is declared at commit 58d0415. The outline is fixed from it:
-die 1,447.20 x 2,022.30 um (2.927 mm2), core 1,427.04 x 1,999.62 um at
-(10.08, 11.34) um. Any later change to the RTL names, in its commit, the
-report, review finding or failing test that calls for it.
+**RTL freeze** is at commit 58d0415, and the RTL has not changed since. The
+outline is fixed: die 1,447.20 x 2,022.30 um (2.927 mm2), core
+1,427.04 x 1,999.62 um at (10.08, 11.34) um.
 
 ## Targets and results
 
-Run W1 is `make signoff RECORD=1` at commit 58d0415, its figures from the
-sign-off command unless a row names one of the project's own scripts. The
-figures are recorded in `runs/signoff.csv`.
+All figures are from run W2, at commit 256be4c, from the sign-off command
+unless a row names one of the project's own scripts. They are recorded in
+`runs/signoff.csv`. The SRAMs are timed by the kit's Liberty at each corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, all modes | >= 0 | +1.763 ns (func, `clk_core`) | W1 |
-| Hold, fast and slow corners, all modes | >= 0 | +0.079 ns (func, fast) | W1 |
-| Sustained input rate | >= 390,000 rows/s | 390,625 rows/s | W1, bench workload |
-| Cells | planned 32,000, at most 64,000 | 30,170 synthesized, 37,173 placed | W1 |
-| Starting utilization | 52% | 52.0% at the floorplan, 57.0% final | W1, `scripts/utilization.tcl` |
-| Core clock insertion delay | <= 2.7 ns | 1.72 ns mean arrival (sign-off), 1.82 ns latest by `scripts/clock_report.sh` | W1 |
-| Core clock skew | <= 0.6 ns | 0.26 ns (sign-off), 0.43 ns by `scripts/clock_report.sh` | W1 |
-| Static IR drop | <= 2% per rail | 0.26% (3.1 mV) | W1 |
-| Scan chains | 8, within 10% | 8 chains of 694 or 695 flops, all shifted end to end | W1, `scripts/scan_shift.sh` |
-| Reader latency | <= 5 cycles | 5 cycles, asserted in every bench run | W1, bench |
-| Port budgets and skew at port registers | specification | pass, port skew 0.148 ns | W1 |
-| DRC (with the extra rules) and LVS | clean | clean | W1 |
-| Final netlist against the RTL | equivalent | proved equivalent (scan held off), and sign-off's equiv and rtl checks pass | W1, `make equiv-final` at caa534d |
-| Coverage | 90% lines and branches | 99.5% lines, 97.5% branches | W1 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | W1 |
-| Power (workload, typical corner) | none | 55.6 mW | W1 |
-| Compliance report | clean | reserved tracks, TopMetal2 and padding clean; 82.7 um of trunk wire on Metal2/Metal3 | W1, `scripts/compliance.py` |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | W1 |
+| Setup, slow corner, all modes | >= 0 | +1.670 ns (func, `clk_core`, tile SRAM read) | W2 |
+| Hold, fast and slow corners, all modes | >= 0 | +0.067 ns (func, fast) | W2 |
+| Sustained input rate | >= 390,000 rows/s | 390,625 rows/s | W2, bench workload |
+| Cells | planned 32,000, at most 64,000 | 30,170 synthesized, 37,336 placed | W2 |
+| Die area | at most 2,927,000 um2 | 2,926,673 um2 | W2 |
+| Starting utilization | 52% | 51.96% at the floorplan, 57.14% final | W2, `scripts/utilization.tcl` |
+| Core clock insertion delay | <= 2.7 ns | 1.89 ns mean arrival (sign-off), 2.06 ns latest by `scripts/clock_report.sh` | W2 |
+| Core clock skew | <= 0.6 ns | 0.26 ns (sign-off), 0.42 ns by `scripts/clock_report.sh` | W2 |
+| Static IR drop | <= 2% per rail | 0.36% (4.3 mV) | W2 |
+| Scan chains | 8, within 10% | 8 chains of 694 or 695 flops, all shifted end to end | W2, `scripts/scan_shift.sh` |
+| Reader latency | <= 5 cycles | 5 cycles, asserted in every bench run | W2, bench |
+| Port budgets and skew at port registers | specification | pass, port skew 0.121 ns | W2 |
+| DRC (with the extra rules) and LVS | clean | clean | W2 |
+| Final netlist against the RTL | equivalent | proved equivalent (`make equiv-final`), and the sign-off command's equiv and rtl checks pass | W2 |
+| Coverage | 90% lines and branches | 99.5% lines, 97.5% branches | W2 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 control | W2 |
+| Power (workload, typical corner) | none | 57.5 mW | W2 |
+| Compliance report | clean | clean: no shape on a reserved Metal5 track or on TopMetal2, `clk_core` on Metal5, no core clock trunk wire below Metal4, every pin-dense instance padded | W2, `scripts/compliance.py`, text in `runs/w2_compliance.txt` |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | W2 |
+
+## Closed in this release
+
+- Core clock trunk on Metal4 and Metal5 only, from the port on: the port is
+  on Metal5, the tree's root beside it, and every trunk pin is reached by a
+  straight via stack (run T1, seven attempts recorded).
+- SRAM read-data registers at their macros' pin edges, with no buffer on an
+  SRAM output and no extra Metal2 room at global route (run R1).
+- A bench run of a 2,080-row ping that catches the bank row number's bit 8,
+  and a 4,112-row run among the own checks (run M1).
+- Hand-off views that load on their own, checked in a fresh timer session
+  against the sign-off figures (run V1).
 
 ## Open items
 
-- The compliance report finds 144 core clock trunk nets with short pieces
-  (2.1 um or less, 82.7 um in all) on Metal2 and Metal3, where the router
-  climbs from the Metal1 pins of the tree's buffers and gates up to Metal4.
-  Three attempts are recorded in run F4. The item stands in
-  `signoff/pending`.
-- Four mutants survive in the overall draw (the bar allows four): a bit of
-  the decimated row number that needs pings of over 2,056 rows, the curve
-  unit's last-breakpoint read that needs rows past 4,080, a reset value of
-  the decimator's slot control, and a bit of the threshold's prefill of
-  phase copies that are never read. The first two need runs longer than
-  the bench's time allows.
+- Three mutants of the overall draw survive (the bar allows four). Run M1
+  gives for each the reason why no port can observe it, from reading the RTL
+  and from simulations of mutated copies; no formal proof was run.
+- The 4,112-row bench run (7.5 s) is not in the sign-off command's bench,
+  whose runs must stay under 40 s together, and runs among the own checks
+  of `make signoff` instead. It alone reaches three branch arms.
+- The workload current is measured at the typical corner only; the slow
+  and fast figures in the integration notes are estimates.
 - The synthesized design is about 10% under the planned 32,000 logic cells
   with every unit at full function and the CORDIC at its largest accepted
   size (run S1).
@@ -75,10 +92,19 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, synthesis and its equivalence proof, the flow through global
 placement, the equivalence proof of the placed netlist, the early sign-off
 run on the placed design, the floorplan check and the reset-structure
-check, in about four minutes. `make signoff` rebuilds everything to GDS,
-runs the whole sign-off (about an hour, most of it the DRC deck's extra
-rules) and the project's own checks listed in `scripts/own_checks.txt`.
-`make views` builds the hand-off views in `build/views`.
+check, in about four minutes.
+
+`make signoff` rebuilds everything from the committed files: synthesis,
+the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
+the hand-off views and the final equivalence proof. It then runs the whole
+sign-off command (about 50 minutes, most of it the DRC deck's extra rules)
+and the project's own checks listed in `scripts/own_checks.txt`. With
+`RECORD=1` it renews `runs/signoff.csv`.
+
+`make views` builds the hand-off views in `build/views`: the GDS with the
+SRAMs merged in, the LEF abstract, the netlist, Liberty models and SPEF at
+the slow, typical and fast corners, and the constraints of both modes
+written to stand alone. `doc/integration.rst` describes them.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD,
@@ -96,7 +122,7 @@ gives their versions and the step that each one runs.
 | `constraints/` | timing constraints for the `func` and `shift` modes |
 | `flow/` | floorplan, macro, pin, power grid, rule, scan, clock, routing, ECO and view scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | the plan, the interface specification, integration notes, the design review |
 | `runs/` | the runs table, a record of each run that decided something, and pictures |
 | `tools/` | tool commands and versions |
