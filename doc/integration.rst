@@ -24,7 +24,7 @@ the logic and the macros. Over the whole block the chip may use:
 - every fourth Metal5 track, counted from the die's origin at the kit's
   0.42 um pitch: tracks 4j + 2, at y = 0.84 + 1.68j um. The abstract blocks
   Metal5 only in the bands between these tracks, and keeps 0.21 um from a
-  minimum-width wire on each track (1,205 bands in run W1).
+  minimum-width wire on each track (1,205 bands in run W2).
 - all of TopMetal2, on which the block draws nothing.
 
 TopMetal1 is blocked over the core except at the supply pins.
@@ -37,8 +37,9 @@ The tables below are written from the routed DEF by
     python3 scripts/pin_table.py build/flow/results/ihp-sg13g2/wcp/eco/6_final.def doc/integration.rst --run RUN
 
 which replaces them in place and stops if a Metal5 pin lies on a reserved
-track. In the next layout ``clk_core`` moves to Metal5, on a track that is not
-reserved, at the west edge; the table then follows from that command.
+track. Every signal pin is on Metal2, Metal3 or Metal4 except ``clk_core``,
+which enters on Metal5 at y = 950.88 um on the west edge. That track is the
+centre of a free Metal5 band, not a reserved one.
 
 .. Pin tables, written by scripts/pin_table.py
 .. Regenerate with: python3 scripts/pin_table.py DEF doc/integration.rst --run RUN
@@ -381,26 +382,26 @@ the block carry the supply to the cells and SRAMs.
      - Current (mA)
      - Source
    * - typical, 1.20 V, 25 C
-     - 55.6
-     - 46.4
-     - W1, sustained bench workload
+     - 57.5
+     - 48.0
+     - W2, sustained bench workload
    * - slow, 1.08 V, 125 C
-     - 45
-     - 42
+     - 47
+     - 43
      - estimate
    * - fast, 1.32 V, -40 C
-     - 67
-     - 51
+     - 70
+     - 53
      - estimate
 
-Only the typical corner is measured: 44.6 mW internal, 11.1 mW switching
-and 0.01 mW leakage, 16.8 mW of it in the SRAMs. The other two corners scale
-the typical figure with the square of the supply voltage and are estimates.
-The leakage at 125 C is not measured.
+Only the typical corner is measured (W2): 46.2 mW internal, 11.3 mW
+switching and 0.01 mW leakage, 16.8 mW of it in the SRAMs. The other two
+corners scale the typical figure with the square of the supply voltage and
+are estimates. The leakage at 125 C is not measured.
 
 The static IR drop inside the block, fed at its TopMetal1 pins with the
-typical workload current, is 2.66 mV (0.22%) on VDD and 3.10 mV (0.26%) on
-VSS in run W1. We keep 0.5% of the specification's 2% per rail for the
+typical workload current, is 2.96 mV (0.25%) on VDD and 4.26 mV (0.36%) on
+VSS in run W2. We keep 0.5% of the specification's 2% per rail for the
 block, which covers that figure with room for the fast corner's higher
 current, so the chip may drop 1.5% (18 mV at 1.20 V) on each rail from its
 supplies to our pins.
@@ -445,7 +446,7 @@ Each tree inside the block is built to the mean insertion delay of the
 insertion delays below are the mean arrival at the registers, from the port,
 which is also the point that the port budgets count from.
 
-.. list-table:: Mean clock insertion delay (ns), run W1
+.. list-table:: Mean clock insertion delay (ns), run W2
    :header-rows: 1
 
    * - Clock
@@ -453,21 +454,27 @@ which is also the point that the port budgets count from.
      - Typical
      - Fast
    * - ``clk_core``
-     - 1.717
-     - 1.070
-     - 0.708
+     - 1.890
+     - 1.178
+     - 0.778
    * - ``clk_axi``
-     - 1.756
-     - 1.095
-     - 0.735
+     - 1.939
+     - 1.191
+     - 0.775
    * - ``clk_fbus``
-     - 1.778
-     - 1.113
-     - 0.757
+     - 1.928
+     - 1.209
+     - 0.820
 
 The registers of a clock spread by 0.26 ns around that mean at the slow
-corner, and those on port paths by 0.15 ns (W1). The Liberty models carry
+corner, and those on port paths by 0.12 ns (W2). The Liberty models carry
 the delay from each clock port to the registers at their corner.
+
+The ``clk_core`` trunk, from the Metal5 port to the last buffer level, is
+routed on Metal4 and Metal5 only. Below Metal4 it has only the via stacks
+that drop straight onto the Metal1 pins of its cells (W2: 225 trunk nets,
+24,584 um of wire on Metal4 and 27,791 um on Metal5, none below,
+``scripts/compliance.py``).
 
 Resets
 ------
@@ -551,7 +558,7 @@ the reset synchronizers are bypassed, so the reset ports drive the domains
 directly. The tester shifts at 25 MHz on all three clocks.
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 694 or 695
-flops (5,555 in all, W1 netlist, ``scripts/scan_chains.py``). Flops are
+flops (5,555 in all, W2 netlist, ``scripts/scan_chains.py``). Flops are
 ordered by domain and then by location. Chains 0 to 6 hold ``clk_core`` flops
 only. Chain 7 holds the last ``clk_core`` flops, a lockup latch
 (``scan_lockup_0``, ``sg13g2_dllrq_1``, open while ``clk_core`` is low), the
@@ -617,10 +624,10 @@ Models and estimates
 --------------------
 
 Every timing figure above, the slack of the views and the SRAM read paths
-that set the worst setup slack (the tile SRAMs' 7.73 ns access at the slow
-corner) rest on the kit's own Liberty of each SRAM at each corner. The fast
-corner pairs the cells at -40 C with the SRAMs at -55 C. The SRAMs' power
-at the typical corner comes from the same Liberty. The workload current at
+that set the worst setup slack (a tile SRAM's 7.67 ns access at the slow
+corner in W2) rest on the kit's own Liberty of each SRAM at each corner.
+The fast corner pairs the cells at -40 C with the SRAMs at -55 C. The SRAMs'
+power at the typical corner comes from the same Liberty. The workload current at
 the slow and fast corners is an estimate, as is the share of the IR drop
 that covers the fast corner's current. The layout of the SRAMs in the GDS is
 the kit's, compared shape for shape by ``scripts/views_gds.py``.

@@ -85,13 +85,14 @@ SRAMs are timed by the kit's Liberty at each corner.
 
    * - T1
      - 58d0415 to 8a1539b
-     - detailed route and trunk patch, seven attempts
+     - detailed route and trunk patch, seven attempts; core clock trunk
+       wire below Metal4 from 82.72 um to 0
      - 
      - 
      - 
      - 
      - 0
-     - trunk wire below Metal4 82.72 um to 0
+     - 
    * - R1
      - 8bbdb8a (W2's layout at 256be4c)
      - SRAM registers at their macros
@@ -103,13 +104,13 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 
    * - M1
      - 3d6f3ce
-     - bench, coverage and mutants
+     - bench, coverage and mutants; 27 of 30 and 20 of 20 caught
      - 
      - 
      - 
      - 
      - 
-     - mutants 27 of 30, 20 of 20
+     - 
    * - W2
      - 256be4c
      - whole sign-off, SIGNOFF PASS; every own check passes

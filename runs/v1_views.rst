@@ -1,90 +1,94 @@
 V1: hand-off views
 ==================
 
-We rebuilt the hand-off views from the routed database of run W1 and timed
-them on their own, one mode and corner per session, against the sign-off
-command's reports of the same run. The views were written with
+The hand-off views are checked against the run that made them. Here that
+is run W2: ``make signoff RECORD=1`` at commit 256be4c wrote the views with
+``flow/views.sh`` from W2's routed database, timed them on their own (one
+mode and corner per session, in OpenROAD's timer, which the sign-off command
+uses, and in the router's), and then ran the sign-off command. We compared
+the two afterwards, in W2's build folder, with
 
-    OPENROAD_EXE=ROUTER flow/views.sh FLOW_FOLDER VIEWS_FOLDER
+    python3 scripts/views_compare.py build/views/check.txt build/signoff-full/timing --run W2
 
-on a work folder whose ``results/ihp-sg13g2/wcp/eco`` held W1's routed
-database, and compared with
+which exited 0 (``views_compare: 39 groups, OpenROAD's timer within 5.0 ps
+of sign-off in every one``). The comparison is not part of ``make``. To see
+where the router's timer differs, the worst path of each such group was
+reported in both timers from a copy of the views, with ``report_checks
+-format full_clock_expanded`` on the views' own LEF, Liberty, netlist, SPEF
+and constraints.
 
-    python3 scripts/views_compare.py VIEWS_FOLDER/check.txt SIGNOFF_OUT/timing --run W1
-
-The script took 1.5 minutes. ``make views`` calls the same script on
-``build/flow``, which was not run here.
-
-Constraints
------------
+What the views hold
+-------------------
 
 The constraints in ``constraints/`` source the sign-off command's helper for
-the mean clock arrival, so a copy of them loads nowhere else. The views now
-carry constraints written by the timer after the routed design, its
-parasitics and those constraints are loaded (``flow/views_sdc.tcl``), one file
-for each mode and corner, because the register pin at the mean arrival
-differs between corners. A grep in ``flow/views.sh`` stops on any ``source``,
-``read_sdc`` or ``include`` line and any absolute path. It matched line 42 of
-``constraints/wcp_func.sdc`` (``source /opt/signoff/sdc.tcl``) and nothing in
-the six written files, and each of them loaded in a session that read only
-the views.
+the mean clock arrival, so the views carry constraints that the timer writes
+after the routed design, its parasitics and those constraints are loaded
+(``flow/views_sdc.tcl``), one file for each mode and corner, because the
+register pin at the mean arrival differs between corners. A grep in
+``flow/views.sh`` stops on any ``source``, ``read_sdc`` or ``include`` line and
+any absolute path. It found nothing in W2's six files, and each of them
+loaded in a session that read only the views.
 
-Parasitics
-----------
+The parasitics come from OpenROAD's extraction of the DEF with the kit's
+rules and the LEF's via resistance, with the capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one, as in sign-off. Each W2 SPEF holds
+the same 37,849 nets and the same wire capacitance as the sign-off
+command's (371.734, 331.906 and 292.077 pF, slow to fast). The views check
+found every loaded net annotated. The 156 drivers without wires drive no
+load.
 
-The first views took their SPEF from the router's own extraction. Timed from
-them, ``fbus_out_strobe[3]`` at the fast corner had 111 ps more setup slack
-than in sign-off. Its 1.9 mm output wire, mostly on Metal4 with 16 jogs to
-Metal5, read 916 ohm in that extraction against 1,697 ohm in the sign-off
-extraction, and a port slew of 0.373 ns against 0.638 ns, because the router
-leaves out the resistance of the vias. Its ``-lef_res`` option took the
-metal resistance from the LEF as well and read 1,569 ohm against 790 on
-``fbus_out_data[0]``, so neither setting follows sign-off. The views now
-extract the DEF in OpenROAD with the kit's rules and the LEF's via
-resistance, and scale the capacitance by 1.12 at the slow corner and 0.88 at
-the fast one. The typical SPEF then holds the same nets and values as the
-sign-off command's (326.664 pF of wire in both).
+The netlist is written from the database with only the fill cells left out,
+so it holds W2's 24 antenna diodes, which the flow's ``6_final.v`` lacks.
+``scripts/views_gds.py`` found all nine SRAMs placed in the GDS and each
+equal to the kit's GDS, layer by layer. The abstract reads back with 555
+pins, VDD on 18 and VSS on 17 TopMetal1 straps, Metal5 blocked in 1,205
+bands between the reserved tracks, nothing on a reserved track or on
+TopMetal2, and ``clk_core`` as a Metal5 pin at y = 950.78 to 950.98 um on the
+west edge.
 
-Netlist and layout
-------------------
-
-The flow's ``6_final.v`` leaves out the 23 antenna diodes, which the SPEF and
-the GDS hold, so the views check warned of pins missing on the nets of
-``rst_core_n`` and ``scan_in``. The netlist is now written from the database
-with only the fill cells left out, as the sign-off command's own is.
-
-``scripts/views_gds.py`` compares each SRAM in the GDS with the kit's GDS
-layer by layer. All nine are placed and their geometry equals the kit's.
-The merged GDS holds the shapes of the subcells that the two single-port
-SRAMs share twice over (1,599,841 shapes in the gain SRAM against the kit's
-717,570), which changes no geometry. The abstract holds VDD on 18 and VSS on
-17 TopMetal1 straps and nothing else, no obstruction on TopMetal2 and none
-over a reserved Metal5 track.
+Two findings on W1's views still shape them. The router's own extraction
+leaves out the via resistance (916 against sign-off's 1,697 ohm on the
+1.9 mm wire of ``fbus_out_strobe[3]``, worth 111 ps of setup slack at the fast
+corner), and the flow's ``6_final.v`` drops the antenna diodes, hence the
+extraction and netlist above.
 
 Timing from the views
 ---------------------
 
-The views check (``flow/views_check.tcl``) loads the LEF, the Liberty of the
-cells and SRAMs, the netlist, the SPEF and the written constraints, finds
-every loaded net annotated and every endpoint constrained, and prints the
-worst slack of each path group. It runs in the router's timer and in
-OpenROAD's, which the sign-off command uses. In OpenROAD's timer every group
-is within 1 ps of sign-off. The router's timer differs by up to 169 ps, on
-identical inputs too (the sign-off command's own SPEF and constraints gave
-the same figures in it):
+In OpenROAD's timer every group is within 0.6 ps of sign-off, for setup and
+hold, in both modes and at all three corners. The router's timer is within
+3.8 ps for hold, and up to 191.8 ps away for setup, on the same files. The
+differences have two causes.
 
-- On an output budgeted from a reference pin, it takes that pin's early
-  clock arrival (derated by 0.95) on the capture edge, where OpenROAD takes
-  the late one. In shift mode at the slow corner this is 0.17 ns on the
-  ``rst_core_n`` to ``bf_ready`` path (required time 30.4310 against
-  30.6026 ns), which sets the worst ``clk_core`` and ``clk_axi`` slack.
-- It reduces the extracted wires differently. A tile SRAM output reached a
-  0.149 ns slew against 0.112 ns (14.7 ps on the worst ``clk_core`` path), and
-  the core reset's path into ``u_regs.read_error`` arrives 32 ps earlier.
+An output budgeted from a reference pin is captured, in the router's timer,
+at that pin's early clock arrival derated by 0.95, where OpenROAD takes the
+late arrival derated by 1.05. Where the path starts at an input port, the
+router credits no reconvergence pessimism and the whole gap shows. In shift
+mode at the slow corner the worst ``clk_core`` path is ``rst_core_n`` to
+``bf_ready`` and the worst ``clk_axi`` path ``rst_axi_n`` to ``axi_awready``::
 
-Hold is within 3 ps in both timers.
+   reference pin, capture edge at 40 ns     router     OpenROAD
+   read_data[17] of u_lane0.u_dec.g_ram[0]   41.7948    41.9834
+   coef[3] of u_regs.g_coef[1]               41.8422    42.0356
 
-.. list-table:: Worst slack of each path group (ns), run W1
+so the required times are 30.5948 against 30.7834 ns and 30.6422 against
+30.8356 ns. With the router's arrival 6.2 and 1.6 ps earlier, that leaves
+182.4 and 191.8 ps less slack.
+
+In functional mode the launching register shares most of its clock tree
+with the reference pin and the router credits 176 ps back as reconvergence
+pessimism, so ``fbus_out_data[81]`` at the slow corner is only 17.3 ps short
+of sign-off.
+
+The router's timer also reduces the extracted wires differently. The core
+reset's path from ``u_rst_core.stage_n[3]`` into ``u_regs.read_error`` arrives
+28 ps earlier (15.9776 against 16.0058 ns), which gives ``clk_axi`` its
+28.8 ps more setup slack at the slow corner. The worst ``clk_core`` path in
+W2 is a tile SRAM read (``u_tile1.g_bank[1]``, ``A_DOUT[7]``) into its
+read-data register, which now sits at the macro. That output reaches 0.083
+against 0.082 ns of slew, and the two timers agree to 0.4 ps.
+
+.. list-table:: Worst slack of each path group (ns), run W2
    :header-rows: 1
 
    * - Mode
@@ -98,275 +102,275 @@ Hold is within 3 ps in both timers.
      - slow_1p08V_125C
      - hold
      - clk_axi
-     - 0.3630
-     - 0.3630 (+0.0 ps)
-     - 0.3600 (-3.0 ps)
+     - 0.3377
+     - 0.3377 (+0.0 ps)
+     - 0.3339 (-3.8 ps)
    * - func
      - slow_1p08V_125C
      - hold
      - clk_core
-     - 0.3111
-     - 0.3111 (+0.0 ps)
-     - 0.3110 (-0.1 ps)
+     - 0.2914
+     - 0.2914 (+0.0 ps)
+     - 0.2917 (+0.3 ps)
    * - func
      - slow_1p08V_125C
      - hold
      - clk_fbus
-     - 0.3479
-     - 0.3487 (+0.8 ps)
-     - 0.3488 (+0.9 ps)
+     - 0.3526
+     - 0.3531 (+0.5 ps)
+     - 0.3532 (+0.6 ps)
    * - func
      - slow_1p08V_125C
      - setup
      - clk_axi
-     - 4.9924
-     - 4.9924 (+0.0 ps)
-     - 5.0240 (+31.6 ps)
+     - 4.7431
+     - 4.7431 (+0.0 ps)
+     - 4.7719 (+28.8 ps)
    * - func
      - slow_1p08V_125C
      - setup
      - clk_core
-     - 1.7627
-     - 1.7627 (+0.0 ps)
-     - 1.7480 (-14.7 ps)
+     - 1.6703
+     - 1.6703 (+0.0 ps)
+     - 1.6699 (-0.4 ps)
    * - func
      - slow_1p08V_125C
      - setup
      - clk_fbus
-     - 2.3413
-     - 2.3422 (+0.9 ps)
-     - 2.3047 (-36.6 ps)
+     - 2.2687
+     - 2.2693 (+0.6 ps)
+     - 2.2514 (-17.3 ps)
    * - func
      - slow_1p08V_125C
      - setup
      - path delay
-     - 7.3044
-     - 7.3044 (+0.0 ps)
-     - 7.3044 (+0.0 ps)
+     - 7.3028
+     - 7.3028 (+0.0 ps)
+     - 7.3028 (+0.0 ps)
    * - func
      - typ_1p20V_25C
      - hold
      - clk_axi
-     - 0.2040
-     - 0.2040 (+0.0 ps)
-     - 0.2030 (-1.0 ps)
+     - 0.1969
+     - 0.1969 (+0.0 ps)
+     - 0.1970 (+0.1 ps)
    * - func
      - typ_1p20V_25C
      - hold
      - clk_core
-     - 0.1840
-     - 0.1840 (+0.0 ps)
-     - 0.1841 (+0.1 ps)
+     - 0.1503
+     - 0.1503 (+0.0 ps)
+     - 0.1500 (-0.3 ps)
    * - func
      - typ_1p20V_25C
      - hold
      - clk_fbus
-     - 0.1850
-     - 0.1854 (+0.4 ps)
-     - 0.1853 (+0.3 ps)
+     - 0.1869
+     - 0.1872 (+0.3 ps)
+     - 0.1872 (+0.3 ps)
    * - func
      - typ_1p20V_25C
      - setup
      - clk_axi
-     - 6.7192
-     - 6.7192 (+0.0 ps)
-     - 6.7375 (+18.3 ps)
+     - 6.5572
+     - 6.5572 (+0.0 ps)
+     - 6.5730 (+15.8 ps)
    * - func
      - typ_1p20V_25C
      - setup
      - clk_core
-     - 3.3512
-     - 3.3509 (-0.3 ps)
-     - 3.2827 (-68.5 ps)
+     - 3.4078
+     - 3.4079 (+0.1 ps)
+     - 3.4082 (+0.4 ps)
    * - func
      - typ_1p20V_25C
      - setup
      - clk_fbus
-     - 2.8929
-     - 2.8932 (+0.3 ps)
-     - 2.8808 (-12.1 ps)
+     - 2.8205
+     - 2.8208 (+0.3 ps)
+     - 2.8004 (-20.1 ps)
    * - func
      - typ_1p20V_25C
      - setup
      - path delay
-     - 7.5725
-     - 7.5725 (+0.0 ps)
-     - 7.5725 (+0.0 ps)
+     - 7.5722
+     - 7.5722 (+0.0 ps)
+     - 7.5722 (+0.0 ps)
    * - func
      - fast_1p32V_m40C
      - hold
      - clk_axi
-     - 0.1119
-     - 0.1120 (+0.1 ps)
-     - 0.1120 (+0.1 ps)
+     - 0.1178
+     - 0.1178 (+0.0 ps)
+     - 0.1170 (-0.8 ps)
    * - func
      - fast_1p32V_m40C
      - hold
      - clk_core
-     - 0.0790
-     - 0.0790 (+0.0 ps)
-     - 0.0791 (+0.1 ps)
+     - 0.0673
+     - 0.0673 (+0.0 ps)
+     - 0.0672 (-0.1 ps)
    * - func
      - fast_1p32V_m40C
      - hold
      - clk_fbus
-     - 0.0905
-     - 0.0906 (+0.1 ps)
-     - 0.0907 (+0.2 ps)
+     - 0.1011
+     - 0.1013 (+0.2 ps)
+     - 0.1013 (+0.2 ps)
    * - func
      - fast_1p32V_m40C
      - setup
      - clk_axi
-     - 7.6574
-     - 7.6574 (+0.0 ps)
-     - 7.6710 (+13.6 ps)
+     - 7.5665
+     - 7.5665 (+0.0 ps)
+     - 7.5765 (+10.0 ps)
    * - func
      - fast_1p32V_m40C
      - setup
      - clk_core
-     - 3.8434
-     - 3.8432 (-0.2 ps)
-     - 3.8300 (-13.4 ps)
+     - 3.8780
+     - 3.8782 (+0.2 ps)
+     - 3.8782 (+0.2 ps)
    * - func
      - fast_1p32V_m40C
      - setup
      - clk_fbus
-     - 3.1364
-     - 3.1365 (+0.1 ps)
-     - 3.1267 (-9.7 ps)
+     - 3.0875
+     - 3.0878 (+0.3 ps)
+     - 3.0734 (-14.1 ps)
    * - func
      - fast_1p32V_m40C
      - setup
      - path delay
-     - 7.7149
-     - 7.7149 (+0.0 ps)
-     - 7.7149 (+0.0 ps)
+     - 7.7157
+     - 7.7157 (+0.0 ps)
+     - 7.7157 (+0.0 ps)
    * - shift
      - slow_1p08V_125C
      - hold
      - clk_axi
-     - 0.3630
-     - 0.3630 (+0.0 ps)
-     - 0.3600 (-3.0 ps)
+     - 0.3377
+     - 0.3377 (+0.0 ps)
+     - 0.3339 (-3.8 ps)
    * - shift
      - slow_1p08V_125C
      - hold
      - clk_core
-     - 0.3074
-     - 0.3071 (-0.3 ps)
-     - 0.3066 (-0.8 ps)
+     - 0.2914
+     - 0.2914 (+0.0 ps)
+     - 0.2916 (+0.2 ps)
    * - shift
      - slow_1p08V_125C
      - hold
      - clk_fbus
-     - 0.3479
-     - 0.3487 (+0.8 ps)
-     - 0.3488 (+0.9 ps)
+     - 0.3526
+     - 0.3531 (+0.5 ps)
+     - 0.3532 (+0.6 ps)
    * - shift
      - slow_1p08V_125C
      - setup
      - clk_axi
-     - 17.2414
-     - 17.2414 (+0.0 ps)
-     - 17.0724 (-169.0 ps)
+     - 16.9810
+     - 16.9810 (+0.0 ps)
+     - 16.7892 (-191.8 ps)
    * - shift
      - slow_1p08V_125C
      - setup
      - clk_core
-     - 15.6066
-     - 15.6066 (+0.0 ps)
-     - 15.4483 (-158.3 ps)
+     - 15.4791
+     - 15.4791 (+0.0 ps)
+     - 15.2967 (-182.4 ps)
    * - shift
      - slow_1p08V_125C
      - setup
      - clk_fbus
-     - 17.5767
-     - 17.5767 (+0.0 ps)
-     - 17.5761 (-0.6 ps)
+     - 17.7175
+     - 17.7175 (+0.0 ps)
+     - 17.7170 (-0.5 ps)
    * - shift
      - typ_1p20V_25C
      - hold
      - clk_axi
-     - 0.2040
-     - 0.2040 (+0.0 ps)
-     - 0.2030 (-1.0 ps)
+     - 0.1969
+     - 0.1969 (+0.0 ps)
+     - 0.1970 (+0.1 ps)
    * - shift
      - typ_1p20V_25C
      - hold
      - clk_core
-     - 0.1692
-     - 0.1689 (-0.3 ps)
-     - 0.1692 (+0.0 ps)
+     - 0.1503
+     - 0.1503 (+0.0 ps)
+     - 0.1500 (-0.3 ps)
    * - shift
      - typ_1p20V_25C
      - hold
      - clk_fbus
-     - 0.1850
-     - 0.1854 (+0.4 ps)
-     - 0.1853 (+0.3 ps)
+     - 0.1869
+     - 0.1872 (+0.3 ps)
+     - 0.1872 (+0.3 ps)
    * - shift
      - typ_1p20V_25C
      - setup
      - clk_axi
-     - 17.8728
-     - 17.8728 (+0.0 ps)
-     - 17.7679 (-104.9 ps)
+     - 17.7117
+     - 17.7117 (+0.0 ps)
+     - 17.5938 (-117.9 ps)
    * - shift
      - typ_1p20V_25C
      - setup
      - clk_core
-     - 16.8810
-     - 16.8810 (+0.0 ps)
-     - 16.7863 (-94.7 ps)
+     - 16.7975
+     - 16.7975 (+0.0 ps)
+     - 16.6861 (-111.4 ps)
    * - shift
      - typ_1p20V_25C
      - setup
      - clk_fbus
-     - 18.0325
-     - 18.0325 (+0.0 ps)
-     - 18.0324 (-0.1 ps)
+     - 18.1107
+     - 18.1107 (+0.0 ps)
+     - 18.1104 (-0.3 ps)
    * - shift
      - fast_1p32V_m40C
      - hold
      - clk_axi
-     - 0.1119
-     - 0.1120 (+0.1 ps)
-     - 0.1120 (+0.1 ps)
+     - 0.1178
+     - 0.1178 (+0.0 ps)
+     - 0.1170 (-0.8 ps)
    * - shift
      - fast_1p32V_m40C
      - hold
      - clk_core
-     - 0.0790
-     - 0.0790 (+0.0 ps)
-     - 0.0792 (+0.2 ps)
+     - 0.0674
+     - 0.0674 (+0.0 ps)
+     - 0.0673 (-0.1 ps)
    * - shift
      - fast_1p32V_m40C
      - hold
      - clk_fbus
-     - 0.0905
-     - 0.0906 (+0.1 ps)
-     - 0.0907 (+0.2 ps)
+     - 0.1011
+     - 0.1013 (+0.2 ps)
+     - 0.1013 (+0.2 ps)
    * - shift
      - fast_1p32V_m40C
      - setup
      - clk_axi
-     - 18.2168
-     - 18.2168 (+0.0 ps)
-     - 18.1475 (-69.3 ps)
+     - 18.1289
+     - 18.1289 (+0.0 ps)
+     - 18.0524 (-76.5 ps)
    * - shift
      - fast_1p32V_m40C
      - setup
      - clk_core
-     - 17.6062
-     - 17.6062 (+0.0 ps)
-     - 17.5459 (-60.3 ps)
+     - 17.5527
+     - 17.5527 (+0.0 ps)
+     - 17.4788 (-73.9 ps)
    * - shift
      - fast_1p32V_m40C
      - setup
      - clk_fbus
-     - 18.2677
-     - 18.2677 (+0.0 ps)
-     - 18.2678 (+0.1 ps)
+     - 18.3077
+     - 18.3077 (+0.0 ps)
+     - 18.3075 (-0.2 ps)
 
 The differences are from the sign-off figure. The check's lines are in the
 views folder's ``check.txt``.
@@ -374,19 +378,23 @@ views folder's ``check.txt``.
 Bad inputs and what was not checked
 -----------------------------------
 
-Each check was seen to fail once on a bad input: the abstract's read-back
-on a copy with one VDD strap moved to Metal5, the SDC grep on the committed
-constraints, the GDS comparison on a copy with the gain SRAM emptied and on
-one with a layer of a two-port SRAM removed, the annotation check on a SPEF
-without the net of ``rec_valid``, the pin table on a DEF with ``clk_core`` on
-a reserved Metal5 track, and the comparison on a figure moved by 10 ps.
+Each check was seen to fail once on a bad input, on W1's views: the
+abstract's read-back on a copy with one VDD strap moved to Metal5, the SDC
+grep on the committed constraints (line 42 of ``constraints/wcp_func.sdc``,
+``source /opt/signoff/sdc.tcl``), the GDS comparison on a copy with the gain
+SRAM emptied and on one with a layer of a two-port SRAM removed, the
+annotation check on a SPEF without the net of ``rec_valid``, and the pin
+table on a DEF with ``clk_core`` on a reserved Metal5 track. The comparison
+failed again on W2, on a copy of ``check.txt`` with OpenROAD's func, slow,
+setup ``clk_core`` figure moved by 10 ps (exit 1).
 
 - The Liberty models were not compared with the netlist's timing. Only
-  their clock-to-output of ``rec_valid`` was read (2.54, 1.56 and 1.02 ns at
-  the first table point, slow to fast), which shows each corner's own
+  their clock-to-output of ``rec_valid`` was read (2.63, 1.63 and 1.07 ns at
+  the first table point, slow to fast, W2), which shows each corner's own
   delays. No model of the shift mode is written.
 - The views were not loaded into a chip, and the netlist was not run
   through LVS on its own.
 - The workload current at the slow and fast corners is estimated, not
   measured.
-- ``make views`` was not run, since ``build/flow`` held a layout in progress.
+- ``make views`` ran only inside W2's ``make signoff``, and the comparison
+  above was run by hand on its output.
