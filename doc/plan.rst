@@ -291,7 +291,8 @@ Scan
 
 Every flop is swapped for a scan flop after the floorplan, ahead of the
 power grid, and eight chains are stitched by location after global
-placement, from ``scan_in[i]`` to ``scan_out[i]``. Chains cross clock domains
+placement, from ``scan_in[i]`` to ``scan_out[i]``, with a buffer at each
+port so that no port meets a flop directly. Chains cross clock domains
 only through a lockup latch, and none ends on a synchronizer's first stage.
 Run P1 gave eight chains of 694 or 695 flops with two lockup latches. Clock
 gates are ``sg13g2_slgcp_1`` behind ``wcp_clock_gate`` with the test enable on
