@@ -296,7 +296,8 @@ decimated row, its row count and the roll offset that the ping took.
 
 A bank is free once the reader has finished it. When a row needs a bank
 and both are taken, the ingress holds ``bf_ready`` low at that row's first
-beat until one is free.
+beat until one is free. Such a stall sets ``STATUS.STALL``, and ``STALLS``
+counts the rows it delayed (see the register map).
 
 The reader handles closed banks in order. For each bank it walks the
 stabilized beams s = 0 to 511, and for each s the bank's rows in order
@@ -371,6 +372,11 @@ Addresses not listed, and addresses that are not a multiple of 4, return
 SLVERR, with read data 0, and a write there changes nothing. Writes to
 read-only registers are answered OKAY and change nothing.
 
+This is the map of release 1.1, which adds ``STATUS.STALL`` and ``STALLS``
+to release 1.0 by ECO 1. In release 1.0, STATUS bit 4 reads 0 and a write
+of 1 to it changes nothing, and 0x01C is not listed (SLVERR). Everything
+else is the same in both releases.
+
 .. list-table::
    :header-rows: 1
 
@@ -394,7 +400,8 @@ read-only registers are answered OKAY and change nothing.
      - RO, W1C
      - 0
      - bit 0 COMMIT_PENDING, bit 1 CONFIG_BUSY, bit 2 ROW_ERROR (write 1 to
-       clear), bit 3 SYNC, bits 27:16 TAKEN_PING
+       clear), bit 3 SYNC, bit 4 STALL (write 1 to clear), bits 27:16
+       TAKEN_PING
    * - 0x00C
      - ROLL
      - RW
@@ -418,6 +425,12 @@ read-only registers are answered OKAY and change nothing.
      - 0
      - bits 11:0 the number of the ping now entering the ingress, or
        between pings the number that the next ping will get
+   * - 0x01C
+     - STALLS
+     - RO
+     - 0
+     - bits 15:0 the number of rows, since the last core reset, whose first
+       beat waited for a tile bank; stops at 65,535
    * - 0x040 to 0x07C
      - COEF0 to COEF15
      - RW
@@ -429,11 +442,30 @@ read-only registers are answered OKAY and change nothing.
      - not reset
      - g[k] at 0x400 + 4k, bits 15:0, held in the gain SRAM
 
-Status from the core domain (STATUS bits 1, 2, 3 and 27:16, PINGS) is
-visible to reads within 8 ``clk_core`` cycles of the event. Unused bits read 0. ROLL reads back sign-extended to 32 bits, COEF and
-THRESHOLD zero-extended. A ROW_ERROR event in the same cycle as a write that
-clears the bit leaves it set. STATUS bits that
-come from the core domain read 0 while it is in reset.
+STATUS bits 1, 3 and 27:16, PINGS and STALLS come from the core domain.
+They are visible to reads within 8 ``clk_core`` cycles of the event, and
+read 0 while the core domain is in reset. ROW_ERROR and STALL are kept in
+the AXI domain. Their events are visible within the same 8 cycles, and they
+read their stored value while the core domain is in reset. Unused bits read
+0. ROLL reads back sign-extended to 32 bits, COEF and THRESHOLD
+zero-extended.
+
+A ROW_ERROR or STALL event in the same cycle as a write that clears the bit
+leaves it set. Because both events come from ``clk_core``, that cycle is any
+of the last three ``clk_core`` cycles before the ``clk_axi`` edge at which
+the clearing write takes effect: such an event leaves the bit set, or sets
+it again at the next ``clk_axi`` edge. An earlier event is cleared by the
+write. An event while the AXI domain is in reset may be lost.
+
+A stall event is a ``clk_core`` cycle in which ``bf_valid`` is high at the
+first beat of a row, the core domain is out of reset, the ingress is past
+its discard state, and ``bf_ready`` is low because the row needs a tile bank
+and none is free. Every stall event sets STALL. STALLS counts each row
+whose first beat had at least one stall event, once, however long the
+wait, and stays at 65,535 once it gets there. Bits 31:16 of STALLS read 0.
+Because a source never withdraws valid, the stall events of one row are
+consecutive cycles, which end when the beat is accepted or the core domain
+is reset.
 
 The AXI4-Lite slave takes one write and one read at a time. It raises
 ``axi_awready`` and ``axi_wready`` together, in the same cycle, once both
@@ -456,15 +488,16 @@ Resets
      - Kept
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
-     - datapath control, banks' state, reader, packer, ping number; the
+     - datapath control, banks' state, reader, packer, ping number,
+       STALLS; the
        ingress enters the discard state, and the staged and active
        configuration are reloaded by the first ping after the reset
      - SRAM contents (gain curve and its copy of g[0] included), the AXI
-       side with its shadow set, pending commit and ROW_ERROR
+       side with its shadow set, pending commit, ROW_ERROR and STALL
    * - ``rst_axi_n``
      - 4 ``clk_axi`` cycles
      - AXI handshakes, shadow set to its reset values, COMMIT_PENDING,
-       ROW_ERROR
+       ROW_ERROR, STALL
      - the core domain, which goes on with its staged and active copies;
        the gain SRAM
    * - ``fbus_rst_n``
