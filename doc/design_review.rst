@@ -156,3 +156,110 @@ Second review
        the uncertainty of every path between the two clocks, and chip
        integration checks it.
      - Static timing of the func mode; the integration notes
+
+ECO 1 review
+------------
+
+The stall status of release 1.1 (``STATUS.STALL`` and ``STALLS``) was
+reviewed before its RTL by a reader who had no part in it and got only the
+changed sections of the interface specification and the ECO plan. The table
+keeps the cases that failed there, the ambiguities, and the points found to
+depend on released logic. Runs E1 and the hand mutants are recorded under
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A first beat waits in cycle 9 and the core domain enters reset at edge
+       10, a ``clk_axi`` edge. With a reset on the stretch registers,
+       ``stall_event`` is high in cycle 10 only, neither edge 10 nor edge 12
+       samples it, and STALL misses a stall that the specification counts.
+     - serious
+     - The stall condition excludes the reset, and ``stall_delayed`` and
+       ``stall_event`` have no reset, so the stretch outlives the reset's
+       first cycles. The count keeps its reset.
+     - ``test=stall`` (core reset at offsets 0 to 15 cycles, during a wait
+       and after a clear); the equivalence proofs of run E1
+   * - 17
+     - ORing the new bits into the read data input would change a held read
+       response (STALLS 5 becoming 7 while ``axi_rvalid`` waits for
+       ``axi_rready``) if the term were not tied to the load cycle.
+     - serious (conditional)
+     - The OR terms carry ``read_execute``, the register's load condition,
+       so a held response never changes.
+     - Equivalence with the patched RTL (run E1); ``test=stall_random``
+   * - 18
+     - "An event in the same cycle as the clearing write" has no single cycle
+       when the event comes from ``clk_core``: an event one cycle before the
+       ``clk_axi`` edge is kept or cleared depending on that edge's phase.
+     - moderate
+     - The specification now states the window: any of the last three
+       ``clk_core`` cycles before the clearing edge leaves the bit set or
+       sets it again at the next edge, and an earlier event is cleared.
+     - ``test=stall`` (clears and reads swept across a long wait)
+   * - 19
+     - An event in the last ``clk_core`` cycles of an AXI reset shows in
+       STALL after the release, and one a cycle earlier does not.
+     - moderate
+     - The specification states that an event during an AXI reset may be
+       lost.
+     - ``test=stall`` (AXI reset during a wait)
+   * - 20
+     - A clear with all write strobes low, or a clear that lasts more than
+       one ``clk_axi`` cycle, would clear STALL where ROW_ERROR is kept.
+     - moderate (conditional)
+     - The clear uses the same write enable (any strobe set) and one-cycle
+       execute as the ROW_ERROR clear.
+     - Equivalence with the patched RTL (run E1); ``test=stall``
+   * - 21
+     - A new flop hung on a gated or inverted clock leaf, or on a net named
+       as a leaf that drives further buffers, is clocked early or on the
+       wrong edge.
+     - moderate
+     - Leaves are nets of the ungated tree, traced through buffers alone to
+       the port, that drive clock pins and no buffer. Flops with no such
+       leaf near them get a copy of a leaf buffer on its own parent net.
+       A first trial that took an inner net named as a leaf failed sign-off's
+       port skew by 0.15 ns, which is how this was found.
+     - Sign-off clocks check of run E1; the own clock report
+   * - 22
+     - Scan enable of the new flops, chain order and balance were not
+       stated, and equivalence runs with scan held off.
+     - moderate
+     - Each new flop takes the nearest scan enable net with room, and goes
+       in front of a released flop of its domain that no lockup latch feeds.
+     - Own scan shift through all eight chains on the ECO layout (run E1)
+   * - 23
+     - The frozen check would count filler cells taken out and put back as
+       removed and added cells.
+     - moderate
+     - Measured: the frozen check counts standard cells, not fill. Fill is
+       taken out before legalization and put back after routing.
+     - Frozen check and goals of run E1
+   * - 24
+     - Software cannot tell release 1.1 from 1.0 by ID, which is unchanged.
+     - minor
+     - None. The rest of the map is to stay as it is, and a read of 0x01C
+       tells the releases apart (SLVERR in 1.0, OKAY in 1.1).
+     - ``test=axi``
+   * - 25
+     - STATUS bit 2 (ROW_ERROR) was listed both among the bits that read 0 in
+       a core reset and as kept by it.
+     - minor
+     - The register map lists the core-domain fields without bit 2 and says
+       that ROW_ERROR and STALL keep their value.
+     - ``test=stall`` (STATUS read across core resets)
+
+The reader also worked cases that did not fail: a STALLS read in the cycle in
+which the count moves (every bit is launched by the same ``clk_core`` edge and
+captured on a timed path, so no read mixes old and new bits); saturation (the
+wait that would make 65,536 leaves 65,535); two waits back to back and the
+first row after the discard state; and the 0x01C error flags of both
+channels. Saturation is covered by the long run ``test=stall_saturate``.

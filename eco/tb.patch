@@ -1,18 +1,16 @@
-diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -79,7 +79,9 @@
+@@ -78,8 +78,8 @@
+       "+test=reset_core +case=smoke +seed=7",
        "+test=reset_axi +seed=8",
        "+test=reset_min +seed=9",
-       "+test=fbus +seed=10",
+-      "+test=fbus +seed=10",
 -      "+test=axi +seed=11"
-+      "+test=axi +seed=11",
-+      "+test=stall +seed=13",
-+      "+test=stall_random +seed=14"
++      "+test=axi,fbus +seed=11",
++      "+test=stall,stall_random +seed=13"
      ]
    },
    "spec": "doc/interface.rst",
-diff -ruN a/tb/long_runs.sh b/tb/long_runs.sh
 --- a/tb/long_runs.sh
 +++ b/tb/long_runs.sh
 @@ -10,9 +10,12 @@
@@ -29,7 +27,6 @@ diff -ruN a/tb/long_runs.sh b/tb/long_runs.sh
  )
  
  mkdir -p "$out"
-diff -ruN a/tb/wcp_tb.sv b/tb/wcp_tb.sv
 --- a/tb/wcp_tb.sv
 +++ b/tb/wcp_tb.sv
 @@ -55,6 +55,7 @@
@@ -174,7 +171,7 @@ diff -ruN a/tb/wcp_tb.sv b/tb/wcp_tb.sv
      // ROLL saturation and sign extension; the written word is taken as a
      // signed 32-bit value
      write_reg(ADDR_ROLL, 32'hFFFF_FFFF);
-@@ -1906,6 +1967,565 @@
+@@ -1906,9 +1967,586 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -740,7 +737,28 @@ diff -ruN a/tb/wcp_tb.sv b/tb/wcp_tb.sv
    // Main
    //--------------------------------------------------------------------------
  
-@@ -1948,6 +2568,19 @@
++  task automatic run_test(input string name);
++    case (name)
++      "workload":   run_workload();
++      "vectors":    run_vectors();
++      "long":       run_long();
++      "gaps":       run_gaps();
++      "reset_core": run_reset_core();
++      "reset_axi":  run_reset_axi();
++      "reset_min":  run_reset_min();
++      "fbus":       run_fbus();
++      "axi":        run_axi();
++      "stall":      run_stall();
++      "stall_random": run_stall_random();
++      "stall_saturate": run_stall_saturate();
++      default:      fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
+   initial begin
+     error_count = 0;
+     core_cycle = 0;
+@@ -1948,6 +2586,19 @@
      measure_beats = 0;
      measure_first_cycle = 0;
      measure_last_cycle = 0;
@@ -760,7 +778,7 @@ diff -ruN a/tb/wcp_tb.sv b/tb/wcp_tb.sv
      compare_on = 1'b0;
      compare_count = 0;
      record_on = 1'b0;
-@@ -2018,6 +2651,7 @@
+@@ -2018,22 +2669,34 @@
      rng_bp = seeded(seed, 3);
      rng_fbus = seeded(seed, 4);
      rng_axi = seeded(seed, 5);
@@ -768,13 +786,42 @@ diff -ruN a/tb/wcp_tb.sv b/tb/wcp_tb.sv
      $display("test %s, case %s, seed %0d, clk_core period %0.3f ns", test_name, case_name, seed, period_ns);
  
      if (test_name != "reset_min")
-@@ -2032,6 +2666,9 @@
-       "reset_min":  run_reset_min();
-       "fbus":       run_fbus();
-       "axi":        run_axi();
-+      "stall":      run_stall();
-+      "stall_random": run_stall_random();
-+      "stall_saturate": run_stall_saturate();
-       default:      fail($sformatf("unknown test %s", test_name));
-     endcase
+       wait_core(3);
+-    case (test_name)
+-      "workload":   run_workload();
+-      "vectors":    run_vectors();
+-      "long":       run_long();
+-      "gaps":       run_gaps();
+-      "reset_core": run_reset_core();
+-      "reset_axi":  run_reset_axi();
+-      "reset_min":  run_reset_min();
+-      "fbus":       run_fbus();
+-      "axi":        run_axi();
+-      default:      fail($sformatf("unknown test %s", test_name));
+-    endcase
++
++    // A run may name several tests, separated by commas, which run in order
++    // and each start from a reset
++    begin
++      string remaining;
++      string current;
++      int comma;
++      remaining = test_name;
++      while (remaining.len() > 0) begin
++        comma = -1;
++        for (int index = 0; index < remaining.len() && comma < 0; index++)
++          if (remaining[index] == ",")
++            comma = index;
++        if (comma < 0) begin
++          current = remaining;
++          remaining = "";
++        end else begin
++          current = remaining.substr(0, comma - 1);
++          remaining = remaining.substr(comma + 1, remaining.len() - 1);
++        end
++        run_test(current);
++      end
++    end
      wait_core(20);
+     $display("%0d beats accepted, %0d records received, %0d cycles", accepted_beats, records_total, core_cycle);
+     finish_bench();
