@@ -189,7 +189,7 @@ ECO1_PATCH := $(ECO1)/patch/cells.tcl
 ECO1_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/wcp/eco1
 ECO1_CONFIG := signoff/wcp_eco1.toml
 ECO1_VIEWS := $(ECO1)/views
-ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_LINKS := constraints doc model scripts tests tools
 
 .PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-equiv eco1-own-checks eco1-ci eco1-signoff

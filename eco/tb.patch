@@ -810,7 +810,7 @@
 +      while (remaining.len() > 0) begin
 +        comma = -1;
 +        for (int index = 0; index < remaining.len() && comma < 0; index++)
-+          if (remaining[index] == ",")
++          if (remaining.getc(index) == 8'h2C)
 +            comma = index;
 +        if (comma < 0) begin
 +          current = remaining;

@@ -1,7 +1,7 @@
 # ECO 1 (STATUS.STALL and STALLS) on release 1.0's routed layout, release 1.1
 include = "signoff/wcp.limits.toml"
 name = "wcp-eco1"
-design = "build/eco1/src/design.json"
+design = "build/eco1/design.json"
 
 # The tester drives clk_core and clk_axi from one source in shift, and the
 # chip divides clk_axi from clk_core in functional use.
