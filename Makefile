@@ -192,7 +192,7 @@ ECO1_VIEWS := $(ECO1)/views
 ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_LINKS := constraints doc model scripts tests tools
 
-.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-equiv eco1-own-checks eco1-ci eco1-signoff
+.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-equiv eco1-pictures eco1-own-checks eco1-ci eco1-signoff
 
 $(STAMPS)/eco1_src.sha: FORCE
 	@$(call hash_inputs,design.json $(RTL_FILES) $(shell find tb -type f | sort) eco/rtl.patch eco/tb.patch eco/design_json.py)
@@ -239,6 +239,14 @@ $(ECO1_VIEWS)/done: $(ECO1)/route.done
 	touch $@
 
 eco1-equiv: $(BUILD)/equiv/eco1.ok
+
+# Pictures of the ECO layout for the run record
+eco1-pictures: $(ECO1)/route.done
+	mkdir -p $(ECO1)/pictures
+	WCP_DEF=$(abspath $(ECO1_RESULTS))/6_final.def WCP_PICTURE=$(abspath $(ECO1))/pictures/eco1_full.png \
+	  WCP_ZOOM=$(abspath $(ECO1))/pictures/eco1_zoom.png PLATFORM_DIR=$(REAL_BUILD)/kit/ihp-sg13g2 \
+	  ADDITIONAL_LEFS="$(foreach sram,$(SRAMS),$(REAL_BUILD)/kit/ihp-sg13g2/lef/$(sram).lef)" QT_QPA_PLATFORM=offscreen \
+	  timeout 300 openroad -exit eco/picture_eco1.tcl < /dev/null > $(ECO1)/pictures/picture.log 2>&1
 
 # Own checks on the ECO's layout, run in the copy so that they read the
 # patched RTL and bench

@@ -23,6 +23,10 @@ source $::env(WCP_PATCH_CELLS)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Supply pins of the new cells, joined as the floorplan joins every cell's
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set max_fanout 8
 set hold_margin 0.1
 
@@ -693,6 +697,18 @@ detailed_route -output_drc $::env(WCP_ECO)/eco1_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+set unpowered 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      incr unpowered
+    }
+  }
+}
+if { $unpowered } {
+  utl::error FLW 961 "$unpowered supply pins of new cells are not connected"
+}
 
 extract_parasitics -ext_model_file $rules -for_timing
 eco_figures after
