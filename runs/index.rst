@@ -138,9 +138,20 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 656,673
+   * - E1
+     - db79fd6 (ECO inputs)
+     - ECO 1 on release 1.0's database, whole sign-off of ``wcp-eco1``,
+       SIGNOFF PASS; every own check passes; 148 cells added, none moved
+     - +1.047
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 659,177
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
 :doc:`w1_signoff`, :doc:`t1_trunk_pins`, :doc:`r1_sram_registers`,
-:doc:`m1_mutants`, :doc:`w2_signoff`, :doc:`v1_views`, :doc:`rel1_release`.
-The compliance report of the released layout is ``w2_compliance.txt``.
+:doc:`m1_mutants`, :doc:`w2_signoff`, :doc:`v1_views`, :doc:`rel1_release`,
+:doc:`e1_eco1`. The compliance reports of the released layouts are
+``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1).
