@@ -9,6 +9,23 @@ run that measured them. They come from the sign-off command's report of
 that run unless a script is named, and are brought to a later run by
 rerunning ``make signoff`` and the commands given here.
 
+Releases
+--------
+
+Release 1.1 is release 1.0 with ECO 1, which adds ``STATUS.STALL`` and the
+``STALLS`` register at 0x01C (interface specification, section Register
+map). The ECO was made on release 1.0's routed layout: the outline, the
+signal and supply pins, their order and the place of every released cell
+are the same in both releases (sign-off's frozen check, run E1), so the pin
+tables below hold for both. Release 1.1 adds 148 cells. Software tells the
+releases apart by reading 0x01C, which answers SLVERR in release 1.0 and
+OKAY in release 1.1; ID is the same in both.
+
+Figures below are from run W2 (release 1.0) where no other run is named.
+Those that ECO 1 changes are given for run E1 as well. ``make views`` builds
+the views of release 1.0, and ``make eco1-views`` those of release 1.1 in
+``build/eco1/views``, with the same files and corners.
+
 Outline and placement
 ---------------------
 
@@ -382,9 +399,9 @@ the block carry the supply to the cells and SRAMs.
      - Current (mA)
      - Source
    * - typical, 1.20 V, 25 C
-     - 57.5
-     - 48.0
-     - W2, sustained bench workload
+     - 57.5 (E1: 57.7)
+     - 48.0 (E1: 48.1)
+     - W2 and E1, sustained bench workload
    * - slow, 1.08 V, 125 C
      - 47
      - 43
@@ -401,7 +418,7 @@ are estimates. The leakage at 125 C is not measured.
 
 The static IR drop inside the block, fed at its TopMetal1 pins with the
 typical workload current, is 2.96 mV (0.25%) on VDD and 4.26 mV (0.36%) on
-VSS in run W2. We keep 0.5% of the specification's 2% per rail for the
+VSS in run W2, and 4.26 mV (0.36%) at worst in run E1. We keep 0.5% of the specification's 2% per rail for the
 block, which covers that figure with room for the fast corner's higher
 current, so the chip may drop 1.5% (18 mV at 1.20 V) on each rail from its
 supplies to our pins.
@@ -446,7 +463,7 @@ Each tree inside the block is built to the mean insertion delay of the
 insertion delays below are the mean arrival at the registers, from the port,
 which is also the point that the port budgets count from.
 
-.. list-table:: Mean clock insertion delay (ns), run W2
+.. list-table:: Mean clock insertion delay (ns), run W2, and run E1 where it differs
    :header-rows: 1
 
    * - Clock
@@ -454,20 +471,21 @@ which is also the point that the port budgets count from.
      - Typical
      - Fast
    * - ``clk_core``
-     - 1.890
-     - 1.178
-     - 0.778
+     - 1.890 (E1: 1.893)
+     - 1.178 (E1: 1.180)
+     - 0.778 (E1: 0.779)
    * - ``clk_axi``
-     - 1.939
-     - 1.191
-     - 0.775
+     - 1.939 (E1: 1.942)
+     - 1.191 (E1: 1.194)
+     - 0.775 (E1: 0.777)
    * - ``clk_fbus``
      - 1.928
      - 1.209
      - 0.820
 
 The registers of a clock spread by 0.26 ns around that mean at the slow
-corner, and those on port paths by 0.12 ns (W2). The Liberty models carry
+corner, and those on port paths by 0.12 ns (W2). In E1 the port registers
+spread by 0.23 ns, because the new count flops read ``bf_valid``. The Liberty models carry
 the delay from each clock port to the registers at their corner.
 
 The ``clk_core`` trunk, from the Metal5 port to the last buffer level, is
@@ -558,7 +576,9 @@ the reset synchronizers are bypassed, so the reset ports drive the domains
 directly. The tester shifts at 25 MHz on all three clocks.
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 694 or 695
-flops (5,555 in all, W2 netlist, ``scripts/scan_chains.py``). Flops are
+flops (5,555 in all, W2 netlist, ``scripts/scan_chains.py``). Release 1.1
+adds its 19 flops to chains 0, 1, 2 and 7, which then hold 697, 707, 697 and
+696 flops (E1). Flops are
 ordered by domain and then by location. Chains 0 to 6 hold ``clk_core`` flops
 only. Chain 7 holds the last ``clk_core`` flops, a lockup latch
 (``scan_lockup_0``, ``sg13g2_dllrq_1``, open while ``clk_core`` is low), the
