@@ -118,7 +118,7 @@
          if (track_discard) begin
            if (bf_ping_last)
              track_discard = 1'b0;
-@@ -695,6 +733,21 @@
+@@ -695,6 +733,24 @@
            rec_ready = 1'b1;
          end
        end
@@ -137,10 +137,13 @@
 +          rec_ready = !bp_hold;
 +        end
 +      end
++      // Driven by the test itself
++      4: begin
++      end
        default: begin
          if (bp_hold)
            rec_ready = 1'b0;
-@@ -1751,7 +1804,7 @@
+@@ -1751,7 +1807,7 @@
      logic [1:0] response;
      int status;
      logic [31:0] coef_values[16];
@@ -149,7 +152,7 @@
  
      reset_all();
      read_info();
-@@ -1763,6 +1816,7 @@
+@@ -1763,6 +1819,7 @@
      expect_reg(ADDR_ROLL, 32'h0, 32'hFFFF_FFFF);
      expect_reg(ADDR_THRESHOLD, 32'd256, 32'hFFFF_FFFF);
      expect_reg(ADDR_PINGS, 32'h0, 32'hFFFF_FFFF);
@@ -157,7 +160,7 @@
      for (int tap = 0; tap < 16; tap++)
        expect_reg(ADDR_COEF + 12'(4 * tap), 32'd64, 32'hFFFF_FFFF);
  
-@@ -1785,6 +1839,13 @@
+@@ -1785,6 +1842,13 @@
      read_info();
      expect_reg(ADDR_PINGS, 32'h0, 32'hFFFF_FFFF);
  
@@ -171,7 +174,7 @@
      // ROLL saturation and sign extension; the written word is taken as a
      // signed 32-bit value
      write_reg(ADDR_ROLL, 32'hFFFF_FFFF);
-@@ -1906,9 +1967,586 @@
+@@ -1906,9 +1970,772 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -366,6 +369,189 @@
 +    wait_idle_input(10);
 +    wait_records(100000);
 +    wait_core(2 * STATUS_LAG);
++  endtask
++
++  // Phase of a clk_core cycle: 1 if it begins at a clk_axi edge, 0 if it
++  // ends at one
++  function automatic int axi_phase(input longint cycle, input longint axi_cycle);
++    return (cycle - axi_cycle) % 2 == 0 ? 1 : 0;
++  endfunction
++
++  // One-row pings of zero data with rec_ready low, until a first beat finds
++  // both banks taken for a while with bf_valid low
++  task automatic block_first_beat();
++    for (int count = 0; count < 40; count++) begin
++      wait_idle_input(64);
++      if (sample_bf_ready === 1'b0 && !track_discard && track_beat == 0)
++        return;
++      send_ping(1, 0, 0, -1);
++    end
++    fail("rec_ready held low, yet no first beat found both banks taken");
++    finish_bench();
++  endtask
++
++  // Waits of one and two cycles at both clk_axi phases, each after a clear
++  // of STALL. With both banks taken, one cycle of rec_ready lets a record
++  // leave and the reader then frees a bank. Every try measures at bf_ready
++  // how many cycles that takes, and the next try presents its first beat one
++  // or two cycles before the bank is free.
++  task automatic stall_short_waits();
++    logic [3:0] seen;
++    int     latency;
++    int     target_length;
++    int     target_phase;
++    int     length;
++    int     phase;
++    int     present_delay;
++    int     tries;
++    int     waits_before;
++    longint axi_cycle;
++    longint release_cycle;
++    longint present_cycle;
++    bit     released;
++
++    bp_mode = 4;
++    rec_ready = 1'b0;
++    gaps_on = 1'b0;
++    no_samples = 1'b1;
++    latency = -1;
++    seen = '0;
++    for (tries = 0; tries < 24 && !(&seen); tries++) begin
++      block_first_beat();
++      write_reg(ADDR_STATUS, STATUS_STALL);
++      expect_stall(1'b0, "cleared before a short wait");
++
++      // Next wait still missing; the first try only measures the delay
++      target_length = 0;
++      target_phase = 0;
++      for (int index = 0; index < 4 && latency >= 0 && target_length == 0; index++)
++        if (!seen[index]) begin
++          target_length = 1 + index / 2;
++          target_phase = index % 2;
++        end
++      present_delay = latency < 0 ? 80 : 4 + latency - target_length;
++
++      // Release and first beat
++      to_axi_edge();
++      axi_cycle = core_cycle;
++      if (axi_phase(core_cycle + present_delay, axi_cycle) != target_phase)
++        core_tick();
++      waits_before = stall_wait_starts.size();
++      released = 1'b0;
++      fork
++        begin
++          wait_core(4);
++          release_cycle = core_cycle;
++          rec_ready = 1'b1;
++          core_tick();
++          rec_ready = 1'b0;
++          for (int count = 0; count < 64 && !released; count++) begin
++            core_tick();
++            if (sample_bf_ready === 1'b1) begin
++              latency = core_cycle - 1 - release_cycle;
++              released = 1'b1;
++            end
++          end
++          if (!released) begin
++            fail("one cycle of rec_ready with both banks taken freed none within 64 cycles");
++            finish_bench();
++          end
++        end
++        begin
++          present_cycle = core_cycle + present_delay;
++          send_beat(present_delay, 1'b0, 1'b0, 64'h0);
++          for (int beat = 1; beat < 256; beat++)
++            send_beat(0, beat == 255, beat == 255, 64'h0);
++        end
++      join
++
++      // The wait as seen at the ports
++      length = 0;
++      phase = 0;
++      if (stall_wait_starts.size() > waits_before) begin
++        length = stall_wait_ends[waits_before] - stall_wait_starts[waits_before] + 1;
++        phase = axi_phase(stall_wait_starts[waits_before], axi_cycle);
++        if (stall_wait_starts[waits_before] != present_cycle)
++          fail($sformatf("short wait: first beat presented in cycle %0d, the wait began in %0d",
++                         present_cycle, stall_wait_starts[waits_before]));
++        if (length <= 2)
++          seen[2 * (length - 1) + phase] = 1'b1;
++      end
++      $display("stall: short wait %0d: bank free %0d cycles after one of rec_ready, first beat %0d cycles after, wait of %0d cycles at phase %0d",
++               tries, latency, present_cycle - release_cycle, length, phase);
++      expect_stall(length > 0, $sformatf("after a wait of %0d cycles at clk_axi phase %0d", length, phase));
++      check_stalls($sformatf("after a wait of %0d cycles at clk_axi phase %0d", length, phase));
++    end
++    for (int index = 0; index < 4; index++)
++      if (!seen[index])
++        fail($sformatf("no wait of %0d cycles at clk_axi phase %0d in %0d tries", 1 + index / 2, index % 2, tries));
++    bp_mode = 0;
++    wait_records(100000);
++  endtask
++
++  // A first beat presented offset cycles after rst_core_n falls, with a bank
++  // free. At one offset the beat meets the first cycle of the reset, where
++  // bf_ready falls, and that must be no stall. The offsets are swept from
++  // both clk_axi phases.
++  task automatic stall_reset_start();
++    logic [31:0] data;
++    int     met[2];
++    int     offset;
++    int     phase;
++    bit     ready_before;
++    bit     ready_at;
++    longint axi_cycle;
++    longint present_cycle;
++
++    bp_mode = 0;
++    gaps_on = 1'b0;
++    met[0] = 0;
++    met[1] = 0;
++    for (int round = 0; round < 2 * (CORE_ASSERT_LAG + 1); round++) begin
++      offset = round / 2;
++      wait_records(100000);
++      wait_idle_input(2 * STATUS_LAG);
++      if (track_discard || track_beat != 0 || sample_bf_ready !== 1'b1)
++        fail($sformatf("offset %0d: the ingress is not at a first beat with a bank free", offset));
++      write_reg(ADDR_STATUS, STATUS_STALL);
++      expect_stall(1'b0, $sformatf("offset %0d, before the core reset", offset));
++      to_axi_edge();
++      axi_cycle = core_cycle;
++      if (round % 2 == 1)
++        core_tick();
++      fork
++        pulse_core_reset(CORE_RESET_CYCLES);
++        begin
++          wait_core(offset);
++          present_cycle = core_cycle;
++          ready_before = sample_bf_ready;
++          bf_valid = 1'b1;
++          bf_data = 64'h0;
++          bf_row_last = 1'b0;
++          bf_ping_last = 1'b1;
++          core_tick();
++          ready_at = sample_bf_ready;
++          for (int count = 0; count < 100 && sample_bf_ready !== 1'b1; count++)
++            core_tick();
++          bf_valid = 1'b0;
++        end
++      join
++      phase = axi_phase(present_cycle, axi_cycle);
++      if (ready_before === 1'b1 && ready_at === 1'b0)
++        met[phase]++;
++      wait_core(CORE_RELEASE_LAG + 2);
++      expect_stall(1'b0, $sformatf("first beat presented %0d cycles after rst_core_n fell", offset));
++      read_reg(ADDR_STALLS, data);
++      if (data !== 32'h0)
++        fail($sformatf("first beat presented %0d cycles after rst_core_n fell: STALLS reads %h, not 0", offset, data));
++      if (track_discard)
++        send_sync();
++    end
++    for (phase = 0; phase < 2; phase++)
++      if (met[phase] == 0)
++        fail($sformatf("no first beat met the first cycle of a core reset at clk_axi phase %0d", phase));
++    $display("stall: first beats that met the first cycle of a core reset: %0d at phase 0, %0d at phase 1",
++             met[0], met[1]);
 +  endtask
 +
 +  task automatic run_stall();
@@ -609,6 +795,9 @@
 +    expect_stall(1'b1, "at the end");
 +    $display("stall: %0d rows waited since the last core reset, %0d waits in all, %0d of them after row 0",
 +             stall_row_starts.size(), stall_wait_starts.size(), stall_later_rows);
++
++    stall_short_waits();
++    stall_reset_start();
 +  endtask
 +
 +  // Holds of rec_ready of random length up to 4,095 cycles, so that records
@@ -758,7 +947,7 @@
    initial begin
      error_count = 0;
      core_cycle = 0;
-@@ -1948,6 +2586,19 @@
+@@ -1948,6 +2775,19 @@
      measure_beats = 0;
      measure_first_cycle = 0;
      measure_last_cycle = 0;
@@ -778,7 +967,7 @@
      compare_on = 1'b0;
      compare_count = 0;
      record_on = 1'b0;
-@@ -2018,22 +2669,34 @@
+@@ -2018,22 +2858,34 @@
      rng_bp = seeded(seed, 3);
      rng_fbus = seeded(seed, 4);
      rng_axi = seeded(seed, 5);
