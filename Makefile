@@ -192,7 +192,7 @@ ECO1_VIEWS := $(ECO1)/views
 ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_LINKS := constraints doc model scripts tests tools
 
-.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-equiv eco1-pictures eco1-own-checks eco1-ci eco1-signoff
+.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-equiv eco1-mutants eco1-formal eco1-pictures eco1-own-checks eco1-ci eco1-signoff
 
 $(STAMPS)/eco1_src.sha: FORCE
 	@$(call hash_inputs,design.json $(RTL_FILES) $(shell find tb -type f | sort) eco/rtl.patch eco/tb.patch eco/design_json.py)
@@ -239,6 +239,14 @@ $(ECO1_VIEWS)/done: $(ECO1)/route.done
 	touch $@
 
 eco1-equiv: $(BUILD)/equiv/eco1.ok
+
+# Hand mutants of the ECO's logic and the induction proof of the stall
+# condition, outside CI (about 25 minutes and 1 minute)
+eco1-mutants: $(ECO1_DESIGN)
+	eco/hand_mutants.sh
+
+eco1-formal: $(ECO1_DESIGN)
+	eco/formal/run.sh $(ECO1_SRC)/rtl $(ECO1)/formal
 
 # Pictures of the ECO layout for the run record
 eco1-pictures: $(ECO1)/route.done
