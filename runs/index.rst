@@ -148,10 +148,20 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 659,177
+   * - M2
+     - 1c9e15a
+     - hand mutants of the ECO's logic; 17 of 20 caught, 3 shown not
+       observable
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
 :doc:`w1_signoff`, :doc:`t1_trunk_pins`, :doc:`r1_sram_registers`,
 :doc:`m1_mutants`, :doc:`w2_signoff`, :doc:`v1_views`, :doc:`rel1_release`,
-:doc:`e1_eco1`. The compliance reports of the released layouts are
+:doc:`e1_eco1`, :doc:`m2_eco_mutants`. The compliance reports of the released layouts are
 ``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1).
