@@ -230,6 +230,27 @@ What failed on the way
   now name several tests, and the configuration names the root-relative
   design file.
 
+Repeated in a clean clone: run E2
+---------------------------------
+
+Run E2 is the same ``make eco1-signoff RECORD=1`` in a clean clone of commit
+1c9e15a beside the locked limits, with an empty build folder, after the
+bench gained the short-wait and reset-start steps of run M2. It rebuilt
+release 1.0 from its committed files (its ``6_final.def`` without header
+lines and its ``6_final.v`` equal W2's byte for byte), ran the ECO stage
+(its ``6_final.def`` equal E1's byte for byte), the views, the equivalence
+proof, the whole sign-off command and the own checks, in 57 minutes 39
+seconds: SIGNOFF PASS for ``wcp-eco1`` with 30 checks, all six own checks
+passing, and every figure above the same (``runs/signoff.csv`` unchanged by
+its record). Its last lines::
+
+   PASS  drc          3 of 3 items passed, 2609 s
+   figures: bench_rows_per_s=3.9062e+05 synth_cells=30286 die_area_um2=2.9267e+06 core_area_um2=2.8535e+06
+     cell_area_um2=6.5918e+05 wire_length_um=2.3253e+06 power_mw=57.684 period_ns=10 setup_slack_ns=1.047
+     hold_slack_ns=0.067362 timed_endpoints=23561 exceptions=14 excepted_endpoints=58 max_delays_ns=18
+   SIGNOFF PASS wcp-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   own checks: 6 passed, 0 failed
+
 Not checked here: the hand-off views of the ECO layout were built and their
 own checks passed (``make eco1-views``), but they were not timed against
 sign-off as run V1 did for release 1.0.

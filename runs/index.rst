@@ -148,6 +148,16 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 659,177
+   * - E2
+     - 1c9e15a (clean clone)
+     - E1 repeated from an empty build folder, release 1.0 rebuilt first;
+       SIGNOFF PASS, every own check passes, same layout and figures
+     - +1.047
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 659,177
    * - M2
      - 1c9e15a
      - hand mutants of the ECO's logic; 17 of 20 caught, 3 shown not

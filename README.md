@@ -10,74 +10,87 @@ to beam-major order, stabilizes the beams for roll and sends the flagged
 samples to the record DMA. It is built on IHP SG13G2 with nine kit SRAMs,
 and the chip's DDR write-data bus passes through it in two register stages.
 
-![Routed layout, run W2](runs/wcp_routed.png)
+![Routed layout of release 1.1, run E2, with the cells of ECO 1 highlighted](runs/wcp_eco1_routed.png)
 
-**Release 1.0.** The block is signed off: the whole sign-off run W2
-(`make signoff RECORD=1` in a clean clone at commit 256be4c) gave SIGNOFF
-PASS from the sign-off command with all 29 checks, and every one of the
-project's own checks passed, the compliance report included. The release
-bars (`signoff run signoff/wcp.toml --release`) were run on the same build
-at the release commit, after W2's `runs/signoff.csv` was committed; run
-REL1 records both runs. Between 256be4c and the release commit only
-documents, run records, `runs/signoff.csv` and the simulator's own bench
-target changed, none of which the layout or the sign-off checks read apart
-from the recorded figures. The hand-off views and the integration notes
-(`doc/integration.rst`) come from the same layout.
+**Release 1.1** is release 1.0 with ECO 1, which lets software see that the
+block held the beamformer off for want of a tile bank: `STATUS.STALL` and the
+`STALLS` counter at 0x01C (interface specification, section Register map).
+The change was made as an ECO on release 1.0's routed layout (doc/eco1.rst):
+148 cells added, no released cell moved, removed or resized, and the
+outline, pins and pin order unchanged. It is signed off: the whole ECO run
+E2 (`make eco1-signoff RECORD=1` in a clean clone at commit 1c9e15a, which
+rebuilt release 1.0 first) gave SIGNOFF PASS for `wcp-eco1` with all 30
+checks, and every one of the project's own checks passed on the ECO
+layout. The release bars (`signoff run signoff/wcp_eco1.toml --release`)
+were run on the same build at the release commit (run REL11).
 
-**RTL freeze** is at commit 58d0415, and the RTL has not changed since. The
-outline is fixed: die 1,447.20 x 2,022.30 um (2.927 mm2), core
-1,427.04 x 1,999.62 um at (10.08, 11.34) um.
+**Release 1.0** stays as it was. Its RTL, bench and flow scripts are
+unchanged, `make signoff` rebuilds it, and in run E2 the rebuilt
+`6_final.def` and `6_final.v` were byte for byte those of its sign-off run
+W2. Its record is run REL1. The RTL froze at commit 58d0415; ECO 1's RTL and
+bench changes are patches in `eco/` that make applies to a copy. The outline
+is fixed: die 1,447.20 x 2,022.30 um (2.927 mm2), core 1,427.04 x
+1,999.62 um at (10.08, 11.34) um.
 
 ## Targets and results
 
-All figures are from run W2, at commit 256be4c, from the sign-off command
-unless a row names one of the project's own scripts. They are recorded in
-`runs/signoff.csv`. The SRAMs are timed by the kit's Liberty at each corner.
+Figures are from the sign-off command unless a row names one of the
+project's own scripts, and are recorded in `runs/signoff.csv` (`wcp` for
+release 1.0 from run W2 at commit 256be4c, `wcp-eco1` for release 1.1 from
+run E2 at commit 1c9e15a). The SRAMs are timed by the kit's Liberty at each
+corner.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 (W2) | Release 1.1 (E2) |
 |---|---|---|---|
-| Setup, slow corner, all modes | >= 0 | +1.670 ns (func, `clk_core`, tile SRAM read) | W2 |
-| Hold, fast and slow corners, all modes | >= 0 | +0.067 ns (func, fast) | W2 |
-| Sustained input rate | >= 390,000 rows/s | 390,625 rows/s | W2, bench workload |
-| Cells | planned 32,000, at most 64,000 | 30,170 synthesized, 37,336 placed | W2 |
-| Die area | at most 2,927,000 um2 | 2,926,673 um2 | W2 |
-| Starting utilization | 52% | 51.96% at the floorplan, 57.14% final | W2, `scripts/utilization.tcl` |
-| Core clock insertion delay | <= 2.7 ns | 1.89 ns mean arrival (sign-off), 2.06 ns latest by `scripts/clock_report.sh` | W2 |
-| Core clock skew | <= 0.6 ns | 0.26 ns (sign-off), 0.42 ns by `scripts/clock_report.sh` | W2 |
-| Static IR drop | <= 2% per rail | 0.36% (4.3 mV) | W2 |
-| Scan chains | 8, within 10% | 8 chains of 694 or 695 flops, all shifted end to end | W2, `scripts/scan_shift.sh` |
-| Reader latency | <= 5 cycles | 5 cycles, asserted in every bench run | W2, bench |
-| Port budgets and skew at port registers | specification | pass, port skew 0.121 ns | W2 |
-| DRC (with the extra rules) and LVS | clean | clean | W2 |
-| Final netlist against the RTL | equivalent | proved equivalent (`make equiv-final`), and the sign-off command's equiv and rtl checks pass | W2 |
-| Coverage | 90% lines and branches | 99.5% lines, 97.5% branches | W2 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 control | W2 |
-| Power (workload, typical corner) | none | 57.5 mW | W2 |
-| Compliance report | clean | clean: no shape on a reserved Metal5 track or on TopMetal2, `clk_core` on Metal5, no core clock trunk wire below Metal4, every pin-dense instance padded | W2, `scripts/compliance.py`, text in `runs/w2_compliance.txt` |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | W2 |
+| Setup, slow corner, all modes | >= 0 | +1.670 ns (tile SRAM read) | +1.047 ns (`bf_valid` to the stall count) |
+| Hold, fast and slow corners, all modes | >= 0 | +0.067 ns (func, fast) | +0.067 ns (func, fast, the same path) |
+| Sustained input rate | >= 390,000 rows/s | 390,625 rows/s | 390,625 rows/s |
+| Cells | planned 32,000, at most 64,000 | 30,170 synthesized, 37,336 placed | 30,286 synthesized, 37,484 placed |
+| Die area | at most 2,927,000 um2 | 2,926,673 um2 | 2,926,673 um2 |
+| Starting utilization | 52% | 51.96% at the floorplan, 57.14% final | 57.23% final (`scripts/utilization.tcl`) |
+| Core clock insertion delay | <= 2.7 ns | 1.89 ns mean (sign-off), 2.06 ns latest (`scripts/clock_report.sh`) | 1.89 ns mean, 2.14 ns latest |
+| Core clock skew | <= 0.6 ns | 0.26 ns (sign-off), 0.42 ns (`scripts/clock_report.sh`) | 0.35 ns, 0.51 ns |
+| Static IR drop | <= 2% per rail | 0.36% (4.3 mV) | 0.36% (4.3 mV) |
+| Scan chains | 8, within 10% | 694 or 695 flops each, all shifted end to end (`scripts/scan_shift.sh`) | 694 to 707 flops, all shifted end to end |
+| Reader latency | <= 5 cycles | 5 cycles, asserted in every bench run | 5 cycles |
+| Port budgets and skew at port registers | specification | pass, port skew 0.121 ns | pass, port skew 0.226 ns |
+| DRC (with the extra rules) and LVS | clean | clean | clean |
+| Final netlist against the RTL | equivalent | proved (`make equiv-final`), sign-off's equiv and rtl pass | proved against the patched RTL (`make eco1-equiv`), sign-off's equiv and rtl pass |
+| Coverage | 90% lines and branches | 99.48% lines, 97.48% branches | 99.49% lines, 97.56% branches |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20; hand mutants of the ECO's logic: see below |
+| Power (workload, typical corner) | none | 57.5 mW | 57.7 mW |
+| Compliance report | clean | clean (`runs/w2_compliance.txt`) | clean, core clock trunk wire below Metal4 0 um (`runs/e1_compliance.txt`) |
+| ECO goals: cells added, moved, removed, nets rerouted | 250, 0, 0, 400 | | 148, 0, 0, 326 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
-## Closed in this release
+## Closed in release 1.1
 
-- Core clock trunk on Metal4 and Metal5 only, from the port on: the port is
-  on Metal5, the tree's root beside it, and every trunk pin is reached by a
-  straight via stack (run T1, seven attempts recorded).
-- SRAM read-data registers at their macros' pin edges, with no buffer on an
-  SRAM output and no extra Metal2 room at global route (run R1).
-- A bench run of a 2,080-row ping that catches the bank row number's bit 8,
-  and a 4,112-row run among the own checks (run M1).
-- Hand-off views that load on their own, checked in a fresh timer session
-  against the sign-off figures (run V1).
+- `STATUS.STALL` and `STALLS`, specified first, reviewed before the RTL (the
+  design review's ECO 1 table), and added as an ECO on the routed layout
+  with every released cell in place (runs E1 and E2).
+- The bench tests of the stall status (two of the twelve sign-off runs, and a
+  65,545-row saturation run of about 100 s among the own checks), written
+  from the specification.
+- Twenty hand mutants of the ECO's logic (run M2), since the sign-off
+  command's draw put none there: 17 are caught, and the other three cannot
+  be seen at the ports (two proved by induction, one allowed by the
+  specification's timing).
+- The core clock trunk is still on Metal4 and Metal5 alone after the ECO's
+  routing: the trunk patch runs as the ECO's last routing step.
 
 ## Open items
 
-- Three mutants of the overall draw survive (the bar allows four). Run M1
-  gives for each the reason why no port can observe it, from reading the RTL
-  and from simulations of mutated copies; no formal proof was run.
-- The 4,112-row bench run (7.5 s) is not in the sign-off command's bench,
-  whose runs must stay under 40 s together, and runs among the own checks
-  of `make signoff` instead. It alone reaches three branch arms.
+- Three mutants of the overall draw survive (the bar allows four), the same
+  in both releases. Run M1 gives for each the reason why no port can
+  observe it, from reading the RTL and from simulations of mutated copies; no
+  formal proof was run.
+- The long bench runs (the 4,112-row ping, and in release 1.1 the
+  saturation run) are not in the sign-off command's bench, whose runs must
+  stay under 40 s together, and run among the own checks instead.
 - The workload current is measured at the typical corner only; the slow
   and fast figures in the integration notes are estimates.
+- The hand-off views of release 1.1 were built and checked by their own
+  script, but not timed against sign-off as run V1 did for release 1.0.
 - The synthesized design is about 10% under the planned 32,000 logic cells
   with every unit at full function and the CORDIC at its largest accepted
   size (run S1).
@@ -89,10 +102,11 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, synthesis and its equivalence proof, the flow through global
-placement, the equivalence proof of the placed netlist, the early sign-off
-run on the placed design, the floorplan check and the reset-structure
-check, in about four minutes.
+checks, the same command's lock, design and bench checks of release 1.1 on
+the patched copy, synthesis and its equivalence proof, the flow through
+global placement, the equivalence proof of the placed netlist, the early
+sign-off run on the placed design, the floorplan check and the
+reset-structure check, in about four minutes.
 
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
@@ -101,14 +115,25 @@ sign-off command (about 50 minutes, most of it the DRC deck's extra rules)
 and the project's own checks listed in `scripts/own_checks.txt`. With
 `RECORD=1` it renews `runs/signoff.csv`.
 
-`make views` builds the hand-off views in `build/views`: the GDS with the
+`make eco1-signoff` builds release 1.1: release 1.0's layout when it is
+missing, the patched copy of the RTL and bench (`build/eco1/src`), the ECO
+stage on release 1.0's final database (`eco/run_eco1.sh`), the views of the
+ECO layout and the equivalence proof against the patched RTL, then the whole
+sign-off command on `signoff/wcp_eco1.toml` and the own checks, run in the
+copy (about 70 minutes from a clean checkout). `make eco1-mutants` runs the
+hand mutants of the ECO's logic (about 25 minutes) and `make eco1-formal`
+the induction proof of the stall condition.
+
+`make views` builds the hand-off views of release 1.0 in `build/views`, and
+`make eco1-views` those of release 1.1 in `build/eco1/views`: the GDS with the
 SRAMs merged in, the LEF abstract, the netlist, Liberty models and SPEF at
 the slow, typical and fast corners, and the constraints of both modes
 written to stand alone. `doc/integration.rst` describes them.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD,
-KLayout, Verilator and Python 3. The tools that synthesize, place and route,
+KLayout, Verilator and Python 3, and `make eco1-formal` SymbiYosys with
+Yices. The tools that synthesize, place and route,
 simulate and prove equivalence are named only in `tools/`, whose README
 gives their versions and the step that each one runs.
 
@@ -121,8 +146,9 @@ gives their versions and the step that each one runs.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | timing constraints for the `func` and `shift` modes |
 | `flow/` | floorplan, macro, pin, power grid, rule, scan, clock, routing, ECO and view scripts |
+| `eco/` | ECO 1: RTL and bench patches, the netlist patch and its constraints, the ECO stage, hand mutants and the induction proof |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of both releases and the locked limits |
 | `doc/` | the plan, the interface specification, integration notes, the design review |
 | `runs/` | the runs table, a record of each run that decided something, and pictures |
 | `tools/` | tool commands and versions |
