@@ -251,6 +251,17 @@ its record). Its last lines::
    SIGNOFF PASS wcp-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
    own checks: 6 passed, 0 failed
 
-Not checked here: the hand-off views of the ECO layout were built and their
-own checks passed (``make eco1-views``), but they were not timed against
-sign-off as run V1 did for release 1.0.
+Hand-off views
+--------------
+
+``make eco1-views`` wrote the views of the ECO layout (the views script run
+on a work folder whose release variant is the ECO's) and checked them on
+their own. Compared afterwards with E1's sign-off reports, as run V1 did
+for release 1.0, with
+
+    python3 scripts/views_compare.py build/eco1/views/check.txt build/eco1/signoff-full/timing --run E1
+
+which exited 0 (``views_compare: 39 groups, OpenROAD's timer within 5.0 ps of
+sign-off in every one``): every group is within 0.6 ps in OpenROAD's timer,
+and the router's timer differs by up to 192 ps on the shift-mode output
+groups, for the reason run V1 gives.

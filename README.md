@@ -89,8 +89,6 @@ corner.
   stay under 40 s together, and run among the own checks instead.
 - The workload current is measured at the typical corner only; the slow
   and fast figures in the integration notes are estimates.
-- The hand-off views of release 1.1 were built and checked by their own
-  script, but not timed against sign-off as run V1 did for release 1.0.
 - The synthesized design is about 10% under the planned 32,000 logic cells
   with every unit at full function and the CORDIC at its largest accepted
   size (run S1).
