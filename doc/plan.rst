@@ -426,7 +426,7 @@ bank. The ingress keeps a count of free banks (2 after reset) and takes one
 at the first beat of row 0 of each ping and of each row 32k + 15 (k >= 1); it
 holds ``bf_ready`` low at that beat while the count is 0. From release 1.1
 on, such a held beat also sets ``STATUS.STALL`` and counts in ``STALLS``
-(ECO 1, doc/eco1.rst).
+(ECO 1; see the ECO 1 plan).
 
 Reader to packer
 ~~~~~~~~~~~~~~~~

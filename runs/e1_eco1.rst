@@ -22,7 +22,7 @@ The patch
 ``eco/rtl.patch`` adds the stall condition, ``stall_delayed``,
 ``stall_event`` and the saturating ``stall_count`` to the ingress, and the
 STALL flag, the 0x01C read and the listing of 0x01C to the register file
-(doc/eco1.rst has the design). ``eco/wcp_eco1_patch.sv`` is the same change
+(the ECO 1 plan has the design). ``eco/wcp_eco1_patch.sv`` is the same change
 written against the released netlist's signals. Synthesis maps it to 137
 cells (19 flops, 1 tie, 117 gates), and ``eco/eco1.tcl`` brings them into
 the database:

@@ -15,7 +15,8 @@ and the chip's DDR write-data bus passes through it in two register stages.
 **Release 1.1** is release 1.0 with ECO 1, which lets software see that the
 block held the beamformer off for want of a tile bank: `STATUS.STALL` and the
 `STALLS` counter at 0x01C (interface specification, section Register map).
-The change was made as an ECO on release 1.0's routed layout (doc/eco1.rst):
+The change was made as an ECO on release 1.0's routed layout (ECO 1 plan,
+`doc/eco1.rst`):
 148 cells added, no released cell moved, removed or resized, and the
 outline, pins and pin order unchanged. It is signed off: the whole ECO run
 E2 (`make eco1-signoff RECORD=1` in a clean clone at commit 1c9e15a, which
