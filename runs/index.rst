@@ -168,10 +168,19 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 
      - 
      - 
+   * - REL11
+     - see the record
+     - release bars of ``wcp-eco1`` on E2's build
+     - +1.047
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 659,177
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
 :doc:`w1_signoff`, :doc:`t1_trunk_pins`, :doc:`r1_sram_registers`,
 :doc:`m1_mutants`, :doc:`w2_signoff`, :doc:`v1_views`, :doc:`rel1_release`,
-:doc:`e1_eco1`, :doc:`m2_eco_mutants`. The compliance reports of the released layouts are
+:doc:`e1_eco1`, :doc:`m2_eco_mutants`, :doc:`rel11_release`. The compliance reports of the released layouts are
 ``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1).

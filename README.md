@@ -23,7 +23,9 @@ E2 (`make eco1-signoff RECORD=1` in a clean clone at commit 1c9e15a, which
 rebuilt release 1.0 first) gave SIGNOFF PASS for `wcp-eco1` with all 30
 checks, and every one of the project's own checks passed on the ECO
 layout. The release bars (`signoff run signoff/wcp_eco1.toml --release`)
-were run on the same build at the release commit (run REL11).
+then gave SIGNOFF PASS with 31 checks on the same build at commit 708a137,
+whose changes from 1c9e15a are records, documents and scripts that the
+sign-off run does not read (run REL11).
 
 **Release 1.0** stays as it was. Its RTL, bench and flow scripts are
 unchanged, `make signoff` rebuilds it, and in run E2 the rebuilt
