@@ -10,7 +10,7 @@ to beam-major order, stabilizes the beams for roll and sends the flagged
 samples to the record DMA. It is built on IHP SG13G2 with nine kit SRAMs,
 and the chip's DDR write-data bus passes through it in two register stages.
 
-![Routed layout of release 1.1, run E2, with the cells of ECO 1 highlighted](runs/wcp_eco1_routed.png)
+![Routed layout of release 1.1 (runs E1 and E2, the same layout), with the cells of ECO 1 highlighted](runs/wcp_eco1_routed.png)
 
 **Release 1.1** is release 1.0 with ECO 1, which lets software see that the
 block held the beamformer off for want of a tile bank: `STATUS.STALL` and the
@@ -60,7 +60,7 @@ corner.
 | DRC (with the extra rules) and LVS | clean | clean | clean |
 | Final netlist against the RTL | equivalent | proved (`make equiv-final`), sign-off's equiv and rtl pass | proved against the patched RTL (`make eco1-equiv`), sign-off's equiv and rtl pass |
 | Coverage | 90% lines and branches | 99.48% lines, 97.48% branches | 99.49% lines, 97.56% branches |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20; hand mutants of the ECO's logic: see below |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20; hand mutants of the ECO's logic 17 of 20, the rest not observable (run M2) |
 | Power (workload, typical corner) | none | 57.5 mW | 57.7 mW |
 | Compliance report | clean | clean (`runs/w2_compliance.txt`) | clean, core clock trunk wire below Metal4 0 um (`runs/e1_compliance.txt`) |
 | ECO goals: cells added, moved, removed, nets rerouted | 250, 0, 0, 400 | | 148, 0, 0, 326 |
@@ -71,9 +71,12 @@ corner.
 - `STATUS.STALL` and `STALLS`, specified first, reviewed before the RTL (the
   design review's ECO 1 table), and added as an ECO on the routed layout
   with every released cell in place (runs E1 and E2).
-- The bench tests of the stall status (two of the twelve sign-off runs, and a
-  65,545-row saturation run of about 100 s among the own checks), written
-  from the specification.
+- The bench tests of the stall status, written from the specification: the
+  sign-off run `test=stall,stall_random` (set and clear, a clear meeting an
+  event, one- and two-cycle waits at both `clk_axi` phases, each domain's
+  reset, STALLS against the bench's own count under random back-pressure),
+  0x01C in the `test=axi,fbus` run, and a 65,545-row saturation run of about
+  100 s among the own checks. The bench still has twelve sign-off runs.
 - Twenty hand mutants of the ECO's logic (run M2), since the sign-off
   command's draw put none there: 17 are caught, and the other three cannot
   be seen at the ports (two proved by induction, one allowed by the
