@@ -144,4 +144,9 @@ Sign-off
 applies the patches to a copy (``build/eco1``), runs the ECO stage, the
 sign-off command on ``signoff/wcp_eco1.toml`` and the own checks on the ECO
 layout. The configuration's ``[frozen]`` table starts at release 1.0's final
-database and keeps ports, pins, pin order, outline and placement.
+DEF (the sign-off command's own OpenROAD cannot read the router's database
+of a newer schema) and keeps ports, pins, pin order, outline and placement.
+Its goals are the plan's estimate above: at most 250 cells added, none moved
+or removed, and at most 400 nets rerouted. The hand mutants of the ECO's
+logic (``make eco1-mutants``) and the induction proof of the stall
+condition (``make eco1-formal``) run outside it.
