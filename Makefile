@@ -241,7 +241,7 @@ $(ECO1_VIEWS)/done: $(ECO1)/route.done
 eco1-equiv: $(BUILD)/equiv/eco1.ok
 
 # Hand mutants of the ECO's logic and the induction proof of the stall
-# condition, outside CI (about 25 minutes and 1 minute)
+# condition, outside CI (about 40 minutes and 1 minute)
 eco1-mutants: $(ECO1_DESIGN)
 	eco/hand_mutants.sh
 

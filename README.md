@@ -125,7 +125,7 @@ stage on release 1.0's final database (`eco/run_eco1.sh`), the views of the
 ECO layout and the equivalence proof against the patched RTL, then the whole
 sign-off command on `signoff/wcp_eco1.toml` and the own checks, run in the
 copy (about 70 minutes from a clean checkout). `make eco1-mutants` runs the
-hand mutants of the ECO's logic (about 25 minutes) and `make eco1-formal`
+hand mutants of the ECO's logic (about 40 minutes) and `make eco1-formal`
 the induction proof of the stall condition.
 
 `make views` builds the hand-off views of release 1.0 in `build/views`, and
