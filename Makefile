@@ -93,7 +93,7 @@ signoff-ci:
 
 # CI set
 # Every step runs even when an earlier one fails, and the last line counts them.
-CHECK_STEPS := signoff-ci eco1-ci synth equiv-synth place equiv early check-floorplan check-sync-reset
+CHECK_STEPS := signoff-ci synth equiv-synth place equiv early check-floorplan check-sync-reset
 
 check:
 	@passed=0; failed=0; \
@@ -176,107 +176,5 @@ signoff: views equiv-final
 	$(MAKE) --no-print-directory own-checks
 	@if [ "$$(cat $(SIGNOFF_OUT).status)" != 0 ]; then echo "signoff: the sign-off command failed, see $(SIGNOFF_OUT)"; exit 1; fi
 
-# ECO 1: STATUS.STALL and STALLS on release 1.0's layout
-# The release's RTL, bench and scripts stay as they are. The ECO's RTL and
-# bench are the release's with the patches in eco/ applied, in a copy that
-# reads the rest of the project through links, and the ECO itself is a
-# stage on release 1.0's final database (eco/run_eco1.sh).
-ECO1 := $(BUILD)/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_DESIGN := $(ECO1)/design.json
-ECO1_SYNTH := $(ECO1)/synth/wcp.v
-ECO1_PATCH := $(ECO1)/patch/cells.tcl
-ECO1_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/wcp/eco1
-ECO1_CONFIG := signoff/wcp_eco1.toml
-ECO1_VIEWS := $(ECO1)/views
-ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
-ECO1_LINKS := constraints doc model scripts tests tools
-
-.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-equiv eco1-mutants eco1-formal eco1-pictures eco1-own-checks eco1-ci eco1-signoff
-
-$(STAMPS)/eco1_src.sha: FORCE
-	@$(call hash_inputs,design.json $(RTL_FILES) $(shell find tb -type f | sort) eco/rtl.patch eco/tb.patch eco/design_json.py)
-
-eco1-src: $(ECO1_DESIGN)
-
-$(ECO1_DESIGN): $(STAMPS)/eco1_src.sha
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)/build
-	cp -r rtl tb design.json $(ECO1_SRC)/
-	patch -p1 -s -d $(ECO1_SRC) < eco/rtl.patch
-	patch -p1 -s -d $(ECO1_SRC) < eco/tb.patch
-	for name in $(ECO1_LINKS); do ln -s $(CURDIR)/$$name $(ECO1_SRC)/$$name; done
-	ln -s $(REAL_BUILD)/kit $(ECO1_SRC)/build/kit
-	python3 eco/design_json.py $(ECO1_SRC) $@
-
-$(STAMPS)/eco1_synth.sha: $(ECO1_DESIGN) FORCE
-	@$(call hash_inputs,$(ECO1_RTL_FILES) constraints/wcp_func.sdc tools/synth.tcl tools/eco1.mk)
-
-$(STAMPS)/eco1_patch.sha: FORCE
-	@$(call hash_inputs,eco/wcp_eco1_patch.sv eco/wcp_eco1_patch.sdc eco/patch_to_tcl.py tools/synth_patch.tcl tools/eco1.mk)
-
-eco1-synth: $(ECO1_SYNTH) $(ECO1_PATCH)
-
-# The ECO's layout starts from release 1.0's, which make builds first
-$(STAMPS)/eco1_route.sha: $(ECO1_SYNTH) $(ECO1_PATCH) FORCE
-	@$(call hash_inputs,$(ECO1_SYNTH) $(ECO1_PATCH) eco/eco1.tcl eco/run_eco1.sh constraints/wcp_func.sdc constraints/wcp_shift.sdc flow/trunk_export.tcl flow/trunk_patch.py flow/trunk_import.tcl flow/rules.tcl flow/hooks/pre_global_route.tcl)
-
-eco1-route: $(ECO1)/route.done
-
-$(ECO1)/route.done: $(STAMPS)/eco1_route.sha $(BUILD)/flow/done
-	eco/run_eco1.sh $(abspath $(BUILD)/flow) $(abspath $(ECO1_PATCH)) $(abspath $(ECO1_SYNTH))
-	touch $@
-
-eco1-views: $(ECO1_VIEWS)/done
-
-# The views script reads the release's flow variant, so it is given a work
-# folder in which that variant is the ECO's.
-$(ECO1_VIEWS)/done: $(ECO1)/route.done
-	rm -rf $(ECO1)/views_work
-	mkdir -p $(ECO1)/views_work/results/ihp-sg13g2/wcp
-	ln -s $(abspath $(ECO1_RESULTS)) $(ECO1)/views_work/results/ihp-sg13g2/wcp/eco
-	flow/views.sh $(abspath $(ECO1)/views_work) $(abspath $(ECO1_VIEWS))
-	touch $@
-
-eco1-equiv: $(BUILD)/equiv/eco1.ok
-
-# Hand mutants of the ECO's logic and the induction proof of the stall
-# condition, outside CI (about 40 minutes and 1 minute)
-eco1-mutants: $(ECO1_DESIGN)
-	eco/hand_mutants.sh
-
-eco1-formal: $(ECO1_DESIGN)
-	eco/formal/run.sh $(ECO1_SRC)/rtl $(ECO1)/formal
-
-# Pictures of the ECO layout for the run record
-eco1-pictures: $(ECO1)/route.done
-	mkdir -p $(ECO1)/pictures
-	WCP_DEF=$(abspath $(ECO1_RESULTS))/6_final.def WCP_PICTURE=$(abspath $(ECO1))/pictures/eco1_full.png \
-	  WCP_ZOOM=$(abspath $(ECO1))/pictures/eco1_zoom.png PLATFORM_DIR=$(REAL_BUILD)/kit/ihp-sg13g2 \
-	  ADDITIONAL_LEFS="$(foreach sram,$(SRAMS),$(REAL_BUILD)/kit/ihp-sg13g2/lef/$(sram).lef)" QT_QPA_PLATFORM=offscreen \
-	  timeout 300 openroad -exit eco/picture_eco1.tcl < /dev/null > $(ECO1)/pictures/picture.log 2>&1
-
-# Own checks on the ECO's layout, run in the copy so that they read the
-# patched RTL and bench
-eco1-own-checks: $(ECO1)/route.done $(ECO1_DESIGN)
-	@$(MAKE) --no-print-directory own-checks-run OWN_CHECKS_DIR=$(ECO1_SRC) OWN_RESULTS=$(abspath $(ECO1_RESULTS)) \
-	  UTILIZATION_NETLIST=$(abspath $(ECO1_SYNTH))
-
-# CI set of the ECO
-eco1-ci: $(ECO1_DESIGN)
-	mkdir -p $(ECO1)/signoff-ci
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1)/signoff-ci
-
-ECO1_SIGNOFF_OUT := $(ECO1)/signoff-full
-
-eco1-signoff: eco1-views eco1-equiv
-	mkdir -p $(ECO1_SIGNOFF_OUT)
-	signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF_OUT) $(if $(RECORD),--record) && status=0 || status=$$?; \
-	  echo $$status > $(ECO1_SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory eco1-own-checks
-	@if [ "$$(cat $(ECO1_SIGNOFF_OUT).status)" != 0 ]; then echo "eco1-signoff: the sign-off command failed, see $(ECO1_SIGNOFF_OUT)"; exit 1; fi
-
-include tools/eco1.mk
-
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/eco1
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early

@@ -7,7 +7,11 @@ banks of a lane busy, but software cannot see that this happened. ECO 1 adds
 Register map) to the released layout. The frozen design's RTL and flow
 scripts stay as they are, so ``make signoff`` still rebuilds release 1.0, and
 the change is a scripted stage on release 1.0's final routed database.
-Release 1.1 is release 1.0 plus this ECO.
+Release 1.1 is release 1.0 plus this ECO. The main line has since taken the
+RTL and bench changes into ``rtl/`` and ``tb/``, and the ECO machinery that
+this plan names (``eco/``, the ``eco1-*`` make targets and
+``signoff/wcp_eco1.toml``) is kept at commit 71891f9, from which
+``make eco1-signoff`` rebuilds release 1.1.
 
 The change
 ----------

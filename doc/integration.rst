@@ -22,9 +22,9 @@ releases apart by reading 0x01C, which answers SLVERR in release 1.0 and
 OKAY in release 1.1; ID is the same in both.
 
 Figures below are from run W2 (release 1.0) where no other run is named.
-Those that ECO 1 changes are given for run E1 as well. ``make views`` builds
-the views of release 1.0, and ``make eco1-views`` those of release 1.1 in
-``build/eco1/views``, with the same files and corners.
+Those that ECO 1 changes are given for run E1 as well. At commit 71891f9
+``make views`` builds the views of release 1.0, and ``make eco1-views`` those
+of release 1.1 in ``build/eco1/views``, with the same files and corners.
 
 Outline and placement
 ---------------------

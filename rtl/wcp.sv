@@ -97,6 +97,8 @@ module wcp #(
   logic [11:0]  taken_ping;
   logic [11:0]  ping_number;
   logic         row_error_event;
+  logic         stall_event;
+  logic [15:0]  stall_count;
 
   // Gain SRAM access
   logic         gain_req;
@@ -131,6 +133,8 @@ module wcp #(
     .commit_pending   (commit_pending),
     .commit_taken     (commit_taken),
     .row_error_event  (row_error_event),
+    .stall_event      (stall_event),
+    .stall_count      (stall_count),
     .config_loaded    (config_loaded),
     .bank_release     (bank_release),
     .config_busy      (config_busy),
@@ -466,6 +470,8 @@ module wcp #(
     .taken_ping       (taken_ping),
     .ping_number      (ping_number),
     .row_error_event  (row_error_event),
+    .stall_event      (stall_event),
+    .stall_count      (stall_count),
     .gain_req         (gain_req),
     .gain_write       (gain_write),
     .gain_addr        (gain_addr),

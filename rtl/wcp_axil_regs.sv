@@ -44,6 +44,8 @@ module wcp_axil_regs #(
   input  logic [11:0]  taken_ping,
   input  logic [11:0]  ping_number,
   input  logic         row_error_event,
+  input  logic         stall_event,
+  input  logic [15:0]  stall_count,
 
   // Gain SRAM access
   output logic         gain_req,
@@ -62,6 +64,7 @@ module wcp_axil_regs #(
   localparam logic [11:0] ADDR_THRESHOLD = 12'h010;
   localparam logic [11:0] ADDR_INFO      = 12'h014;
   localparam logic [11:0] ADDR_PINGS     = 12'h018;
+  localparam logic [11:0] ADDR_STALLS    = 12'h01C;
   localparam logic [7:0]  ITERATIONS     = 8'(CORDIC_ITERATIONS);
   localparam logic signed [31:0] ROLL_LIMIT = 32'sd16384;
 
@@ -93,7 +96,8 @@ module wcp_axil_regs #(
       ADDR_ROLL,
       ADDR_THRESHOLD,
       ADDR_INFO,
-      ADDR_PINGS: write_listed = 1'b1;
+      ADDR_PINGS,
+      ADDR_STALLS: write_listed = 1'b1;
       default:    write_listed = write_to_gain || write_to_coef;
     endcase
   end
@@ -140,6 +144,7 @@ module wcp_axil_regs #(
   logic write_register;
   logic write_commit;
   logic clear_row_error;
+  logic clear_stall;
   logic write_roll;
   logic write_threshold;
   logic write_coef;
@@ -147,6 +152,7 @@ module wcp_axil_regs #(
   assign write_register  = write_execute && write_enable;
   assign write_commit    = write_register && write_addr == ADDR_CTRL && write_data[0];
   assign clear_row_error = write_register && write_addr == ADDR_STATUS && write_data[2];
+  assign clear_stall     = write_register && write_addr == ADDR_STATUS && write_data[4];
   assign write_roll      = write_register && write_addr == ADDR_ROLL;
   assign write_threshold = write_register && write_addr == ADDR_THRESHOLD;
   assign write_coef      = write_register && write_to_coef;
@@ -233,10 +239,12 @@ module wcp_axil_regs #(
     assign shadow_coef[12*t +: 12] = coef;
   end
 
-  // Commit and row error
+  // Commit, row error and stall
   // A commit write wins over commit_taken at the same edge, so the new
-  // request stays pending. Likewise a row error event wins over its clear.
+  // request stays pending. Likewise a row error or stall event wins over its
+  // clear.
   logic row_error;
+  logic stall;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -255,6 +263,16 @@ module wcp_axil_regs #(
       row_error <= 1'b1;
     end else if (clear_row_error) begin
       row_error <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall <= 1'b0;
+    end else if (stall_event) begin
+      stall <= 1'b1;
+    end else if (clear_stall) begin
+      stall <= 1'b0;
     end
   end
 
@@ -302,6 +320,7 @@ module wcp_axil_regs #(
   logic [11:0] core_ping_number;
   logic        core_sync_state;
   logic        core_config_busy;
+  logic [15:0] core_stall_count;
   logic [31:0] status_word;
   logic [31:0] register_data;
   logic        register_listed;
@@ -310,7 +329,8 @@ module wcp_axil_regs #(
   assign core_ping_number = core_reset ? '0 : ping_number;
   assign core_sync_state  = !core_reset && sync_state;
   assign core_config_busy = !core_reset && config_busy;
-  assign status_word      = {4'd0, core_taken_ping, 12'd0, core_sync_state, row_error, core_config_busy, commit_pending};
+  assign core_stall_count = core_reset ? '0 : stall_count;
+  assign status_word      = {4'd0, core_taken_ping, 11'd0, stall, core_sync_state, row_error, core_config_busy, commit_pending};
 
   always_comb begin
     register_data   = '0;
@@ -326,6 +346,7 @@ module wcp_axil_regs #(
         ADDR_THRESHOLD: register_data[11:0] = shadow_threshold;
         ADDR_INFO:      register_data[15:0] = {ITERATIONS, ITERATIONS};
         ADDR_PINGS:     register_data[11:0] = core_ping_number;
+        ADDR_STALLS:    register_data[15:0] = core_stall_count;
         default:        register_listed = 1'b0;
       endcase
     end

@@ -5,6 +5,7 @@
 // ping's first beat also copies the shadow configuration into the staged set
 // when a commit is pending, and bf_ready is computed one cycle ahead so that
 // the first beat of a row that needs a free tile bank is never accepted early.
+// Such a held first beat is a stall, which we count per row for software.
 module wcp_ingress (
   input  logic         clk,
   input  logic         reset,
@@ -22,6 +23,8 @@ module wcp_ingress (
   input  logic         commit_pending,
   output logic         commit_taken,
   output logic         row_error_event,
+  output logic         stall_event,
+  output logic [15:0]  stall_count,
   input  logic         config_loaded,
   input  logic         bank_release,
   output logic         config_busy,
@@ -155,6 +158,29 @@ module wcp_ingress (
       commit_taken    <= take | take_delayed;
       error_delayed   <= row_error;
       row_error_event <= row_error | error_delayed;
+    end
+  end
+
+  // Stall status
+  // bf_ready is low in reset as well, which is no stall. The event is
+  // stretched to two cycles like the row error, so that a clk_axi edge sees
+  // it, and it has no reset, so that a stall just before a core reset still
+  // reaches STATUS. A row's wait is counted in its first cycle only.
+  logic stall_cycle;
+  logic stall_delayed;
+
+  assign stall_cycle = bf_valid & ~bf_ready & ~reset & ~sync_state & needs_bank;
+
+  always_ff @(posedge clk) begin
+    stall_delayed <= stall_cycle;
+    stall_event   <= stall_cycle | stall_delayed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall_count <= 16'd0;
+    end else if (stall_cycle && !stall_delayed && stall_count != 16'hFFFF) begin
+      stall_count <= stall_count + 16'd1;
     end
   end
 

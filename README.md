@@ -12,28 +12,33 @@ and the chip's DDR write-data bus passes through it in two register stages.
 
 ![Routed layout of release 1.1 (runs E1 and E2, the same layout), with the cells of ECO 1 highlighted](runs/wcp_eco1_routed.png)
 
-**Release 1.1** is release 1.0 with ECO 1, which lets software see that the
-block held the beamformer off for want of a tile bank: `STATUS.STALL` and the
-`STALLS` counter at 0x01C (interface specification, section Register map).
-The change was made as an ECO on release 1.0's routed layout (ECO 1 plan,
-`doc/eco1.rst`):
-148 cells added, no released cell moved, removed or resized, and the
-outline, pins and pin order unchanged. It is signed off: the whole ECO run
-E2 (`make eco1-signoff RECORD=1` in a clean clone at commit 1c9e15a, which
-rebuilt release 1.0 first) gave SIGNOFF PASS for `wcp-eco1` with all 30
-checks, and every one of the project's own checks passed on the ECO
-layout. The release bars (`signoff run signoff/wcp_eco1.toml --release`)
-then gave SIGNOFF PASS with 31 checks on the same build at commit 708a137,
-whose changes from 1c9e15a are records, documents and scripts that the
-sign-off run does not read (run REL11).
+The main line holds release 1.1's function: ECO 1's RTL change
+(`STATUS.STALL` and the `STALLS` counter at 0x01C, interface specification,
+section Register map) is part of `rtl/`, and `tb/` is release 1.1's bench.
+Release 2.0, a new layout of this RTL at lower power, is in work.
 
-**Release 1.0** stays as it was. Its RTL, bench and flow scripts are
-unchanged, `make signoff` rebuilds it, and in run E2 the rebuilt
-`6_final.def` and `6_final.v` were byte for byte those of its sign-off run
-W2. Its record is run REL1. The RTL froze at commit 58d0415; ECO 1's RTL and
-bench changes are patches in `eco/` that make applies to a copy. The outline
-is fixed: die 1,447.20 x 2,022.30 um (2.927 mm2), core 1,427.04 x
-1,999.62 um at (10.08, 11.34) um.
+**Release 1.1** is release 1.0 with ECO 1, made as an ECO on release 1.0's
+routed layout (ECO 1 plan, `doc/eco1.rst`): 148 cells added, no released
+cell moved, removed or resized, and the outline, pins and pin order
+unchanged. It is signed off: the whole ECO run E2 (`make eco1-signoff
+RECORD=1` in a clean clone at commit 1c9e15a, which rebuilt release 1.0
+first) gave SIGNOFF PASS for `wcp-eco1` with all 30 checks, and every one of
+the project's own checks passed on the ECO layout. The release bars
+(`signoff run signoff/wcp_eco1.toml --release`) then gave SIGNOFF PASS with
+31 checks on the same build at commit 708a137 (run REL11).
+
+**Release 1.0** is signed off by run W2 and recorded as run REL1. Its RTL
+froze at commit 58d0415.
+
+Both earlier releases are rebuilt from commit 71891f9, the last commit with
+the ECO machinery (`eco/`, `signoff/wcp_eco1.toml`):
+
+    git checkout 71891f9
+    make signoff          # release 1.0, as in run W2
+    make eco1-signoff     # release 1.1, as in run E2 (builds release 1.0 first)
+
+The outline is fixed: die 1,447.20 x 2,022.30 um (2.927 mm2), core
+1,427.04 x 1,999.62 um at (10.08, 11.34) um.
 
 ## Targets and results
 
@@ -106,11 +111,10 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the same command's lock, design and bench checks of release 1.1 on
-the patched copy, synthesis and its equivalence proof, the flow through
-global placement, the equivalence proof of the placed netlist, the early
-sign-off run on the placed design, the floorplan check and the
-reset-structure check, in about four minutes.
+checks, synthesis and its equivalence proof, the flow through global
+placement, the equivalence proof of the placed netlist, the early sign-off
+run on the placed design, the floorplan check and the reset-structure
+check.
 
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
@@ -119,25 +123,14 @@ sign-off command (about 50 minutes, most of it the DRC deck's extra rules)
 and the project's own checks listed in `scripts/own_checks.txt`. With
 `RECORD=1` it renews `runs/signoff.csv`.
 
-`make eco1-signoff` builds release 1.1: release 1.0's layout when it is
-missing, the patched copy of the RTL and bench (`build/eco1/src`), the ECO
-stage on release 1.0's final database (`eco/run_eco1.sh`), the views of the
-ECO layout and the equivalence proof against the patched RTL, then the whole
-sign-off command on `signoff/wcp_eco1.toml` and the own checks, run in the
-copy (about 70 minutes from a clean checkout). `make eco1-mutants` runs the
-hand mutants of the ECO's logic (about 40 minutes) and `make eco1-formal`
-the induction proof of the stall condition.
-
-`make views` builds the hand-off views of release 1.0 in `build/views`, and
-`make eco1-views` those of release 1.1 in `build/eco1/views`: the GDS with the
+`make views` builds the hand-off views in `build/views`: the GDS with the
 SRAMs merged in, the LEF abstract, the netlist, Liberty models and SPEF at
 the slow, typical and fast corners, and the constraints of both modes
 written to stand alone. `doc/integration.rst` describes them.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD,
-KLayout, Verilator and Python 3, and `make eco1-formal` SymbiYosys with
-Yices. The tools that synthesize, place and route,
+KLayout, Verilator and Python 3. The tools that synthesize, place and route,
 simulate and prove equivalence are named only in `tools/`, whose README
 gives their versions and the step that each one runs.
 
@@ -150,9 +143,8 @@ gives their versions and the step that each one runs.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | timing constraints for the `func` and `shift` modes |
 | `flow/` | floorplan, macro, pin, power grid, rule, scan, clock, routing, ECO and view scripts |
-| `eco/` | ECO 1: RTL and bench patches, the netlist patch and its constraints, the ECO stage, hand mutants and the induction proof |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of both releases and the locked limits |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | the plan, the interface specification, integration notes, the design review |
 | `runs/` | the runs table, a record of each run that decided something, and pictures |
 | `tools/` | tool commands and versions |
