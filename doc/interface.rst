@@ -537,3 +537,39 @@ Test
 ``test_mode`` bypasses the reset synchronizers, so the reset ports drive the
 domains' resets directly, and ``scan_en`` selects the scan path of every
 scan flop and opens every clock gate. Both are 0 in functional use.
+
+Errata
+------
+
+These hold for releases 1.0, 1.1 and 2.0. The function is unchanged in
+release 2.0, so they stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What software sees
+   * - A row error in the last ``clk_core`` cycles before a core reset can
+       be lost. The ingress stretches the row-error event over two cycles
+       for the AXI domain to sample, and the core reset clears that
+       stretch (design review finding #16 fixed the same structure for
+       STALL in release 1.1).
+     - ``STATUS.ROW_ERROR`` can stay 0 for a row error in the last one or
+       two ``clk_core`` cycles before the core domain enters reset. Software
+       that resets the core domain should not rely on ROW_ERROR for the
+       rows just before the reset.
+   * - "The slave stops accepting from the ``clk_axi`` edge before the core
+       domain enters reset" can be read as "no access is accepted at that
+       edge" or as "none after it". The RTL follows the second reading.
+     - A register read presented at that edge is accepted and answers
+       OKAY. Its core-domain fields read either their value before the
+       reset or 0, as for a read while the core domain is in reset. A GAIN
+       access accepted there completes with SLVERR, as above.
+   * - The start of the 8-cycle window in which core-domain events become
+       visible to reads is not defined (the read's address handshake, its
+       data capture or its response). The testbench measures from the
+       address handshake.
+     - A read whose ``axi_arvalid``/``axi_arready`` handshake comes 8 or
+       more ``clk_core`` cycles after the event sees it. Software should
+       allow 8 ``clk_core`` cycles from the event to the read's address
+       handshake.
