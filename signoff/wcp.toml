@@ -53,3 +53,20 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so the low response 
 what = "constant_output"
 names = ["rec_data[60]", "rec_data[61]", "rec_data[62]"]
 reason = "bits 62:60 of every record are 0 by the record format of the interface specification"
+
+# Cases for release 2.0's clock gates on the CORDIC phase path and on the
+# registers that load once a row or once a ping. They cover pings of 1 to 20
+# rows and longer from every start modulo 8, gaps around the rows whose phase
+# is kept, pings back to back without gaps (the long test adds no random
+# gaps), the first pings after a clean and after a mid-traffic core reset, sets
+# changed or kept between pings, and commits in the cycles around a ping start.
+[[extra_bench]]
+top = "wcp_tb"
+files = ["tb/wcp_tb.sv"]
+plusargs = [
+  "+test=vectors +case=power_lengths,power_gaps +seed=21",
+  "+test=long +case=power_lengths +seed=22",
+  "+test=vectors +case=power_first,power_config,power_race +seed=23",
+  "+test=long +case=power_race +seed=24",
+  "+test=reset_core +case=power_first +seed=25",
+]
