@@ -6,9 +6,12 @@ it chose for the trunk lies beside the pin, because it will not step across
 tracks on Metal4. We take those steps up to Metal4: every pin of a trunk net
 gets Via1, Via2 and Via3 straight above the point where the router entered
 it, the net's Metal2 and Metal3 wire off those stacks is removed, and the
-stacks are joined to where that wire reached Metal4 by Metal4 jogs. A jog or
-a patch that would come within spacing of another net is not drawn, and that
-net keeps its wire and is listed.
+stacks are joined to where that wire reached Metal4 by Metal4 jogs. Where
+another net's wire leaves no room above that point, the stack moves to
+another point of the same pin. A jog or a patch that would come within
+spacing of another net is not drawn, and that net keeps its wire and is
+listed. Trunk nets are written back as fixed wiring, so that routing the
+nets taken up again leaves them as they are.
 """
 
 import argparse
@@ -22,6 +25,11 @@ SPACING = 210
 BUCKET = 4000
 # Signal nets that may be taken up and routed again to make room for a stack
 RIP_LIMIT = 60
+# Stacks moved within their pin: the manufacturing grid, the reach of the
+# Via1 enclosure past the pin, and the number of points tried
+GRID = 5
+OVERHANG = 30
+MOVE_TRIES = 20000
 
 
 class PatchError(Exception):
@@ -122,7 +130,7 @@ def parse_statement(text, widths, rule_width):
         elif token in ("MASK", "VIRTUAL", "STYLE"):
             raise PatchError(f"{token} in '{text}'")
         else:
-            elements.append(("via", layer, last, token))
+            elements.append(("via", layer, last, token, taper))
             position += 1
     return elements
 
@@ -136,7 +144,8 @@ def element_text(element):
     if kind == "rect":
         taper = " TAPER" if element[4] else ""
         return f"{layer}{taper} ( {point[0]} {point[1]} ) RECT ( {' '.join(str(v) for v in element[3])} )"
-    return f"{layer} ( {point[0]} {point[1]} ) {element[3]}"
+    taper = " TAPER" if element[4] else ""
+    return f"{layer}{taper} ( {point[0]} {point[1]} ) {element[3]}"
 
 
 def segment_box(start, end, width):
@@ -172,6 +181,18 @@ class Index:
     def __init__(self):
         self.cells = defaultdict(list)
         self.ripped = set()
+        self.taken = []
+
+    def rip(self, owner):
+        self.ripped.add(owner)
+        self.taken.append(owner)
+
+    def mark(self):
+        return len(self.taken)
+
+    def undo(self, mark):
+        while len(self.taken) > mark:
+            self.ripped.discard(self.taken.pop())
 
     def add(self, owner, layer, box):
         if layer not in CHECKED:
@@ -222,11 +243,12 @@ def net_routing(text):
     match = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) ", text)
     if not match:
         return name, text.rstrip(" ;"), []
-    if match.group(1) != "ROUTED":
-        raise PatchError(f"net {name} has {match.group(1)} wiring")
+    other = re.search(r"\+ (COVER|NOSHIELD) ", text)
+    if other:
+        raise PatchError(f"net {name} has {other.group(1)} wiring")
     header = text[:match.start()].rstrip()
     body = text[match.end():].rstrip().rstrip(";").strip()
-    return name, header, [part.strip() for part in re.split(r"\s+NEW\s+", body)]
+    return name, header, [part.strip() for part in re.split(r"\s+(?:NEW|\+ ROUTED|\+ FIXED)\s+", body)]
 
 
 def main():
@@ -316,10 +338,14 @@ def main():
         if low_ports:
             left.append(f"{name}: its port is on {', '.join(sorted(low_ports))}")
             continue
+        mark, counts_before = index.mark(), dict(counts)
         result = patch_net(name, pins, elements, vias, widths, areas, index, counts)
         if result is None:
             continue
         if isinstance(result, str):
+            index.undo(mark)
+            counts.clear()
+            counts.update(counts_before)
             left.append(f"{name}: {result}")
             continue
         patched[name] = (first, last, header, result)
@@ -328,6 +354,11 @@ def main():
     skip_until = -1
     by_first = {value[0]: (key, value) for key, value in patched.items()}
     ripped_first = {nets[name][0]: name for name in index.ripped}
+    # Loaded as routed wiring, a trunk whose stack or jog comes closer to a
+    # neighbour than the clock's non-default spacing is routed again by the
+    # router, set_dont_touch or not, and gets its steps on Metal2 and Metal3
+    # back. Fixed wiring is routed around and kept.
+    trunk_lines = {number for name in trunk for number in range(nets[name][0], nets[name][1] + 1)}
     for number, line in enumerate(lines):
         if number <= skip_until:
             continue
@@ -340,11 +371,13 @@ def main():
             name, (first, last, header, elements) = by_first[number]
             out.append(f"    {header}")
             for position, element in enumerate(elements):
-                keyword = "+ ROUTED" if position == 0 else "NEW"
+                keyword = "+ FIXED" if position == 0 else "NEW"
                 end = " ;" if position == len(elements) - 1 else ""
                 out.append(f"      {keyword} {element_text(element)}{end}")
             skip_until = last
             continue
+        if number in trunk_lines:
+            line = line.replace("+ ROUTED ", "+ FIXED ")
         out.append(line)
     with open(args.out, "w") as output:
         output.write("\n".join(out))
@@ -442,27 +475,29 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
 
     kept = [element for element in elements if element not in off]
     added = []
-    drawn = []
-
+    # Points where the net's Metal4 lost the via below it
+    dropped = {element[2] for element in off if element[0] == "via" and via_cut(element[3], vias) == "Via3"}
+    moves = {}
     clashes = []
 
     def free(layer, box, rip=False):
         other = index.clash(name, layer, box)
         while other and rip and other in index.rippable and len(index.ripped) < RIP_LIMIT:
-            index.ripped.add(other)
-            counts["ripped"] += 1
+            index.rip(other)
             other = index.clash(name, layer, box)
         if other:
             clashes.append(f"{other} on {layer}")
             return False
         return True
 
-    def via_room(option, point):
+    def via_room(option, point, rips=(False, True)):
         boxes = [(layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
                  for layer, x1, y1, x2, y2 in vias[option] if layer in CHECKED]
-        for rip in (False, True):
+        for rip in rips:
+            mark = index.mark()
             if all(free(layer, tuple(box), rip) for layer, *box in boxes):
                 return True
+            index.undo(mark)
         return False
 
     def complete_stack(point, cuts):
@@ -480,8 +515,8 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
                          for layer, x1, y1, x2, y2 in vias[longer] if layer == "Metal2"]
                 if not all(free(layer, tuple(box), True) for layer, *box in boxes):
                     return f"no room for Metal2 at {point}"
-                kept[kept.index(via1)] = ("via", via1[1], point, longer)
-            added.append(("via", "Metal2", point, chosen))
+                kept[kept.index(via1)] = ("via", via1[1], point, longer, True)
+            added.append(("via", "Metal2", point, chosen, True))
         if "Via3" not in cuts:
             metal3 = [element for element in kept if element[2] == point and element[1] == "Metal3"]
             via2 = cuts.get("Via2")
@@ -493,37 +528,58 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
                          for layer, x1, y1, x2, y2 in vias[longer] if layer == "Metal3"]
                 if not all(free(layer, tuple(box), True) for layer, *box in boxes):
                     return f"no room for Metal3 at {point}"
-                kept[kept.index(via2)] = ("via", via2[1], point, longer)
+                kept[kept.index(via2)] = ("via", via2[1], point, longer, True)
             chosen = next((option for option in ("Via3_XY_s", "Via3_YX_s", "Via3_XY") if via_room(option, point)),
                           None)
             if chosen is None:
                 return f"no room for Via3 at {point} ({clashes[-1]})"
-            added.append(("via", "Metal3", point, chosen))
+            added.append(("via", "Metal3", point, chosen, True))
             counts["stacks"] += 1
         return None
 
     def move_stack(point):
-        """A whole stack at another grid point of the same pin, whose Metal1
-        enclosure lies inside the pin, in place of the stack at point."""
-        rects = [pin[1:] for pin in pins if inside(point, pin[1:])]
-        candidates = []
-        for x1, y1, x2, y2 in rects:
-            for x in range((x1 + 479) // 480 * 480, x2 + 1, 480):
-                for y in range((y1 + 419) // 420 * 420, y2 + 1, 420):
-                    for via1 in ("Via1_XY_s", "Via1_YY_s"):
-                        box = next(box for layer, *box in element_boxes(("via", "Metal1", (x, y), via1), vias)
-                                   if layer == "Metal1")
-                        if box[0] >= x1 and box[1] >= y1 and box[2] <= x2 and box[3] <= y2 and (x, y) != point:
-                            candidates.append((abs(x - point[0]) + abs(y - point[1]), (x, y), via1))
-                            break
-        for _, target, via1 in sorted(candidates):
-            if all(via_room(option, target) for option in (via1, "Via2_YX_s", "Via3_XY_s")):
+        """A whole stack at another point of the same pin, in place of the
+        stack at point. Points on the routing grid come first, then the
+        nearest points on the manufacturing grid, and the Via1 enclosure may
+        reach past the pin as far as for the stacks drawn before routing."""
+        owner = next(pin[0] for pin in pins if inside(point, pin[1:]))
+        candidates = {}
+        for via1 in ("Via1_XY_s", "Via1_YY_s"):
+            cut, metal1 = ([box for layer, *box in vias[via1] if layer == kind][0] for kind in ("Via1", "Metal1"))
+            for pin in pins:
+                if pin[0] != owner:
+                    continue
+                x1, y1, x2, y2 = pin[1:]
+                # The Via1 cut inside the pin, its Metal1 at most OVERHANG past it
+                x_first = -(-max(x1 - cut[0], x1 - OVERHANG - metal1[0]) // GRID) * GRID
+                y_first = -(-max(y1 - cut[1], y1 - OVERHANG - metal1[1]) // GRID) * GRID
+                for x in range(x_first, min(x2 - cut[2], x2 + OVERHANG - metal1[2]) + 1, GRID):
+                    for y in range(y_first, min(y2 - cut[3], y2 + OVERHANG - metal1[3]) + 1, GRID):
+                        if (x, y) == point:
+                            continue
+                        beyond = not (x + metal1[0] >= x1 and y + metal1[1] >= y1 and x + metal1[2] <= x2
+                                      and y + metal1[3] <= y2)
+                        key = (x % 480 != 0 or y % 420 != 0, beyond, abs(x - point[0]) + abs(y - point[1]))
+                        if key < candidates.get(((x, y), via1), (True, True, float("inf"))):
+                            candidates[((x, y), via1)] = key
+        ordered = sorted(candidates, key=candidates.get)
+        for rip in (False, True):
+            for target, via1 in ordered[:MOVE_TRIES]:
+                mark = index.mark()
+                chosen = [via1] if via_room(via1, target, (rip,)) else []
+                for options in (("Via2_YX_s", "Via2_YY_s"), ("Via3_XY_s", "Via3_YX_s", "Via3_XY")):
+                    if chosen:
+                        option = next((option for option in options if via_room(option, target, (rip,))), None)
+                        chosen = chosen + [option] if option else []
+                if not chosen:
+                    index.undo(mark)
+                    continue
                 for element in [element for element in kept if element[2] == point and
                                 (element[0] == "rect" or via_cut(element[3], vias) in ("Via1", "Via2", "Via3"))]:
                     kept.remove(element)
                     counts["removed"] += 1
-                added.extend([("via", "Metal1", target, via1), ("via", "Metal2", target, "Via2_YX_s"),
-                              ("via", "Metal3", target, "Via3_XY_s")])
+                added.extend([("via", layer, target, option, True)
+                              for layer, option in zip(("Metal1", "Metal2", "Metal3"), chosen)])
                 counts["stacks"] += 1
                 counts["moved"] += 1
                 return target
@@ -534,20 +590,23 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
         up += [element[2] for element in off if element[0] == "via" and via_cut(element[3], vias) == "Via3"
                and element[2] in members]
         stack_points = [point for point in members if point in stacks]
-        if stack_points and not up:
-            return "a group of pins joined below Metal4 only"
+        if stack_points and not up and len(stack_points) < 2:
+            return "a pin joined below Metal4 only"
         anchors = sorted(set(up) | set(stack_points))
-        # Complete each stack, or move it to another grid point of its pin
+        # Complete each stack, or move it to another point of its pin
         for point in stack_points:
-            kept_before, added_before = list(kept), list(added)
+            kept_before, added_before, mark = list(kept), list(added), index.mark()
             reason = complete_stack(point, stacks[point])
             if reason is None:
                 continue
             kept[:], added[:] = kept_before, added_before
+            index.undo(mark)
             moved = move_stack(point)
             if moved is None:
                 return reason
             anchors[anchors.index(point)] = moved
+            dropped.add(point)
+            moves[point] = moved
         # Join the group on Metal4, nearest anchor first
         joined = [anchors[0]]
         waiting = anchors[1:]
@@ -565,10 +624,13 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
             chosen = None
             for rip in (False, True):
                 for route in routes:
-                    segments = [("segment", "Metal4", start, end, True, width) for start, end in zip(route, route[1:])]
+                    segments = [("segment", "Metal4", start, end, True, width)
+                                for start, end in uncovered(route, kept + added)]
+                    mark = index.mark()
                     if all(free("Metal4", segment_box(segment[2], segment[3], width), rip) for segment in segments):
                         chosen = segments
                         break
+                    index.undo(mark)
                 if chosen:
                     break
             if chosen is None:
@@ -579,9 +641,10 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
             waiting.remove(point)
 
     result = kept + added
+    trim_stubs(result, dropped, vias)
     # Minimum area of the Metal2 and Metal3 left at each stack, with the
     # stack's vias in their long form where that is short
-    for point in stacks:
+    for point in [moves.get(point, point) for point in stacks]:
         for layer, cut in (("Metal2", "Via1"), ("Metal3", "Via2")):
             if layer_area(result, vias, layer, point) >= areas[layer]:
                 continue
@@ -594,7 +657,7 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
                      for via_layer, x1, y1, x2, y2 in vias[longer] if via_layer == layer]
             if not all(free(layer, box) for box in boxes):
                 return f"no room for {layer} at {point}"
-            result[result.index(via)] = ("via", via[1], point, longer)
+            result[result.index(via)] = ("via", via[1], point, longer, True)
             if layer_area(result, vias, layer, point) < areas[layer]:
                 return f"{layer} under its minimum area at {point}"
 
@@ -624,6 +687,95 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
         for layer, *box in element_boxes(element, vias):
             index.add(name, layer, tuple(box))
     return result
+
+
+def uncovered(route, elements):
+    """Pieces of a Metal4 route that the net's own Metal4 wire does not
+    already run along, since wire drawn twice is a fault to the checker."""
+    pieces = []
+
+    def piece(axis, across, low, high):
+        start, end = [0, 0], [0, 0]
+        start[axis], end[axis] = low, high
+        start[1 - axis] = end[1 - axis] = across
+        pieces.append((tuple(start), tuple(end)))
+
+    for start, end in zip(route, route[1:]):
+        if start == end:
+            continue
+        axis = 1 if start[0] == end[0] else 0
+        across = start[1 - axis]
+        low, high = sorted((start[axis], end[axis]))
+        spans = sorted(sorted((element[2][axis], element[3][axis])) for element in elements
+                       if element[0] == "segment" and element[1] == "Metal4"
+                       and element[2][1 - axis] == across and element[3][1 - axis] == across)
+        for span_low, span_high in spans:
+            if span_high <= low or span_low >= high:
+                continue
+            if span_low > low:
+                piece(axis, across, low, span_low)
+            low = max(low, span_high)
+            if low >= high:
+                break
+        if low < high:
+            piece(axis, across, low, high)
+    return pieces
+
+
+def trim_stubs(result, dropped, vias):
+    """Metal4 wire cut back from the points where its via down was removed,
+    to the nearest via or wire of the net on its centre line. The checker
+    joins wires at those points only, and takes the rest for a dead end."""
+    waiting = set(dropped)
+    while waiting:
+        point = waiting.pop()
+        for position, element in enumerate(result):
+            if element[0] != "segment" or element[1] != "Metal4" or point not in (element[2], element[3]):
+                continue
+            far = element[3] if point == element[2] else element[2]
+            axis = 1 if point[0] == far[0] else 0
+            low, high = sorted((point[axis], far[axis]))
+            stub = segment_box(point, far, element[5])
+            reached = []
+            touching = False
+            for number, other in enumerate(result):
+                if number == position or other[0] == "rect":
+                    continue
+                boxes = [box for layer, *box in element_boxes(other, vias) if layer == "Metal4"]
+                touching = touching or any(box[0] <= stub[2] and stub[0] <= box[2] and box[1] <= stub[3]
+                                           and stub[1] <= box[3] for box in boxes)
+                if not boxes:
+                    continue
+                if other[0] == "via":
+                    if other[2][1 - axis] == point[1 - axis] and low <= other[2][axis] <= high:
+                        reached.append(other[2][axis])
+                    continue
+                start, end = other[2], other[3]
+                if start[1 - axis] == end[1 - axis] == point[1 - axis]:
+                    span = sorted((start[axis], end[axis]))
+                    if span[1] >= low and span[0] <= high:
+                        reached.append(min(max(point[axis], span[0], low), span[1], high))
+                elif start[axis] == end[axis] and low <= start[axis] <= high and \
+                        min(start[1 - axis], end[1 - axis]) <= point[1 - axis] <= max(start[1 - axis], end[1 - axis]):
+                    reached.append(start[axis])
+            if point[axis] in reached:
+                continue
+            if not reached:
+                if touching:
+                    continue
+                del result[position]
+                waiting.add(far)
+            else:
+                nearest = min(reached, key=lambda value: abs(value - point[axis]))
+                if nearest == far[axis]:
+                    del result[position]
+                    waiting.add(far)
+                else:
+                    cut = list(point)
+                    cut[axis] = nearest
+                    result[position] = element[:2] + (tuple(cut), far) + element[4:]
+            waiting.add(point)
+            break
 
 
 def layer_area(elements, vias, layer, point, reach=1000):
