@@ -114,7 +114,7 @@ FINAL_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/wcp/eco
 VIEWS_DIR := $(BUILD)/views
 
 $(STAMPS)/finish.sha: $(STAMPS)/place.sha FORCE
-	@$(call hash_inputs,$(STAMPS)/place.sha tools/pnr_flow.mk)
+	@$(call hash_inputs,$(STAMPS)/place.sha tools/pnr_flow.mk $(sort $(wildcard tools/router_*.tcl)))
 
 route gds: $(BUILD)/flow/done
 

@@ -13,16 +13,27 @@ config=$root/flow/config.mk
 kit=$root/build/kit/ihp-sg13g2
 results=$WCP_WORK/results/ihp-sg13g2/wcp/base
 eco=$WCP_WORK/results/ihp-sg13g2/wcp/eco
+stamps=$WCP_WORK/stamps
 
 "$root/flow/run_place.sh" "$WCP_NETLIST" "$WCP_WORK"
 
-newer() {
-  local target=$1; shift
-  [ -e "$target" ] || return 0
-  for source in "$@"; do
-    [ "$source" -nt "$target" ] && return 0
-  done
-  return 1
+# Hash of a text and of the content of the files named after it
+content_hash() {
+  { echo "$1"; shift; [ $# = 0 ] || sha256sum "$@" | cut -c1-64; } | sha256sum | cut -c1-64
+}
+
+# A stage runs again, and so does every stage after it, when its stamp does
+# not hold the hash of its inputs or its result is missing. The result and
+# the stamp are removed first.
+stale=0
+outdated() {
+  local stage=$1 hash=$2 result=$3
+  if [ $stale = 0 ] && [ -e "$result" ] && [ "$(cat "$stamps/$stage.sha" 2>/dev/null)" = "$hash" ]; then
+    return 1
+  fi
+  [ $stale = 1 ] || echo "run_all: rerunning from $stage"
+  stale=1
+  rm -f "$result" "$stamps/$stage.sha"
 }
 
 flow_make() {
@@ -40,39 +51,51 @@ run_tool() {
     || { echo "run_all: $* failed, see $log" >&2; exit 1; }
 }
 
-# Restart from the first stage whose scripts changed
+# Flow stages from the placed design, each with the scripts it runs or
+# sources. The first hash goes on from the placement's last stamp.
+hash=$(cat "$stamps/3_5_place_dp.sha")
 stage_inputs=(
-  "4_1_cts.odb:$results/3_place.odb $root/flow/hooks/post_cts.tcl $root/flow/trunk_stacks.tcl $root/tools/pnr_flow.mk $config"
-  "5_1_grt.odb:$root/flow/hooks/pre_global_route.tcl $root/flow/rules.tcl"
-  "5_2_route.odb:$root/flow/hooks/pre_detail_route.tcl $root/flow/trunk_stacks.tcl"
+  "4_1_cts.odb:$root/tools/pnr_flow.mk $root/flow/hooks/pre_legalize.tcl $root/flow/hooks/post_cts.tcl $root/flow/rules.tcl $root/flow/trunk_stacks.tcl"
+  "5_1_grt.odb:$root/flow/hooks/pre_global_route.tcl $root/flow/hooks/fastroute.tcl $root/flow/rules.tcl $(config_value WCP_ROUTER_HOOK)"
+  "5_2_route.odb:$root/flow/hooks/pre_detail_route.tcl $root/flow/rules.tcl $root/flow/trunk_stacks.tcl $(config_value WCP_ROUTER_DETAIL_HOOK)"
   "5_3_fillcell.odb:"
   "6_1_fill.odb:"
+  "6_final.gds:"
 )
-stale=0
+pending=()
 for entry in "${stage_inputs[@]}"; do
   stage=${entry%%:*}
   # shellcheck disable=SC2086
-  if [ $stale = 1 ] || newer "$results/$stage" ${entry#*:}; then
-    stale=1
-    rm -f "$results/$stage"
+  hash=$(content_hash "$hash" ${entry#*:})
+  if outdated "${stage%.*}" "$hash" "$results/$stage"; then
+    pending+=("${stage%.*}:$hash")
   fi
 done
 
 # Clock trees, routing, fill and the final views
-set +e
-flow_make -o "$results/1_2_yosys.v" -o "$results/1_2_yosys.sdc" finish >"$WCP_WORK/finish.log" 2>&1
-status=$?
-set -e
-grep -E "^(clocks|rules):|ERROR" "$WCP_WORK/finish.log" || true
-[ $status = 0 ] || { echo "run_all: flow failed, see $WCP_WORK/finish.log" >&2; exit 1; }
+if [ $stale = 1 ]; then
+  # The flow's make goes by date, so the kept results all take one present
+  # date, and it rebuilds only the stages removed above and those after them.
+  now=$(date +@%s.%N)
+  find "$results" "$WCP_WORK"/{logs,objects}/ihp-sg13g2/wcp/base -type f -exec touch -c -d "$now" {} +
+  set +e
+  flow_make -o "$results/1_2_yosys.v" -o "$results/1_2_yosys.sdc" finish >"$WCP_WORK/finish.log" 2>&1
+  status=$?
+  set -e
+  grep -E "^(clocks|rules):|ERROR" "$WCP_WORK/finish.log" || true
+  [ $status = 0 ] || { echo "run_all: flow failed, see $WCP_WORK/finish.log" >&2; exit 1; }
+  for stamp in "${pending[@]}"; do
+    echo "${stamp#*:}" >"$stamps/${stamp%%:*}.sha"
+  done
+fi
 
 # Timing ECO on the routed database, written as the fill stage of its own
 # variant, so that the final report and the GDS follow from it
 slow_libs=$(config_value SLOW_LIB_FILES)
 fast_libs=$(config_value FAST_LIB_FILES)
-if newer "$eco/6_0_timing.odb" "$results/6_final.odb" "$root/flow/eco.tcl" "$root/flow/rules.tcl" \
-     "$root/flow/hooks/pre_global_route.tcl" "$root/constraints/wcp_func.sdc" \
-     "$root/constraints/wcp_shift.sdc"; then
+hash=$(content_hash "$hash" "$root/flow/eco.tcl" "$root/flow/hooks/pre_global_route.tcl" "$root/flow/hooks/fastroute.tcl" \
+  "$root/flow/rules.tcl" "$root/constraints/wcp_func.sdc" "$root/constraints/wcp_shift.sdc")
+if outdated eco "$hash" "$eco/6_0_timing.odb"; then
   mkdir -p "$eco" "$WCP_WORK/logs/ihp-sg13g2/wcp/eco"
   WCP_ROUTED=$results/6_final.odb WCP_ECO=$eco WCP_FLOW=$root/flow PLATFORM_DIR=$kit \
     SLOW_LIB_FILES="$slow_libs" FAST_LIB_FILES="$fast_libs" \
@@ -80,36 +103,50 @@ if newer "$eco/6_0_timing.odb" "$results/6_final.odb" "$root/flow/eco.tcl" "$roo
     FILL_CELLS="$(config_value FILL_CELLS)" \
     run_tool "$WCP_WORK/logs/ihp-sg13g2/wcp/eco/eco.log" "$root/flow/eco.tcl"
   grep "^eco:" "$WCP_WORK/logs/ihp-sg13g2/wcp/eco/eco.log"
+  echo "$hash" >"$stamps/eco.sha"
 fi
+
 # Clock trunk pin stacks patched on the routed layout, as the last change to
 # its wiring. Nets taken up to make room are routed again, which can move a
 # trunk's wire, so the patch repeats until it finds nothing to do.
 trunk=$WCP_WORK/trunk
-if newer "$eco/6_1_fill.odb" "$eco/6_0_timing.odb" "$root/flow/trunk_export.tcl" "$root/flow/trunk_patch.py" \
-     "$root/flow/trunk_import.tcl"; then
+hash=$(content_hash "$hash" "$root/flow/trunk_export.tcl" "$root/flow/trunk_patch.py" "$root/flow/trunk_import.tcl" \
+  "$root/flow/rules.tcl" "$root/flow/hooks/fastroute.tcl" "$(config_value WCP_ROUTER_CHECK)" "$root/constraints/wcp_func.sdc")
+if outdated trunk_patch "$hash" "$eco/6_1_fill.odb"; then
   rm -rf "$trunk"
   mkdir -p "$trunk"
   WCP_DB=$eco/6_0_timing.odb WCP_SDC_FUNC=$root/constraints/wcp_func.sdc WCP_FLOW=$root/flow WCP_TRUNK=$trunk \
     SLOW_LIB_FILES="$slow_libs" run_tool "$trunk/export.log" "$root/flow/trunk_export.tcl"
-  for round in 1 2 3 4; do
+  converged=0
+  for round in 1 2 3 4 5; do
     python3 "$root/flow/trunk_patch.py" --def "$trunk/trunk_routed.def" --pins "$trunk/trunk_pins.txt" \
       --tech "$kit/lef/sg13g2_tech.lef" --out "$trunk/trunk_patched.def" --reroute "$trunk/trunk_reroute.txt" \
       >"$trunk/patch_$round.log" || { echo "run_all: the trunk patch failed, see $trunk/patch_$round.log" >&2; exit 1; }
     grep -v "^trunk: left" "$trunk/patch_$round.log"
-    grep -q "^trunk: .* 0 patched," "$trunk/patch_$round.log" && [ $round -gt 1 ] && break
+    if grep -q "^trunk: .* 0 patched," "$trunk/patch_$round.log" && [ $round -gt 1 ]; then
+      converged=1
+      break
+    fi
     MIN_ROUTING_LAYER=$(config_value MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(config_value MAX_ROUTING_LAYER) \
       WCP_FLOW=$root/flow WCP_TRUNK=$trunk PLATFORM_DIR=$kit ADDITIONAL_LEFS="$(config_value ADDITIONAL_LEFS)" \
       WCP_ROUTER_CHECK="$(config_value WCP_ROUTER_CHECK)" run_tool "$trunk/import_$round.log" "$root/flow/trunk_import.tcl"
     grep "^trunk:" "$trunk/import_$round.log"
   done
+  # A round that still patches leaves wiring that no round has checked
+  [ $converged = 1 ] || { echo "run_all: the trunk patch still patched nets in its last round" >&2; exit 1; }
   cp "$trunk/trunk_patched.odb" "$eco/6_1_fill.odb"
+  echo "$hash" >"$stamps/trunk_patch.sha"
 fi
-if newer "$eco/6_final.gds" "$eco/6_1_fill.odb"; then
+
+# Final report and GDS of the ECO variant
+hash=$(content_hash "$hash")
+if outdated eco_final "$hash" "$eco/6_final.gds"; then
   set +e
   flow_make FLOW_VARIANT=eco do-6_report do-gds >"$WCP_WORK/eco_finish.log" 2>&1
   status=$?
   set -e
   [ $status = 0 ] || { echo "run_all: final report of the ECO failed, see $WCP_WORK/eco_finish.log" >&2; exit 1; }
+  echo "$hash" >"$stamps/eco_final.sha"
 fi
 for view in 6_final.odb 6_final.def 6_final.v 6_final.gds; do
   [ -s "$eco/$view" ] || { echo "run_all: the ECO left no $view" >&2; exit 1; }

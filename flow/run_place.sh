@@ -12,19 +12,30 @@ export SDC_FILE=${SDC_FILE:-$root/constraints/wcp_func.sdc}
 config=$root/flow/config.mk
 kit=$root/build/kit/ihp-sg13g2
 results=$WCP_WORK/results/ihp-sg13g2/wcp/base
-mkdir -p "$WCP_WORK"
+stamps=$WCP_WORK/stamps
+mkdir -p "$WCP_WORK"/{results,logs,objects}/ihp-sg13g2/wcp/base "$stamps"
 
 for input in "$WCP_NETLIST" "$SDC_FILE"; do
   [ -s "$input" ] || { echo "run_place: missing $input" >&2; exit 1; }
 done
 
-newer() {
-  local target=$1; shift
-  [ -e "$target" ] || return 0
-  for source in "$@"; do
-    [ "$source" -nt "$target" ] && return 0
-  done
-  return 1
+# Hash of a text and of the content of the files named after it
+content_hash() {
+  { echo "$1"; shift; [ $# = 0 ] || sha256sum "$@" | cut -c1-64; } | sha256sum | cut -c1-64
+}
+
+# A stage runs again, and so does every stage after it, when its stamp does
+# not hold the hash of its inputs or its result is missing. The result and
+# the stamp are removed first.
+stale=0
+outdated() {
+  local stage=$1 hash=$2 result=$3
+  if [ $stale = 0 ] && [ -e "$result" ] && [ "$(cat "$stamps/$stage.sha" 2>/dev/null)" = "$hash" ]; then
+    return 1
+  fi
+  [ $stale = 1 ] || echo "run_place: rerunning from $stage"
+  stale=1
+  rm -f "$result" "$stamps/$stage.sha"
 }
 
 flow_make() {
@@ -37,53 +48,71 @@ config_value() {
 }
 
 # Kit copy with the rules
-if newer "$kit/padded_masters.txt" "$root/flow/rules.tcl"; then
-  # shellcheck disable=SC2046
-  tclsh "$root/flow/rules.tcl" "$kit" "$FLOW_HOME/platforms/ihp-sg13g2" \
-    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram" $(config_value WCP_MACROS)
+# Every stamp below chains back to this one, so the tool paths and the kit's
+# sources count for every stage.
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+macro_views=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+macros=$(config_value WCP_MACROS)
+# shellcheck disable=SC2046
+hash=$(content_hash "$OPENROAD_EXE $FLOW_HOME $macros" "$root/flow/rules.tcl" \
+  $(find "$platform" "$macro_views" -type f | sort))
+if outdated kit "$hash" "$kit/padded_masters.txt"; then
+  # shellcheck disable=SC2086
+  tclsh "$root/flow/rules.tcl" "$kit" "$platform" "$macro_views" $macros
+  echo "$hash" >"$stamps/kit.sha"
 fi
 
 # Die and core from the netlist
-if newer "$WCP_WORK/floorplan.mk" "$WCP_NETLIST" "$root/flow/floorplan.tcl"; then
+hash=$(content_hash "$hash" "$WCP_NETLIST" "$root/flow/floorplan.tcl")
+if outdated floorplan "$hash" "$WCP_WORK/floorplan.mk"; then
   TECH_LEF=$kit/lef/sg13g2_tech.lef SC_LEF=$kit/lef/sg13g2_stdcell.lef \
     ADDITIONAL_LEFS="$(config_value ADDITIONAL_LEFS)" DESIGN_NAME=wcp \
     WCP_FLOORPLAN_MK=$WCP_WORK/floorplan.mk \
     timeout 600 "$OPENROAD_EXE" -exit -threads 4 "$root/flow/floorplan.tcl" >"$WCP_WORK/floorplan.log" 2>&1 \
     || { echo "run_place: floorplan sizing failed, see $WCP_WORK/floorplan.log" >&2; exit 1; }
+  grep "^floorplan:" "$WCP_WORK/floorplan.log"
+  echo "$hash" >"$stamps/floorplan.sha"
 fi
-grep "^floorplan:" "$WCP_WORK/floorplan.log"
 
-# Restart from the first stage whose inputs changed. The netlist and the
-# constraints are compared by content, the scripts by date.
-mkdir -p "$results"
+# Flow stages, each with the scripts it runs or sources
 if ! cmp -s "$WCP_NETLIST" "$results/1_2_yosys.v" || ! cmp -s "$SDC_FILE" "$results/1_2_yosys.sdc"; then
   cp "$WCP_NETLIST" "$results/1_2_yosys.v"
   cp "$SDC_FILE" "$results/1_2_yosys.sdc"
 fi
 stage_inputs=(
-  "1_synth.odb:$results/1_2_yosys.v $results/1_2_yosys.sdc $config $WCP_WORK/floorplan.mk"
+  "1_synth.odb:$results/1_2_yosys.v $results/1_2_yosys.sdc $config"
   "2_1_floorplan.odb:$root/flow/hooks/fastroute.tcl"
-  "2_2_floorplan_macro.odb:$root/flow/macros.tcl $root/flow/pins.tcl $root/flow/rules.tcl $root/flow/scan.tcl $root/flow/hooks/post_macro_place.tcl"
+  "2_2_floorplan_macro.odb:$root/flow/macros.tcl $root/flow/hooks/post_macro_place.tcl $root/flow/pins.tcl $root/flow/rules.tcl $root/flow/scan.tcl"
   "2_4_floorplan_pdn.odb:$root/flow/pdn.tcl"
-  "3_3_place_gp.odb:$root/flow/hooks/post_global_place.tcl $root/flow/sram_registers.tcl"
-  "3_5_place_dp.odb:$root/flow/hooks/pre_legalize.tcl"
+  "3_3_place_gp.odb:$root/flow/hooks/post_global_place.tcl $root/flow/sram_registers.tcl $root/flow/scan.tcl"
+  "3_5_place_dp.odb:$root/flow/hooks/pre_legalize.tcl $root/flow/rules.tcl"
 )
-stale=0
+pending=()
 for entry in "${stage_inputs[@]}"; do
   stage=${entry%%:*}
   # shellcheck disable=SC2086
-  if [ $stale = 1 ] || newer "$results/$stage" ${entry#*:}; then
-    stale=1
-    rm -f "$results/$stage"
+  hash=$(content_hash "$hash" ${entry#*:})
+  if outdated "${stage%.*}" "$hash" "$results/$stage"; then
+    pending+=("${stage%.*}:$hash")
   fi
 done
 
-set +e
-flow_make -o "$results/1_2_yosys.v" -o "$results/1_2_yosys.sdc" place >"$WCP_WORK/place.log" 2>&1
-status=$?
-set -e
-grep -E "^(floorplan|macros|pins|rules|scan|pdn):|ERROR" "$WCP_WORK/place.log" || true
-[ $status = 0 ] || { echo "run_place: flow failed, see $WCP_WORK/place.log" >&2; exit 1; }
+# Floorplan, power grid and placement
+if [ $stale = 1 ]; then
+  # The flow's make goes by date, so the kept results all take one present
+  # date, and it rebuilds only the stages removed above and those after them.
+  now=$(date +@%s.%N)
+  find "$results" "$WCP_WORK"/{logs,objects}/ihp-sg13g2/wcp/base -type f -exec touch -c -d "$now" {} +
+  set +e
+  flow_make -o "$results/1_2_yosys.v" -o "$results/1_2_yosys.sdc" place >"$WCP_WORK/place.log" 2>&1
+  status=$?
+  set -e
+  grep -E "^(floorplan|macros|pins|rules|scan|pdn):|ERROR" "$WCP_WORK/place.log" || true
+  [ $status = 0 ] || { echo "run_place: flow failed, see $WCP_WORK/place.log" >&2; exit 1; }
+  for stamp in "${pending[@]}"; do
+    echo "${stamp#*:}" >"$stamps/${stamp%%:*}.sha"
+  done
+fi
 
 WCP_RESULTS=$results WCP_SDC=$SDC_FILE SLOW_LIB_FILES="$(config_value SLOW_LIB_FILES)" PLATFORM_DIR=$kit \
   timeout 900 "$OPENROAD_EXE" -exit -threads 4 "$root/flow/report_place.tcl" \
