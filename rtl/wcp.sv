@@ -159,6 +159,7 @@ module wcp #(
   wcp_tvg_curve u_tvg (
     .clk             (clk_core),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_row_start  (beat_row_start),
     .beat_ping_start (beat_ping_start),
@@ -190,6 +191,7 @@ module wcp #(
   ) u_lane0 (
     .clk             (clk_core),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_row_start  (beat_row_start),
     .beat_ping_start (beat_ping_start),
@@ -213,6 +215,7 @@ module wcp #(
   ) u_lane1 (
     .clk             (clk_core),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_row_start  (beat_row_start),
     .beat_ping_start (beat_ping_start),
@@ -292,6 +295,7 @@ module wcp #(
   wcp_bank_ctrl u_bank_ctrl (
     .clk            (clk_core),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .thr_valid      (thr_valid),
     .thr_index      (thr_index),
     .thr_row_last   (thr_row_last),

@@ -121,12 +121,19 @@ module wcp_axil_regs #(
   end
 
   // Write capture
-  always_ff @(posedge clk) begin
-    if (write_ready) begin
-      write_addr   <= awaddr;
-      write_data   <= wdata;
-      write_enable <= |wstrb;
-    end
+  logic write_capture_clk;
+
+  wcp_clock_gate u_write_capture_gate (
+    .clk         (clk),
+    .enable      (write_ready),
+    .test_enable (scan_en),
+    .gated_clk   (write_capture_clk)
+  );
+
+  always_ff @(posedge write_capture_clk) begin
+    write_addr   <= awaddr;
+    write_data   <= wdata;
+    write_enable <= |wstrb;
   end
 
   // Write response, OKAY or SLVERR
@@ -309,10 +316,17 @@ module wcp_axil_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_ready) begin
-      read_addr <= araddr;
-    end
+  logic read_capture_clk;
+
+  wcp_clock_gate u_read_capture_gate (
+    .clk         (clk),
+    .enable      (read_ready),
+    .test_enable (scan_en),
+    .gated_clk   (read_capture_clk)
+  );
+
+  always_ff @(posedge read_capture_clk) begin
+    read_addr <= araddr;
   end
 
   // Register read
@@ -353,14 +367,26 @@ module wcp_axil_regs #(
   end
 
   // Read response, OKAY or SLVERR
-  always_ff @(posedge clk) begin
+  logic read_register;
+  logic read_response_clk;
+
+  assign read_register = read_execute && !read_to_gain;
+
+  wcp_clock_gate u_read_response_gate (
+    .clk         (clk),
+    .enable      (reset || read_register || read_gain_end),
+    .test_enable (scan_en),
+    .gated_clk   (read_response_clk)
+  );
+
+  always_ff @(posedge read_response_clk) begin
     if (reset) begin
       read_data  <= '0;
       read_error <= 1'b0;
-    end else if (read_execute && !read_to_gain) begin
+    end else if (read_register) begin
       read_data  <= register_data;
       read_error <= !register_listed;
-    end else if (read_gain_end) begin
+    end else begin
       read_data  <= core_reset ? '0 : {16'd0, gain_rdata};
       read_error <= core_reset;
     end
@@ -394,10 +420,19 @@ module wcp_axil_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gain_address_clk;
+
+  wcp_clock_gate u_gain_address_gate (
+    .clk         (clk),
+    .enable      (start_write || start_read),
+    .test_enable (scan_en),
+    .gated_clk   (gain_address_clk)
+  );
+
+  always_ff @(posedge gain_address_clk) begin
     if (start_write) begin
       gain_addr <= write_addr[9:2];
-    end else if (start_read) begin
+    end else begin
       gain_addr <= read_addr[9:2];
     end
   end

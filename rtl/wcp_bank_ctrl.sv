@@ -7,6 +7,7 @@
 module wcp_bank_ctrl (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        thr_valid,
   input  logic [7:0]  thr_index,
@@ -50,16 +51,42 @@ module wcp_bank_ctrl (
     if (reset) begin
       open_bank <= 1'b1;
       rows <= 3'd0;
-      quad <= 11'd0;
-      row_number <= 13'd0;
-      ping <= 12'hfff;
-      roll <= 16'd0;
       config_loaded <= 1'b0;
     end else begin
       config_loaded <= thr_ping_start && thr_ping_take;
       if (thr_ping_start) begin
         open_bank <= !open_bank;
         rows <= 3'd0;
+      end else begin
+        if (opening) begin
+          open_bank <= !open_bank;
+        end
+        rows <= rows_after;
+      end
+    end
+  end
+
+  // Ping, position and roll of the filling bank
+  logic info_load;
+  logic info_clk;
+
+  assign info_load = reset || thr_ping_start || opening || (thr_valid && thr_row_last);
+
+  wcp_clock_gate u_info_gate (
+    .clk         (clk),
+    .enable      (info_load),
+    .test_enable (scan_en),
+    .gated_clk   (info_clk)
+  );
+
+  always_ff @(posedge info_clk) begin
+    if (reset) begin
+      quad <= 11'd0;
+      row_number <= 13'd0;
+      ping <= 12'hfff;
+      roll <= 16'd0;
+    end else begin
+      if (thr_ping_start) begin
         quad <= 11'd0;
         row_number <= 13'd0;
         ping <= ping + 12'd1;
@@ -68,10 +95,8 @@ module wcp_bank_ctrl (
         end
       end else begin
         if (opening) begin
-          open_bank <= !open_bank;
           quad <= row_number[12:2];
         end
-        rows <= rows_after;
         if (thr_valid && thr_row_last) begin
           row_number <= row_number + 13'd1;
         end
@@ -106,14 +131,21 @@ module wcp_bank_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (closing) begin
-      closed_ping[open_bank] <= ping;
-      closed_quad[open_bank] <= quad;
-      closed_rows[open_bank] <= opening ? 3'd4 : rows_after;
-      closed_roll[open_bank] <= roll;
-      closed_last[open_bank] <= !opening;
-    end
+  logic closed_clk;
+
+  wcp_clock_gate u_closed_gate (
+    .clk         (clk),
+    .enable      (closing),
+    .test_enable (scan_en),
+    .gated_clk   (closed_clk)
+  );
+
+  always_ff @(posedge closed_clk) begin
+    closed_ping[open_bank] <= ping;
+    closed_quad[open_bank] <= quad;
+    closed_rows[open_bank] <= opening ? 3'd4 : rows_after;
+    closed_roll[open_bank] <= roll;
+    closed_last[open_bank] <= !opening;
   end
 
   assign read_ready = closed[read_pointer];

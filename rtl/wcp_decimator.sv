@@ -10,8 +10,10 @@ module wcp_decimator #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic [4:0]             early_control,
   input  logic [4:0]             in_control,
+  input  logic                   phase_wanted,
   input  logic [16:0]            magnitude,
   input  logic [PHASE_WIDTH-1:0] phase,
   input  logic [23:0]            row_taps,
@@ -61,11 +63,18 @@ module wcp_decimator #(
   // Taps of the row: slot 0 takes h[row & 15], slot 1 h[(row & 15) ^ 8].
   // The ingress holds them from just after the row's first beat until the
   // next row starts there, which spans this row start.
-  always_ff @(posedge clk) begin
-    if (early_control[0] && early_control[1]) begin
-      coef[0] <= row_taps[11:0];
-      coef[1] <= row_taps[23:12];
-    end
+  logic coef_clk;
+
+  wcp_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (early_control[0] & early_control[1]),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    coef[0] <= row_taps[11:0];
+    coef[1] <= row_taps[23:12];
   end
 
   // Slot operations of the beat
@@ -88,6 +97,7 @@ module wcp_decimator #(
   endfunction
 
   logic [4:0]                   product_control;
+  logic                         product_wanted;
   logic [7:0]                   product_beam;
   logic [1:0]                   product_write;
   logic [1:0]                   product_zero;
@@ -97,12 +107,15 @@ module wcp_decimator #(
   logic [PHASE_WIDTH-1:0]       product_phase;
   logic signed [22:0]           product_high [0:1];
   logic [16:0]                  product_low  [0:1];
+  logic                         product_phase_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       product_control <= 5'd0;
+      product_wanted  <= 1'b0;
     end else begin
       product_control <= in_control;
+      product_wanted  <= phase_wanted;
     end
     product_beam     <= beam;
     product_write    <= write_slot;
@@ -110,15 +123,26 @@ module wcp_decimator #(
     product_fresh    <= fresh;
     product_emit     <= emit;
     product_new_slot <= new_slot;
-    product_phase    <= phase;
     for (int s = 0; s < 2; s++) begin
       product_high[s] <= $signed({1'b0, magnitude}) * $signed(coef[s][11:6]);
       product_low[s]  <= low_product(magnitude, coef[s][5:0]);
     end
   end
 
+  wcp_clock_gate u_product_phase_gate (
+    .clk         (clk),
+    .enable      (phase_wanted),
+    .test_enable (scan_en),
+    .gated_clk   (product_phase_clk)
+  );
+
+  always_ff @(posedge product_phase_clk) begin
+    product_phase <= phase;
+  end
+
   // (m * h) >>> 8, the low product only adds its bits above the sixth
   logic [4:0]                   tap_control;
+  logic                         tap_wanted;
   logic [7:0]                   tap_beam;
   logic [1:0]                   tap_write;
   logic [1:0]                   tap_zero;
@@ -127,12 +151,15 @@ module wcp_decimator #(
   logic                         tap_new_slot;
   logic [PHASE_WIDTH-1:0]       tap_phase;
   logic signed [20:0]           tap [0:1];
+  logic                         tap_phase_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tap_control <= 5'd0;
+      tap_wanted  <= 1'b0;
     end else begin
       tap_control <= product_control;
+      tap_wanted  <= product_wanted;
     end
     tap_beam     <= product_beam;
     tap_write    <= product_write;
@@ -140,10 +167,20 @@ module wcp_decimator #(
     tap_fresh    <= product_fresh;
     tap_emit     <= product_emit;
     tap_new_slot <= product_new_slot;
-    tap_phase    <= product_phase;
     for (int s = 0; s < 2; s++) begin
       tap[s] <= 21'((24'(product_high[s]) + 24'($signed({1'b0, product_low[s]}))) >>> 2);
     end
+  end
+
+  wcp_clock_gate u_tap_phase_gate (
+    .clk         (clk),
+    .enable      (product_wanted),
+    .test_enable (scan_en),
+    .gated_clk   (tap_phase_clk)
+  );
+
+  always_ff @(posedge tap_phase_clk) begin
+    tap_phase <= product_phase;
   end
 
   // Accumulate into the slots read two cycles before
@@ -197,5 +234,24 @@ module wcp_decimator #(
   assign out_ping_start = sum_control[2];
   assign out_ping_take  = sum_control[3];
   assign out_ping_end   = sum_control[4];
+
+  // Checks start after the first reset, since the start state is arbitrary
+  // and a lone flag could start set.
+  logic [7:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 8'hA5;
+    end
+  end
+
+  // The phase registers load only for wanted beats, so every phase taken
+  // here must come from one, and every wanted beat must be taken.
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed == 8'hA5) begin
+      assert (!(tap_control[0] && tap_fresh) || tap_wanted);
+      assert (!tap_wanted || (tap_control[0] && tap_fresh));
+    end
+  end
 
 endmodule

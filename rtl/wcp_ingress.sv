@@ -98,34 +98,70 @@ module wcp_ingress (
     end
   end
 
-  // Discard state, counters and ping numbering
+  // Discard state and beat position
   always_ff @(posedge clk) begin
     if (reset) begin
-      sync_state   <= 1'b1;
-      beat_count   <= 8'd0;
-      row_count    <= 12'd0;
-      row_overflow <= 1'b0;
-      last_row     <= 1'b0;
-      ping_first   <= 1'b1;
-      ping_number  <= 12'd0;
+      sync_state <= 1'b1;
+      beat_count <= 8'd0;
+      last_row   <= 1'b0;
+      ping_first <= 1'b1;
     end else if (accept && sync_state) begin
       sync_state <= ~bf_ping_last;
     end else if (counting) begin
       beat_count <= beat_count + 8'd1;
       ping_first <= 1'b0;
       if (ping_end) begin
-        row_count    <= 12'd0;
-        row_overflow <= 1'b0;
-        last_row     <= 1'b0;
-        ping_first   <= 1'b1;
-        ping_number  <= ping_number + 12'd1;
+        last_row   <= 1'b0;
+        ping_first <= 1'b1;
       end else if (last_beat) begin
-        row_count    <= row_count + 12'd1;
-        row_overflow <= row_overflow | (row_count == 12'd4095);
-        last_row     <= 1'b0;
+        last_row <= 1'b0;
       end else begin
         last_row <= last_row | bf_ping_last;
       end
+    end
+  end
+
+  // Row counter
+  logic row_load;
+  logic row_clk;
+
+  assign row_load = reset | (counting & last_beat);
+
+  wcp_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (reset || ping_end) begin
+      row_count    <= 12'd0;
+      row_overflow <= 1'b0;
+    end else begin
+      row_count    <= row_count + 12'd1;
+      row_overflow <= row_overflow | (row_count == 12'd4095);
+    end
+  end
+
+  // Ping number
+  logic ping_load;
+  logic ping_clk;
+
+  assign ping_load = reset | ping_end;
+
+  wcp_clock_gate u_ping_gate (
+    .clk         (clk),
+    .enable      (ping_load),
+    .test_enable (scan_en),
+    .gated_clk   (ping_clk)
+  );
+
+  always_ff @(posedge ping_clk) begin
+    if (reset) begin
+      ping_number <= 12'd0;
+    end else begin
+      ping_number <= ping_number + 12'd1;
     end
   end
 
@@ -143,7 +179,6 @@ module wcp_ingress (
     if (reset) begin
       force_take      <= 1'b1;
       config_busy     <= 1'b0;
-      taken_ping      <= 12'd0;
       take_delayed    <= 1'b0;
       commit_taken    <= 1'b0;
       error_delayed   <= 1'b0;
@@ -151,13 +186,33 @@ module wcp_ingress (
     end else begin
       if (take) begin
         force_take <= 1'b0;
-        taken_ping <= ping_number;
       end
       config_busy     <= take | (config_busy & ~config_loaded);
       take_delayed    <= take;
       commit_taken    <= take | take_delayed;
       error_delayed   <= row_error;
       row_error_event <= row_error | error_delayed;
+    end
+  end
+
+  // Ping that took the staged set
+  logic taken_load;
+  logic taken_clk;
+
+  assign taken_load = reset | take;
+
+  wcp_clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (taken_load),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    if (reset) begin
+      taken_ping <= 12'd0;
+    end else begin
+      taken_ping <= ping_number;
     end
   end
 
@@ -176,10 +231,22 @@ module wcp_ingress (
     stall_event   <= stall_cycle | stall_delayed;
   end
 
-  always_ff @(posedge clk) begin
+  logic stall_count_load;
+  logic stall_count_clk;
+
+  assign stall_count_load = reset | (stall_cycle & ~stall_delayed & stall_count != 16'hFFFF);
+
+  wcp_clock_gate u_stall_count_gate (
+    .clk         (clk),
+    .enable      (stall_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (stall_count_clk)
+  );
+
+  always_ff @(posedge stall_count_clk) begin
     if (reset) begin
       stall_count <= 16'd0;
-    end else if (stall_cycle && !stall_delayed && stall_count != 16'hFFFF) begin
+    end else begin
       stall_count <= stall_count + 16'd1;
     end
   end
@@ -230,10 +297,17 @@ module wcp_ingress (
   // Loaded one cycle after the row's first beat, so that a ping's first row
   // sees the set it took. The lanes load them at their own row start, a fixed
   // number of cycles later and well inside the row.
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_row_start) begin
-      row_taps <= {staged_coef[12 * (row_count[3:0] ^ 4'd8) +: 12], staged_coef[12 * row_count[3:0] +: 12]};
-    end
+  logic taps_clk;
+
+  wcp_clock_gate u_taps_gate (
+    .clk         (clk),
+    .enable      (beat_valid & beat_row_start),
+    .test_enable (scan_en),
+    .gated_clk   (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
+    row_taps <= {staged_coef[12 * (row_count[3:0] ^ 4'd8) +: 12], staged_coef[12 * row_count[3:0] +: 12]};
   end
 
 endmodule

@@ -4,6 +4,7 @@ module wcp_lane #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         beat_valid,
   input  logic         beat_row_start,
   input  logic         beat_ping_start,
@@ -30,6 +31,7 @@ module wcp_lane #(
 
   logic [4:0]                   early_control;
   logic [4:0]                   polar_control;
+  logic                         phase_wanted;
   logic [16:0]                  magnitude;
   logic [CORDIC_ITERATIONS-1:0] phase;
 
@@ -58,15 +60,17 @@ module wcp_lane #(
   wcp_cordic #(
     .ITERATIONS (CORDIC_ITERATIONS)
   ) u_cordic (
-    .clk           (clk),
-    .reset         (reset),
-    .in_control    (gained_control),
-    .in_i          (gained_i),
-    .in_q          (gained_q),
-    .early_control (early_control),
-    .out_control   (polar_control),
-    .magnitude     (magnitude),
-    .phase         (phase)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .in_control       (gained_control),
+    .in_i             (gained_i),
+    .in_q             (gained_q),
+    .early_control    (early_control),
+    .out_control      (polar_control),
+    .out_phase_wanted (phase_wanted),
+    .magnitude        (magnitude),
+    .phase            (phase)
   );
 
   wcp_decimator #(
@@ -74,8 +78,10 @@ module wcp_lane #(
   ) u_dec (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .early_control  (early_control),
     .in_control     (polar_control),
+    .phase_wanted   (phase_wanted),
     .magnitude      (magnitude),
     .phase          (phase),
     .row_taps       (row_taps),

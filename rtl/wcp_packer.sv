@@ -38,10 +38,19 @@ module wcp_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  wcp_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (accept || reset),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (reset) begin
       sample_count <= 32'd0;
-    end else if (accept) begin
+    end else begin
       sample_count <= rd_end ? 32'd0 : sample_count + 32'd1;
     end
   end

@@ -128,25 +128,58 @@ module wcp_reader #(
     end
   end
 
+  // Bank taken at its start
+  logic info_clk;
+
+  wcp_clock_gate u_info_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (info_clk)
+  );
+
+  always_ff @(posedge info_clk) begin
+    info_bank <= bank_id;
+    info_ping <= bank_ping;
+    info_quad <= bank_quad;
+    info_rows <= bank_rows;
+    info_last <= bank_last;
+    fraction <= bank_roll[7:0];
+  end
+
+  // Walk position. The row steps with every position, the beam and source
+  // only after the bank's last row.
   always_ff @(posedge clk) begin
     if (start) begin
-      info_bank <= bank_id;
-      info_ping <= bank_ping;
-      info_quad <= bank_quad;
-      info_rows <= bank_rows;
-      info_last <= bank_last;
-      fraction <= bank_roll[7:0];
-      beam <= 9'd0;
       row <= 2'd0;
-      source <= {{3{bank_roll[15]}}, bank_roll[15:8]};
     end else if (advance) begin
       if (last_row) begin
         row <= 2'd0;
-        beam <= beam + 9'd1;
-        source <= source + 11'd1;
       end else begin
         row <= row + 2'd1;
       end
+    end
+  end
+
+  logic beam_load;
+  logic beam_clk;
+
+  assign beam_load = start || (advance && last_row);
+
+  wcp_clock_gate u_beam_gate (
+    .clk         (clk),
+    .enable      (beam_load),
+    .test_enable (scan_en),
+    .gated_clk   (beam_clk)
+  );
+
+  always_ff @(posedge beam_clk) begin
+    if (start) begin
+      beam <= 9'd0;
+      source <= {{3{bank_roll[15]}}, bank_roll[15:8]};
+    end else begin
+      beam <= beam + 9'd1;
+      source <= source + 11'd1;
     end
   end
 

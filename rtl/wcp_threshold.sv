@@ -89,11 +89,22 @@ module wcp_threshold #(
   // only at the first pair of a row, so a drain still running for the
   // previous ping keeps the old offset.
   logic [11:0] threshold;
+  logic        threshold_load;
+  logic        threshold_clk;
 
-  always_ff @(posedge clk) begin
+  assign threshold_load = reset || (lane0_ping_start && lane0_ping_take);
+
+  wcp_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (threshold_load),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
     if (reset) begin
       threshold <= 12'd0;
-    end else if (lane0_ping_start && lane0_ping_take) begin
+    end else begin
       threshold <= staged_threshold;
     end
   end

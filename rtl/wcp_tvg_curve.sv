@@ -7,6 +7,7 @@
 module wcp_tvg_curve (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        beat_valid,
   input  logic        beat_row_start,
@@ -63,12 +64,21 @@ module wcp_tvg_curve (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic address_clk;
+
+  wcp_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (row_start | step[0]),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (row_start) begin
       curve_address <= curve_end ? 8'd255 : next_row[11:4];
       fraction      <= curve_end ? 4'd0 : next_row[3:0];
       single_read   <= curve_end;
-    end else if (step[0]) begin
+    end else begin
       curve_address <= curve_address + 8'd1;
     end
   end
@@ -76,7 +86,16 @@ module wcp_tvg_curve (
   assign curve_read = step[0] | (step[1] & ~single_read);
 
   // Interpolation, g[k] + (((g[k+1] - g[k]) * f) >>> 4)
-  always_ff @(posedge clk) begin
+  logic interpolation_clk;
+
+  wcp_clock_gate u_interpolation_gate (
+    .clk         (clk),
+    .enable      (|step[5:2]),
+    .test_enable (scan_en),
+    .gated_clk   (interpolation_clk)
+  );
+
+  always_ff @(posedge interpolation_clk) begin
     if (step[2]) begin
       base <= ram_data;
     end
@@ -92,10 +111,17 @@ module wcp_tvg_curve (
   end
 
   // Row gain, aligned with the row's beats one stage after the ingress
-  always_ff @(posedge clk) begin
-    if (row_start) begin
-      gain <= beat_ping_start ? first_gain : next_gain;
-    end
+  logic gain_clk;
+
+  wcp_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (row_start),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    gain <= beat_ping_start ? first_gain : next_gain;
   end
 
   // AXI access: latch the whole request, then wait for a free cycle
@@ -122,7 +148,19 @@ module wcp_tvg_curve (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic first_gain_load;
+  logic access_clk;
+
+  assign first_gain_load = access_issue & access_write & access_address == 8'd0;
+
+  wcp_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_latch | access_read_stage[1] | first_gain_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (access_latch) begin
       access_write   <= gain_write;
       access_address <= gain_addr;
@@ -134,8 +172,8 @@ module wcp_tvg_curve (
   end
 
   // Copy of breakpoint 0 for the first row of a ping
-  always_ff @(posedge clk) begin
-    if (access_issue && access_write && access_address == 8'd0) begin
+  always_ff @(posedge access_clk) begin
+    if (first_gain_load) begin
       first_gain <= access_data;
     end
   end
