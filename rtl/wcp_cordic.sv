@@ -4,7 +4,8 @@
 // +-atan(2^-i) and keeps the angle in z, a full turn being 2^20. The rounding
 // constant of the phase is added to z at the start, so the phase is simply
 // the top bits of the last z. The decimator keeps the phase of one row in
-// eight only, so each z register loads just for the beats it will use.
+// eight only, so each z register loads just for the beats it will use. x and
+// y are computed 20 bits wide but stored only as wide as they can get.
 module wcp_cordic #(
   parameter int ITERATIONS = 12
 ) (
@@ -44,6 +45,29 @@ module wcp_cordic #(
     endcase
   endfunction
 
+  // Stored width of y after stage i, signed. A run of this arithmetic over
+  // all 2^32 inputs gave y after stage 0 in [-131072, 131068] down to
+  // [-43, 41] after stage 13, so the bits above these are copies of the
+  // sign. x is never negative and stays under 2^19.
+  function automatic int y_width(input int i);
+    case (i)
+      1:       return 18;
+      2:       return 18;
+      3:       return 17;
+      4:       return 16;
+      5:       return 16;
+      6:       return 15;
+      7:       return 14;
+      8:       return 13;
+      9:       return 12;
+      10:      return 11;
+      11:      return 10;
+      12:      return 9;
+      13:      return 8;
+      default: return 7;
+    endcase
+  endfunction
+
   logic [4:0]         control [0:ITERATIONS];
   logic               wanted  [0:ITERATIONS];
   logic signed [19:0] x       [0:ITERATIONS];
@@ -72,6 +96,11 @@ module wcp_cordic #(
   end
 
   // Fold into the right half plane
+  // The folded input is stored without the two guard bits, as |I| (up to
+  // 32768) and -Q or Q.
+  logic [15:0]        folded_i;
+  logic signed [16:0] folded_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       control[0] <= 5'd0;
@@ -81,19 +110,39 @@ module wcp_cordic #(
       wanted[0]  <= in_wanted;
     end
     if (in_i[15]) begin
-      x[0] <= -(20'(signed'(in_i)) <<< 2);
-      y[0] <= -(20'(signed'(in_q)) <<< 2);
+      folded_i <= 16'(-in_i);
+      folded_q <= -17'(signed'(in_q));
     end else begin
-      x[0] <= 20'(signed'(in_i)) <<< 2;
-      y[0] <= 20'(signed'(in_q)) <<< 2;
+      folded_i <= in_i;
+      folded_q <= 17'(signed'(in_q));
     end
   end
+
+  assign x[0] = {2'b00, folded_i, 2'b00};
+  assign y[0] = {folded_q[16], folded_q, 2'b00};
 
   assign next_z[0] = in_i[15] ? 20'h80000 + ROUNDING : ROUNDING;
   assign load_z[0] = in_wanted;
 
   // Iterations
   for (genvar i = 0; i < ITERATIONS; i++) begin : g_stage
+    localparam int Y_WIDTH = y_width(i + 1);
+
+    logic signed [19:0]        next_x;
+    logic signed [19:0]        next_y;
+    logic [18:0]               x_stage;
+    logic signed [Y_WIDTH-1:0] y_stage;
+
+    always_comb begin
+      if (!y[i][19]) begin
+        next_x = x[i] + (y[i] >>> i);
+        next_y = y[i] - (x[i] >>> i);
+      end else begin
+        next_x = x[i] - (y[i] >>> i);
+        next_y = y[i] + (x[i] >>> i);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         control[i+1] <= 5'd0;
@@ -102,15 +151,12 @@ module wcp_cordic #(
         control[i+1] <= control[i];
         wanted[i+1]  <= wanted[i];
       end
-      if (!y[i][19]) begin
-        x[i+1] <= x[i] + (y[i] >>> i);
-        y[i+1] <= y[i] - (x[i] >>> i);
-      end else begin
-        x[i+1] <= x[i] - (y[i] >>> i);
-        y[i+1] <= y[i] + (x[i] >>> i);
-      end
+      x_stage <= next_x[18:0];
+      y_stage <= next_y[Y_WIDTH-1:0];
     end
 
+    assign x[i+1]      = {1'b0, x_stage};
+    assign y[i+1]      = 20'(y_stage);
     assign next_z[i+1] = !y[i][19] ? z[i] + angle(i) : z[i] - angle(i);
     assign load_z[i+1] = wanted[i];
   end
