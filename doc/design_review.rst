@@ -263,3 +263,78 @@ captured on a timed path, so no read mixes old and new bits); saturation (the
 wait that would make 65,536 leaves 65,535); two waits back to back and the
 first row after the discard state; and the 0x01C error flags of both
 channels. Saturation is covered by the long run ``test=stall_saturate``.
+
+Power review
+------------
+
+The power plan of release 2.0 (plan, section Power) was reviewed from the
+requirements and the plan by a reader who had no part in it, before the
+levers were laid out. The reader worked the phase path through gaps, pings
+that start mid-block, pings shorter than 8 and 16 rows, a core reset with
+beats in the CORDIC, the first row after reset and a commit racing a ping
+start, and found no fault there. It found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - Inverters in place of the leaf buffers would clock every sink under
+       them on the falling edge: a half-cycle path beside an unchanged
+       flop, insertion near 5 ns against 2.7 ns, and record outputs late.
+     - serious
+     - None needed in the flow: the tree builder keeps an even number of
+       inversions from the port to every sink when it is given inverters
+       for the leaves, as in run PW1. A falling-edge sink would fail the
+       sign-off slack and clocks checks and the own clock report's 2.7 ns
+       bound on insertion.
+     - Runs PW1 and PW2 (sign-off clocks and slack pass, insertion
+       2.11 ns and 2.17 ns), own clock report of run W3
+   * - 27
+     - Without the leaf lever the estimates come to 51.5 mW, 0.4 mW under
+       the goal, less than the spread seen between layouts of one RTL; the
+       want bits, the gates' own clock pins and the constant z flops were
+       not counted.
+     - moderate
+     - Each lever measured on its own layout (PW1, PW2, PW3), the word
+       widths added as a further lever, and the goal made a sign-off goal
+       so that the whole run judges it.
+     - Runs PW1 to PW3, goal ``power_mw`` of run W3
+   * - 28
+     - The equivalence proof compares the netlist with the new RTL, so a
+       gate whose enable misses a load (the gain curve's address loaded at
+       a row start and again for the second breakpoint; the bank control's
+       row count cleared and stepped in one row) is on both sides and
+       passes.
+     - moderate
+     - Every gated register is listed with its load condition in the plan.
+       Both named cases keep their second load in the enable. The RTL of
+       release 1.1 and this RTL were traced register by register over the
+       twelve bench runs, all registers starting at 0: the only
+       differences were in z and the phase path, in cycles where nothing
+       reads them (a scratch comparison, not a committed check).
+     - Mutants (28 of 30, 20 of 20), the extra bench's configuration and
+       commit cases, the trace comparison
+   * - 29
+     - The reader's latency assertion compares a cycle count with tags that
+       shift on the free-running clock beside the data path, so it always
+       reads 5 cycles: a copy with an extra stage passed it.
+     - moderate
+     - The tag is taken when the tile address register loads and travels
+       with the sample through the same gated registers.
+     - The assertion fails on a copy with one more stage and passes on the
+       RTL (every bench run)
+   * - 30
+     - The plan's y widths were those entering each stage, off by one from
+       the stored registers, and gave no width for the folded input, which
+       reaches +131,072 for I < 0 and Q = -32,768.
+     - minor
+     - The plan lists the width after each stage and keeps the folded input
+       as a 17-bit Q.
+     - Exhaustive comparison of the CORDIC with release 1.1's over all
+       2^32 inputs

@@ -319,6 +319,197 @@ both corners. A scripted ECO stage on the routed database repairs what is
 left over four scenes (func and shift at the slow and fast corners), with
 margins of 0.05 ns for setup and 0.08 ns for hold.
 
+Power
+-----
+
+Release 2.0 keeps release 1.1's function at every port, its pins and its
+outline, and must draw at most 51.9 mW on the bench workload at the
+typical corner. Release 1.1's RTL laid out afresh draws 58.1 mW (run PW0).
+The workload is two pings of 64 rows at full rate, so the beat valid is
+high in 93% of the cycles. PW0 splits the power as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - PW0 (mW)
+     - Where
+   * - Registers
+     - 24.8
+     - 5,574 scan flops; about 4.1 uW each from the clock pin alone, 6.5 uW
+       with busy data, close to nothing behind a closed clock gate
+   * - SRAMs
+     - 16.8
+     - the four decimator SRAMs 16.3 (26 pJ a read, 33 pJ a write, each
+       port enabled in 76% to 87% of the cycles)
+   * - Clock network
+     - 9.0
+     - ``clk_core`` tree of 1,128 cells and 119 mm of wire
+   * - Combinational
+     - 7.5
+     -
+
+The CORDIC alone holds 1,710 flops (11.0 mW with its share of the tree)
+and the foreign bus 288 (3.9 mW). Since a flop costs most of its power
+whenever its clock runs, the levers stop clocks, remove flops or lighten
+the clock tree. Each was judged from PW0's per-instance figures and then
+measured on its own layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Estimate
+     - Measured
+     - Why the function is kept
+   * - Clock tree leaves: the sink clusters are driven by ``sg13g2_inv_2``
+       in place of the tree builder's ``buf_8`` and ``buf_4``.
+     - 1.6 mW
+     - 2.1 mW (PW1)
+     - The tree builder keeps an even number of inversions to every sink
+       (sign-off clocks and slack pass, insertion 2.11 ns). Clock-pin slew
+       is 93 ps at typical against the limit of 150 ps.
+   * - CORDIC phase path: the decimator keeps the phase of rows 0, 8, 16 and
+       so on of a ping (the centre sample of each 16-row window), so a
+       "phase wanted" bit travels with each beat and clocks each z stage
+       and the decimator's two phase stages only for wanted beats (32
+       gates, 20 flops for the bit and its row count).
+     - 3.4 mW
+     - 6.3 mW with the next lever (PW2)
+     - Other beats leave stale values in z, which the decimator never
+       takes. Two assertions in the decimator check in every bench run that
+       each phase it takes came from a wanted beat and that a wanted beat
+       is one it takes. A proof shows that the gated CORDIC gives the
+       ungated pipeline's phase for every wanted beat.
+   * - Registers that load once a row or less, behind 23 clock gates (table
+       below).
+     - 1.5 mW
+     -
+     - Each gate's enable is the register's own load condition, so every
+       value is kept. A trace of every register of release 1.1's and this
+       RTL over the twelve bench runs differed only in z and the phase
+       path.
+   * - CORDIC word widths: y is stored only as wide as it can get, x without
+       its sign bit, and the folded input without its two guard bits.
+     - 1.3 mW
+     - 1.8 mW in registers and logic (PW3); the total fell 0.8 mW, since
+       the tree came out 1.0 mW heavier on the new placement
+     - An exhaustive run of the arithmetic over all 2^32 inputs bounds y
+       after each stage (table below) and shows x never negative and under
+       2^19, so the dropped bits were copies of the sign or zeros. An
+       exhaustive simulation of the new CORDIC against release 1.1's over
+       all inputs compares every output.
+
+Widths of y after each stage k (the register that feeds stage k + 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - bits
+     - 18
+     - 18
+     - 17
+     - 16
+     - 16
+     - 15
+     - 14
+     - 13
+     - 12
+     - 11
+     - 10
+     - 9
+     - 8
+     - 7
+
+The folded input itself (y entering stage 0) reaches +131,072 when I < 0
+and Q = -32,768, which is why it is kept as a 17-bit Q and not as 18 bits
+of 4Q.
+
+The gated registers and their load conditions, with the share of the
+workload's cycles in which each loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers (flops)
+     - Enable
+     - Share
+   * - decimator, each lane
+     - ``coef`` (24)
+     - valid beat at a row start, one stage early
+     - 0.36%
+   * - ingress
+     - ``row_count``, ``row_overflow`` (13); ``ping_number`` (12);
+       ``taken_ping`` (12); ``stall_count`` (16); ``row_taps`` (24)
+     - reset or the last beat of a counted row; reset or a ping end; reset
+       or a take; reset or a stall count; a valid beat at a row start
+     - 0.36% or less
+   * - gain curve
+     - ``curve_address``, ``fraction``, ``single_read`` (13); ``base``,
+       ``difference``, ``product``, ``next_gain`` (65); ``gain`` (16);
+       access and read-back registers (57)
+     - row start or the second read step; any of the product steps; row
+       start; an AXI access step
+     - 1.45% or less
+   * - bank control
+     - ``quad``, ``row_number``, ``ping``, ``roll`` (52); the closed bank's
+       copies (86)
+     - reset, ping start, bank opening or a valid row end; bank closing
+     - 0.05%
+   * - threshold
+     - ``threshold`` (12)
+     - reset or a ping start with a take
+     - under 0.01%
+   * - reader
+     - bank information and ``fraction`` (36); ``beam``, ``source`` (20)
+     - bank start; bank start or the step past the last row
+     - 0.01%, 5.8%
+   * - packer
+     - ``sample_count`` (32)
+     - reset or an accepted sample
+     - 0.8%
+   * - register file (``clk_axi``)
+     - write address, data and enable (45); read address (12); read data
+       and error (33); gain address (8)
+     - the channel's handshake or completion
+     - 0.15% or less
+
+We checked and left out the following. Gating the lane datapath by the beat
+valid saves nothing on a workload at full rate. The foreign bus passes
+every beat through exactly two registers with no valid, so its clock can't
+stop. The decimator SRAMs already run only on the accesses that each beat
+needs (a read and a write of the two partial sums, less the first row of a
+window and the last), and the words can't be merged within the two 256x32
+SRAMs of the specification. The log stage's amplitude and phase registers
+load every cycle but are read only with a valid sample (about 0.3 mW);
+gating them would change what they hold in the other cycles, and the
+margin did not need it. Glitches on adder and multiplier chains are real,
+but the sign-off measurement leaves them out, so we have no figure to judge
+a change by. Cell sizes are left to repair, since the combinational group
+is small and setup slack already large.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``wcp_clock_gate`` with the test
+enable on ``scan_en``, so every gated flop shifts in scan mode. Every flop
+that resets keeps its reset through D, with the reset in the gate's enable.
+The tree builder balances the gated branches against the rest, and the
+insertion delay, skew and hold at the fast corner are checked on each run.
+
 Internal interfaces
 -------------------
 

@@ -70,3 +70,9 @@ plusargs = [
   "+test=long +case=power_race +seed=24",
   "+test=reset_core +case=power_first +seed=25",
 ]
+
+# Release 2.0's power budget on the workload at the typical corner: 10%
+# below release 1.1's 57.7 mW, for the chip's two blocks
+[[goal]]
+figure = "power_mw"
+max = 51.9
