@@ -211,6 +211,22 @@ module wcp_reader #(
   logic       address_swap;
   logic       sram_swap;
   logic       capture_swap;
+  logic [2:0] address_tag;
+  logic [2:0] sram_tag;
+  logic [2:0] capture_tag;
+  logic [2:0] operand_tag;
+  logic [2:0] product_tag;
+
+  // Cycle count for the latency check
+  logic [2:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle <= 3'd0;
+    end else begin
+      cycle <= cycle + 3'd1;
+    end
+  end
 
   assign pipe_busy = address_valid || sram_valid || capture_valid || operand_valid || product_valid;
 
@@ -270,15 +286,19 @@ module wcp_reader #(
     address_beam <= beam;
     address_row <= row;
     address_swap <= source[0];
+    address_tag <= cycle;
     sram_beam <= address_beam;
     sram_row <= address_row;
     sram_swap <= address_swap;
+    sram_tag <= address_tag;
     capture_beam <= sram_beam;
     capture_row <= sram_row;
     capture_swap <= sram_swap;
+    capture_tag <= sram_tag;
 
     operand_beam <= capture_beam;
     operand_row <= capture_row;
+    operand_tag <= capture_tag;
     operand_low <= low_amp;
     operand_phase <= near_phase;
     if (fraction == 8'd0) begin
@@ -289,6 +309,7 @@ module wcp_reader #(
 
     product_beam <= operand_beam;
     product_row <= operand_row;
+    product_tag <= operand_tag;
     product_low <= operand_low;
     product_phase <= operand_phase;
     product_fine <= operand_difference * $signed({1'b0, fraction[3:0]});
@@ -313,6 +334,7 @@ module wcp_reader #(
   logic [8:0]  push_beam;
   logic [11:0] push_amp;
   logic [PHASE_BITS-1:0] push_phase;
+  logic [2:0]  push_tag;
   logic        queue_end [0:QUEUE_DEPTH-1];
   logic [2:0]  queue_offset [0:QUEUE_DEPTH-1];
   logic [8:0]  queue_beam [0:QUEUE_DEPTH-1];
@@ -326,6 +348,7 @@ module wcp_reader #(
   assign push_beam = product_beam;
   assign push_amp = interpolation[19:8];
   assign push_phase = product_phase;
+  assign push_tag = product_tag;
   assign push_slot = queue_count - {2'b00, pop};
 
   wcp_clock_gate u_queue_gate (
@@ -371,32 +394,6 @@ module wcp_reader #(
   assign rd_amp = queue_amp[0];
   assign rd_phase = 14'(queue_phase[0]);
 
-  // Read latency, from the tile address register to the queue entry
-  localparam logic [2:0] READ_LATENCY = 3'd5;
-
-  logic [2:0] cycle;
-  logic [2:0] address_tag;
-  logic [2:0] sram_tag;
-  logic [2:0] capture_tag;
-  logic [2:0] operand_tag;
-  logic [2:0] product_tag;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      cycle <= 3'd0;
-    end else begin
-      cycle <= cycle + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    address_tag <= cycle;
-    sram_tag <= address_tag;
-    capture_tag <= sram_tag;
-    operand_tag <= capture_tag;
-    product_tag <= operand_tag;
-  end
-
   // Checks start after the first reset, since the start state is arbitrary
   // and a lone flag could start set.
   logic [7:0] checks_armed;
@@ -407,8 +404,14 @@ module wcp_reader #(
     end
   end
 
+  // Read latency in clock edges, from the tile read address register
+  // (read_address in wcp_tile) to the queue entry. The tag is taken on the
+  // edge that loads the tiles and moves with its sample, so a stage added or
+  // removed anywhere between the two shows in the count.
+  localparam logic [2:0] READ_LATENCY = 3'd5;
+
   read_latency: assert property (@(posedge clk) disable iff (reset || checks_armed != 8'hA5)
-    product_valid |-> cycle - product_tag <= READ_LATENCY);
+    push && !push_end |-> cycle - push_tag <= READ_LATENCY);
 
   queue_room: assert property (@(posedge clk) disable iff (reset || checks_armed != 8'hA5)
     push |-> queue_count != QUEUE_DEPTH[2:0] || pop);
