@@ -208,7 +208,10 @@ def check(args):
     def fail(message):
         failures.append(message)
 
-    settings = read_settings([args.config, args.floorplan])
+    # The outline is fixed in the flow settings since RTL freeze. The
+    # floorplan step's own sizing of a smaller netlist comes second, so it
+    # never moves the core that the layout uses.
+    settings = read_settings([args.floorplan, args.config])
     lef_dir = Path(args.lef_dir)
     lef_files = sorted(lef_dir.glob("*.lef"))
     if not lef_files:
