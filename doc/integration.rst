@@ -12,19 +12,22 @@ rerunning ``make signoff`` and the commands given here.
 Releases
 --------
 
+Release 2.0 is the current one. It has release 1.1's function at every port
+and the same outline, pins, pin order and supply pins, and it is a new
+layout of the RTL with clock gating and narrower CORDIC registers, which
+draws 48.8 mW on the workload (run W3) against release 1.1's 57.7 mW (run
+E2); the plan's section Power gives the changes. Software cannot tell it from release 1.1: ID and the register map
+are the same.
+
 Release 1.1 is release 1.0 with ECO 1, which adds ``STATUS.STALL`` and the
 ``STALLS`` register at 0x01C (interface specification, section Register
-map). The ECO was made on release 1.0's routed layout: the outline, the
-signal and supply pins, their order and the place of every released cell
-are the same in both releases (sign-off's frozen check, run E1), so the pin
-tables below hold for both. Release 1.1 adds 148 cells. Software tells the
-releases apart by reading 0x01C, which answers SLVERR in release 1.0 and
-OKAY in release 1.1; ID is the same in both.
+map), made on release 1.0's routed layout. Software tells release 1.0 from
+the later ones by reading 0x01C, which answers SLVERR in release 1.0 and
+OKAY from release 1.1 on; ID is the same in all three.
 
-Figures below are from run W2 (release 1.0) where no other run is named.
-Those that ECO 1 changes are given for run E1 as well. At commit 71891f9
-``make views`` builds the views of release 1.0, and ``make eco1-views`` those
-of release 1.1 in ``build/eco1/views``, with the same files and corners.
+Figures below are from run W3 (release 2.0) where no other run is named.
+The figures of releases 1.0 and 1.1 are in their records (runs W2 and E2),
+and commit 71891f9 rebuilds both (``make signoff``, ``make eco1-signoff``).
 
 Outline and placement
 ---------------------
@@ -41,7 +44,7 @@ the logic and the macros. Over the whole block the chip may use:
 - every fourth Metal5 track, counted from the die's origin at the kit's
   0.42 um pitch: tracks 4j + 2, at y = 0.84 + 1.68j um. The abstract blocks
   Metal5 only in the bands between these tracks, and keeps 0.21 um from a
-  minimum-width wire on each track (1,205 bands in run W2).
+  minimum-width wire on each track (1,205 bands in run W3).
 - all of TopMetal2, on which the block draws nothing.
 
 TopMetal1 is blocked over the core except at the supply pins.
@@ -61,7 +64,7 @@ centre of a free Metal5 band, not a reserved one.
 .. Pin tables, written by scripts/pin_table.py
 .. Regenerate with: python3 scripts/pin_table.py DEF doc/integration.rst --run RUN
 
-.. list-table:: Signal pins, run W2 (centre along the edge, um, from the die's lower left corner)
+.. list-table:: Signal pins, run W3 (centre along the edge, um, from the die's lower left corner)
    :header-rows: 1
 
    * - Edge
@@ -352,7 +355,7 @@ centre of a free Metal5 band, not a reserved one.
      - 1407.84 to 1415.04
      - 2.40
 
-.. list-table:: Supply pins, run W2 (um)
+.. list-table:: Supply pins, run W3 (um)
    :header-rows: 1
 
    * - Net
@@ -391,37 +394,39 @@ and VSS alternating every 40.32 um (each net every 80.64 um). The chip
 connects them from TopMetal2 with vias on the straps. Metal5 straps inside
 the block carry the supply to the cells and SRAMs.
 
-.. list-table:: Workload power and current
+.. list-table:: Workload power and current, run W3
    :header-rows: 1
 
    * - Corner
      - Power (mW)
      - Current (mA)
-     - Source
+     - Leakage (mW)
    * - typical, 1.20 V, 25 C
-     - 57.5 (E1: 57.7)
-     - 48.0 (E1: 48.1)
-     - W2 and E1, sustained bench workload
+     - 48.7
+     - 40.6
+     - 0.010
    * - slow, 1.08 V, 125 C
-     - 47
-     - 43
-     - estimate
+     - 40.6
+     - 37.6
+     - 0.049
    * - fast, 1.32 V, -40 C
-     - 70
-     - 53
-     - estimate
+     - 60.2
+     - 45.6
+     - 0.023
 
-Only the typical corner is measured (W2): 46.2 mW internal, 11.3 mW
-switching and 0.01 mW leakage, 16.8 mW of it in the SRAMs. The other two
-corners scale the typical figure with the square of the supply voltage and
-are estimates. The leakage at 125 C is not measured.
+Each corner is measured on the final layout with the bench's sustained
+workload (two pings of 64 rows at the full input rate) and that corner's
+extracted parasitics, by ``scripts/power_corners.sh``. The SRAMs take 16.8 mW
+of the typical figure, the clock network 7.5 mW. The sign-off command's own
+figure at typical is 48.8 mW.
 
 The static IR drop inside the block, fed at its TopMetal1 pins with the
-typical workload current, is 2.96 mV (0.25%) on VDD and 4.26 mV (0.36%) on
-VSS in run W2, and 4.26 mV (0.36%) at worst in run E1. We keep 0.5% of the specification's 2% per rail for the
-block, which covers that figure with room for the fast corner's higher
-current, so the chip may drop 1.5% (18 mV at 1.20 V) on each rail from its
-supplies to our pins.
+typical workload current, is 3.26 mV (0.27%) on VDD and 5.08 mV (0.42%) on
+VSS in run W3. We keep 0.5% of the specification's 2% per rail for the
+block, so the chip may drop 1.5% (18 mV at 1.20 V) on each rail from its
+supplies to our pins. The fast corner draws 12% more current than typical,
+and its drop in the block is not measured; 0.42% scaled by that current is
+an estimate of 0.47%, inside the 0.5%.
 
 Clocks
 ------
@@ -463,7 +468,7 @@ Each tree inside the block is built to the mean insertion delay of the
 insertion delays below are the mean arrival at the registers, from the port,
 which is also the point that the port budgets count from.
 
-.. list-table:: Mean clock insertion delay (ns), run W2, and run E1 where it differs
+.. list-table:: Mean clock insertion delay (ns), run W3
    :header-rows: 1
 
    * - Clock
@@ -471,28 +476,32 @@ which is also the point that the port budgets count from.
      - Typical
      - Fast
    * - ``clk_core``
-     - 1.890 (E1: 1.893)
-     - 1.178 (E1: 1.180)
-     - 0.778 (E1: 0.779)
+     - 2.269
+     - 1.411
+     - 0.935
    * - ``clk_axi``
-     - 1.939 (E1: 1.942)
-     - 1.191 (E1: 1.194)
-     - 0.775 (E1: 0.777)
+     - 2.331
+     - 1.469
+     - 1.005
    * - ``clk_fbus``
-     - 1.928
-     - 1.209
-     - 0.820
+     - 2.295
+     - 1.468
+     - 1.028
 
-The registers of a clock spread by 0.26 ns around that mean at the slow
-corner, and those on port paths by 0.12 ns (W2). In E1 the port registers
-spread by 0.23 ns, because the new count flops read ``bf_valid``. The Liberty models carry
-the delay from each clock port to the registers at their corner.
+The registers of a clock spread by 0.23 ns around that mean at the slow
+corner, and those on port paths by 0.07 ns. The latest ``clk_core``
+register is clocked 2.391 ns after the port at the slow corner, a
+register behind one of the clock gates, and the earliest 2.043 ns
+(``scripts/clock_report.sh``). The Liberty models carry the delay from each
+clock port to the registers at their corner. Release 2.0 has 81 clock
+gates (``sg13g2_slgcp_1``, each opened by ``scan_en``); 2,339 of the 4,812
+``clk_core`` sinks sit behind one.
 
 The ``clk_core`` trunk, from the Metal5 port to the last buffer level, is
 routed on Metal4 and Metal5 only. Below Metal4 it has only the via stacks
-that drop straight onto the Metal1 pins of its cells (W2: 225 trunk nets,
-24,584 um of wire on Metal4 and 27,791 um on Metal5, none below,
-``scripts/compliance.py``).
+that drop straight onto the Metal1 pins of its cells (912 trunk nets,
+31,423 um of wire on Metal4 and 40,061 um on Metal5, none below,
+``scripts/compliance.py``, ``runs/w3_compliance.txt``).
 
 Resets
 ------
@@ -575,10 +584,8 @@ are 1: every scan flop takes its scan data pin, every clock gate is open and
 the reset synchronizers are bypassed, so the reset ports drive the domains
 directly. The tester shifts at 25 MHz on all three clocks.
 
-There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 694 or 695
-flops (5,555 in all, W2 netlist, ``scripts/scan_chains.py``). Release 1.1
-adds its 19 flops to chains 0, 1, 2 and 7, which then hold 697, 707, 697 and
-696 flops (E1). Flops are
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 677 or 678
+flops (5,420 in all, W3 netlist, ``scripts/scan_chains.py``). Flops are
 ordered by domain and then by location. Chains 0 to 6 hold ``clk_core`` flops
 only. Chain 7 holds the last ``clk_core`` flops, a lockup latch
 (``scan_lockup_0``, ``sg13g2_dllrq_1``, open while ``clk_core`` is low), the
@@ -644,10 +651,9 @@ Models and estimates
 --------------------
 
 Every timing figure above, the slack of the views and the SRAM read paths
-that set the worst setup slack (a tile SRAM's 7.67 ns access at the slow
-corner in W2) rest on the kit's own Liberty of each SRAM at each corner.
+that set the worst setup slack (a tile SRAM read at the slow corner in
+W3) rest on the kit's own Liberty of each SRAM at each corner.
 The fast corner pairs the cells at -40 C with the SRAMs at -55 C. The SRAMs'
-power at the typical corner comes from the same Liberty. The workload current at
-the slow and fast corners is an estimate, as is the share of the IR drop
-that covers the fast corner's current. The layout of the SRAMs in the GDS is
+power at each corner comes from the same Liberty. The share of the IR drop
+that covers the fast corner's current is an estimate. The layout of the SRAMs in the GDS is
 the kit's, compared shape for shape by ``scripts/views_gds.py``.
