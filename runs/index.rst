@@ -177,10 +177,59 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 659,177
+   * - PW0
+     - 077fa74 (clean clone)
+     - release 1.1's RTL folded into the main line, release flow; power
+       58.09 mW, breakdown by unit, clock and group; compliance fails
+       (49.3 um of trunk wire below Metal4)
+     - +1.673
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 664,920
+   * - PW1
+     - 077fa74, flow of 47e346f
+     - leaf inverters in the clock tree; 55.97 mW
+     - +1.708
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 657,999
+   * - PW2
+     - f7fe092 RTL, flow of 09574e4
+     - phase path and rare loads behind clock gates; 49.62 mW
+     - +1.794
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 662,412
+   * - PW3
+     - a97687b RTL, flow of f7fe092
+     - CORDIC word widths; 48.80 mW, compliance clean
+     - +1.825
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 635,009
+   * - W3
+     - a05660b (clean clone)
+     - ``make signoff RECORD=1``: SIGNOFF PASS with power 48.80 mW; own
+       checks 6 of 7 (utilization 51.10% at the floorplan, a listed miss)
+     - +1.825
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 635,009
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
 :doc:`w1_signoff`, :doc:`t1_trunk_pins`, :doc:`r1_sram_registers`,
 :doc:`m1_mutants`, :doc:`w2_signoff`, :doc:`v1_views`, :doc:`rel1_release`,
-:doc:`e1_eco1`, :doc:`m2_eco_mutants`, :doc:`rel11_release`. The compliance reports of the released layouts are
-``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1).
+:doc:`e1_eco1`, :doc:`m2_eco_mutants`, :doc:`rel11_release`, :doc:`pw0_power`,
+:doc:`pw1_pw3_levers`, :doc:`w3_signoff`. The compliance reports of the released layouts are
+``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0).
