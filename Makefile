@@ -176,5 +176,16 @@ signoff: views equiv-final
 	$(MAKE) --no-print-directory own-checks
 	@if [ "$$(cat $(SIGNOFF_OUT).status)" != 0 ]; then echo "signoff: the sign-off command failed, see $(SIGNOFF_OUT)"; exit 1; fi
 
+# CORDIC checks outside CI: the gated phase path against the ungated
+# pipeline by induction (about 2 minutes), and every (I, Q) pair against
+# release 1.1's CORDIC by simulation (about 2.5 minutes on 8 processes)
+.PHONY: cordic-formal cordic-exhaustive
+
+cordic-formal:
+	tests/formal/run.sh $(BUILD)/cordic/formal
+
+cordic-exhaustive:
+	tests/cordic_exhaustive/run.sh $(BUILD)/cordic/exhaustive
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/cordic
