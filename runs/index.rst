@@ -225,11 +225,21 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 635,009
+   * - REL2
+     - 52a135a on W3's build
+     - release bars of ``wcp``: SIGNOFF PASS, 30 checks, the record check
+       compared all 16 figures
+     - +1.825
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 635,009
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
 :doc:`w1_signoff`, :doc:`t1_trunk_pins`, :doc:`r1_sram_registers`,
 :doc:`m1_mutants`, :doc:`w2_signoff`, :doc:`v1_views`, :doc:`rel1_release`,
 :doc:`e1_eco1`, :doc:`m2_eco_mutants`, :doc:`rel11_release`, :doc:`pw0_power`,
-:doc:`pw1_pw3_levers`, :doc:`w3_signoff`. The compliance reports of the released layouts are
+:doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`. The compliance reports of the released layouts are
 ``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0).

@@ -23,7 +23,8 @@ small inverters (plan, section Power; runs PW0 to PW3). Run W3 (`make
 signoff RECORD=1` in a clean clone at commit a05660b) gave SIGNOFF PASS for
 `wcp` with 29 checks, the goals among them. Six of the project's seven own checks
 passed; the utilization check did not (see open items). The release bars
-are run REL2.
+(`signoff run signoff/wcp.toml --release` on W3's build at commit 52a135a)
+gave SIGNOFF PASS with 30 checks (run REL2).
 
 **Release 1.1** is release 1.0 with ECO 1 (`STATUS.STALL` and the `STALLS`
 counter at 0x01C), made on release 1.0's routed layout; signed off by run
