@@ -283,8 +283,14 @@ and routes the trunk nets first. After the timing ECO a scripted patch on
 the routed layout completes every stack that the router moved, joins it to
 the trunk's Metal4 wire with Metal4 jogs, fills the notches that this
 leaves, takes up any signal net in the way and has the router route it
-again. The patch repeats until it finds nothing to do, and the router's rule
-and wiring check must then pass on the result.
+again. The patch writes the trunk nets back as fixed wiring, with their
+vias' taper flag kept, so that the router routes round them and does not
+move their wire while it routes the nets taken up; a stack that another
+trunk's Metal4 blocks may move to any free point of its pin. The patch
+repeats until a round finds nothing to do (at most five rounds, or the
+flow stops), and the router's rule and wiring check must then pass on the
+result. Release 2.0's tree, with 1,144 trunk nets, took one round and an
+empty one (run W3).
 
 Scan
 ----

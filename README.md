@@ -96,9 +96,12 @@ corner.
   starting 52% (the check wants it to round to 52%). The outline is fixed
   since RTL freeze and the power levers took 2,111 cells out; the item
   stands in `signoff/pending`. No logic was added to reach a size.
-- Two mutants of the draw survive (the bar allows four): a reset constant
-  of the decimator's control pipeline and one bit of the threshold's phase
-  line write, the same kinds as in earlier releases.
+- Two mutants of the draw survive (the bar allows four): lane 1's
+  decimator control reset to valid, whose valid bit nothing reads, and one
+  bit of the threshold phase line's prefill, which is written over before
+  it is read. Both are survivors of release 1.0 too, and run M1 gives the
+  reason no port can observe them (from reading the RTL and simulations of
+  mutated copies; no formal proof).
 - Hold at the fast corner is +0.029 ns at a decimator SRAM's write data
   pin, the smallest margin of the three releases.
 - The kit's density rules were not run by any release's DRC.
@@ -138,6 +141,12 @@ sign-off command (about 57 minutes from a clean checkout in run W3, 42 of
 them the DRC deck's extra rules)
 and the project's own checks listed in `scripts/own_checks.txt`. With
 `RECORD=1` it renews `runs/signoff.csv`.
+
+`make cordic-formal` proves by induction that the gated CORDIC gives the
+ungated pipeline's outputs (phase for every wanted beat), and
+`make cordic-exhaustive` compares the CORDIC with release 1.1's over all
+2^32 inputs; both run outside CI, in about 2 to 5 minutes each, and the
+first needs SymbiYosys with Z3.
 
 `make views` builds the hand-off views in `build/views`: the GDS with the
 SRAMs merged in, the LEF abstract, the netlist, Liberty models and SPEF at
