@@ -383,7 +383,10 @@ measured on its own layout.
      - 3.4 mW
      - 6.3 mW with the next lever (PW2)
      - Other beats leave stale values in z, which the decimator never
-       takes. Two assertions in the decimator check in every bench run that
+       takes. Downstream, the decimator's summed phase and the log stage's
+       phase register now differ from release 1.1 only in cycles where the
+       lane output is not valid and no SRAM write takes them, so no port
+       sees it. Two assertions in the decimator check in every bench run that
        each phase it takes came from a wanted beat and that a wanted beat
        is one it takes. A proof shows that the gated CORDIC gives the
        ungated pipeline's phase for every wanted beat.
