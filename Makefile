@@ -187,5 +187,12 @@ cordic-formal:
 cordic-exhaustive:
 	tests/cordic_exhaustive/run.sh $(BUILD)/cordic/exhaustive
 
+# Every bench run traced on release 1.1's RTL and on this RTL, compared
+# signal by signal outside CI (about 5 minutes on 8 threads)
+.PHONY: trace-compare
+
+trace-compare:
+	tests/trace_compare/run.sh $(BUILD)/trace_compare
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/cordic
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare

@@ -317,9 +317,12 @@ start, and found no fault there. It found the following.
        release 1.1 and this RTL were traced register by register over the
        twelve bench runs, all registers starting at 0: the only
        differences were in z and the phase path, in cycles where nothing
-       reads them (a scratch comparison, not a committed check).
+       reads them, and in the reader's latency tags, which only the
+       assertion reads (``make trace-compare``). A copy whose gain curve
+       address gate lacked the second-breakpoint load failed it in all twelve
+       runs, four of which the bench alone passed.
      - Mutants (28 of 30, 20 of 20), the extra bench's configuration and
-       commit cases, the trace comparison
+       commit cases, ``make trace-compare``
    * - 29
      - The reader's latency assertion compares a cycle count with tags that
        shift on the free-running clock beside the data path, so it always

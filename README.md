@@ -78,7 +78,9 @@ corner.
   (`scripts/power_corners.sh`, an own check of `make signoff`).
 - The power plan was reviewed before layout (design review #26 to #30),
   and the reader's latency assertion, which could not fail, now follows the
-  data path.
+  data path. Every bench run traced on release 1.1's RTL and on release
+  2.0's differs only in the phase path's unread cycles and the check's own
+  tags (`make trace-compare`).
 - An extra bench of five runs on new model cases for the gated paths
   (`tests/make_power_cases.py`, `[[extra_bench]]` in `signoff/wcp.toml`).
 - Every layout stage restarts on its inputs' content, and a clean checkout
@@ -145,8 +147,10 @@ and the project's own checks listed in `scripts/own_checks.txt`. With
 `make cordic-formal` proves by induction that the gated CORDIC gives the
 ungated pipeline's outputs (phase for every wanted beat), and
 `make cordic-exhaustive` compares the CORDIC with release 1.1's over all
-2^32 inputs; both run outside CI, in about 2 to 5 minutes each, and the
-first needs SymbiYosys with Z3.
+2^32 inputs; `make trace-compare` runs every bench run on release 1.1's
+RTL and on this one and compares every signal that both have, allowing
+differences only where nothing reads them. All three run outside CI, in
+about 2 to 5 minutes each, and the first needs SymbiYosys with Z3.
 
 `make views` builds the hand-off views in `build/views`: the GDS with the
 SRAMs merged in, the LEF abstract, the netlist, Liberty models and SPEF at
