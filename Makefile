@@ -67,6 +67,11 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place.sha $(SYNTH_NETLIST)
 	flow/run_place.sh $(abspath $(SYNTH_NETLIST)) $(abspath $(BUILD)/flow)
 	@test -s $(PLACED_DEF) && test -s $(PLACED_NETLIST) || { echo "the flow left no $(PLACED_DEF) and $(PLACED_NETLIST)"; exit 1; }
 
+# Fixed outline, written once at RTL freeze from the frozen netlist
+.PHONY: outline
+outline: $(SYNTH_NETLIST)
+	WCP_OUTLINE_OUT=$(abspath flow/outline.mk) flow/run_place.sh $(abspath $(SYNTH_NETLIST)) $(abspath $(BUILD)/flow)
+
 # Equivalence with the RTL
 equiv-synth: $(BUILD)/equiv/synth.ok
 

@@ -61,6 +61,9 @@ track. Every signal pin is on Metal2, Metal3 or Metal4 except ``clk_core``,
 which enters on Metal5 at y = 950.88 um on the west edge. That track is the
 centre of a free Metal5 band, not a reserved one.
 
+.. Table of what moved, written by scripts/pin_table.py
+.. End of the table of what moved
+
 .. Pin tables, written by scripts/pin_table.py
 .. Regenerate with: python3 scripts/pin_table.py DEF doc/integration.rst --run RUN
 

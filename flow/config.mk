@@ -34,10 +34,9 @@ export NUM_CORES = 4
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan
-# The outline is fixed since RTL freeze: 52.0% of the frozen netlist's cells
-# and macros over the core, 1.4 tall to 1 wide (run P1).
-export DIE_AREA = 0 0 1447.20 2022.30
-export CORE_AREA = 10.08 11.34 1437.12 2010.96
+# The outline is fixed at RTL freeze: 52% of the frozen netlist's cells and
+# macros over the core, 1.4 tall to 1 wide (make outline writes it).
+include $(WCP_ROOT)/flow/outline.mk
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(WCP_FLOW)/hooks/fastroute.tcl

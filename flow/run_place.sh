@@ -62,11 +62,23 @@ if outdated kit "$hash" "$kit/padded_masters.txt"; then
   echo "$hash" >"$stamps/kit.sha"
 fi
 
-# Die and core from the netlist
-hash=$(content_hash "$hash" "$WCP_NETLIST" "$root/flow/floorplan.tcl")
+# Die and core against the netlist
+# At RTL freeze, WCP_OUTLINE_OUT names the outline file to write, and the run
+# stops there.
+if [ -n "${WCP_OUTLINE_OUT:-}" ]; then
+  TECH_LEF=$kit/lef/sg13g2_tech.lef SC_LEF=$kit/lef/sg13g2_stdcell.lef \
+    ADDITIONAL_LEFS="$(config_value ADDITIONAL_LEFS)" DESIGN_NAME=wcp \
+    WCP_FLOORPLAN_MK=$WCP_WORK/outline_floorplan.mk \
+    timeout 600 "$OPENROAD_EXE" -exit -threads 4 "$root/flow/floorplan.tcl" >"$WCP_WORK/outline.log" 2>&1 \
+    || { echo "run_place: outline sizing failed, see $WCP_WORK/outline.log" >&2; exit 1; }
+  grep "^floorplan:" "$WCP_WORK/outline.log"
+  exit 0
+fi
+hash=$(content_hash "$hash" "$WCP_NETLIST" "$root/flow/floorplan.tcl" "$root/flow/outline.mk")
 if outdated floorplan "$hash" "$WCP_WORK/floorplan.mk"; then
   TECH_LEF=$kit/lef/sg13g2_tech.lef SC_LEF=$kit/lef/sg13g2_stdcell.lef \
     ADDITIONAL_LEFS="$(config_value ADDITIONAL_LEFS)" DESIGN_NAME=wcp \
+    DIE_AREA="$(config_value DIE_AREA)" CORE_AREA="$(config_value CORE_AREA)" \
     WCP_FLOORPLAN_MK=$WCP_WORK/floorplan.mk \
     timeout 600 "$OPENROAD_EXE" -exit -threads 4 "$root/flow/floorplan.tcl" >"$WCP_WORK/floorplan.log" 2>&1 \
     || { echo "run_place: floorplan sizing failed, see $WCP_WORK/floorplan.log" >&2; exit 1; }

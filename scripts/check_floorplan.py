@@ -2,6 +2,7 @@
 """Holds the placed wcp and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import csv
 import math
 import re
 import sys
@@ -23,6 +24,20 @@ CLOCK_PIN_LAYERS = {"clk_core": {"Metal5"}}
 CORRIDOR_SHARE = 560.0 / 1470.0
 CORRIDOR_WIDTH = 140.0
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"^u_rst_(core|axi)[./](stage1_n|stage_n\\?\[0\\?\])")
+
+# Pin groups of the integration notes' table of what moved
+PIN_GROUPS = [
+    ("bf_", r"^bf_"),
+    ("clk_core", r"^clk_core$"),
+    ("rst_core_n", r"^rst_core_n$"),
+    ("rec_", r"^rec_"),
+    ("clk_axi, rst_axi_n, axi_", r"^(axi_|clk_axi$|rst_axi_n$)"),
+    ("fbus_out_", r"^fbus_out_"),
+    ("scan_, test_mode", r"^(scan_|test_mode$)"),
+    ("fbus_in_", r"^fbus_in_"),
+    ("clk_fbus, fbus_rst_n", r"^(clk_fbus|fbus_rst_n)$"),
+]
+PIN_SPAN_TOLERANCE = 0.005
 
 PIN_SIDES = [
     (r"^bf_", "west"),
@@ -211,7 +226,14 @@ def check(args):
     # The outline is fixed in the flow settings since RTL freeze. The
     # floorplan step's own sizing of a smaller netlist comes second, so it
     # never moves the core that the layout uses.
-    settings = read_settings([args.floorplan, args.config])
+    settings = read_settings([args.floorplan, args.outline, args.config])
+    fixed = read_settings([args.outline])
+    stepped = read_settings([args.floorplan])
+    for key in ("DIE_AREA", "CORE_AREA"):
+        if key not in fixed:
+            raise CheckError(f"{key} is not set in {args.outline}")
+        if [float(v) for v in stepped.get(key, "").split()] != [float(v) for v in fixed[key].split()]:
+            fail(f"the floorplan step's {key} ({stepped.get(key, 'none')}) is not the fixed outline ({fixed[key]})")
     lef_dir = Path(args.lef_dir)
     lef_files = sorted(lef_dir.glob("*.lef"))
     if not lef_files:
@@ -220,6 +242,9 @@ def check(args):
     design = read_def(args.def_file)
     dbu = design["units"]
     die_x1, die_y1, die_x2, die_y2 = design["die"]
+    die = [float(v) for v in fixed["DIE_AREA"].split()]
+    if any(abs(a - b / dbu) > 1e-6 for a, b in zip(die, design["die"])):
+        fail(f"die {[v / dbu for v in design['die']]} is not the fixed outline {die}")
 
     # Utilization at the floorplan
     if "CORE_AREA" not in settings:
@@ -312,6 +337,47 @@ def check(args):
                 center = (y1 + y2) // 2
                 if center % pitch or (center // pitch) % RESERVED_EVERY == RESERVED_PHASE:
                     fail(f"pin {name} is off the Metal5 tracks or on a reserved one")
+    # The foreign bus enters north and leaves south on the same columns
+    for name, entries in signal_pins.items():
+        if not name.startswith("fbus_in_") or entries[0][1] is None:
+            continue
+        partner = signal_pins.get(name.replace("fbus_in_", "fbus_out_", 1))
+        if partner is None or partner[0][1] is None:
+            fail(f"pin {name} has no placed fbus_out_ partner")
+        elif (entries[0][1][0] + entries[0][1][2]) != (partner[0][1][0] + partner[0][1][2]):
+            fail(f"pin {name} and its fbus_out_ partner are on different columns")
+
+    # Pin groups against the integration notes' table
+    expected_groups = {}
+    with open(args.pin_groups) as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            expected_groups[row["group"]] = row
+    if [label for label, _ in PIN_GROUPS] != list(expected_groups):
+        raise CheckError(f"{args.pin_groups} lists groups {list(expected_groups)}")
+    for label, pattern in PIN_GROUPS:
+        members = [(name, entries[0]) for name, entries in signal_pins.items()
+                   if re.search(pattern, name) and entries[0][1] is not None]
+        row = expected_groups[label]
+        if not members:
+            fail(f"pin group {label} has no placed pin")
+            continue
+        sides = set()
+        along = []
+        layers = set()
+        for name, (pin_layers, (x1, y1, x2, y2), use) in members:
+            side = ("west" if x1 == die_x1 else "east" if x2 == die_x2 else
+                    "south" if y1 == die_y1 else "north" if y2 == die_y2 else "inside")
+            sides.add(side)
+            along.append((y1 + y2) / 2 / dbu if side in ("west", "east") else (x1 + x2) / 2 / dbu)
+            layers.update(pin_layers)
+        found = {"edge": " ".join(sorted(sides)), "layers": " ".join(sorted(layers)), "pins": str(len(members))}
+        for key, value in found.items():
+            if value != row[key]:
+                fail(f"pin group {label}: {key} {value}, the table says {row[key]}")
+        for key, value in (("first_um", min(along)), ("last_um", max(along))):
+            if abs(value - float(row[key])) > PIN_SPAN_TOLERANCE:
+                fail(f"pin group {label}: {key} {value:.3f}, the table says {row[key]}")
+
     for name, entries in design["pins"].items():
         for layers, location, use in entries:
             if use in ("POWER", "GROUND") and any(layer != "TopMetal1" for layer in layers):
@@ -428,6 +494,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?", default=ROOT / "build/flow/results/ihp-sg13g2/wcp/base/3_place.def")
     parser.add_argument("--config", default=ROOT / "flow/config.mk")
+    parser.add_argument("--outline", default=ROOT / "flow/outline.mk", help="the fixed outline")
+    parser.add_argument("--pin-groups", default=ROOT / "doc/pin_groups.csv", help="pin group spans of the integration notes")
     parser.add_argument("--floorplan", help="sizes written by the floorplan step; found beside the DEF's run by default")
     parser.add_argument("--netlist", default=ROOT / "build/synth/wcp.v")
     parser.add_argument("--lef-dir", default=ROOT / "build/kit/ihp-sg13g2/lef")
