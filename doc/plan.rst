@@ -319,6 +319,45 @@ the trunk's first wire is a short Metal5 run. The core clock's trunk,
 from the port to the last buffer level and through the clock gates, is
 kept on Metal4 and Metal5 in global and detailed routing.
 
+The builder's bounds come from the sign-off limits of 2.7 ns insertion
+and 0.6 ns skew at the slow corner. Sign-off derates the clock paths by 5%
+(OCV), and routing, extraction and the timing ECO add to what the builder
+estimates from placement. On release 2.0's layout (run W3) the builder
+estimated 2.28 ns latest and 0.255 ns skew, and the extracted layout read
+2.39 ns and 0.35 ns in our clock report, so we allow 5% and 0.1 ns for that
+step. The skew budget is then the builder's 0.3 ns bound, the 0.084 ns that
+the builder itself reserves for routing, 5% of the 2.3 ns insertion for OCV
+on the unshared part of the tree (0.115 ns) and 0.1 ns for extraction and
+the ECO, 0.6 ns in all. Insertion needs no bound of its own, since
+2.28 ns x 1.05 x 1.05 + 0.1 ns = 2.61 ns is still under 2.7 ns, but a tree
+that the builder estimates above 2.35 ns leaves no margin. Uncertainty
+(0.3 ns for setup, 50 ps for hold) is charged to slack and not to skew.
+
+The upper levels of the tree are the builder's own and follow the
+placement. ``scripts/clock_levels.sh`` lists the cells of ``clk_core`` by
+level and fails where a cell drives more than the kit's 8 loads. On W3's
+placement the builder stacks 16 levels of inverters of fanout 1 to 3
+before the tree spreads out, then five levels of buffers (212
+``sg13g2_buf_8`` and 16 ``sg13g2_buf_16`` in all) and the inverter levels
+at the clusters, 26 levels and 1,867 cells. A placement of the same
+netlist at a density of 0.62 gets 27 levels, 105 ``buf_8`` and 5
+``buf_16``, 1,647 cells (run C1). A scripted upper tree with the builder
+below it (``clock_tree_synthesis -clk_nets``) was tried and is not used:
+the builder then balances each listed net on its own and not against the
+others, and left 1.45 ns of skew on ``clk_core`` (run C1).
+
+The tree builder puts its non-default rule (0.56 um spacing on Metal2 and
+Metal4, 0.44 um on Metal3 and Metal5) on the nets of the upper half of each
+tree. The trunk patch keeps that spacing for the Metal4 jogs and fills that
+it draws, and writes the pin stacks of those nets as tapered, as the router
+does with its own pin access, because the pins of one cell lie closer than
+the rule. The nets that the patch takes up are routed again with the
+clock rule's spacing, since the router keeps a fixed wire's rule only
+against nets that have a rule of their own. ``scripts/clock_spacing.py``
+measures the rule's spacing in the final DEF and fails on any place under
+it, except at the few nets that the patch could only draw at the default
+spacing, which the patch names in its log and the check lists.
+
 After the tree the constraints are read again with the tree built, so the
 port budgets count from the mean clock arrival, and timing is repaired at
 both corners. A scripted ECO stage on the routed database repairs what is

@@ -22,11 +22,36 @@ if { [llength $reroute] } {
   }
   close $listing
   set_dont_touch [get_nets [lmap net $trunk { $net getName }]]
+
+  # The router keeps a fixed wire's rule only against nets that it routes
+  # with a rule of their own, so the nets taken up get the clock rule's
+  # spacing. They keep it, since their wire is written with it.
+  set spacings {}
+  foreach rule [$block getNonDefaultRules] {
+    foreach layer_rule [$rule getLayerRules] {
+      set layer [[$layer_rule getLayer] getName]
+      set spacing [expr { double([$layer_rule getSpacing]) / [$block getDbUnitsPerMicron] }]
+      if { ![dict exists $spacings $layer] || [dict get $spacings $layer] < $spacing } {
+        dict set spacings $layer $spacing
+      }
+    }
+  }
+  if { ![dict size $spacings] } {
+    utl::error FLW 972 "the patched layout has no non-default rule to take the spacing from"
+  }
+  # A later round reads the rule back with the layout
+  if { [$block findNonDefaultRule trunk_neighbour] eq "NULL" } {
+    create_ndr -name trunk_neighbour -spacing [dict filter $spacings key Metal*]
+  }
+  foreach name $reroute {
+    assign_ndr -ndr trunk_neighbour -net $name
+  }
+
   source $::env(WCP_FLOW)/hooks/fastroute.tcl
   global_route
   detailed_route -output_drc $::env(WCP_TRUNK)/reroute_drc.rpt -droute_end_iter 64 -verbose 1
   unset_dont_touch [get_nets [lmap net $trunk { $net getName }]]
-  puts "trunk: [llength $reroute] nets routed again"
+  puts "trunk: [llength $reroute] nets routed again with [dict filter $spacings key Metal*] um of spacing"
 }
 
 # Rule check of the router, from the tools' layer

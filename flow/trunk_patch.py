@@ -23,6 +23,8 @@ LOWER = ("Metal1", "Metal2", "Metal3")
 CHECKED = ("Metal2", "Metal3", "Metal4")
 SPACING = 210
 BUCKET = 4000
+# Longest Metal4 jog of a ruled net that may be drawn tapered, as pin access
+ACCESS_LENGTH = 1000
 # Signal nets that may be taken up and routed again to make room for a stack
 RIP_LIMIT = 60
 # Stacks moved within their pin: the manufacturing grid, the reach of the
@@ -30,6 +32,8 @@ RIP_LIMIT = 60
 GRID = 5
 OVERHANG = 30
 MOVE_TRIES = 20000
+# Anchor pairs tried for a Metal4 jog before a stack is moved
+JOIN_TRIES = 12
 
 
 class PatchError(Exception):
@@ -182,6 +186,7 @@ class Index:
         self.cells = defaultdict(list)
         self.ripped = set()
         self.taken = []
+        self.strict = True
 
     def rip(self, owner):
         self.ripped.add(owner)
@@ -194,22 +199,24 @@ class Index:
         while len(self.taken) > mark:
             self.ripped.discard(self.taken.pop())
 
-    def add(self, owner, layer, box):
+    def add(self, owner, layer, box, spacing=SPACING):
         if layer not in CHECKED:
             return
         x1, y1, x2, y2 = box
-        for gx in range(x1 // BUCKET, x2 // BUCKET + 1):
-            for gy in range(y1 // BUCKET, y2 // BUCKET + 1):
-                self.cells[(layer, gx, gy)].append((owner, box))
+        for gx in range((x1 - spacing) // BUCKET, (x2 + spacing) // BUCKET + 1):
+            for gy in range((y1 - spacing) // BUCKET, (y2 + spacing) // BUCKET + 1):
+                self.cells[(layer, gx, gy)].append((owner, box, spacing))
 
     def clash(self, owner, layer, box, spacing=SPACING):
+        """First other net within the larger of the two shapes' spacings."""
         x1, y1, x2, y2 = box
         for gx in range((x1 - spacing) // BUCKET, (x2 + spacing) // BUCKET + 1):
             for gy in range((y1 - spacing) // BUCKET, (y2 + spacing) // BUCKET + 1):
-                for other, (ox1, oy1, ox2, oy2) in self.cells.get((layer, gx, gy), ()):
+                for other, (ox1, oy1, ox2, oy2), other_spacing in self.cells.get((layer, gx, gy), ()):
                     if other == owner or other in self.ripped:
                         continue
-                    if x1 < ox2 + spacing and ox1 < x2 + spacing and y1 < oy2 + spacing and oy1 < y2 + spacing:
+                    gap = max(spacing, other_spacing) if self.strict else spacing
+                    if x1 < ox2 + gap and ox1 < x2 + gap and y1 < oy2 + gap and oy1 < y2 + gap:
                         return other
         return None
 
@@ -278,21 +285,35 @@ def main():
     rules = {}
     for _, _, text in split_entries(lines, "NONDEFAULTRULES"):
         name = text.split()[1]
-        rules[name] = {layer: int(width) for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", text)}
+        rules[name] = {layer: (int(width), int(spacing)) for layer, width, spacing in
+                       re.findall(r"\+ LAYER (\S+) WIDTH (\d+) SPACING (\d+)", text)}
+        if not rules[name]:
+            raise PatchError(f"rule {name} gives no layer width and spacing")
 
     # Everything on Metal2 to Metal4, by owner
     index = Index()
     nets = {}
+    ruled = {}
+    retapered = set()
     for first, last, text in split_entries(lines, "NETS"):
         name, header, statements = net_routing(text)
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", header)
-        rule_width = rules.get(rule.group(1)) if rule else None
+        if rule and rule.group(1) not in rules:
+            raise PatchError(f"net {name} names the unknown rule {rule.group(1)}")
+        rule = rules[rule.group(1)] if rule else None
+        rule_width = {layer: values[0] for layer, values in rule.items()} if rule else None
         elements = []
         for statement in statements:
             elements += parse_statement(statement, widths, rule_width)
+        if rule and name in trunk:
+            ruled[name] = rule
+            tapered = taper_stacks(elements, trunk[name], vias)
+            if tapered != elements:
+                retapered.add(name)
+            elements = tapered
         for element in elements:
             for layer, *box in element_boxes(element, vias):
-                index.add(name, layer, tuple(box))
+                index.add(name, layer, tuple(box), shape_spacing(element, layer, rule))
         nets[name] = (first, last, header, elements)
     for _, _, text in split_entries(lines, "SPECIALNETS"):
         name = text.split()[1]
@@ -329,6 +350,7 @@ def main():
                       if name not in trunk and "+ SPECIAL" not in header}
     patched = {}
     left = []
+    relaxed = []
     counts = defaultdict(int)
     for name, pins in trunk.items():
         if name not in nets:
@@ -339,9 +361,23 @@ def main():
             left.append(f"{name}: its port is on {', '.join(sorted(low_ports))}")
             continue
         mark, counts_before = index.mark(), dict(counts)
-        result = patch_net(name, pins, elements, vias, widths, areas, index, counts)
+        result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled.get(name))
         if result is None:
+            if name in retapered:
+                patched[name] = (first, last, header, elements)
+                counts["tapered"] += 1
             continue
+        if isinstance(result, str) and name in ruled:
+            # Last resort: the default spacing alone, as the patch drew before
+            # the rule was kept. The spacing check then lists the place.
+            index.undo(mark)
+            counts.clear()
+            counts.update(counts_before)
+            index.strict = False
+            result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled[name], SPACING)
+            index.strict = True
+            if not isinstance(result, str):
+                relaxed.append(name)
         if isinstance(result, str):
             index.undo(mark)
             counts.clear()
@@ -384,11 +420,15 @@ def main():
     with open(args.reroute, "w") as output:
         output.write("".join(f"{name}\n" for name in sorted(index.ripped)))
 
-    print(f"trunk: {len(trunk)} trunk nets, {len(patched)} patched, {counts['stacks']} stacks completed, "
+    print(f"trunk: {len(trunk)} trunk nets, {len(patched) - counts['tapered']} patched, {counts['stacks']} stacks completed, "
           f"{counts['moved']} moved within their pins, {counts['jogs']} Metal4 jogs, {counts['fills']} Metal4 notches filled, {counts['removed']} shapes below "
-          f"Metal4 removed, {len(index.ripped)} signal nets taken up, {len(left)} left as routed")
+          f"Metal4 removed, {len(index.ripped)} signal nets taken up, {len(left)} left as routed, "
+          f"{counts['tapered']} more ruled nets with their pin stacks tapered, {counts['access']} ruled jogs tapered as pin access, "
+          f"{counts['dead']} dead ends trimmed")
     for entry in left:
         print(f"trunk: left {entry}")
+    for name in relaxed:
+        print(f"trunk: {name} patched at the default spacing, since its rule's spacing left no room")
     return 0
 
 
@@ -396,8 +436,33 @@ def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
-def patch_net(name, pins, elements, vias, widths, areas, index, counts):
-    """The net's new elements, None if it needs nothing, or the reason it was left."""
+def shape_spacing(element, layer, rule):
+    """Spacing that a shape must keep: its rule's, unless it is tapered."""
+    if rule is None or element[4] or layer not in rule:
+        return SPACING
+    return rule[layer][1]
+
+
+def taper_stacks(elements, pins, vias):
+    """Pin stacks of a ruled net written as TAPER: Via1 to Via3 and the
+    patches on Metal2 and Metal3 above a point of one of its pins. Pins of one
+    cell lie closer than the rule's spacing, so the rule starts at Metal4."""
+    result = []
+    for element in elements:
+        point = element[2]
+        at_pin = point is not None and any(inside(point, pin[1:]) for pin in pins)
+        stack = at_pin and (element[0] == "via" and via_cut(element[3], vias) in ("Via1", "Via2", "Via3")
+                            or element[0] == "rect" and element[1] in ("Metal2", "Metal3"))
+        if stack and not element[4]:
+            element = element[:4] + (True,) + element[5:]
+        result.append(element)
+    return result
+
+
+def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=None, wire_spacing=None):
+    """The net's new elements, None if it needs nothing, or the reason it was left.
+    A wire spacing given keeps the rule's wire width and writes it as ruled,
+    but draws at that spacing."""
     via_at = defaultdict(dict)
     for element in elements:
         if element[0] == "via":
@@ -480,11 +545,16 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
     moves = {}
     clashes = []
 
-    def free(layer, box, rip=False):
-        other = index.clash(name, layer, box)
+    # Metal4 jogs and notch fills are wire of the net, so they keep its rule
+    relaxed = wire_spacing is not None
+    if not relaxed:
+        wire_spacing = rule["Metal4"][1] if rule and "Metal4" in rule else SPACING
+
+    def free(layer, box, rip=False, spacing=SPACING):
+        other = index.clash(name, layer, box, spacing)
         while other and rip and other in index.rippable and len(index.ripped) < RIP_LIMIT:
             index.rip(other)
-            other = index.clash(name, layer, box)
+            other = index.clash(name, layer, box, spacing)
         if other:
             clashes.append(f"{other} on {layer}")
             return False
@@ -607,41 +677,79 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
             anchors[anchors.index(point)] = moved
             dropped.add(point)
             moves[point] = moved
-        # Join the group on Metal4, nearest anchor first
-        joined = [anchors[0]]
-        waiting = anchors[1:]
+        # Join the group on Metal4, nearest anchor first. Anchors that the
+        # net's own Metal4 and Metal5 wire already joins count as one, since
+        # a jog between them would close a ring.
+        upper = upper_components(anchors, kept, vias)
+        joined = [point for point in anchors if upper[point] == upper[anchors[0]]]
+        waiting = [point for point in anchors if point not in joined]
         width = widths["Metal4"]
-        while waiting:
-            best = None
-            for point in waiting:
-                for other in joined:
-                    distance = abs(point[0] - other[0]) + abs(point[1] - other[1])
-                    if best is None or distance < best[0]:
-                        best = (distance, point, other)
-            _, point, other = best
+        tried_moves = set()
+
+        def jog(point, other, distance):
             routes = [[point, other]] if point[0] == other[0] or point[1] == other[1] else \
                 [[point, (other[0], point[1]), other], [point, (point[0], other[1]), other]]
-            chosen = None
-            for rip in (False, True):
+            # A jog of pin access length that can't keep the rule is drawn
+            # tapered, as the router draws its own way into a pin
+            tries = [(rip, rule is None, wire_spacing) for rip in (False, True)]
+            if rule is not None and not relaxed and distance <= ACCESS_LENGTH:
+                tries += [(rip, True, SPACING) for rip in (False, True)]
+            for rip, taper, spacing in tries:
                 for route in routes:
-                    segments = [("segment", "Metal4", start, end, True, width)
+                    segments = [("segment", "Metal4", start, end, taper, width)
                                 for start, end in uncovered(route, kept + added)]
                     mark = index.mark()
-                    if all(free("Metal4", segment_box(segment[2], segment[3], width), rip) for segment in segments):
-                        chosen = segments
-                        break
+                    if all(free("Metal4", segment_box(segment[2], segment[3], width), rip, spacing)
+                           for segment in segments):
+                        if rule is not None and taper:
+                            counts["access"] += 1
+                        return segments
                     index.undo(mark)
-                if chosen:
+            return None
+
+        while waiting:
+            # Nearest pair first, then the others, then a waiting stack moved
+            # to another point of its pin
+            pairs = sorted((abs(point[0] - other[0]) + abs(point[1] - other[1]), point, other)
+                           for point in waiting for other in joined)
+            chosen = None
+            for distance, point, other in pairs[:JOIN_TRIES]:
+                chosen = jog(point, other, distance)
+                if chosen is not None:
                     break
             if chosen is None:
-                return f"no room for a Metal4 jog from {point} to {other}"
+                _, point, other = pairs[0]
+                reason = f"no room for a Metal4 jog from {point} to {other} ({clashes[-1] if clashes else 'nothing named'})"
+                movable = [candidate for _, point, other in pairs for candidate in (point, other)
+                           if candidate in stacks and candidate not in tried_moves]
+                if not movable:
+                    return reason
+                candidate = movable[0]
+                tried_moves.add(candidate)
+                moved = move_stack(candidate)
+                if moved is None:
+                    return reason
+                tried_moves.add(moved)
+                if candidate in joined:
+                    joined.remove(candidate)
+                    if not joined:
+                        joined.append(waiting.pop(0))
+                else:
+                    waiting.remove(candidate)
+                waiting.append(moved)
+                upper[moved] = ("moved", moved)
+                dropped.add(candidate)
+                moves[candidate] = moved
+                continue
             added += chosen
             counts["jogs"] += len(chosen)
-            joined.append(point)
-            waiting.remove(point)
+            for member in [member for member in waiting if upper[member] == upper[point]]:
+                joined.append(member)
+                waiting.remove(member)
 
     result = kept + added
     trim_stubs(result, dropped, vias)
+    counts["dead"] += trim_dead_ends(result, vias)
     # Minimum area of the Metal2 and Metal3 left at each stack, with the
     # stack's vias in their long form where that is short
     for point in [moves.get(point, point) for point in stacks]:
@@ -674,10 +782,10 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
             filled.add(fill)
             if len(filled) > 20:
                 return "Metal4 notches that do not close"
-            if not free("Metal4", fill):
+            if not free("Metal4", fill, spacing=wire_spacing):
                 return f"no room to fill a Metal4 notch at {fill[:2]}"
             x, y = fill[0], fill[1]
-            result.append(("rect", "Metal4", (x, y), (0, 0, fill[2] - x, fill[3] - y), True))
+            result.append(("rect", "Metal4", (x, y), (0, 0, fill[2] - x, fill[3] - y), rule is None))
             metal4.append(fill)
             changed.append(fill)
             counts["fills"] += 1
@@ -685,8 +793,38 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts):
     counts["removed"] += len(off)
     for element in result:
         for layer, *box in element_boxes(element, vias):
-            index.add(name, layer, tuple(box))
+            index.add(name, layer, tuple(box), shape_spacing(element, layer, rule))
     return result
+
+
+def upper_components(anchors, elements, vias):
+    """Each anchor's connected part of the net's wire on Metal4 and Metal5."""
+    parent = {}
+
+    def find(node):
+        while parent.setdefault(node, node) != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    segments = [(element[1], element[2], element[3]) for element in elements
+                if element[0] == "segment" and element[1] in ("Metal4", "Metal5")]
+    nodes = {("Metal4", point) for point in anchors}
+    for element in elements:
+        if element[0] == "via" and via_cut(element[3], vias) == "Via4":
+            nodes.add(("Metal4", element[2]))
+            nodes.add(("Metal5", element[2]))
+            parent[find(("Metal4", element[2]))] = find(("Metal5", element[2]))
+    for layer, start, end in segments:
+        nodes.add((layer, start))
+        nodes.add((layer, end))
+    for layer, start, end in segments:
+        for node in nodes:
+            point = node[1]
+            if node[0] == layer and min(start[0], end[0]) <= point[0] <= max(start[0], end[0]) and \
+               min(start[1], end[1]) <= point[1] <= max(start[1], end[1]):
+                parent[find(node)] = find((layer, start))
+    return {point: find(("Metal4", point)) for point in anchors}
 
 
 def uncovered(route, elements):
@@ -720,6 +858,39 @@ def uncovered(route, elements):
         if low < high:
             piece(axis, across, low, high)
     return pieces
+
+
+def trim_dead_ends(result, vias):
+    """Metal4 and Metal5 wire, patches and Via4 cuts with an end that meets
+    nothing else of the net, taken out until none is left. A stack moved
+    along its pin can leave the old way down from Metal5 so."""
+    removed = 0
+    while True:
+        boxes = [element_boxes(element, vias) for element in result]
+
+        def meets(layer, area, own):
+            return any(number != own and other_layer == layer and box[0] <= area[2] and area[0] <= box[2]
+                       and box[1] <= area[3] and area[1] <= box[3]
+                       for number, shapes in enumerate(boxes) for other_layer, *box in shapes)
+
+        dead = None
+        for number, element in enumerate(result):
+            if element[0] == "segment" and element[1] in ("Metal4", "Metal5"):
+                ends = [(element[1], point + point) for point in (element[2], element[3])]
+            elif element[0] == "via" and via_cut(element[3], vias) == "Via4":
+                ends = [(layer, element[2] + element[2]) for layer in ("Metal4", "Metal5")]
+            elif element[0] == "rect" and element[1] in ("Metal4", "Metal5"):
+                layer, *box = boxes[number][0]
+                ends = [(layer, tuple(box))]
+            else:
+                continue
+            if not all(meets(layer, area, number) for layer, area in ends):
+                dead = number
+                break
+        if dead is None:
+            return removed
+        del result[dead]
+        removed += 1
 
 
 def trim_stubs(result, dropped, vias):
