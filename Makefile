@@ -199,5 +199,12 @@ cordic-exhaustive:
 trace-compare:
 	tests/trace_compare/run.sh $(BUILD)/trace_compare
 
+# The reader's latency check seen to fire on copies of the RTL with one
+# more and one fewer stage in the data path (about 3 minutes)
+.PHONY: reader-latency
+
+reader-latency:
+	tests/reader_latency/run.sh $(BUILD)/reader_latency
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare

@@ -211,22 +211,6 @@ module wcp_reader #(
   logic       address_swap;
   logic       sram_swap;
   logic       capture_swap;
-  logic [2:0] address_tag;
-  logic [2:0] sram_tag;
-  logic [2:0] capture_tag;
-  logic [2:0] operand_tag;
-  logic [2:0] product_tag;
-
-  // Cycle count for the latency check
-  logic [2:0] cycle;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      cycle <= 3'd0;
-    end else begin
-      cycle <= cycle + 3'd1;
-    end
-  end
 
   assign pipe_busy = address_valid || sram_valid || capture_valid || operand_valid || product_valid;
 
@@ -286,19 +270,15 @@ module wcp_reader #(
     address_beam <= beam;
     address_row <= row;
     address_swap <= source[0];
-    address_tag <= cycle;
     sram_beam <= address_beam;
     sram_row <= address_row;
     sram_swap <= address_swap;
-    sram_tag <= address_tag;
     capture_beam <= sram_beam;
     capture_row <= sram_row;
     capture_swap <= sram_swap;
-    capture_tag <= sram_tag;
 
     operand_beam <= capture_beam;
     operand_row <= capture_row;
-    operand_tag <= capture_tag;
     operand_low <= low_amp;
     operand_phase <= near_phase;
     if (fraction == 8'd0) begin
@@ -309,7 +289,6 @@ module wcp_reader #(
 
     product_beam <= operand_beam;
     product_row <= operand_row;
-    product_tag <= operand_tag;
     product_low <= operand_low;
     product_phase <= operand_phase;
     product_fine <= operand_difference * $signed({1'b0, fraction[3:0]});
@@ -334,7 +313,6 @@ module wcp_reader #(
   logic [8:0]  push_beam;
   logic [11:0] push_amp;
   logic [PHASE_BITS-1:0] push_phase;
-  logic [2:0]  push_tag;
   logic        queue_end [0:QUEUE_DEPTH-1];
   logic [2:0]  queue_offset [0:QUEUE_DEPTH-1];
   logic [8:0]  queue_beam [0:QUEUE_DEPTH-1];
@@ -348,7 +326,6 @@ module wcp_reader #(
   assign push_beam = product_beam;
   assign push_amp = interpolation[19:8];
   assign push_phase = product_phase;
-  assign push_tag = product_tag;
   assign push_slot = queue_count - {2'b00, pop};
 
   wcp_clock_gate u_queue_gate (
@@ -404,16 +381,84 @@ module wcp_reader #(
     end
   end
 
-  // Read latency in clock edges, from the tile read address register
-  // (read_address in wcp_tile) to the queue entry. The tag is taken on the
-  // edge that loads the tiles and moves with its sample, so a stage added or
-  // removed anywhere between the two shows in the count.
-  localparam logic [2:0] READ_LATENCY = 3'd5;
-
-  read_latency: assert property (@(posedge clk) disable iff (reset || checks_armed != 8'hA5)
-    push && !push_end |-> cycle - push_tag <= READ_LATENCY);
-
   queue_room: assert property (@(posedge clk) disable iff (reset || checks_armed != 8'hA5)
     push |-> queue_count != QUEUE_DEPTH[2:0] || pop);
+
+  // Read data and latency. When a tile read address register (read_address
+  // in wcp_tile) loads, the words at that address give the queue entry that
+  // must be written exactly READ_LATENCY edges later, or no entry when the
+  // nearer beam is not flagged. The words are read from the tile SRAM models
+  // through the hierarchy (u_tile0 and u_tile1 beside this reader in wcp),
+  // so this check runs in simulation alone.
+  // READ_LATENCY is this pipeline's own latency, within the specification's
+  // 5 cycles. A path one stage shorter fails the check as well, so the
+  // constant must follow any change of the pipeline.
+  localparam int READ_LATENCY = 5;
+
+  // Edges since the last reset, so that no read before it is judged
+  logic [2:0] cycles_since_reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycles_since_reset <= 3'd0;
+    end else if (cycles_since_reset != 3'd7) begin
+      cycles_since_reset <= cycles_since_reset + 3'd1;
+    end
+  end
+
+  // Expected entry {written, amp, phase} from the words at both tile
+  // addresses, all zero when none is written
+  localparam int ENTRY_BITS = 13 + PHASE_BITS;
+
+  function automatic logic [ENTRY_BITS-1:0] expected_entry(logic loaded, logic swap, logic [7:0] f,
+                                                            logic [31:0] word0, logic [31:0] word1);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] near;
+    int sum;
+    low = swap ? word1 : word0;
+    high = swap ? word0 : word1;
+    near = f[7] ? high : low;
+    if (!(loaded && near[12 + PHASE_BITS])) begin
+      return '0;
+    end
+
+    // The high word is not read when f is 0
+    sum = int'(low[11:0]) * 256 + 128;
+    if (f != 8'd0) begin
+      sum += (int'(high[11:0]) - int'(low[11:0])) * int'(f);
+    end
+    return {1'b1, 12'(sum >>> 8), near[12 +: PHASE_BITS]};
+  endfunction
+
+  // Read taken READ_LATENCY edges before the entry, and the walk position that issued it
+  let read_loaded = $past(u_tile0.read_pending || u_tile1.read_pending, READ_LATENCY);
+  let read_swap = $past(source[0], READ_LATENCY + 1);
+  let read_fraction = $past(fraction, READ_LATENCY + 1);
+  let read_beam = $past(beam, READ_LATENCY + 1);
+  let read_position_row = $past(row, READ_LATENCY + 1);
+
+  // Entry written on the last edge
+  let written = $past(push && !push_end);
+  let seen_entry = written ? {1'b1, queue_amp[$past(push_slot)], queue_phase[$past(push_slot)]} : '0;
+  let seen_position = {queue_end[$past(push_slot)], queue_beam[$past(push_slot)], queue_offset[$past(push_slot)]};
+
+  // The SRAM words are named inside the assertion alone, where synthesis does
+  // not resolve them, since the macro has no such hierarchy there.
+  `define WCP_READER_WORD(tile) $past(tile.read_bank_q \
+      ? tile.g_bank[1].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[tile.read_address] \
+      : tile.g_bank[0].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[tile.read_address], READ_LATENCY)
+  `define WCP_READER_EXPECTED expected_entry(read_loaded, read_swap, read_fraction, \
+      `WCP_READER_WORD(u_tile0), `WCP_READER_WORD(u_tile1))
+
+  read_latency: assert property (@(posedge clk) disable iff (reset || checks_armed != 8'hA5)
+    cycles_since_reset == 3'd7 |-> seen_entry == `WCP_READER_EXPECTED
+      && (!written || seen_position == {1'b0, read_beam, 1'b0, read_position_row}))
+    else $error("read latency: the tile read of beam %0d row %0d (lane 0 word %h, lane 1 word %h) wants {entry, amp, phase} = %h %0d edges later, and the queue has %h at beam %0d row %0d",
+                read_beam, read_position_row, `WCP_READER_WORD(u_tile0), `WCP_READER_WORD(u_tile1),
+                `WCP_READER_EXPECTED, READ_LATENCY, $sampled(seen_entry), $sampled(queue_beam[$past(push_slot)]), $sampled(queue_offset[$past(push_slot)]));
+
+  `undef WCP_READER_EXPECTED
+  `undef WCP_READER_WORD
 
 endmodule
