@@ -199,6 +199,13 @@ cordic-exhaustive:
 trace-compare:
 	tests/trace_compare/run.sh $(BUILD)/trace_compare
 
+# Cells of the final layout by kind and by the stage that added them, with
+# their power on the workload when power_corners.sh has run (run A0)
+.PHONY: cell-origin
+
+cell-origin: $(VIEWS_DIR)/done
+	scripts/cell_origin.sh $(BUILD)/flow/results/ihp-sg13g2/wcp $(SYNTH_NETLIST) $(BUILD)/cell_origin $(wildcard $(BUILD)/power)
+
 # The reader's latency check seen to fire on copies of the RTL with one
 # more and one fewer stage in the data path (about 3 minutes)
 .PHONY: reader-latency
