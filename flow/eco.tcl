@@ -11,24 +11,47 @@ read_db $::env(WCP_ROUTED)
 set ::clock_tree_built 1
 read_sdc -mode func $::env(WCP_SDC_FUNC)
 read_sdc -mode shift $::env(WCP_SDC_SHIFT)
-define_scene func_slow -mode func -liberty $slow_libs
-define_scene func_fast -mode func -liberty $fast_libs
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
 source $::env(PLATFORM_DIR)/setRC.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Scenes with the parasitics of each corner as sign-off takes them: the
+# nominal extraction with the wire capacitance scaled by corner. One nominal
+# extraction for all four scenes left the fast corner's wires 12% heavier
+# than in sign-off, which showed up to 29 ps of hold that sign-off did not
+# see (run H1). The timer keeps what it read under a name, so a new
+# extraction comes in under new scene names.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+proc eco_scenes { suffix } {
+  global rules capacitance_scale slow_libs fast_libs
+  set nominal $::env(WCP_ECO)/eco_nominal.spef
+  extract_parasitics -ext_model_file $rules
+  write_spef $nominal
+  foreach corner {slow fast} {
+    set spef $::env(WCP_ECO)/eco_$corner.spef
+    exec python3 $::env(WCP_SPEF_SCALE) $nominal $spef [dict get $capacitance_scale $corner]
+    read_spef -name $corner$suffix $spef
+    file delete $spef
+  }
+  file delete $nominal
+  foreach mode {func shift} {
+    define_scene ${mode}_slow$suffix -mode $mode -liberty $slow_libs -spef slow$suffix
+    define_scene ${mode}_fast$suffix -mode $mode -liberty $fast_libs -spef fast$suffix
+  }
+}
 
 # Margins over what sign-off's own extraction may take away
 set setup_margin 0.05
 set hold_margin 0.08
 
-proc eco_figures { stage } {
+proc eco_figures { stage suffix } {
   global setup_margin hold_margin
   set misses 0
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach name {func_slow func_fast shift_slow shift_fast} {
+    set scene $name$suffix
     set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $scene -sort_by_slack] 0] slack]
     set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $scene -sort_by_slack] 0] slack]
-    puts [format "eco: %-6s %-10s setup WNS %7.3f ns, hold WNS %7.3f ns" $stage $scene $setup $hold]
+    puts [format "eco: %-6s %-10s setup WNS %7.3f ns, hold WNS %7.3f ns" $stage $name $setup $hold]
     if { $setup < $setup_margin || $hold < $hold_margin } {
       incr misses
     }
@@ -39,8 +62,8 @@ proc eco_figures { stage } {
   return [expr { $misses + $limits }]
 }
 
-extract_parasitics -ext_model_file $rules -for_timing
-set misses [eco_figures before]
+eco_scenes ""
+set misses [eco_figures before ""]
 
 if { $misses } {
   # Routing layers and capacities as in the flow's global route
@@ -59,11 +82,20 @@ if { $misses } {
   global_route -end_incremental
   detailed_route -output_drc $::env(WCP_ECO)/eco_route_drc.rpt
   filler_placement $::env(FILL_CELLS)
+
+  # Supply pins of the new cells, by the grid's rules. A layout read back from
+  # the trunk patch's DEF has lost those rules, and without them the fill
+  # cells of a later pass were left off VDD and VSS.
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
   global_connect
   check_placement
 
-  extract_parasitics -ext_model_file $rules -for_timing
-  eco_figures after
+  eco_scenes _routed
+  eco_figures after _routed
 } else {
   puts "eco: nothing to repair"
 }

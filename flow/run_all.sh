@@ -89,35 +89,40 @@ if [ $stale = 1 ]; then
   done
 fi
 
-# Timing ECO on the routed database, written as the fill stage of its own
-# variant, so that the final report and the GDS follow from it
+# Timing ECO and the clock trunk pin stacks, written as the fill stage of
+# the ECO's own variant, so that the final report and the GDS follow from it.
+# The trunk patch is the last change to the wiring, but the signal nets that
+# it takes up and routes again had been timed by the ECO on their old wires,
+# and a hold path into an SRAM lost 315 ps that way (run H1). So the ECO runs
+# again on the patched layout, and the two take turns until an ECO pass finds
+# nothing to repair.
 slow_libs=$(config_value SLOW_LIB_FILES)
 fast_libs=$(config_value FAST_LIB_FILES)
-hash=$(content_hash "$hash" "$root/flow/eco.tcl" "$root/flow/hooks/pre_global_route.tcl" "$root/flow/hooks/fastroute.tcl" \
-  "$root/flow/rules.tcl" "$root/constraints/wcp_func.sdc" "$root/constraints/wcp_shift.sdc")
-if outdated eco "$hash" "$eco/6_0_timing.odb"; then
-  mkdir -p "$eco" "$WCP_WORK/logs/ihp-sg13g2/wcp/eco"
-  WCP_ROUTED=$results/6_final.odb WCP_ECO=$eco WCP_FLOW=$root/flow PLATFORM_DIR=$kit \
+eco_logs=$WCP_WORK/logs/ihp-sg13g2/wcp/eco
+trunk=$WCP_WORK/trunk
+hash=$(content_hash "$hash" "$root/flow/eco.tcl" \
+  "$root/scripts/views_spef.py" "$root/flow/hooks/pre_global_route.tcl" "$root/flow/hooks/fastroute.tcl" \
+  "$root/flow/rules.tcl" "$root/constraints/wcp_func.sdc" "$root/constraints/wcp_shift.sdc" \
+  "$root/flow/trunk_export.tcl" "$root/flow/trunk_patch.py" "$root/flow/trunk_import.tcl" "$(config_value WCP_ROUTER_CHECK)")
+
+run_eco() {
+  local routed=$1 log=$2
+  WCP_ROUTED=$routed WCP_ECO=$eco WCP_FLOW=$root/flow PLATFORM_DIR=$kit \
     SLOW_LIB_FILES="$slow_libs" FAST_LIB_FILES="$fast_libs" \
     WCP_SDC_FUNC=$root/constraints/wcp_func.sdc WCP_SDC_SHIFT=$root/constraints/wcp_shift.sdc \
-    FILL_CELLS="$(config_value FILL_CELLS)" \
-    run_tool "$WCP_WORK/logs/ihp-sg13g2/wcp/eco/eco.log" "$root/flow/eco.tcl"
-  grep "^eco:" "$WCP_WORK/logs/ihp-sg13g2/wcp/eco/eco.log"
-  echo "$hash" >"$stamps/eco.sha"
-fi
+    WCP_SPEF_SCALE=$root/scripts/views_spef.py FILL_CELLS="$(config_value FILL_CELLS)" \
+    run_tool "$log" "$root/flow/eco.tcl"
+  grep "^eco:" "$log"
+}
 
-# Clock trunk pin stacks patched on the routed layout, as the last change to
-# its wiring. Nets taken up to make room are routed again, which can move a
-# trunk's wire, so the patch repeats until it finds nothing to do.
-trunk=$WCP_WORK/trunk
-hash=$(content_hash "$hash" "$root/flow/trunk_export.tcl" "$root/flow/trunk_patch.py" "$root/flow/trunk_import.tcl" \
-  "$root/flow/rules.tcl" "$root/flow/hooks/fastroute.tcl" "$(config_value WCP_ROUTER_CHECK)" "$root/constraints/wcp_func.sdc")
-if outdated trunk_patch "$hash" "$eco/6_1_fill.odb"; then
+# Nets taken up to make room for the stacks are routed again, which can move
+# a trunk's wire, so the patch repeats until it finds nothing to do.
+patch_trunks() {
+  local round converged=0
   rm -rf "$trunk"
   mkdir -p "$trunk"
   WCP_DB=$eco/6_0_timing.odb WCP_SDC_FUNC=$root/constraints/wcp_func.sdc WCP_FLOW=$root/flow WCP_TRUNK=$trunk \
     SLOW_LIB_FILES="$slow_libs" run_tool "$trunk/export.log" "$root/flow/trunk_export.tcl"
-  converged=0
   for round in 1 2 3 4 5; do
     python3 "$root/flow/trunk_patch.py" --def "$trunk/trunk_routed.def" --pins "$trunk/trunk_pins.txt" \
       --tech "$kit/lef/sg13g2_tech.lef" --out "$trunk/trunk_patched.def" --reroute "$trunk/trunk_reroute.txt" \
@@ -133,11 +138,32 @@ if outdated trunk_patch "$hash" "$eco/6_1_fill.odb"; then
     grep "^trunk:" "$trunk/import_$round.log"
   done
   # Nets patched at the default spacing, for the clock spacing check
-  cat "$trunk"/patch_*.log | grep "patched at the default spacing" >"$trunk/trunk_relaxed.txt" || true
+  cat "$trunk"/patch_*.log | grep "patched at the default spacing" >>"$WCP_WORK/trunk_relaxed.txt" || true
   # A round that still patches leaves wiring that no round has checked
   [ $converged = 1 ] || { echo "run_all: the trunk patch still patched nets in its last round" >&2; exit 1; }
   cp "$trunk/trunk_patched.odb" "$eco/6_1_fill.odb"
-  echo "$hash" >"$stamps/trunk_patch.sha"
+}
+
+if outdated eco "$hash" "$eco/6_1_fill.odb"; then
+  mkdir -p "$eco" "$eco_logs"
+  rm -f "$eco_logs"/eco_*.log
+  : >"$WCP_WORK/trunk_relaxed.txt"
+  routed=$results/6_final.odb
+  settled=0
+  for pass in 1 2 3; do
+    echo "run_all: ECO pass $pass"
+    run_eco "$routed" "$eco_logs/eco_$pass.log"
+    if [ $pass -gt 1 ] && grep -q "^eco: nothing to repair" "$eco_logs/eco_$pass.log"; then
+      settled=1
+      break
+    fi
+    [ $pass -lt 3 ] || break
+    patch_trunks
+    routed=$eco/6_1_fill.odb
+  done
+  # A pass that still repairs leaves wiring that the patch has not seen
+  [ $settled = 1 ] || { echo "run_all: the ECO still repaired timing in its last pass" >&2; exit 1; }
+  echo "$hash" >"$stamps/eco.sha"
 fi
 
 # Final report and GDS of the ECO variant
