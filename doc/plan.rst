@@ -361,8 +361,26 @@ spacing, which the patch names in its log and the check lists.
 After the tree the constraints are read again with the tree built, so the
 port budgets count from the mean clock arrival, and timing is repaired at
 both corners. A scripted ECO stage on the routed database repairs what is
-left over four scenes (func and shift at the slow and fast corners), with
-margins of 0.05 ns for setup and 0.08 ns for hold.
+left over four scenes (func and shift at the slow and fast corners).
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The margins are what sign-off can take away from the router's own timer,
+and no more. The ECO stage extracts the routed wires and times each corner
+with the wire capacitance scaled as sign-off scales it (1.12 at the slow
+corner, 0.88 at the fast one), and it reads the project's constraints, so
+the 5% derates and the clock uncertainty are the same on both sides. The
+trunk patch after it routes a few dozen signal nets again, so the ECO runs
+once more on the patched layout, and the two take turns until an ECO pass
+finds nothing to repair. Over the 50 worst hold endpoints of each mode and
+corner the router's timer then reads between 14 ps less and 13 ps more
+slack than sign-off (run H1). The hold margin is therefore 0.03 ns, a
+little over twice the largest gap, in the ECO and in the hold repair after
+the tree and after global routing. Before H1 these were 0.08 ns and
+0.1 ns, and the ECO still left 0.029 ns at sign-off, because a net that the
+trunk patch routed again after it lost 315 ps of hold. The setup margin
+stays 0.05 ns, which costs nothing with 1.8 ns of slack.
 
 Power
 -----
@@ -557,6 +575,105 @@ enable on ``scan_en``, so every gated flop shifts in scan mode. Every flop
 that resets keeps its reset through D, with the reset in the gate's enable.
 The tree builder balances the gated branches against the rest, and the
 insertion delay, skew and hold at the fast corner are checked on each run.
+
+Area
+----
+
+The outline is sized from the frozen netlist at the starting utilization
+of 52%, and the layout flow then adds cells that synthesis does not see.
+In release 2.0 the final layout held 36,597 cells against 28,175
+synthesized (run A0): the flow added 9,305 and took out 883, 817 of them
+synthesis buffers that the repairs made redundant. Every flop also became
+a scan flop, which adds no cell but 77,206 um2.
+
+.. list-table:: Cells that the flow added to release 2.0 (run A0)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Power (mW)
+     - Limit it serves
+   * - Tie cells
+     - 2,368
+     - 17,186
+     - 0
+     - none beyond the kit's fanout of 8: 1,546 of them hold one SRAM pin each
+   * - Clock trees, gates' branches and root delays
+     - 2,201
+     - 23,848
+     - 7.33
+     - fanout 8 and clock slew, the tree builder's skew bound
+   * - Hold buffers
+     - 1,549
+     - 15,850
+     - 0.31
+     - 424 are needed for hold at the fast corner, 566 only for the flow's
+       margins (0.1 ns, 0.08 ns in the ECO), 555 for nothing that remains
+   * - Placement repair
+     - 1,492
+     - 11,697
+     - 0.40
+     - 1,107 the kit's slew, capacitance and fanout (the ``scan_en`` tree
+       among them), 383 no limit: mostly nets of seven or eight loads split
+       short of the fanout limit
+   * - Setup repair after the tree
+     - 1,032
+     - 6,274
+     - 0.26
+     - setup margin; the same step removed 1,346 buffers, so it saves cells
+   * - Port buffers
+     - 526
+     - 4,422
+     - 1.66
+     - none by the timing alone, but they carry part of the hold delay at
+       the inputs
+   * - Repair after global route, antenna diodes, lockup latches, scan port
+       buffers
+     - 137
+     - 1,010
+     - 0.05
+     - the kit's limits, antenna rules, scan
+
+The levers follow from that table. Each is judged on a whole layout with
+the workload's activity (runs A1 onward), since a layout takes a few
+minutes.
+
+.. list-table:: Area levers
+   :header-rows: 1
+
+   * - Lever
+     - Estimate (run A0)
+     - Decision
+   * - Ties on SRAM pins shared in runs of up to eight pins within 20 um
+       along the macro's edge, the kit's fanout limit. The repair splits
+       ties that hold longer runs again, so the shared ties are marked
+       dont_touch.
+     - 1,350 cells, 9,800 um2
+     - taken (``flow/tie_share.tcl``)
+   * - Hold repaired to the margin that sign-off takes away, once the
+       router's timer sees sign-off's parasitics at each corner and times
+       the layout after the trunk patch (finding 1 of the review of release
+       2.0)
+     - up to 1,121 cells, 10,400 um2
+     - taken, see Timing margins below
+   * - Clock leaves filled to eight sinks
+     - up to 510 cells, 3,700 um2
+     - not reached: the builder kept about five sinks a leaf with a leaf
+       slew aim of 150 ps or a cluster diameter of 60 or 100 um, and its
+       cell count moved by less than its own spread between placements
+   * - No port buffers
+     - 526 cells, 4,422 um2
+     - not taken: without them the hold repair put 177 more cells at the
+       inputs (run A1 variant), which cost more than the buffers save
+   * - No buffers on nets that meet every limit unbuffered
+     - 474 cells, 3,900 um2
+     - not taken: the router's placement repair has no setting for it, and
+       removing its buffers by script would fight its next round
+   * - Lane 1's own phase row count and ``wanted`` pipeline, and the other
+       lane control that repeats lane 0's, shared in the RTL
+     - 18 flops and more
+     - see run A1R
 
 Internal interfaces
 -------------------

@@ -66,7 +66,9 @@ export CTS_BUF_DISTANCE = 160
 export WCP_CLOCK_SKEW_BOUND = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WCP_FLOW)/hooks/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# The hold margin of the ECO, a little over twice the largest gap between
+# the router's timer and sign-off (run H1); the ECO repairs what is left
+export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(WCP_FLOW)/hooks/pre_global_route.tcl

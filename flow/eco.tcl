@@ -40,9 +40,10 @@ proc eco_scenes { suffix } {
   }
 }
 
-# Margins over what sign-off's own extraction may take away
+# Margins over what sign-off can still take away once the parasitics match:
+# its timer read up to 13 ps less hold than this one (run H1)
 set setup_margin 0.05
-set hold_margin 0.08
+set hold_margin 0.03
 
 proc eco_figures { stage suffix } {
   global setup_margin hold_margin

@@ -128,7 +128,8 @@ patch_trunks() {
       --tech "$kit/lef/sg13g2_tech.lef" --out "$trunk/trunk_patched.def" --reroute "$trunk/trunk_reroute.txt" \
       >"$trunk/patch_$round.log" || { echo "run_all: the trunk patch failed, see $trunk/patch_$round.log" >&2; exit 1; }
     grep -v "^trunk: left" "$trunk/patch_$round.log"
-    if grep -q "^trunk: .* 0 patched," "$trunk/patch_$round.log" && [ $round -gt 1 ]; then
+    # A round that only takes up signal nets still needs them routed again
+    if grep -q "^trunk: .* 0 patched, .* 0 signal nets taken up" "$trunk/patch_$round.log" && [ $round -gt 1 ]; then
       converged=1
       break
     fi
@@ -140,7 +141,7 @@ patch_trunks() {
   # Nets patched at the default spacing, for the clock spacing check
   cat "$trunk"/patch_*.log | grep "patched at the default spacing" >>"$WCP_WORK/trunk_relaxed.txt" || true
   # A round that still patches leaves wiring that no round has checked
-  [ $converged = 1 ] || { echo "run_all: the trunk patch still patched nets in its last round" >&2; exit 1; }
+  [ $converged = 1 ] || { echo "run_all: the trunk patch still patched or took up nets in its last round" >&2; exit 1; }
   cp "$trunk/trunk_patched.odb" "$eco/6_1_fill.odb"
 }
 

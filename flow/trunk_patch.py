@@ -7,11 +7,13 @@ tracks on Metal4. We take those steps up to Metal4: every pin of a trunk net
 gets Via1, Via2 and Via3 straight above the point where the router entered
 it, the net's Metal2 and Metal3 wire off those stacks is removed, and the
 stacks are joined to where that wire reached Metal4 by Metal4 jogs. Where
-another net's wire leaves no room above that point, the stack moves to
-another point of the same pin. A jog or a patch that would come within
-spacing of another net is not drawn, and that net keeps its wire and is
-listed. Trunk nets are written back as fixed wiring, so that routing the
-nets taken up again leaves them as they are.
+another trunk's Metal4 or the power grid blocks a jog, the stack is joined
+over Metal5 instead, on a free track between the reserved ones, or it moves
+to another point of the same pin and is joined from there. A jog or a patch
+that would come within spacing of another net is not drawn, and that net
+keeps its wire and is listed. Trunk nets are written back as fixed wiring,
+so that routing the nets taken up again leaves them as they are. Signal nets
+that the router has brought within a ruled trunk's spacing are taken up too.
 """
 
 import argparse
@@ -20,7 +22,9 @@ import sys
 from collections import defaultdict
 
 LOWER = ("Metal1", "Metal2", "Metal3")
-CHECKED = ("Metal2", "Metal3", "Metal4")
+CHECKED = ("Metal2", "Metal3", "Metal4", "Metal5")
+# The macros block Metal1 to Metal4 and leave Metal5 to the routing above them
+MACRO_LAYERS = ("Metal2", "Metal3", "Metal4")
 SPACING = 210
 BUCKET = 4000
 # Longest Metal4 jog of a ruled net that may be drawn tapered, as pin access
@@ -34,6 +38,12 @@ OVERHANG = 30
 MOVE_TRIES = 20000
 # Anchor pairs tried for a Metal4 jog before a stack is moved
 JOIN_TRIES = 12
+# Joins over Metal5: the tracks tried on either side of the anchor and the
+# routes tried in all. Points of its pin that a stack is moved to and joined
+# from before the next stack is tried.
+LIFT_TRACKS = 6
+LIFT_ROUTES = 40
+MOVE_JOINS = 8
 
 
 class PatchError(Exception):
@@ -46,6 +56,7 @@ def read_tech(path):
     text = open(path).read()
     widths = {}
     areas = {}
+    wide = {}
     for name, body in re.findall(r"^LAYER (\S+)\s*$(.*?)^END \1", text, re.S | re.M):
         width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
         area = re.search(r"^\s*AREA\s+([\d.]+)\s*;", body, re.M)
@@ -53,10 +64,28 @@ def read_tech(path):
             widths[name] = round(float(width.group(1)) * 1000)
         if area:
             areas[name] = round(float(area.group(1)) * 1e6)
+        # Spacing table rows by wire width, each at its longest parallel run
+        table = re.search(r"^\s*SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body, re.M)
+        if table:
+            rows = re.findall(r"WIDTH\s+([\d.]+)((?:\s+[\d.]+)+)", table.group(1))
+            if not rows:
+                raise PatchError(f"unread spacing table of {name}")
+            wide[name] = [(round(float(row) * 1000), round(max(map(float, values.split())) * 1000))
+                          for row, values in rows]
     vias = {}
     for name, body in re.findall(r"^Via\s+(\S+)\s+DEFAULT(.*?)^\s*END \1", text, re.S | re.M | re.I):
         vias[name] = via_boxes(body)
-    return widths, areas, vias
+    return widths, areas, vias, wide
+
+
+def table_spacing(wide, layer, box):
+    """Spacing that a shape of the box's width needs at a long parallel run."""
+    width = min(box[2] - box[0], box[3] - box[1])
+    spacing = SPACING
+    for row_width, row_spacing in wide.get(layer, ()):
+        if width >= row_width:
+            spacing = max(spacing, row_spacing)
+    return spacing
 
 
 def via_boxes(body):
@@ -152,10 +181,14 @@ def element_text(element):
     return f"{layer}{taper} ( {point[0]} {point[1]} ) {element[3]}"
 
 
-def segment_box(start, end, width):
+def segment_box(start, end, width, extension=None):
     half = width // 2
-    return (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-            max(start[0], end[0]) + half, max(start[1], end[1]) + half)
+    extension = half if extension is None else extension
+    if start[0] == end[0]:
+        return (start[0] - half, min(start[1], end[1]) - extension, start[0] + half, max(start[1], end[1]) + extension)
+    if start[1] != end[1]:
+        raise PatchError(f"diagonal wire from {start} to {end}")
+    return (min(start[0], end[0]) - extension, start[1] - half, max(start[0], end[0]) + extension, start[1] + half)
 
 
 def element_boxes(element, vias):
@@ -192,6 +225,22 @@ class Index:
         self.ripped.add(owner)
         self.taken.append(owner)
 
+    def near(self, owner, layer, box, spacing):
+        """Other owners closer than the spacing, edge to edge, or corner to
+        corner where the two shapes do not face each other."""
+        x1, y1, x2, y2 = box
+        found = set()
+        for gx in range((x1 - spacing) // BUCKET, (x2 + spacing) // BUCKET + 1):
+            for gy in range((y1 - spacing) // BUCKET, (y2 + spacing) // BUCKET + 1):
+                for other, (ox1, oy1, ox2, oy2), _, _ in self.cells.get((layer, gx, gy), ()):
+                    if other == owner or other in found:
+                        continue
+                    dx = max(ox1 - x2, x1 - ox2, 0)
+                    dy = max(oy1 - y2, y1 - oy2, 0)
+                    if dx * dx + dy * dy < spacing * spacing:
+                        found.add(other)
+        return found
+
     def mark(self):
         return len(self.taken)
 
@@ -199,23 +248,25 @@ class Index:
         while len(self.taken) > mark:
             self.ripped.discard(self.taken.pop())
 
-    def add(self, owner, layer, box, spacing=SPACING):
+    def add(self, owner, layer, box, spacing=SPACING, wide=False):
+        """A shape and the spacing it needs. A wide shape's spacing comes from
+        the layer's spacing table and holds at the default spacing too."""
         if layer not in CHECKED:
             return
         x1, y1, x2, y2 = box
         for gx in range((x1 - spacing) // BUCKET, (x2 + spacing) // BUCKET + 1):
             for gy in range((y1 - spacing) // BUCKET, (y2 + spacing) // BUCKET + 1):
-                self.cells[(layer, gx, gy)].append((owner, box, spacing))
+                self.cells[(layer, gx, gy)].append((owner, box, spacing, wide))
 
     def clash(self, owner, layer, box, spacing=SPACING):
         """First other net within the larger of the two shapes' spacings."""
         x1, y1, x2, y2 = box
         for gx in range((x1 - spacing) // BUCKET, (x2 + spacing) // BUCKET + 1):
             for gy in range((y1 - spacing) // BUCKET, (y2 + spacing) // BUCKET + 1):
-                for other, (ox1, oy1, ox2, oy2), other_spacing in self.cells.get((layer, gx, gy), ()):
+                for other, (ox1, oy1, ox2, oy2), other_spacing, wide in self.cells.get((layer, gx, gy), ()):
                     if other == owner or other in self.ripped:
                         continue
-                    gap = max(spacing, other_spacing) if self.strict else spacing
+                    gap = max(spacing, other_spacing) if self.strict or wide else spacing
                     if x1 < ox2 + gap and ox1 < x2 + gap and y1 < oy2 + gap and oy1 < y2 + gap:
                         return other
         return None
@@ -267,7 +318,7 @@ def main():
     parser.add_argument("--reroute", required=True, help="nets taken up, to be routed again")
     args = parser.parse_args()
 
-    widths, areas, vias = read_tech(args.tech)
+    widths, areas, vias, wide = read_tech(args.tech)
     lines = open(args.def_in).read().split("\n")
     read_def_vias(lines, vias)
 
@@ -317,17 +368,35 @@ def main():
         nets[name] = (first, last, header, elements)
     for _, _, text in split_entries(lines, "SPECIALNETS"):
         name = text.split()[1]
-        for statement in re.split(r"\s+(?:\+ ROUTED|NEW)\s+", text)[1:]:
+        for statement in re.split(r"\s+(?:\+ ROUTED|\+ FIXED|\+ COVER|NEW)\s+", text)[1:]:
             words = statement.replace(";", " ").split()
             layer, width = words[0], int(words[1])
             points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", statement)]
+            if len(points) != statement.count("("):
+                raise PatchError(f"unread point in special wiring '{statement[:80]}'")
             via = words[-1] if not words[-1].startswith(")") and words[-1] in vias else None
             if via:
                 for via_layer, x1, y1, x2, y2 in vias[via]:
-                    index.add(name, via_layer, (points[0][0] + x1, points[0][1] + y1, points[0][0] + x2, points[0][1] + y2))
+                    box = (points[0][0] + x1, points[0][1] + y1, points[0][0] + x2, points[0][1] + y2)
+                    index.add(name, via_layer, box, table_spacing(wide, via_layer, box), True)
             else:
+                # Special wires end flush with their points
                 for start, end in zip(points, points[1:]):
-                    index.add(name, layer, segment_box(start, end, width))
+                    box = segment_box(start, end, width, 0)
+                    index.add(name, layer, box, table_spacing(wide, layer, box), True)
+    # Routing obstructions, the reserved Metal5 tracks among them
+    obstructions = 0
+    for _, _, text in split_entries(lines, "BLOCKAGES"):
+        layer = re.match(r"- LAYER (\S+)", text)
+        if not layer:
+            continue
+        if "POLYGON" in text or "DESIGNRULEWIDTH" in text:
+            raise PatchError(f"obstruction that this script does not read: '{text[:80]}'")
+        spacing = re.search(r"\+ SPACING (\d+)", text)
+        for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+            index.add("OBSTRUCTION", layer.group(1), tuple(map(int, box)),
+                      int(spacing.group(1)) if spacing else SPACING, True)
+            obstructions += layer.group(1) == "Metal5"
     port_layers = defaultdict(set)
     for _, _, text in split_entries(lines, "PINS"):
         name = text.split()[1]
@@ -343,8 +412,16 @@ def main():
         words = line.split()
         if words and words[0] == "MACRO":
             box = tuple(map(int, words[2:6]))
-            for layer in CHECKED:
+            for layer in MACRO_LAYERS:
                 index.add("MACRO " + words[1], layer, box)
+
+    # Metal5 tracks for joins over Metal5, used only where the reserved ones
+    # carry their obstructions
+    tracks = None
+    for line in lines:
+        track = re.match(r"TRACKS Y (-?\d+) DO (\d+) STEP (\d+) LAYER (?:\S+ )*Metal5 ", line)
+        if track and obstructions:
+            tracks = tuple(map(int, track.groups()))
 
     index.rippable = {name for name, (_, _, header, _) in nets.items()
                       if name not in trunk and "+ SPECIAL" not in header}
@@ -361,7 +438,7 @@ def main():
             left.append(f"{name}: its port is on {', '.join(sorted(low_ports))}")
             continue
         mark, counts_before = index.mark(), dict(counts)
-        result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled.get(name))
+        result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled.get(name), tracks=tracks)
         if result is None:
             if name in retapered:
                 patched[name] = (first, last, header, elements)
@@ -374,7 +451,7 @@ def main():
             counts.clear()
             counts.update(counts_before)
             index.strict = False
-            result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled[name], SPACING)
+            result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled[name], SPACING, tracks)
             index.strict = True
             if not isinstance(result, str):
                 relaxed.append(name)
@@ -385,6 +462,25 @@ def main():
             left.append(f"{name}: {result}")
             continue
         patched[name] = (first, last, header, result)
+
+    # Signal nets that the router left within a ruled trunk's spacing are
+    # taken up and routed again with that spacing. A net that already has a
+    # rule was routed so and is not taken up again, so the rounds end.
+    crowding = set()
+    free_nets = {name for name in index.rippable if "+ NONDEFAULTRULE" not in nets[name][2]}
+    for name, rule in ruled.items():
+        if name in relaxed:
+            continue
+        for element in (patched[name] if name in patched else nets[name])[3]:
+            if element[4]:
+                continue
+            for layer, *box in element_boxes(element, vias):
+                if layer not in rule:
+                    continue
+                for other in index.near(name, layer, tuple(box), rule[layer][1]):
+                    if other in free_nets and other not in index.ripped and len(index.ripped) < RIP_LIMIT:
+                        index.rip(other)
+                        crowding.add(other)
 
     out = []
     skip_until = -1
@@ -421,10 +517,13 @@ def main():
         output.write("".join(f"{name}\n" for name in sorted(index.ripped)))
 
     print(f"trunk: {len(trunk)} trunk nets, {len(patched) - counts['tapered']} patched, {counts['stacks']} stacks completed, "
-          f"{counts['moved']} moved within their pins, {counts['jogs']} Metal4 jogs, {counts['fills']} Metal4 notches filled, {counts['removed']} shapes below "
-          f"Metal4 removed, {len(index.ripped)} signal nets taken up, {len(left)} left as routed, "
+          f"{counts['moved']} moved within their pins, {counts['jogs']} Metal4 jogs, {counts['fills']} notches filled, {counts['removed']} shapes below "
+          f"Metal4 removed, {len(index.ripped)} signal nets taken up ({len(crowding)} for a ruled trunk's spacing), "
+          f"{len(left)} left as routed, "
           f"{counts['tapered']} more ruled nets with their pin stacks tapered, {counts['access']} ruled jogs tapered as pin access, "
-          f"{counts['dead']} dead ends trimmed")
+          f"{counts['dead']} dead ends trimmed, {counts['lifts']} joins over Metal5")
+    if tracks is None:
+        print("trunk: no Metal5 tracks with the reserved tracks' obstructions in the DEF, so nothing is joined over Metal5")
     for entry in left:
         print(f"trunk: left {entry}")
     for name in relaxed:
@@ -459,10 +558,11 @@ def taper_stacks(elements, pins, vias):
     return result
 
 
-def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=None, wire_spacing=None):
+def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=None, wire_spacing=None, tracks=None):
     """The net's new elements, None if it needs nothing, or the reason it was left.
     A wire spacing given keeps the rule's wire width and writes it as ruled,
-    but draws at that spacing."""
+    but draws at that spacing. Joins over Metal5 use the tracks given (first,
+    count, step), and none is drawn without them."""
     via_at = defaultdict(dict)
     for element in elements:
         if element[0] == "via":
@@ -543,12 +643,14 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
     # Points where the net's Metal4 lost the via below it
     dropped = {element[2] for element in off if element[0] == "via" and via_cut(element[3], vias) == "Via3"}
     moves = {}
+    origins = {}
     clashes = []
 
     # Metal4 jogs and notch fills are wire of the net, so they keep its rule
     relaxed = wire_spacing is not None
     if not relaxed:
         wire_spacing = rule["Metal4"][1] if rule and "Metal4" in rule else SPACING
+    metal5_spacing = rule["Metal5"][1] if rule and "Metal5" in rule and not relaxed else SPACING
 
     def free(layer, box, rip=False, spacing=SPACING):
         other = index.clash(name, layer, box, spacing)
@@ -607,11 +709,13 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
             counts["stacks"] += 1
         return None
 
-    def move_stack(point):
+    def stack_moves(point):
         """A whole stack at another point of the same pin, in place of the
-        stack at point. Points on the routing grid come first, then the
-        nearest points on the manufacturing grid, and the Via1 enclosure may
-        reach past the pin as far as for the stacks drawn before routing."""
+        stack at point, one point after the other. Points on the routing
+        grid come first, then the nearest points on the manufacturing grid,
+        and the Via1 enclosure may reach past the pin as far as for the
+        stacks drawn before routing. The caller takes back a move that it
+        does not keep before it asks for the next."""
         owner = next(pin[0] for pin in pins if inside(point, pin[1:]))
         candidates = {}
         for via1 in ("Via1_XY_s", "Via1_YY_s"):
@@ -633,8 +737,11 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
                         if key < candidates.get(((x, y), via1), (True, True, float("inf"))):
                             candidates[((x, y), via1)] = key
         ordered = sorted(candidates, key=candidates.get)
+        offered = set()
         for rip in (False, True):
             for target, via1 in ordered[:MOVE_TRIES]:
+                if target in offered:
+                    continue
                 mark = index.mark()
                 chosen = [via1] if via_room(via1, target, (rip,)) else []
                 for options in (("Via2_YX_s", "Via2_YY_s"), ("Via3_XY_s", "Via3_YX_s", "Via3_XY")):
@@ -648,12 +755,19 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
                                 (element[0] == "rect" or via_cut(element[3], vias) in ("Via1", "Via2", "Via3"))]:
                     kept.remove(element)
                     counts["removed"] += 1
+                # A stack moved before leaves no vias behind
+                added[:] = [element for element in added if element[2] != point or element[0] != "via"
+                            or via_cut(element[3], vias) not in ("Via1", "Via2", "Via3")]
                 added.extend([("via", layer, target, option, True)
                               for layer, option in zip(("Metal1", "Metal2", "Metal3"), chosen)])
-                counts["stacks"] += 1
-                counts["moved"] += 1
-                return target
-        return None
+                if point in stacks:
+                    counts["stacks"] += 1
+                    counts["moved"] += 1
+                offered.add(target)
+                yield target
+
+    def move_stack(point):
+        return next(stack_moves(point), None)
 
     for members in groups.values():
         up = [point for point in members if point in stacks and "Via3" in stacks[point]]
@@ -677,11 +791,30 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
             anchors[anchors.index(point)] = moved
             dropped.add(point)
             moves[point] = moved
+            origins[moved] = point
         # Join the group on Metal4, nearest anchor first. Anchors that the
         # net's own Metal4 and Metal5 wire already joins count as one, since
         # a jog between them would close a ring.
         upper = upper_components(anchors, kept, vias)
+        parts = upper_parts(anchors, kept, vias)
+        joined_wire = [(element[2], element[3], parts[("Metal4", element[2])]) for element in kept
+                       if element[0] == "segment" and element[1] == "Metal4"]
         joined = [point for point in anchors if upper[point] == upper[anchors[0]]]
+
+        def targets(point):
+            """Joined anchors, and the nearest point of each Metal4 wire of the
+            joined part: a jog that ran on to an anchor past such a wire would
+            cross it and close a ring."""
+            roots = {upper[member] for member in joined if member in upper}
+            found = list(joined)
+            for start, end, root in joined_wire:
+                if root not in roots:
+                    continue
+                x = min(max(point[0], min(start[0], end[0])), max(start[0], end[0]))
+                y = min(max(point[1], min(start[1], end[1])), max(start[1], end[1]))
+                found.append((x, y))
+            return list(dict.fromkeys(found))
+
         waiting = [point for point in anchors if point not in joined]
         width = widths["Metal4"]
         tried_moves = set()
@@ -707,42 +840,138 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
                     index.undo(mark)
             return None
 
-        while waiting:
-            # Nearest pair first, then the others, then a waiting stack moved
-            # to another point of its pin
+        def lift(point):
+            """Elements that join a waiting anchor to the joined part over
+            Metal5: Metal4 along the anchor's column to a free Metal5 track,
+            Via4, Metal5 along the track, and Via4 down onto the joined part,
+            or onto its own Metal5, with Metal4 along that column if needed."""
+            if tracks is None:
+                return None
+            present = kept + added
+            parts = upper_parts(joined + waiting, present, vias)
+            roots = {parts[("Metal4", anchor)] for anchor in joined}
+            columns = [(x, y, y) for x, y in joined]
+            rows = []
+            for element in present:
+                if element[0] == "segment" and element[1] in ("Metal4", "Metal5") \
+                   and parts.get((element[1], element[2])) in roots:
+                    (x1, y1), (x2, y2) = element[2], element[3]
+                    if element[1] == "Metal4" and x1 == x2:
+                        columns.append((x1, min(y1, y2), max(y1, y2)))
+                    elif element[1] == "Metal4":
+                        columns += [(x1, y1, y1), (x2, y2, y2)]
+                    elif y1 == y2:
+                        rows.append((y1, min(x1, x2), max(x1, x2)))
+                    else:
+                        rows += [(y1, x1, x1), (y2, x2, x2)]
+                elif element[0] == "via" and via_cut(element[3], vias) == "Via4" \
+                        and parts.get(("Metal4", element[2])) in roots:
+                    columns.append((element[2][0], element[2][1], element[2][1]))
+                    rows.append((element[2][1], element[2][0], element[2][0]))
+            first, count, step = tracks
+            nearest = round((point[1] - first) / step)
+            routes = []
+            for number in range(max(0, nearest - LIFT_TRACKS), min(count, nearest + LIFT_TRACKS + 1)):
+                level = first + number * step
+                rise = abs(level - point[1])
+                for y, low, high in rows:
+                    if y == level:
+                        reach = min(max(point[0], low), high)
+                        routes.append((rise + abs(reach - point[0]), level, reach, None))
+                for x, low, high in columns:
+                    if x != point[0]:
+                        drop = min(max(level, low), high)
+                        routes.append((rise + abs(x - point[0]) + abs(drop - level), level, x, drop))
+            routes.sort(key=lambda route: route[:3])
+            via4s = {element[2] for element in present if element[0] == "via" and via_cut(element[3], vias) == "Via4"}
+            taper = rule is None
+            for rip in (False, True):
+                for _, level, x, drop in routes[:LIFT_ROUTES]:
+                    shapes = [("segment", "Metal4", start, end, taper, width)
+                              for start, end in uncovered([point, (point[0], level)], present)]
+                    shapes.append(("via", "Metal4", (point[0], level), "Via4_YX", taper))
+                    shapes += [("segment", "Metal5", start, end, taper, widths["Metal5"])
+                               for start, end in uncovered([(point[0], level), (x, level)], present, "Metal5")]
+                    if drop is not None:
+                        shapes.append(("via", "Metal4", (x, level), "Via4_YX", taper))
+                        shapes += [("segment", "Metal4", start, end, taper, width)
+                                   for start, end in uncovered([(x, level), (x, drop)], present)]
+                    shapes = [shape for shape in shapes if shape[0] != "via" or shape[2] not in via4s]
+                    mark = index.mark()
+                    if all(free(layer, tuple(box), rip, metal5_spacing if layer == "Metal5" else wire_spacing)
+                           for shape in shapes for layer, *box in element_boxes(shape, vias)):
+                        counts["lifts"] += 1
+                        return shapes
+                    index.undo(mark)
+            return None
+
+        def join(point):
+            """Metal4 jog or Metal5 run from a waiting anchor to the joined part."""
             pairs = sorted((abs(point[0] - other[0]) + abs(point[1] - other[1]), point, other)
-                           for point in waiting for other in joined)
+                           for other in targets(point))
+            for distance, _, other in pairs[:JOIN_TRIES]:
+                chosen = jog(point, other, distance)
+                if chosen is not None:
+                    return chosen
+            return lift(point)
+
+        while waiting:
+            # Nearest pair first, then the others, then over Metal5, then a
+            # stack moved to another point of its pin and joined from there
+            pairs = sorted((abs(point[0] - other[0]) + abs(point[1] - other[1]), point, other)
+                           for point in waiting for other in targets(point))
             chosen = None
             for distance, point, other in pairs[:JOIN_TRIES]:
                 chosen = jog(point, other, distance)
                 if chosen is not None:
                     break
             if chosen is None:
+                for point in dict.fromkeys(point for _, point, _ in pairs):
+                    chosen = lift(point)
+                    if chosen is not None:
+                        break
+            if chosen is None:
                 _, point, other = pairs[0]
                 reason = f"no room for a Metal4 jog from {point} to {other} ({clashes[-1] if clashes else 'nothing named'})"
                 movable = [candidate for _, point, other in pairs for candidate in (point, other)
-                           if candidate in stacks and candidate not in tried_moves]
-                if not movable:
-                    return reason
-                candidate = movable[0]
-                tried_moves.add(candidate)
-                moved = move_stack(candidate)
-                if moved is None:
+                           if (candidate in stacks or candidate in origins) and candidate not in tried_moves]
+                for candidate in dict.fromkeys(movable):
+                    tried_moves.add(candidate)
+                    before = list(kept), list(added), list(joined), list(waiting), dict(counts), index.mark()
+                    for number, moved in enumerate(stack_moves(candidate)):
+                        if candidate in joined:
+                            joined.remove(candidate)
+                            if not joined:
+                                joined.append(waiting.pop(0))
+                        else:
+                            waiting.remove(candidate)
+                        chosen = join(moved)
+                        if chosen is not None or number + 1 >= MOVE_JOINS:
+                            break
+                        kept[:], added[:], joined[:], waiting[:] = (list(values) for values in before[:4])
+                        counts.clear()
+                        counts.update(before[4])
+                        index.undo(before[5])
+                    if chosen is not None:
+                        break
+                    kept[:], added[:], joined[:], waiting[:] = (list(values) for values in before[:4])
+                    counts.clear()
+                    counts.update(before[4])
+                    index.undo(before[5])
+                if chosen is None:
                     return reason
                 tried_moves.add(moved)
-                if candidate in joined:
-                    joined.remove(candidate)
-                    if not joined:
-                        joined.append(waiting.pop(0))
-                else:
-                    waiting.remove(candidate)
-                waiting.append(moved)
                 upper[moved] = ("moved", moved)
                 dropped.add(candidate)
-                moves[candidate] = moved
-                continue
+                origin = origins.pop(candidate, candidate)
+                moves[origin] = moved
+                origins[moved] = origin
+                point = moved
+            else:
+                waiting.remove(point)
             added += chosen
-            counts["jogs"] += len(chosen)
+            counts["jogs"] += sum(1 for element in chosen if element[0] == "segment" and element[1] == "Metal4")
+            joined.append(point)
             for member in [member for member in waiting if upper[member] == upper[point]]:
                 joined.append(member)
                 waiting.remove(member)
@@ -750,45 +979,51 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
     result = kept + added
     trim_stubs(result, dropped, vias)
     counts["dead"] += trim_dead_ends(result, vias)
-    # Minimum area of the Metal2 and Metal3 left at each stack, with the
-    # stack's vias in their long form where that is short
-    for point in [moves.get(point, point) for point in stacks]:
-        for layer, cut in (("Metal2", "Via1"), ("Metal3", "Via2")):
-            if layer_area(result, vias, layer, point) >= areas[layer]:
-                continue
-            via = next((element for element in result if element[0] == "via" and element[2] == point
-                        and via_cut(element[3], vias) == cut), None)
-            longer = via[3] + "_s" if via is not None and not via[3].endswith("_s") else None
-            if longer is None or longer not in vias:
-                return f"{layer} under its minimum area at {point}"
-            boxes = [(point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
-                     for via_layer, x1, y1, x2, y2 in vias[longer] if via_layer == layer]
-            if not all(free(layer, box) for box in boxes):
-                return f"no room for {layer} at {point}"
-            result[result.index(via)] = ("via", via[1], point, longer, True)
-            if layer_area(result, vias, layer, point) < areas[layer]:
-                return f"{layer} under its minimum area at {point}"
+    # Minimum area of the Metal2 to Metal4 left at each stack and of the
+    # Metal5 at each Via4 drawn, with the vias in their long form where that
+    # is short
+    places = [(moves.get(point, point), layer, cut) for point in stacks
+              for layer, cut in (("Metal2", "Via1"), ("Metal3", "Via2"), ("Metal4", "Via3"))]
+    places += [(element[2], "Metal5", "Via4") for element in result
+               if element[0] == "via" and via_cut(element[3], vias) == "Via4" and element in added]
+    for point, layer, cut in places:
+        if layer_area(result, vias, layer, point) >= areas[layer]:
+            continue
+        via = next((element for element in result if element[0] == "via" and element[2] == point
+                    and via_cut(element[3], vias) == cut), None)
+        longer = via[3] + "_s" if via is not None and not via[3].endswith("_s") else None
+        if longer is None or longer not in vias:
+            return f"{layer} under its minimum area at {point}"
+        boxes = [(point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+                 for via_layer, x1, y1, x2, y2 in vias[longer] if via_layer == layer]
+        spacing = SPACING if via[4] else metal5_spacing if layer == "Metal5" else wire_spacing
+        if not all(free(layer, box, spacing=spacing) for box in boxes):
+            return f"no room for {layer} at {point}"
+        result[result.index(via)] = ("via", via[1], point, longer, via[4] or cut != "Via4")
+        if layer_area(result, vias, layer, point) < areas[layer]:
+            return f"{layer} under its minimum area at {point}"
 
-    # Notches on Metal4 where a jog meets the net's own shapes
-    metal4 = [box for element in result for layer, *box in element_boxes(element, vias) if layer == "Metal4"]
-    changed = [box for element in added for layer, *box in element_boxes(element, vias) if layer == "Metal4"]
-    filled = set()
-    while changed:
-        box = changed.pop()
-        for other in list(metal4):
-            fill = notch_fill(box, other)
-            if fill is None or fill in filled:
-                continue
-            filled.add(fill)
-            if len(filled) > 20:
-                return "Metal4 notches that do not close"
-            if not free("Metal4", fill, spacing=wire_spacing):
-                return f"no room to fill a Metal4 notch at {fill[:2]}"
-            x, y = fill[0], fill[1]
-            result.append(("rect", "Metal4", (x, y), (0, 0, fill[2] - x, fill[3] - y), rule is None))
-            metal4.append(fill)
-            changed.append(fill)
-            counts["fills"] += 1
+    # Notches on Metal4 and Metal5 where a jog or a join meets the net's own shapes
+    for layer, spacing in (("Metal4", wire_spacing), ("Metal5", metal5_spacing)):
+        own = [box for element in result for shape_layer, *box in element_boxes(element, vias) if shape_layer == layer]
+        changed = [box for element in added for shape_layer, *box in element_boxes(element, vias) if shape_layer == layer]
+        filled = set()
+        while changed:
+            box = changed.pop()
+            for other in list(own):
+                fill = notch_fill(box, other)
+                if fill is None or fill in filled:
+                    continue
+                filled.add(fill)
+                if len(filled) > 20:
+                    return f"{layer} notches that do not close"
+                if not free(layer, fill, spacing=spacing):
+                    return f"no room to fill a {layer} notch at {fill[:2]}"
+                x, y = fill[0], fill[1]
+                result.append(("rect", layer, (x, y), (0, 0, fill[2] - x, fill[3] - y), rule is None))
+                own.append(fill)
+                changed.append(fill)
+                counts["fills"] += 1
 
     counts["removed"] += len(off)
     for element in result:
@@ -799,6 +1034,13 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
 
 def upper_components(anchors, elements, vias):
     """Each anchor's connected part of the net's wire on Metal4 and Metal5."""
+    parts = upper_parts(anchors, elements, vias)
+    return {point: parts[("Metal4", point)] for point in anchors}
+
+
+def upper_parts(anchors, elements, vias):
+    """Connected part of every node (layer and point) of the net's wire on
+    Metal4 and Metal5: anchors, segment ends and Via4 points."""
     parent = {}
 
     def find(node):
@@ -824,11 +1066,11 @@ def upper_components(anchors, elements, vias):
             if node[0] == layer and min(start[0], end[0]) <= point[0] <= max(start[0], end[0]) and \
                min(start[1], end[1]) <= point[1] <= max(start[1], end[1]):
                 parent[find(node)] = find((layer, start))
-    return {point: find(("Metal4", point)) for point in anchors}
+    return {node: find(node) for node in nodes}
 
 
-def uncovered(route, elements):
-    """Pieces of a Metal4 route that the net's own Metal4 wire does not
+def uncovered(route, elements, layer="Metal4"):
+    """Pieces of a route that the net's own wire on its layer does not
     already run along, since wire drawn twice is a fault to the checker."""
     pieces = []
 
@@ -845,7 +1087,7 @@ def uncovered(route, elements):
         across = start[1 - axis]
         low, high = sorted((start[axis], end[axis]))
         spans = sorted(sorted((element[2][axis], element[3][axis])) for element in elements
-                       if element[0] == "segment" and element[1] == "Metal4"
+                       if element[0] == "segment" and element[1] == layer
                        and element[2][1 - axis] == across and element[3][1 - axis] == across)
         for span_low, span_high in spans:
             if span_high <= low or span_low >= high:
