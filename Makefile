@@ -206,6 +206,13 @@ trace-compare:
 cell-origin: $(VIEWS_DIR)/done
 	scripts/cell_origin.sh $(BUILD)/flow/results/ihp-sg13g2/wcp $(SYNTH_NETLIST) $(BUILD)/cell_origin $(wildcard $(BUILD)/power)
 
+# Proofs that the two surviving mutants of the sign-off draw change no port
+# of their unit, outside CI (about 25 seconds on 4 threads)
+.PHONY: mutants-formal
+
+mutants-formal:
+	tests/formal_mutants/run.sh $(BUILD)/formal_mutants
+
 # The reader's latency check seen to fire on copies of the RTL with one
 # more and one fewer stage in the data path (about 3 minutes)
 .PHONY: reader-latency
@@ -214,4 +221,4 @@ reader-latency:
 	tests/reader_latency/run.sh $(BUILD)/reader_latency
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare $(BUILD)/formal_mutants $(BUILD)/reader_latency $(BUILD)/cell_origin

@@ -185,14 +185,89 @@ sample of an earlier ping uses it.
   commit were pending, and clears a pending commit like any take.
 - While a taken set has not reached every unit (``STATUS.CONFIG_BUSY``), a
   further ping does not take the shadow set; the commit stays pending for a
-  later ping. This lasts a few dozen cycles and, with pings of at least one
-  row, never delays a take in normal use.
+  later ping. This lasts 13 + N ``clk_core`` cycles, or up to 4 more (see
+  Commit timing), so with pings of at least one row it never delays a take.
 - Shadow writes are accepted at any time. A shadow write that completes after
-  the take waits for the next commit. A ``CTRL.COMMIT`` write that meets the
-  first beat of a ping in the same cycle applies to this ping or the next;
-  the order is free and ``STATUS.TAKEN_PING`` tells which.
+  the take waits for the next commit. Whether a ``CTRL.COMMIT`` write near
+  the first beat applies to this ping or the next is given below.
 
 The gain curve is not shadowed (see below).
+
+Commit timing
+~~~~~~~~~~~~~
+
+The take happens at the ``clk_core`` edge that accepts the ping's first beat
+(``bf_valid`` and ``bf_ready`` high), called T here. A first beat that waits
+for a tile bank is taken at the edge that finally accepts it, not when it is
+first presented. A ``CTRL.COMMIT`` write takes effect at the ``clk_axi`` edge
+at which its ``axi_bvalid`` rises, called E, and a register read samples at
+the ``clk_axi`` edge of its address handshake (``axi_arvalid`` and
+``axi_arready`` high), called A. Edges are counted in ``clk_core`` cycles, and
+E and A always fall on ``clk_axi`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Condition
+     - Outcome
+   * - ``CTRL.COMMIT`` write
+     - E before T
+     - the ping takes the shadow set as it stands at T
+   * - 
+     - E = T
+     - this ping or the next; the order is free, and ``STATUS.TAKEN_PING``
+       tells which
+   * - 
+     - E after T
+     - the commit stays pending for the next ping, even when the ping takes
+       an earlier commit at T
+   * - read of ``STATUS.COMMIT_PENDING`` or ``CTRL.COMMIT``
+     - A at or before T
+     - 1
+   * - 
+     - A after T
+     - 0, unless a later commit is pending
+   * - read of ``STATUS.TAKEN_PING``
+     - A at or after T - 1
+     - the taking ping's number
+   * - read of ``STATUS.CONFIG_BUSY``
+     - A from T - 1 to T + 11 + N
+     - 1
+   * - 
+     - A from T + 12 + N on
+     - 0
+
+So a commit whose write response software has seen (``axi_bvalid`` high)
+before the first beat of a ping is accepted applies to that ping. The pending
+bit clears at the first ``clk_axi`` edge after T, which is 1 or 2 ``clk_core``
+cycles after it. ``STATUS.TAKEN_PING`` and ``STATUS.CONFIG_BUSY`` come from the
+core domain and are sampled one ``clk_core`` cycle after A, so exactly one
+read (at A = T - 1 or A = T) shows the new ``TAKEN_PING`` and ``CONFIG_BUSY``
+set while ``COMMIT_PENDING`` still reads 1. Every read that shows
+``COMMIT_PENDING`` at 0 also shows the new ``TAKEN_PING``, so software can poll
+``COMMIT_PENDING`` and take ``TAKEN_PING`` from the same read.
+
+``CONFIG_BUSY`` is set at T and clears 13 + N ``clk_core`` cycles later (27
+in this design), when the ping's start has reached the tile bank control. It
+lasts longer in one case. When the previous ping ended with a row that
+completes a decimation window (row 8d + 15 of that ping) and T comes g = 1 to
+4 cycles after that row's last beat was accepted, the ping's start waits in
+the threshold unit while it finishes that row's edge samples, and
+``CONFIG_BUSY`` lasts 5 - g cycles longer. For example, pings sent back to
+back after a ping of 16 rows give 31 cycles.
+
+Back-pressure on the record stream does not stretch ``CONFIG_BUSY``. The
+pipeline from the ingress to the tile banks never stalls, so the rule above
+holds whatever ``rec_ready`` does. Back-pressure can only hold the ping's
+first beat for a free tile bank, and then T moves to the edge that accepts
+the beat. While the beat waits, ``COMMIT_PENDING`` reads 1, ``CONFIG_BUSY``
+reads 0 and ``TAKEN_PING`` keeps the number of the previous take, and a
+commit whose ``axi_bvalid`` rises during the wait applies to the waiting ping.
+
+Software may rely on every row of the table and on the bound of 17 + N
+``clk_core`` cycles (31) for ``CONFIG_BUSY``. The exact length follows N and
+the pipeline, so software should poll the bit rather than count cycles.
 
 Processing
 ----------

@@ -71,6 +71,20 @@ plusargs = [
   "+test=reset_core +case=power_first +seed=25",
 ]
 
+# Commit and CONFIG_BUSY timing of the interface specification, at exact
+# clk_core and clk_axi edges: commits just before and after a ping's first
+# beat, reads of STATUS and CTRL around the take, and both ends of
+# CONFIG_BUSY with the record stream free, held and stalling the input, and
+# after a row that completes a decimation window
+[[extra_bench]]
+top = "config_timing_tb"
+files = ["tests/config_timing/config_timing_tb.sv"]
+plusargs = [
+  "+test=commit",
+  "+test=pending",
+  "+test=busy",
+]
+
 # Release 2.0's power budget on the workload at the typical corner: 10%
 # below release 1.1's 57.7 mW, for the chip's two blocks
 [[goal]]
