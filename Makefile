@@ -192,12 +192,13 @@ cordic-formal:
 cordic-exhaustive:
 	tests/cordic_exhaustive/run.sh $(BUILD)/cordic/exhaustive
 
-# Every bench run traced on release 1.1's RTL and on this RTL, compared
-# signal by signal outside CI (about 5 minutes on 8 threads)
+# Every bench run traced on an earlier release's RTL (TRACE_RELEASE, 2.0 or
+# 1.1) and on this RTL, compared signal by signal outside CI (about 5 minutes)
 .PHONY: trace-compare
+TRACE_RELEASE ?= 2.0
 
 trace-compare:
-	tests/trace_compare/run.sh $(BUILD)/trace_compare
+	tests/trace_compare/run.sh $(BUILD)/trace_compare/$(TRACE_RELEASE) "" $(TRACE_RELEASE)
 
 # Cells of the final layout by kind and by the stage that added them, with
 # their power on the workload when power_corners.sh has run (run A0)

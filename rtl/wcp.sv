@@ -185,53 +185,72 @@ module wcp #(
   logic [11:0]  lane1_amp;
   logic [13:0]  lane1_phase;
 
-  // Lane 1 runs in lockstep with lane 0, so its flags duplicate lane 0's.
+  logic [14:0]                    gain_state;
+  logic [6*CORDIC_ITERATIONS+8:0] cordic_state;
+  logic [95:0]                    decimator_state;
+
+  // Lane 1 runs in lockstep with lane 0, so its flags duplicate lane 0's,
+  // and it uses lane 0's control registers in place of its own.
   wcp_lane #(
-    .CORDIC_ITERATIONS (CORDIC_ITERATIONS)
+    .CORDIC_ITERATIONS (CORDIC_ITERATIONS),
+    .OWN_CONTROL       (1'b1)
   ) u_lane0 (
-    .clk             (clk_core),
-    .reset           (core_reset),
-    .scan_en         (scan_en),
-    .beat_valid      (beat_valid),
-    .beat_row_start  (beat_row_start),
-    .beat_ping_start (beat_ping_start),
-    .beat_ping_take  (beat_ping_take),
-    .beat_ping_end   (beat_ping_end),
-    .beat_i          (beat_data[15:0]),
-    .beat_q          (beat_data[31:16]),
-    .gain            (gain),
-    .row_taps        (row_taps),
-    .lane_valid      (lane0_valid),
-    .lane_amp        (lane0_amp),
-    .lane_phase      (lane0_phase),
-    .lane_row_last   (lane0_row_last),
-    .lane_ping_start (lane0_ping_start),
-    .lane_ping_take  (lane0_ping_take),
-    .lane_ping_end   (lane0_ping_end)
+    .clk                    (clk_core),
+    .reset                  (core_reset),
+    .scan_en                (scan_en),
+    .shared_gain_state      ('0),
+    .shared_cordic_state    ('0),
+    .shared_decimator_state ('0),
+    .gain_state             (gain_state),
+    .cordic_state           (cordic_state),
+    .decimator_state        (decimator_state),
+    .beat_valid             (beat_valid),
+    .beat_row_start         (beat_row_start),
+    .beat_ping_start        (beat_ping_start),
+    .beat_ping_take         (beat_ping_take),
+    .beat_ping_end          (beat_ping_end),
+    .beat_i                 (beat_data[15:0]),
+    .beat_q                 (beat_data[31:16]),
+    .gain                   (gain),
+    .row_taps               (row_taps),
+    .lane_valid             (lane0_valid),
+    .lane_amp               (lane0_amp),
+    .lane_phase             (lane0_phase),
+    .lane_row_last          (lane0_row_last),
+    .lane_ping_start        (lane0_ping_start),
+    .lane_ping_take         (lane0_ping_take),
+    .lane_ping_end          (lane0_ping_end)
   );
 
   wcp_lane #(
-    .CORDIC_ITERATIONS (CORDIC_ITERATIONS)
+    .CORDIC_ITERATIONS (CORDIC_ITERATIONS),
+    .OWN_CONTROL       (1'b0)
   ) u_lane1 (
-    .clk             (clk_core),
-    .reset           (core_reset),
-    .scan_en         (scan_en),
-    .beat_valid      (beat_valid),
-    .beat_row_start  (beat_row_start),
-    .beat_ping_start (beat_ping_start),
-    .beat_ping_take  (beat_ping_take),
-    .beat_ping_end   (beat_ping_end),
-    .beat_i          (beat_data[47:32]),
-    .beat_q          (beat_data[63:48]),
-    .gain            (gain),
-    .row_taps        (row_taps),
-    .lane_valid      (lane1_valid),
-    .lane_amp        (lane1_amp),
-    .lane_phase      (lane1_phase),
-    .lane_row_last   (),
-    .lane_ping_start (),
-    .lane_ping_take  (),
-    .lane_ping_end   ()
+    .clk                    (clk_core),
+    .reset                  (core_reset),
+    .scan_en                (scan_en),
+    .shared_gain_state      (gain_state),
+    .shared_cordic_state    (cordic_state),
+    .shared_decimator_state (decimator_state),
+    .gain_state             (),
+    .cordic_state           (),
+    .decimator_state        (),
+    .beat_valid             (beat_valid),
+    .beat_row_start         (beat_row_start),
+    .beat_ping_start        (beat_ping_start),
+    .beat_ping_take         (beat_ping_take),
+    .beat_ping_end          (beat_ping_end),
+    .beat_i                 (beat_data[47:32]),
+    .beat_q                 (beat_data[63:48]),
+    .gain                   (gain),
+    .row_taps               (row_taps),
+    .lane_valid             (lane1_valid),
+    .lane_amp               (lane1_amp),
+    .lane_phase             (lane1_phase),
+    .lane_row_last          (),
+    .lane_ping_start        (),
+    .lane_ping_take         (),
+    .lane_ping_end          ()
   );
 
   // Threshold

@@ -7,19 +7,22 @@
 // eight only, so each z register loads just for the beats it will use. x and
 // y are computed 20 bits wide but stored only as wide as they can get.
 module wcp_cordic #(
-  parameter int ITERATIONS = 12
+  parameter int ITERATIONS  = 12,
+  parameter bit OWN_CONTROL = 1'b1
 ) (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  scan_en,
-  input  logic [4:0]            in_control,
-  input  logic [15:0]           in_i,
-  input  logic [15:0]           in_q,
-  output logic [4:0]            early_control,
-  output logic [4:0]            out_control,
-  output logic                  out_phase_wanted,
-  output logic [16:0]           magnitude,
-  output logic [ITERATIONS-1:0] phase
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+  input  logic [4:0]              in_control,
+  input  logic [6*ITERATIONS+8:0] shared_state,
+  output logic [6*ITERATIONS+8:0] control_state,
+  input  logic [15:0]             in_i,
+  input  logic [15:0]             in_q,
+  output logic [4:0]              early_control,
+  output logic [4:0]              out_control,
+  output logic                    out_phase_wanted,
+  output logic [16:0]             magnitude,
+  output logic [ITERATIONS-1:0]   phase
 );
 
   localparam logic [19:0] ROUNDING = 20'd1 << (19 - ITERATIONS);
@@ -87,12 +90,51 @@ module wcp_cordic #(
   assign next_phase_row = in_control[2] ? 3'd0 : phase_row + 3'd1;
   assign in_wanted      = in_control[0] & (in_control[1] ? next_phase_row == 3'd0 : phase_row == 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      phase_row <= 3'd0;
-    end else if (in_control[0] && in_control[1]) begin
-      phase_row <= next_phase_row;
+  // Control registers, or the other lane's as wires
+  if (OWN_CONTROL) begin : g_control
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        phase_row <= 3'd0;
+      end else if (in_control[0] && in_control[1]) begin
+        phase_row <= next_phase_row;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        control[0] <= 5'd0;
+        wanted[0]  <= 1'b0;
+      end else begin
+        control[0] <= in_control;
+        wanted[0]  <= in_wanted;
+      end
+    end
+
+    for (genvar i = 0; i < ITERATIONS; i++) begin : g_stage
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          control[i+1] <= 5'd0;
+          wanted[i+1]  <= 1'b0;
+        end else begin
+          control[i+1] <= control[i];
+          wanted[i+1]  <= wanted[i];
+        end
+      end
+    end
+  end else begin : g_shared_control
+    assign phase_row = shared_state[2:0];
+    for (genvar i = 0; i <= ITERATIONS; i++) begin : g_stage
+      assign wanted[i]  = shared_state[6*i+3];
+      assign control[i] = shared_state[6*i+8 -: 5];
+    end
+  end
+
+  // Control state: the phase row, then wanted and control of each stage
+  assign control_state[2:0] = phase_row;
+
+  for (genvar i = 0; i <= ITERATIONS; i++) begin : g_state
+    assign control_state[6*i+3]      = wanted[i];
+    assign control_state[6*i+8 -: 5] = control[i];
   end
 
   // Fold into the right half plane
@@ -102,13 +144,6 @@ module wcp_cordic #(
   logic signed [16:0] folded_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      control[0] <= 5'd0;
-      wanted[0]  <= 1'b0;
-    end else begin
-      control[0] <= in_control;
-      wanted[0]  <= in_wanted;
-    end
     if (in_i[15]) begin
       folded_i <= 16'(-in_i);
       folded_q <= -17'(signed'(in_q));
@@ -144,13 +179,6 @@ module wcp_cordic #(
     end
 
     always_ff @(posedge clk) begin
-      if (reset) begin
-        control[i+1] <= 5'd0;
-        wanted[i+1]  <= 1'b0;
-      end else begin
-        control[i+1] <= control[i];
-        wanted[i+1]  <= wanted[i];
-      end
       x_stage <= next_x[18:0];
       y_stage <= next_y[Y_WIDTH-1:0];
     end

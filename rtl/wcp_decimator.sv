@@ -6,11 +6,14 @@
 // cycles later. The row counters run one stage ahead so the read data meets
 // the products.
 module wcp_decimator #(
-  parameter int PHASE_WIDTH = 12
+  parameter int PHASE_WIDTH = 12,
+  parameter bit OWN_CONTROL = 1'b1
 ) (
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
+  input  logic [95:0]            shared_state,
+  output logic [95:0]            control_state,
   input  logic [4:0]             early_control,
   input  logic [4:0]             in_control,
   input  logic                   phase_wanted,
@@ -41,41 +44,7 @@ module wcp_decimator #(
   logic [1:0]  write_slot;
   logic [1:0]  zero_slot;
 
-  // Beam and row position, one stage ahead of the data
   assign next_row = early_control[2] ? 4'd0 : row + 4'd1;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      beam       <= 8'd0;
-      row        <= 4'd0;
-      old_window <= 1'b0;
-    end else if (early_control[0]) begin
-      if (early_control[1]) begin
-        beam       <= 8'd0;
-        row        <= next_row;
-        old_window <= ~early_control[2] & (old_window | row == 4'd7);
-      end else begin
-        beam <= beam + 8'd1;
-      end
-    end
-  end
-
-  // Taps of the row: slot 0 takes h[row & 15], slot 1 h[(row & 15) ^ 8].
-  // The ingress holds them from just after the row's first beat until the
-  // next row starts there, which spans this row start.
-  logic coef_clk;
-
-  wcp_clock_gate u_coef_gate (
-    .clk         (clk),
-    .enable      (early_control[0] & early_control[1]),
-    .test_enable (scan_en),
-    .gated_clk   (coef_clk)
-  );
-
-  always_ff @(posedge coef_clk) begin
-    coef[0] <= row_taps[11:0];
-    coef[1] <= row_taps[23:12];
-  end
 
   // Slot operations of the beat
   assign new_slot = row[3];
@@ -110,19 +79,6 @@ module wcp_decimator #(
   logic                         product_phase_clk;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      product_control <= 5'd0;
-      product_wanted  <= 1'b0;
-    end else begin
-      product_control <= in_control;
-      product_wanted  <= phase_wanted;
-    end
-    product_beam     <= beam;
-    product_write    <= write_slot;
-    product_zero     <= zero_slot;
-    product_fresh    <= fresh;
-    product_emit     <= emit;
-    product_new_slot <= new_slot;
     for (int s = 0; s < 2; s++) begin
       product_high[s] <= $signed({1'b0, magnitude}) * $signed(coef[s][11:6]);
       product_low[s]  <= low_product(magnitude, coef[s][5:0]);
@@ -154,19 +110,6 @@ module wcp_decimator #(
   logic                         tap_phase_clk;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      tap_control <= 5'd0;
-      tap_wanted  <= 1'b0;
-    end else begin
-      tap_control <= product_control;
-      tap_wanted  <= product_wanted;
-    end
-    tap_beam     <= product_beam;
-    tap_write    <= product_write;
-    tap_zero     <= product_zero;
-    tap_fresh    <= product_fresh;
-    tap_emit     <= product_emit;
-    tap_new_slot <= product_new_slot;
     for (int s = 0; s < 2; s++) begin
       tap[s] <= 21'((24'(product_high[s]) + 24'($signed({1'b0, product_low[s]}))) >>> 2);
     end
@@ -198,20 +141,109 @@ module wcp_decimator #(
   assign stored_phase = {read_word[1][6:0], read_word[0][6:0]};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      sum_control <= 5'd0;
-    end else begin
-      sum_control <= tap_control;
-    end
-    sum_beam     <= tap_beam;
-    sum_write    <= tap_write;
-    sum_emit     <= tap_emit;
-    sum_new_slot <= tap_new_slot;
-    sum_phase    <= tap_fresh ? 14'(tap_phase) : stored_phase;
+    sum_phase <= tap_fresh ? 14'(tap_phase) : stored_phase;
     for (int s = 0; s < 2; s++) begin
       sum[s] <= (tap_zero[s] ? 25'sd0 : $signed(read_word[s][31:7])) + 25'(tap[s]);
     end
   end
+
+  // Control registers, or the other lane's as wires
+  if (OWN_CONTROL) begin : g_control
+
+    // Beam and row position, one stage ahead of the data
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        beam       <= 8'd0;
+        row        <= 4'd0;
+        old_window <= 1'b0;
+      end else if (early_control[0]) begin
+        if (early_control[1]) begin
+          beam       <= 8'd0;
+          row        <= next_row;
+          old_window <= ~early_control[2] & (old_window | row == 4'd7);
+        end else begin
+          beam <= beam + 8'd1;
+        end
+      end
+    end
+
+    // Taps of the row: slot 0 takes h[row & 15], slot 1 h[(row & 15) ^ 8].
+    // The ingress holds them from just after the row's first beat until the
+    // next row starts there, which spans this row start.
+    logic coef_clk;
+
+    wcp_clock_gate u_coef_gate (
+      .clk         (clk),
+      .enable      (early_control[0] & early_control[1]),
+      .test_enable (scan_en),
+      .gated_clk   (coef_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
+      coef[0] <= row_taps[11:0];
+      coef[1] <= row_taps[23:12];
+    end
+
+    // Slot operations along the pipeline
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        product_control <= 5'd0;
+        product_wanted  <= 1'b0;
+      end else begin
+        product_control <= in_control;
+        product_wanted  <= phase_wanted;
+      end
+      product_beam     <= beam;
+      product_write    <= write_slot;
+      product_zero     <= zero_slot;
+      product_fresh    <= fresh;
+      product_emit     <= emit;
+      product_new_slot <= new_slot;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tap_control <= 5'd0;
+        tap_wanted  <= 1'b0;
+      end else begin
+        tap_control <= product_control;
+        tap_wanted  <= product_wanted;
+      end
+      tap_beam     <= product_beam;
+      tap_write    <= product_write;
+      tap_zero     <= product_zero;
+      tap_fresh    <= product_fresh;
+      tap_emit     <= product_emit;
+      tap_new_slot <= product_new_slot;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        sum_control <= 5'd0;
+      end else begin
+        sum_control <= tap_control;
+      end
+      sum_beam     <= tap_beam;
+      sum_write    <= tap_write;
+      sum_emit     <= tap_emit;
+      sum_new_slot <= tap_new_slot;
+    end
+
+  end else begin : g_shared_control
+    assign {beam, row, old_window, coef[1], coef[0],
+            product_control, product_wanted, product_beam, product_write,
+            product_zero, product_fresh, product_emit, product_new_slot,
+            tap_control, tap_wanted, tap_beam, tap_write,
+            tap_zero, tap_fresh, tap_emit, tap_new_slot,
+            sum_control, sum_beam, sum_write, sum_emit, sum_new_slot} = shared_state;
+  end
+
+  assign control_state = {beam, row, old_window, coef[1], coef[0],
+                          product_control, product_wanted, product_beam, product_write,
+                          product_zero, product_fresh, product_emit, product_new_slot,
+                          tap_control, tap_wanted, tap_beam, tap_write,
+                          tap_zero, tap_fresh, tap_emit, tap_new_slot,
+                          sum_control, sum_beam, sum_write, sum_emit, sum_new_slot};
 
   // Slot SRAMs
   for (genvar s = 0; s < 2; s++) begin : g_ram

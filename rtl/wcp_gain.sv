@@ -1,8 +1,12 @@
 // Row gain: I and Q times G in Q4.12, rounded and saturated to 16 bits
-module wcp_gain (
+module wcp_gain #(
+  parameter bit OWN_CONTROL = 1'b1
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic [4:0]  in_control,
+  input  logic [14:0] shared_state,
+  output logic [14:0] control_state,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
   input  logic [15:0] gain,
@@ -35,24 +39,45 @@ module wcp_gain (
     return shifted[15:0];
   endfunction
 
+  // Control stages, or the other lane's as wires
+  if (OWN_CONTROL) begin : g_control
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        input_control <= 5'd0;
+      end else begin
+        input_control <= in_control;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        partial_control <= 5'd0;
+      end else begin
+        partial_control <= input_control;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        out_control <= 5'd0;
+      end else begin
+        out_control <= partial_control;
+      end
+    end
+  end else begin : g_shared_control
+    assign {input_control, partial_control, out_control} = shared_state;
+  end
+
+  assign control_state = {input_control, partial_control, out_control};
+
   // Input register, aligned with the row gain
   always_ff @(posedge clk) begin
-    if (reset) begin
-      input_control <= 5'd0;
-    end else begin
-      input_control <= in_control;
-    end
     input_i <= in_i;
     input_q <= in_q;
   end
 
   // Products split on the two bytes of G
   always_ff @(posedge clk) begin
-    if (reset) begin
-      partial_control <= 5'd0;
-    end else begin
-      partial_control <= input_control;
-    end
     i_low  <= input_i * $signed({1'b0, gain[7:0]});
     i_high <= input_i * $signed({1'b0, gain[15:8]});
     q_low  <= input_q * $signed({1'b0, gain[7:0]});
@@ -61,11 +86,6 @@ module wcp_gain (
 
   // Sum, round and saturate
   always_ff @(posedge clk) begin
-    if (reset) begin
-      out_control <= 5'd0;
-    end else begin
-      out_control <= partial_control;
-    end
     out_i <= scale(i_low, i_high);
     out_q <= scale(q_low, q_high);
   end

@@ -387,9 +387,9 @@ module wcp_reader #(
   // Read data and latency. When a tile read address register (read_address
   // in wcp_tile) loads, the words at that address give the queue entry that
   // must be written exactly READ_LATENCY edges later, or no entry when the
-  // nearer beam is not flagged. The words are read from the tile SRAM models
-  // through the hierarchy (u_tile0 and u_tile1 beside this reader in wcp),
-  // so this check runs in simulation alone.
+  // nearer beam is not flagged. The words are taken at the addressed tile
+  // macro's output through the hierarchy (u_tile0 and u_tile1 beside this
+  // reader in wcp), ahead of every register of the data path.
   // READ_LATENCY is this pipeline's own latency, within the specification's
   // 5 cycles. A path one stage shorter fails the check as well, so the
   // constant must follow any change of the pipeline.
@@ -443,11 +443,11 @@ module wcp_reader #(
   let seen_entry = written ? {1'b1, queue_amp[$past(push_slot)], queue_phase[$past(push_slot)]} : '0;
   let seen_position = {queue_end[$past(push_slot)], queue_beam[$past(push_slot)], queue_offset[$past(push_slot)]};
 
-  // The SRAM words are named inside the assertion alone, where synthesis does
-  // not resolve them, since the macro has no such hierarchy there.
-  `define WCP_READER_WORD(tile) $past(tile.read_bank_q \
-      ? tile.g_bank[1].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[tile.read_address] \
-      : tile.g_bank[0].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[tile.read_address], READ_LATENCY)
+  // The words as the addressed macro puts them out, one edge after the
+  // address register loads, before any register of the data path
+  `define WCP_READER_WORD(tile) ($past(tile.read_bank_q, READ_LATENCY) \
+      ? $past(tile.g_bank[1].u_sram.macro_dout, READ_LATENCY - 1) \
+      : $past(tile.g_bank[0].u_sram.macro_dout, READ_LATENCY - 1))
   `define WCP_READER_EXPECTED expected_entry(read_loaded, read_swap, read_fraction, \
       `WCP_READER_WORD(u_tile0), `WCP_READER_WORD(u_tile1))
 

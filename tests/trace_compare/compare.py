@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Signal by signal comparison of release 1.1's RTL and the new RTL over every bench run."""
+"""Signal by signal comparison of a release's RTL and the new RTL over every bench run."""
 import argparse
 import hashlib
 import heapq
@@ -15,16 +15,18 @@ import time
 from array import array
 from concurrent.futures import ProcessPoolExecutor
 
-SIDES = ('release11', 'new')
-LABELS = {'release11': 'release 1.1', 'new': 'the new RTL'}
+SIDES = ('reference', 'new')
+LABELS = {'reference': 'release 1.1', 'new': 'the new RTL'}
 DUT = 'wcp_tb.dut.'
 LISTED = 10
 
 # Allowed differences
-# The new RTL clocks the CORDIC's angle registers, the lane's phase and the
-# decimator's two phase stages only for wanted beats (rows 0, 8, 16 and so on
-# of a ping). Other beats leave stale values there, which the decimator never
-# takes, so these may differ at any time. All that they reach is compared.
+# Against release 2.0 no signal that both designs have may differ. Against
+# release 1.1, the new RTL clocks the CORDIC's angle registers, the lane's
+# phase and the decimator's two phase stages only for wanted beats (rows 0,
+# 8, 16 and so on of a ping). Other beats leave stale values there, which the
+# decimator never takes, so these may differ at any time. All that they
+# reach is compared.
 PHASE_PATH = re.compile(r'wcp_tb\.dut\.u_lane[01]\.'
                         r'(u_cordic\.z\[|u_cordic\.phase|phase\[|u_dec\.phase\[|u_dec\.product_phase|u_dec\.tap_phase)')
 
@@ -62,17 +64,11 @@ def qualified_rules():
         # that a valid pair loads the register again before it is read.
         rules[f'{DUT}u_threshold.in_phase{lane}[13:0]'] = ('reset load', [(DUT + 'core_reset', '1')])
 
-    # The reader's tags feed nothing but the read latency assertion. The new
-    # RTL moves them onto the gated pipeline clock, so that a tag travels
-    # with its sample, and a tag may differ only while its stage is empty.
-    reader = DUT + 'u_reader.'
-    for stage in ('address', 'sram', 'capture', 'operand', 'product'):
-        rules[f'{reader}{stage}_tag[2:0]'] = ('while', [(f'{reader}{stage}_valid', '0')])
     return rules
 
 
-RULES = qualified_rules()
-KEPT = set(RULES) | {qualifier for _, qualifiers in RULES.values() for qualifier, _ in qualifiers}
+RULES = {}
+KEPT = set()
 
 
 class TraceError(Exception):
@@ -294,8 +290,8 @@ def first_differences(tasks, watch):
                     changed.update(upcoming[side][1])
                     upcoming[side] = next(walks[side], None)
             for name in changed - set(found):
-                if values['release11'].get(name) != values['new'].get(name):
-                    found[name] = (t, values['release11'].get(name), values['new'].get(name))
+                if values['reference'].get(name) != values['new'].get(name):
+                    found[name] = (t, values['reference'].get(name), values['new'].get(name))
     finally:
         for simulation, stream, timer in runs.values():
             stream.close()
@@ -346,10 +342,10 @@ def check_rule(name, rule, traces, unit_ps):
                 return f'its qualifier {signal} is not in the trace of {LABELS[side]}'
             series[side, signal] = traces[side]['changes'][signal]
     for t, before, after in timeline(series):
-        old, new = after['release11', name], after['new', name]
+        old, new = after['reference', name], after['new', name]
         if old == new:
             continue
-        changed = before['release11', name] != old or before['new', name] != new
+        changed = before['reference', name] != old or before['new', name] != new
         if mode == 'reset load' and not changed:
             continue
         state = before if mode == 'reset load' else after
@@ -364,7 +360,7 @@ def check_rule(name, rule, traces, unit_ps):
 
 def compare(traces):
     """Counts of the differences of one run, the rule violations and the differences without a rule."""
-    old, new = traces['release11']['signals'], traces['new']['signals']
+    old, new = traces['reference']['signals'], traces['new']['signals']
     common = sorted(set(old) & set(new))
     differing = [name for name in common if old[name] != new[name]]
     counts = {'common': len(common), 'differing': len(differing), 'phase path': 0, 'qualified': 0}
@@ -380,9 +376,9 @@ def compare(traces):
         if name not in common:
             violations.append((name, 'named by a rule but not in both traces'))
 
-    unit_ps = traces['release11']['unit_ps']
+    unit_ps = traces['reference']['unit_ps']
     for name in differing:
-        if PHASE_PATH.match(name):
+        if RULES and PHASE_PATH.match(name):
             counts['phase path'] += 1
         elif name in RULES:
             outcome = check_rule(name, RULES[name], traces, unit_ps)
@@ -398,10 +394,17 @@ def compare(traces):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--root', required=True, help='repository, whose design.json gives the runs')
-    parser.add_argument('--out', required=True, help='folder with release11/obj/bench and new/obj/bench')
+    parser.add_argument('--out', required=True, help='folder with reference/obj/bench and new/obj/bench')
+    parser.add_argument('--reference', choices=('1.1', '2.0'), default='1.1', help='release of the reference RTL')
     parser.add_argument('--jobs', type=int, default=4, help='simulations at once, each with its own reader')
     parser.add_argument('--seconds', type=int, default=900, help='time limit of one simulation')
     args = parser.parse_args()
+
+    global RULES, KEPT
+    LABELS['reference'] = f'release {args.reference}'
+    if args.reference == '1.1':
+        RULES = qualified_rules()
+        KEPT = set(RULES) | {qualifier for _, qualifiers in RULES.values() for qualifier, _ in qualifiers}
 
     design = json.load(open(os.path.join(args.root, 'design.json')))
     period = design['clocks'][0]['period_ns']
@@ -479,17 +482,17 @@ def main():
         except TraceError as error:
             print(f'  no result: {error}')
             found = {}
-        unit_ps = results[number]['release11']['unit_ps']
+        unit_ps = results[number]['reference']['unit_ps']
         for name, (t, old, new) in sorted(found.items(), key=lambda item: (item[1][0], item[0]))[:LISTED]:
-            print(f'  {t * unit_ps / 1000:.3f} ns {name}: {show(old)} in release 1.1, {show(new)} in the new RTL')
+            print(f'  {t * unit_ps / 1000:.3f} ns {name}: {show(old)} in {LABELS["reference"]}, {show(new)} in the new RTL')
 
     only = tally['only']
     if only is not None:
         for side in SIDES:
             with open(os.path.join(args.out, f'only_in_{side}.txt'), 'w') as listing:
                 listing.writelines(name + '\n' for name in only[side])
-        print(f'trace_compare: {len(only["new"])} signals only in the new RTL and {len(only["release11"])} '
-              f'only in release 1.1 were not compared (only_in_new.txt, only_in_release11.txt)')
+        print(f'trace_compare: {len(only["new"])} signals only in the new RTL and {len(only["reference"])} '
+              f'only in {LABELS["reference"]} were not compared (only_in_new.txt, only_in_reference.txt)')
     print(f'trace_compare: {tally["clean"]} of {len(runs)} runs clean')
     return 0 if tally['clean'] == len(runs) else 1
 

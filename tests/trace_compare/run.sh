@@ -1,13 +1,13 @@
 #!/bin/bash
-# Every bench run on release 1.1's RTL and on the new RTL, compared signal by signal
-# Usage: run.sh OUT [RTL_DIR]
+# Every bench run on a release's RTL and on the new RTL, compared signal by signal
+# Usage: run.sh OUT [RTL_DIR [RELEASE]], RELEASE 1.1 (default) or 2.0
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(git -C "$here" rev-parse --show-toplevel)
 out=$1
 rtl=${2:-$root/rtl}
-release11=077fa74
+release=${3:-1.1}
 start=$(date +%s)
 
 fail() {
@@ -16,8 +16,14 @@ fail() {
   exit 1
 }
 
+case $release in
+  1.1) reference=077fa74 ;;
+  2.0) reference=bb3d691 ;;
+  *) fail "no release $release, only 1.1 and 2.0" ;;
+esac
+
 rm -rf "$out"
-mkdir -p "$out/release11/rtl" "$out/new/rtl" "$out/logs"
+mkdir -p "$out/reference/rtl" "$out/new/rtl" "$out/logs"
 out=$(cd "$out" && pwd)
 
 # Sources of both designs, each in the order of its own design.json
@@ -25,15 +31,15 @@ design_files() {
   python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))'
 }
 
-git -C "$root" show "$release11:design.json" > "$out/release11/design.json" ||
-  fail "release 1.1 ($release11) is not in the repository"
-release11_list=$(design_files < "$out/release11/design.json") && [ -n "$release11_list" ] ||
-  fail "release 1.1's design.json lists no file"
-release11_files=()
-for file in $release11_list; do
-  git -C "$root" show "$release11:$file" > "$out/release11/rtl/$(basename "$file")" ||
-    fail "release 1.1 has no $file"
-  release11_files+=("$out/release11/rtl/$(basename "$file")")
+git -C "$root" show "$reference:design.json" > "$out/reference/design.json" ||
+  fail "release $release ($reference) is not in the repository"
+reference_list=$(design_files < "$out/reference/design.json") && [ -n "$reference_list" ] ||
+  fail "release $release's design.json lists no file"
+reference_files=()
+for file in $reference_list; do
+  git -C "$root" show "$reference:$file" > "$out/reference/rtl/$(basename "$file")" ||
+    fail "release $release has no $file"
+  reference_files+=("$out/reference/rtl/$(basename "$file")")
 done
 
 new_list=$(design_files < "$root/design.json") && [ -n "$new_list" ] ||
@@ -83,18 +89,18 @@ build() {
 }
 
 command -v verilator > /dev/null || fail "no verilator on the PATH"
-build release11 "${release11_files[@]}" > "$out/logs/build_release11.log" 2>&1 &
-release11_build=$!
+build reference "${reference_files[@]}" > "$out/logs/build_reference.log" 2>&1 &
+reference_build=$!
 build new "${new_files[@]}" > "$out/logs/build_new.log" 2>&1 &
 new_build=$!
 built=1
-wait $release11_build || { tail -n 20 "$out/logs/build_release11.log" >&2; built=0; }
+wait $reference_build || { tail -n 20 "$out/logs/build_reference.log" >&2; built=0; }
 wait $new_build || { tail -n 20 "$out/logs/build_new.log" >&2; built=0; }
 [ $built = 1 ] || fail "a bench did not build, see $out/logs"
 echo "trace_compare: both benches built in $(( $(date +%s) - start )) s"
 
 # Runs, four simulations at once, each with its own trace reader
-if python3 "$here/compare.py" --root "$root" --out "$out" --jobs 4; then
+if python3 "$here/compare.py" --root "$root" --out "$out" --jobs 4 --reference "$release"; then
   echo "trace_compare: PASS in $(( $(date +%s) - start )) s"
 else
   fail "see the lines above and $out/logs"
