@@ -62,12 +62,83 @@ which enters on Metal5 at y = 950.88 um on the west edge. That track is the
 centre of a free Metal5 band, not a reserved one.
 
 .. Table of what moved, written by scripts/pin_table.py
+.. Regenerate with the pin tables; the spans are also in doc/pin_groups.csv
+
+.. list-table:: What moved from release 2.0 to run A5 (um, pin spans along the edge from the die's lower left corner)
+   :header-rows: 1
+
+   * - Item
+     - Edge
+     - release 2.0
+     - Run A5
+     - Change
+   * - die
+     - 
+     - 1447.20 x 2022.30
+     - 1431.36 x 1999.62
+     - -15.84, -22.68
+   * - core origin
+     - 
+     - (10.08, 11.34)
+     - (10.08, 11.34)
+     - +0.00, +0.00
+   * - core
+     - 
+     - 1427.04 x 1999.62
+     - 1411.20 x 1976.94
+     - -15.84, -22.68
+   * - ``bf_`` (68)
+     - west
+     - 1492.68 to 1830.36
+     - 1473.78 to 1811.46
+     - -18.90, -18.90
+   * - ``clk_core`` (1)
+     - west
+     - 950.88 to 950.88
+     - 930.72 to 930.72
+     - -20.16, -20.16
+   * - ``rst_core_n`` (1)
+     - west
+     - 945.84 to 945.84
+     - 925.68 to 925.68
+     - -20.16, -20.16
+   * - ``rec_`` (67)
+     - east
+     - 272.16 to 604.80
+     - 267.12 to 599.76
+     - -5.04, -5.04
+   * - ``clk_axi, rst_axi_n, axi_`` (108)
+     - south
+     - 1158.24 to 1415.04
+     - 1144.32 to 1401.12
+     - -13.92, -13.92
+   * - ``fbus_out_`` (144)
+     - south
+     - 555.36 to 692.64
+     - 549.60 to 686.88
+     - -5.76, -5.76
+   * - ``scan_, test_mode`` (18)
+     - south
+     - 14.40 to 96.00
+     - 14.40 to 96.00
+     - +0.00, +0.00
+   * - ``fbus_in_`` (144)
+     - north
+     - 555.36 to 692.64
+     - 549.60 to 686.88
+     - -5.76, -5.76
+   * - ``clk_fbus, fbus_rst_n`` (2)
+     - north
+     - 539.52 to 544.32
+     - 533.76 to 538.56
+     - -5.76, -5.76
+
 .. End of the table of what moved
 
 .. Pin tables, written by scripts/pin_table.py
 .. Regenerate with: python3 scripts/pin_table.py DEF doc/integration.rst --run RUN
 
-.. list-table:: Signal pins, run W3 (centre along the edge, um, from the die's lower left corner)
+.. list-table:: Signal pins, run A5 (centre along the edge, um, from the die's lower left corner)
    :header-rows: 1
 
    * - Edge
@@ -82,105 +153,105 @@ centre of a free Metal5 band, not a reserved one.
      - input
      - Metal3
      - 1
-     - 945.84
+     - 925.68
      - 
    * - west
      - ``clk_core``
      - input
      - Metal5
      - 1
-     - 950.88
+     - 930.72
      - 
    * - west
      - ``bf_ping_last``
      - input
      - Metal3
      - 1
-     - 1492.68
+     - 1473.78
      - 
    * - west
      - ``bf_ready``
      - output
      - Metal3
      - 1
-     - 1497.72
+     - 1478.82
      - 
    * - west
      - ``bf_row_last``
      - input
      - Metal3
      - 1
-     - 1502.76
+     - 1483.86
      - 
    * - west
      - ``bf_valid``
      - input
      - Metal3
      - 1
-     - 1507.80
+     - 1488.90
      - 
    * - west
      - ``bf_data[63:0]``
      - input
      - Metal3
      - 64
-     - 1512.84 to 1830.36
+     - 1493.94 to 1811.46
      - 5.04
    * - north
      - ``clk_fbus``
      - input
      - Metal2
      - 1
-     - 539.52
+     - 533.76
      - 
    * - north
      - ``fbus_rst_n``
      - input
      - Metal2
      - 1
-     - 544.32
+     - 538.56
      - 
    * - north
      - ``fbus_in_data[127:0]``
      - input
      - Metal2, Metal4
      - 128
-     - 555.36 to 677.28
+     - 549.60 to 671.52
      - 0.96
    * - north
      - ``fbus_in_strobe[15:0]``
      - input
      - Metal2, Metal4
      - 16
-     - 678.24 to 692.64
+     - 672.48 to 686.88
      - 0.96
    * - east
      - ``rec_last``
      - output
      - Metal3
      - 1
-     - 272.16
+     - 267.12
      - 
    * - east
      - ``rec_ready``
      - input
      - Metal3
      - 1
-     - 277.20
+     - 272.16
      - 
    * - east
      - ``rec_valid``
      - output
      - Metal3
      - 1
-     - 282.24
+     - 277.20
      - 
    * - east
      - ``rec_data[63:0]``
      - output
      - Metal3
      - 64
-     - 287.28 to 604.80
+     - 282.24 to 599.76
      - 5.04
    * - south
      - ``scan_en``
@@ -215,150 +286,150 @@ centre of a free Metal5 band, not a reserved one.
      - output
      - Metal2, Metal4
      - 128
-     - 555.36 to 677.28
+     - 549.60 to 671.52
      - 0.96
    * - south
      - ``fbus_out_strobe[15:0]``
      - output
      - Metal2, Metal4
      - 16
-     - 678.24 to 692.64
+     - 672.48 to 686.88
      - 0.96
    * - south
      - ``clk_axi``
      - input
      - Metal2
      - 1
-     - 1158.24
+     - 1144.32
      - 
    * - south
      - ``rst_axi_n``
      - input
      - Metal2
      - 1
-     - 1160.64
+     - 1146.72
      - 
    * - south
      - ``axi_arready``
      - output
      - Metal2
      - 1
-     - 1163.04
+     - 1149.12
      - 
    * - south
      - ``axi_arvalid``
      - input
      - Metal2
      - 1
-     - 1165.44
+     - 1151.52
      - 
    * - south
      - ``axi_awready``
      - output
      - Metal2
      - 1
-     - 1167.84
+     - 1153.92
      - 
    * - south
      - ``axi_awvalid``
      - input
      - Metal2
      - 1
-     - 1170.24
+     - 1156.32
      - 
    * - south
      - ``axi_bready``
      - input
      - Metal2
      - 1
-     - 1172.64
+     - 1158.72
      - 
    * - south
      - ``axi_bvalid``
      - output
      - Metal2
      - 1
-     - 1175.04
+     - 1161.12
      - 
    * - south
      - ``axi_rready``
      - input
      - Metal2
      - 1
-     - 1177.44
+     - 1163.52
      - 
    * - south
      - ``axi_rvalid``
      - output
      - Metal2
      - 1
-     - 1179.84
+     - 1165.92
      - 
    * - south
      - ``axi_wready``
      - output
      - Metal2
      - 1
-     - 1182.24
+     - 1168.32
      - 
    * - south
      - ``axi_wvalid``
      - input
      - Metal2
      - 1
-     - 1184.64
+     - 1170.72
      - 
    * - south
      - ``axi_araddr[11:0]``
      - input
      - Metal2
      - 12
-     - 1187.04 to 1213.44
+     - 1173.12 to 1199.52
      - 2.40
    * - south
      - ``axi_awaddr[11:0]``
      - input
      - Metal2
      - 12
-     - 1215.84 to 1242.24
+     - 1201.92 to 1228.32
      - 2.40
    * - south
      - ``axi_bresp[1:0]``
      - output
      - Metal2
      - 2
-     - 1244.64 to 1247.04
+     - 1230.72 to 1233.12
      - 2.40
    * - south
      - ``axi_rdata[31:0]``
      - output
      - Metal2
      - 32
-     - 1249.44 to 1323.84
+     - 1235.52 to 1309.92
      - 2.40
    * - south
      - ``axi_rresp[1:0]``
      - output
      - Metal2
      - 2
-     - 1326.24 to 1328.64
+     - 1312.32 to 1314.72
      - 2.40
    * - south
      - ``axi_wdata[31:0]``
      - input
      - Metal2
      - 32
-     - 1331.04 to 1405.44
+     - 1317.12 to 1391.52
      - 2.40
    * - south
      - ``axi_wstrb[3:0]``
      - input
      - Metal2
      - 4
-     - 1407.84 to 1415.04
+     - 1393.92 to 1401.12
      - 2.40
 
-.. list-table:: Supply pins, run W3 (um)
+.. list-table:: Supply pins, run A5 (um)
    :header-rows: 1
 
    * - Net
@@ -372,14 +443,14 @@ centre of a free Metal5 band, not a reserved one.
      - TopMetal1
      - 18
      - 4.00
-     - 11.34 to 2010.96
+     - 11.34 to 1988.28
      - 30.24 to 1401.12
      - 80.64
    * - VSS
      - TopMetal1
      - 17
      - 4.00
-     - 11.34 to 2010.96
+     - 11.34 to 1988.28
      - 70.56 to 1360.80
      - 80.64
 

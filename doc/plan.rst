@@ -110,7 +110,11 @@ Units and pipeline
 
 The front end has no stall. Valid bits travel with the data, so gaps on the
 input stream become bubbles, and the ping start and end flags travel with
-them in order. Every SRAM output goes straight into a capture register in its
+them in order. Both lanes see the same beat control, reset, row gain and
+row taps, and differ only in I and Q. From release 3.0 lane 1 therefore
+keeps no control registers of its own: its gain, CORDIC and decimator
+take lane 0's control state (``OWN_CONTROL`` set to 0), and only its data
+registers, clock gates and SRAMs are its own. Every SRAM output goes straight into a capture register in its
 wrapper, placed beside the macro's pins, because the slow-corner access times
 (5.0 ns for the gain SRAM, 5.25 ns for the 2P SRAMs, 7.25 ns for the tile
 SRAMs) leave 4.4 ns, 4.2 ns and 2.2 ns of a 10 ns cycle once 0.3 ns of
@@ -154,12 +158,20 @@ Outline
 
 The outline follows from the synthesized netlist at the starting
 utilization of 52%, counted as cells and macros over the core, and a core
-1.4 times as tall as it is wide. With ``CORDIC_ITERATIONS`` at 14 the netlist
-holds 508,854 um2 of cells and the macros take 973,924 um2, so the core needs
-(508,854 + 973,924) / 0.52 = 2,851,500 um2. That gives a core of
-1,427.04 x 1,999.62 um once snapped to the placement grid, and a die of
-1,447.20 x 2,022.30 um with 10.08 um and 11.34 um margins. These figures are
-from placement run P1 and become the fixed outline at RTL freeze.
+1.4 times as tall as it is wide. It is fixed when the RTL freezes:
+``make outline`` sizes the core from the frozen netlist, snaps it to the
+site and row grids and writes ``flow/outline.mk``, which the flow settings
+include. The floorplan step then only prints that outline and the
+netlist's utilization over it, and the floorplan check fails if the two
+differ. Margins of 10.08 um and 11.34 um (whole sites and rows) put the
+core's corner on the site, row and Metal5 track grids.
+
+Release 3.0 froze with 27,840 cells of 475,614 um2, and the macros take
+973,924 um2, so the core needs (475,614 + 973,924) / 0.52 = 2,787,573 um2.
+That gives a core of 1,411.20 x 1,976.94 um (51.96%) and a die of
+1,431.36 x 1,999.62 um. Releases 1.0 to 2.0 kept release 1.0's outline
+(core 1,427.04 x 1,999.62 um from 30,170 cells), on which release 2.0's
+smaller netlist stood at 51.10%. The integration notes list what moved.
 
 Floorplan
 ---------
@@ -285,8 +297,12 @@ the trunk's Metal4 wire with Metal4 jogs, fills the notches that this
 leaves, takes up any signal net in the way and has the router route it
 again. The patch writes the trunk nets back as fixed wiring, with their
 vias' taper flag kept, so that the router routes round them and does not
-move their wire while it routes the nets taken up; a stack that another
-trunk's Metal4 blocks may move to any free point of its pin. The patch
+move their wire while it routes the nets taken up. A stack that another
+trunk's Metal4 blocks may move to any free point of its pin, and where no
+Metal4 jog fits, the patch runs Metal4 along the stack's column to a free
+Metal5 track (never a reserved one) and joins the net's wire over Metal5.
+A jog ends on the nearest point of the net's own wire, so that it never
+closes a ring, and wire left hanging by a moved stack is trimmed. The patch
 repeats until a round finds nothing to do (at most five rounds, or the
 flow stops), and the router's rule and wiring check must then pass on the
 result. Release 2.0's tree, with 1,144 trunk nets, took one round and an
@@ -673,7 +689,8 @@ minutes.
    * - Lane 1's own phase row count and ``wanted`` pipeline, and the other
        lane control that repeats lane 0's, shared in the RTL
      - 18 flops and more
-     - see run A1R
+     - taken: lane 1 runs on lane 0's gain, CORDIC and decimator control
+       registers (150 flops, 335 cells, 8,630 um2 in synthesis, run A1R)
 
 Internal interfaces
 -------------------

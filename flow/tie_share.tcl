@@ -94,5 +94,30 @@ proc tie_share_macro_pins { fanout span } {
       incr kept
     }
   }
+
+  # Every tie within the kit's fanout limit, on one macro's pins alone
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo} } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set macros {}
+      set loads 0
+      foreach load [[$iterm getNet] getITerms] {
+        if { $load ne $iterm } {
+          incr loads
+          if { [[[$load getInst] getMaster] isBlock] } {
+            lappend macros [[$load getInst] getName]
+          }
+        }
+      }
+      if { $loads > $fanout || ([llength $macros] && [llength [lsort -unique $macros]] != 1) } {
+        utl::error FLW 981 "tie [$inst getName] drives $loads pins on [llength [lsort -unique $macros]] macros"
+      }
+    }
+  }
   puts "ties: SRAM pins share $kept tie cells, $removed removed"
 }

@@ -398,6 +398,7 @@ def main():
                       int(spacing.group(1)) if spacing else SPACING, True)
             obstructions += layer.group(1) == "Metal5"
     port_layers = defaultdict(set)
+    port_shapes = defaultdict(list)
     for _, _, text in split_entries(lines, "PINS"):
         name = text.split()[1]
         net = re.search(r"\+ NET (\S+)", text)
@@ -406,8 +407,10 @@ def main():
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text)
         for layer, x1, y1, x2, y2 in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
             x, y = int(placed.group(1)), int(placed.group(2))
-            index.add("PIN " + name, layer, (x + min(int(x1), -int(x2)), y + min(int(y1), -int(y2)),
-                                             x + max(int(x2), -int(x1)), y + max(int(y2), -int(y1))))
+            box = (x + min(int(x1), -int(x2)), y + min(int(y1), -int(y2)),
+                   x + max(int(x2), -int(x1)), y + max(int(y2), -int(y1)))
+            index.add("PIN " + name, layer, box)
+            port_shapes[net.group(1) if net else name].append((layer, box))
     for line in open(args.pins):
         words = line.split()
         if words and words[0] == "MACRO":
@@ -438,7 +441,8 @@ def main():
             left.append(f"{name}: its port is on {', '.join(sorted(low_ports))}")
             continue
         mark, counts_before = index.mark(), dict(counts)
-        result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled.get(name), tracks=tracks)
+        result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled.get(name), tracks=tracks,
+                           ports=port_shapes.get(name, []))
         if result is None:
             if name in retapered:
                 patched[name] = (first, last, header, elements)
@@ -451,7 +455,8 @@ def main():
             counts.clear()
             counts.update(counts_before)
             index.strict = False
-            result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled[name], SPACING, tracks)
+            result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled[name], SPACING, tracks,
+                               port_shapes.get(name, []))
             index.strict = True
             if not isinstance(result, str):
                 relaxed.append(name)
@@ -558,7 +563,8 @@ def taper_stacks(elements, pins, vias):
     return result
 
 
-def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=None, wire_spacing=None, tracks=None):
+def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=None, wire_spacing=None, tracks=None,
+              ports=()):
     """The net's new elements, None if it needs nothing, or the reason it was left.
     A wire spacing given keeps the rule's wire width and writes it as ruled,
     but draws at that spacing. Joins over Metal5 use the tracks given (first,
@@ -978,7 +984,7 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
 
     result = kept + added
     trim_stubs(result, dropped, vias)
-    counts["dead"] += trim_dead_ends(result, vias)
+    counts["dead"] += trim_dead_ends(result, vias, ports)
     # Minimum area of the Metal2 to Metal4 left at each stack and of the
     # Metal5 at each Via4 drawn, with the vias in their long form where that
     # is short
@@ -1102,13 +1108,13 @@ def uncovered(route, elements, layer="Metal4"):
     return pieces
 
 
-def trim_dead_ends(result, vias):
+def trim_dead_ends(result, vias, ports=()):
     """Metal4 and Metal5 wire, patches and Via4 cuts with an end that meets
     nothing else of the net, taken out until none is left. A stack moved
     along its pin can leave the old way down from Metal5 so."""
     removed = 0
     while True:
-        boxes = [element_boxes(element, vias) for element in result]
+        boxes = [element_boxes(element, vias) for element in result] + [[(layer, *box) for layer, box in ports]]
 
         def meets(layer, area, own):
             return any(number != own and other_layer == layer and box[0] <= area[2] and area[0] <= box[2]

@@ -38,6 +38,16 @@ PIN_GROUPS = [
     ("clk_fbus, fbus_rst_n", r"^(clk_fbus|fbus_rst_n)$"),
 ]
 PIN_SPAN_TOLERANCE = 0.005
+# Pins that the pin script puts ahead of a group's sorted bus, and after it
+PIN_GROUP_FIRST = {"clk_axi, rst_axi_n, axi_": ["clk_axi", "rst_axi_n"], "clk_fbus, fbus_rst_n": ["clk_fbus", "fbus_rst_n"]}
+PIN_GROUP_LAST = {"scan_, test_mode": ["test_mode"]}
+
+
+def pin_order_key(name):
+    """Control bits first, then bus bits by name and index, as the pin script sorts."""
+    found = re.fullmatch(r"([^\[]*)(?:\[(\d+)\])?", name)
+    bit = found.group(2)
+    return (bit is not None, found.group(1), int(bit) if bit is not None else -1)
 
 PIN_SIDES = [
     (r"^bf_", "west"),
@@ -370,6 +380,15 @@ def check(args):
             sides.add(side)
             along.append((y1 + y2) / 2 / dbu if side in ("west", "east") else (x1 + x2) / 2 / dbu)
             layers.update(pin_layers)
+        first = PIN_GROUP_FIRST.get(label, [])
+        last = PIN_GROUP_LAST.get(label, [])
+        names = [name for name, _ in members]
+        expected_order = first + sorted((name for name in names if name not in first + last), key=pin_order_key) + last
+        placed_order = [name for _, name in sorted(zip(along, names))]
+        if placed_order != expected_order:
+            wrong = next(index for index, (a, b) in enumerate(zip(placed_order, expected_order)) if a != b)
+            fail(f"pin group {label}: pin {wrong} along the edge is {placed_order[wrong]}, "
+                 f"the pin order wants {expected_order[wrong]}")
         found = {"edge": " ".join(sorted(sides)), "layers": " ".join(sorted(layers)), "pins": str(len(members))}
         for key, value in found.items():
             if value != row[key]:
