@@ -341,3 +341,171 @@ start, and found no fault there. It found the following.
        as a 17-bit Q.
      - Exhaustive comparison of the CORDIC with release 1.1's over all
        2^32 inputs
+
+Release 2.0 review
+------------------
+
+Release 2.0 (commit bb3d691) was read once more after its release. Its
+findings were worked in release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - Hold at the fast corner read 0.029 ns in sign-off at a decimator
+       SRAM's write data, while the ECO had left every scene at 0.098 ns or
+       more. A net on that path, which the trunk patch took up after the
+       ECO and routed again 1.5 mm shorter, lost 315 ps, and the ECO timed
+       both corners with one nominal extraction, 12% heavier than sign-off's
+       fast corner.
+     - serious
+     - The ECO times each corner with sign-off's scaled parasitics and runs
+       again after the trunk patch until a pass finds nothing to repair.
+       The hold margin is 0.03 ns, from the gap that remains.
+     - Run H1 (the gap over the 220 worst endpoints before and after),
+       sign-off slack of run W4
+   * - 32
+     - The router warned at 55 places that the clock rule's spacing was not
+       kept beside the patched trunks.
+     - moderate
+     - The nets that the patch takes up are routed with the clock rule's
+       spacing, its jogs and fills keep it, and its pin stacks are written
+       tapered as the router writes its own pin access.
+     - Run C1, ``scripts/clock_spacing.py`` among the own checks
+   * - 33
+     - The upper levels of the clock tree follow the placement: 121
+       ``buf_8`` in one layout and 227 in another, 1 mW apart.
+     - moderate
+     - Not held. A scripted upper tree with the builder below it left
+       1.45 ns of skew, and the builder's own root and tree cell options
+       stopped it; a leaf slew aim, a cluster diameter and an inverter-only
+       cell list each moved the count by less than the spread between
+       placements. The plan derives the builder's bounds, and the tree is
+       reported by level.
+     - Runs C1 and A2 to A5, ``scripts/clock_levels.sh`` among the own
+       checks
+   * - 34
+     - The reader latency check compared tags in registers of their own, so
+       a stage added to the data path alone passed it.
+     - moderate
+     - The check takes the words at the addressed tile macro's output and
+       wants exactly the queue entry that they give five edges after the
+       address register loads.
+     - ``make reader-latency``: fires on copies with one stage more and one
+       fewer, passes on the RTL
+   * - 35
+     - The interface specification left open whether a commit answered
+       just before a ping's first beat applies to that ping, when
+       COMMIT_PENDING clears after a take, and CONFIG_BUSY's length under
+       back-pressure.
+     - minor
+     - The interface specification gives each, in cycles from named edges
+       (section Commit timing).
+     - The extra bench ``tests/config_timing`` (three runs), seen to fail
+       on five mutated copies (run X1)
+   * - 36
+     - The fast corner's IR drop was scaled from the typical one.
+     - minor
+     - Measured with the fast corner's power (``scripts/ir_corners.sh``),
+       which agrees with sign-off's typical figure within 0.01 mV.
+     - Run H1, own checks of run W4
+   * - 37
+     - The two surviving mutants rested on argument.
+     - minor
+     - Each proved to change no output port of its unit by a miter and
+       k-induction (``make mutants-formal``).
+     - Run X1
+
+Area review
+-----------
+
+The area plan of release 3.0 (plan, sections Outline, Area, Timing margins
+and Clock trees, and the lane sharing under Units and pipeline) was read
+from the requirements and the plan by a reader who had no part in it,
+after the first layouts on the new outline. The reader worked the shared
+lane registers through resets of each domain, ping and row boundaries,
+gaps and back-pressure and found no failing sequence, and found no fault
+in the outline's arithmetic, the area table or the trunk patch's rules.
+It found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - The plan's macro table was run P1's, on release 1.0's core: on the
+       new core the gain SRAM would end 9 um past the die and the
+       decimator SRAMs 5 um past it.
+     - serious (documents)
+     - The script places the macros at shares of the core, and the table
+       now gives release 3.0's positions, all inside the core.
+     - The macro script's own checks and sign-off's macros check (run A5,
+       run W4)
+   * - 39
+     - The outline moves after the first RTL freeze, so the east and north
+       pins move, and nothing held the pin order or the foreign bus
+       columns.
+     - serious
+     - Release 3.0 is a new freeze with a new outline, at the
+       specification's 52%. The floorplan check now holds each pin group's
+       side, layers, span and order and the matching ``fbus_in_`` and
+       ``fbus_out_`` columns, and the integration notes list what moved.
+     - ``scripts/check_floorplan.py`` in CI, seen to fail on a layout with
+       two pins swapped
+   * - 40
+     - The skew budget counted the derates on one side and counted the
+       builder's routing reserve twice, 0.599 ns against 0.6 ns.
+     - moderate
+     - The budget counts early and late derates on the unshared part of the
+       tree and the builder's reserve once: 0.55 ns. Sign-off's own figure
+       is reported beside ours.
+     - Sign-off clocks check and the own clock report of run W4
+   * - 41
+     - The 0.03 ns hold margin is measured only for the ECO on extracted
+       wires, but is also used in the repairs after the tree and after
+       global routing, and the ECO and patch turns had no stated limit.
+     - moderate
+     - Kept in the earlier repairs, since the ECO repairs what they leave at
+       the same margin on extracted wires; the plan states the three-turn
+       limit, at which the flow stops.
+     - Sign-off hold of runs A4 (0.048 ns), A5 and W4
+   * - 42
+     - 52% is counted on the synthesized netlist, before the scan swap adds
+       about 77,000 um2.
+     - minor
+     - Kept, as in every release; the plan says which netlist counts and
+       the final utilization is reported beside it.
+     - ``scripts/utilization.tcl`` and the floorplan check
+   * - 43
+     - The lane sharing is costed only in synthesis, and its equality rests
+       on argument: the registers without reset differ between lanes
+       until they first load.
+     - moderate
+     - Measured on the layouts of runs A5 and W4. Every bench run traces
+       equal to release 2.0's RTL at every common signal; the equivalence
+       checker gave no answer against release 2.0's RTL.
+     - ``make trace-compare``, runs A1R, A5 and W4
+   * - 44
+     - Marking the shared SRAM ties dont_touch takes them out of every
+       later repair.
+     - minor
+     - The tie script fails if a tie drives more than the kit's fanout
+       limit or pins of two macros; the ties drive only SRAM inputs.
+     - Sign-off's electrical and antenna checks of run W4
+   * - 45
+     - Sums in the area table missed four hold buffers and two placement
+       buffers, and the ratio's rectangle was not named.
+     - minor
+     - Corrected in the plan.
+     - None needed

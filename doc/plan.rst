@@ -158,7 +158,10 @@ Outline
 
 The outline follows from the synthesized netlist at the starting
 utilization of 52%, counted as cells and macros over the core, and a core
-1.4 times as tall as it is wide. It is fixed when the RTL freezes:
+1.4 times as tall as it is wide (the die, with its margins, is 1.397 times
+as tall). The starting utilization counts the netlist as synthesis writes
+it, before the flow swaps in scan flops (about 77,000 um2 more) and adds
+its own cells; the utilization of the final layout is reported beside it. It is fixed when the RTL freezes:
 ``make outline`` sizes the core from the frozen netlist, snaps it to the
 site and row grids and writes ``flow/outline.mk``, which the flow settings
 include. The floorplan step then only prints that outline and the
@@ -182,7 +185,7 @@ core clock spine, and places every macro with its pin edge facing the logic
 that uses it. Macros are placed only in N or FS orientation with 20 um
 halos, by a script that finds them by master and hierarchy.
 
-.. list-table:: Macro placement, run P1 (lower-left corners)
+.. list-table:: Macro placement of release 3.0, run A5 (lower-left corners)
    :header-rows: 1
 
    * - Macros
@@ -191,24 +194,29 @@ halos, by a script that finds them by master and hierarchy.
      - y (um)
    * - lane 0 tile banks A and B
      - N, FS
-     - 117.12
+     - 111.36
      - 544.32, 11.34
    * - lane 1 tile banks A and B
      - N, FS
-     - 713.76
+     - 708.00
      - 544.32, 11.34
    * - lane 0 decimator SRAMs
      - FS, N
-     - 733.92
-     - 1,020.60, 1,304.10
+     - 718.08
+     - 1,009.26, 1,292.76
    * - lane 1 decimator SRAMs
      - FS, N
-     - 733.92
-     - 1,515.78, 1,803.06
+     - 718.08
+     - 1,504.44, 1,791.72
    * - gain SRAM
      - N
      - 10.08
-     - 1,890.00
+     - 1,867.32
+
+The script places every macro by query at fixed shares of the core, so the
+positions follow the outline. The decimator SRAMs end flush with the core's
+east edge, at 1,420.91 um, and the gain SRAM's top at 1,986.10 um, inside
+the core's 1,988.28 um.
 
 The tile banks form a cluster at the bottom, lane 0 west of the corridor
 and lane 1 east of it, bank B flipped with its pins up and bank A above it
@@ -220,7 +228,11 @@ beside the west ``bf_`` pins, with the gain SRAM in the corner. The four
 decimator SRAMs are stacked against the east edge in two pairs, each pair
 around the channel that holds its lane's decimator and log. The packer sits
 near the east ``rec_`` pins and the AXI slave near the south ``axi_`` pins.
-The corridor spans x = 560/1,470 of the core width and is 140 um wide.
+The corridor starts at 560/1,470 of the core width and is 140 um wide,
+from x = 548.1 to 688.1 um in release 3.0. Lane 0's tile banks end at
+528.00 um and lane 1's begin at 708.00 um, a halo's width from the
+corridor, and the macro script and the floorplan check fail on any macro
+inside it.
 
 Pins are placed by interface: ``bf_`` and ``clk_core`` on the west edge,
 ``rec_`` on the east, ``axi_``, ``clk_axi``, the scan ports and ``fbus_out_``
@@ -336,18 +348,23 @@ from the port to the last buffer level and through the clock gates, is
 kept on Metal4 and Metal5 in global and detailed routing.
 
 The builder's bounds come from the sign-off limits of 2.7 ns insertion
-and 0.6 ns skew at the slow corner. Sign-off derates the clock paths by 5%
-(OCV), and routing, extraction and the timing ECO add to what the builder
-estimates from placement. On release 2.0's layout (run W3) the builder
-estimated 2.28 ns latest and 0.255 ns skew, and the extracted layout read
-2.39 ns and 0.35 ns in our clock report, so we allow 5% and 0.1 ns for that
-step. The skew budget is then the builder's 0.3 ns bound, the 0.084 ns that
-the builder itself reserves for routing, 5% of the 2.3 ns insertion for OCV
-on the unshared part of the tree (0.115 ns) and 0.1 ns for extraction and
-the ECO, 0.6 ns in all. Insertion needs no bound of its own, since
+and 0.6 ns skew at the slow corner. Sign-off derates cells and nets by 5%
+early and late, and routing, extraction and the timing ECO add to what the
+builder estimates from placement. The builder's 0.3 ns bound already holds
+its own reserve for routing (0.084 ns). On release 2.0's layout (run W3)
+the builder estimated 2.28 ns latest and 0.255 ns of skew, and the
+extracted layout read 2.39 ns and 0.35 ns as the spread of register
+arrivals in our clock report, so we allow 5% and 0.1 ns for extraction and
+the ECO. The derates act on the part of the paths that two registers do
+not share. The tree's first levels are one chain, and W3's registers part
+about 1.5 ns before their clock pins, so the early and late derates add
+2 x 5% x 1.5 ns = 0.15 ns. The skew budget is then 0.3 + 0.1 + 0.15 =
+0.55 ns against 0.6 ns. Sign-off's own skew figure for W3 was 0.23 ns, well
+inside it. Insertion needs no bound of its own, since
 2.28 ns x 1.05 x 1.05 + 0.1 ns = 2.61 ns is still under 2.7 ns, but a tree
-that the builder estimates above 2.35 ns leaves no margin. Uncertainty
-(0.3 ns for setup, 50 ps for hold) is charged to slack and not to skew.
+that the builder estimates above 2.35 ns leaves no margin; our clock
+report and sign-off fail the layout in that case. Uncertainty (0.3 ns for
+setup, 50 ps for hold) is charged to slack and not to skew.
 
 The upper levels of the tree are the builder's own and follow the
 placement. ``scripts/clock_levels.sh`` lists the cells of ``clk_core`` by
@@ -393,7 +410,12 @@ finds nothing to repair. Over the 50 worst hold endpoints of each mode and
 corner the router's timer then reads between 14 ps less and 13 ps more
 slack than sign-off (run H1). The hold margin is therefore 0.03 ns, a
 little over twice the largest gap, in the ECO and in the hold repair after
-the tree and after global routing. Before H1 these were 0.08 ns and
+the tree and after global routing. Those two earlier repairs time estimated
+wires, whose error is larger, but whatever they leave the ECO repairs on
+the extracted layout at the same margin, so a larger margin there would
+only buy buffers that routing may make useless (555 of them in run A0).
+The ECO and the trunk patch take at most three turns, and the flow stops
+if the third ECO pass still repairs. Before H1 these were 0.08 ns and
 0.1 ns, and the ECO still left 0.029 ns at sign-off, because a net that the
 trunk patch routed again after it lost 315 ps of hold. The setup margin
 stays 0.05 ns, which costs nothing with 1.8 ns of slack.
@@ -624,15 +646,16 @@ a scan flop, which adds no cell but 77,206 um2.
      - 1,549
      - 15,850
      - 0.31
-     - 424 are needed for hold at the fast corner, 566 only for the flow's
-       margins (0.1 ns, 0.08 ns in the ECO), 555 for nothing that remains
+     - 424 are needed for hold at the fast corner and 4 for slew, 566 only
+       for the flow's margins (0.1 ns, 0.08 ns in the ECO), 555 for nothing
+       that remains
    * - Placement repair
      - 1,492
      - 11,697
      - 0.40
      - 1,107 the kit's slew, capacitance and fanout (the ``scan_en`` tree
-       among them), 383 no limit: mostly nets of seven or eight loads split
-       short of the fanout limit
+       among them), 2 hold, 383 no limit: mostly nets of seven or eight
+       loads split short of the fanout limit
    * - Setup repair after the tree
      - 1,032
      - 6,274
@@ -672,7 +695,7 @@ minutes.
        the layout after the trunk patch (finding 1 of the review of release
        2.0)
      - up to 1,121 cells, 10,400 um2
-     - taken, see Timing margins below
+     - taken, see Timing margins above
    * - Clock leaves filled to eight sinks
      - up to 510 cells, 3,700 um2
      - not reached: the builder kept about five sinks a leaf with a leaf
