@@ -208,7 +208,7 @@ cell-origin: $(VIEWS_DIR)/done
 	scripts/cell_origin.sh $(BUILD)/flow/results/ihp-sg13g2/wcp $(SYNTH_NETLIST) $(BUILD)/cell_origin $(wildcard $(BUILD)/power)
 
 # Proofs that the two surviving mutants of the sign-off draw change no port
-# of their unit, outside CI (about 25 seconds on 4 threads)
+# of their unit, outside CI (about 1 minute on 4 threads)
 .PHONY: mutants-formal
 
 mutants-formal:

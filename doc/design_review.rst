@@ -419,8 +419,11 @@ findings were worked in release 3.0.
      - The two surviving mutants rested on argument.
      - minor
      - Each proved to change no output port of its unit by a miter and
-       k-induction (``make mutants-formal``).
-     - Run X1
+       k-induction (``make mutants-formal``). Release 3.0's draw leaves the
+       threshold's survivor and a new one, the reset of one stage of lane
+       0's ``wanted`` bits, which both lanes now share; the second is proved
+       on a miter of both lanes.
+     - Runs X1 and X2
 
 Area review
 -----------

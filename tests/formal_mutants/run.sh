@@ -41,22 +41,28 @@ for stage in 2 0; do
     "s/^\( *\)phase1_line\[i\] <= in_phase1;/\1phase1_line[i] <= i == $stage ? in_phase1 ^ PHASE_BITS'(1 << 8) : in_phase1;/"
 done
 
-# Lane 1's decimator: sum_control reset to 1 (the survivor) and to 4, whose
-# ping start bit reaches out_ping_start
-decimator=$out/decimator
-mkdir -p "$decimator"
-cp "$root/rtl/wcp_decimator.sv" "$root/rtl/wcp_sram_dec.sv" "$root/rtl/wcp_clock_gate.sv" \
-  "$root/tb/models/sg13g2_slgcp_1.v" "$here/sram_2p_cut.sv" "$here/decimator_miter.sv" "$here/decimator.sby" \
-  "$decimator/"
-mutate wcp_decimator.sv wcp_decimator "$decimator/reset_one/wcp_decimator_mutant.sv" \
-  "s/^\( *\)sum_control <= 5'd0;/\1sum_control <= 5'd1;/"
-mutate wcp_decimator.sv wcp_decimator "$decimator/reset_four/wcp_decimator_mutant.sv" \
-  "s/^\( *\)sum_control <= 5'd0;/\1sum_control <= 5'd4;/"
+# Both lanes: the reset of lane 0's CORDIC wanted stage 7 only (the survivor)
+# and of stages 1 to 14, and the reset of control stage 7, whose kept beat
+# reaches the decimator SRAMs. The lane copy only instantiates the mutant
+# CORDIC.
+lanes=$out/lanes
+mkdir -p "$lanes"
+cp "$root/rtl/wcp_gain.sv" "$root/rtl/wcp_cordic.sv" "$root/rtl/wcp_decimator.sv" "$root/rtl/wcp_logcomp.sv" \
+  "$root/rtl/wcp_lane.sv" "$root/rtl/wcp_sram_dec.sv" "$root/rtl/wcp_clock_gate.sv" "$root/tb/models/sg13g2_slgcp_1.v" \
+  "$here/sram_2p_cut.sv" "$here/lanes_miter.sv" "$here/lanes.sby" "$lanes/"
+mutate wcp_lane.sv wcp_lane "$lanes/wcp_lane_mutant.sv" \
+  "s/^\( *\)wcp_cordic #(/\1wcp_cordic_mutant #(/"
+mutate wcp_cordic.sv wcp_cordic "$lanes/stage7/wcp_cordic_mutant.sv" \
+  "s/^\( *\)wanted\[i+1\]  <= 1'b0;/\1wanted[i+1]  <= i == 6 ? wanted[i] : 1'b0;/"
+mutate wcp_cordic.sv wcp_cordic "$lanes/every_stage/wcp_cordic_mutant.sv" \
+  "s/^\( *\)wanted\[i+1\]  <= 1'b0;/\1wanted[i+1]  <= wanted[i];/"
+mutate wcp_cordic.sv wcp_cordic "$lanes/kept_control/wcp_cordic_mutant.sv" \
+  "s/^\( *\)control\[i+1\] <= 5'd0;/\1control[i+1] <= i == 6 ? control[i] : 5'd0;/"
 
 # Proofs, two at a time
 start=$(date +%s)
-(cd "$threshold" && timeout 1800 sby -j 2 -f threshold.sby > sby.log 2>&1 || true) &
-(cd "$decimator" && timeout 1800 sby -j 2 -f decimator.sby > sby.log 2>&1 || true) &
+(cd "$threshold" && timeout 600 sby -j 2 -f threshold.sby > sby.log 2>&1 || true) &
+(cd "$lanes" && timeout 600 sby -j 2 -f lanes.sby > sby.log 2>&1 || true) &
 wait
 seconds=$(( $(date +%s) - start ))
 
@@ -76,12 +82,13 @@ check "$threshold" threshold prove PASS "stage 2 of the prefill, by induction"
 check "$threshold" threshold stage0 FAIL "stage 0, must reach thr_phase1"
 check "$threshold" threshold short_rows FAIL "stage 2 with rows of two pairs, outside the contract"
 check "$threshold" threshold never_valid FAIL "false property: thr_valid never rises"
-check "$decimator" decimator prove PASS "sum_control reset to 1, by induction"
-check "$decimator" decimator ping_bit FAIL "sum_control reset to 4, must reach out_ping_start"
-check "$decimator" decimator never_dirty FAIL "false property: the copies' SRAMs never differ"
+check "$lanes" lanes prove PASS "wanted stage 7 kept in reset, by induction"
+check "$lanes" lanes every_stage PASS "wanted stages 1 to 14 kept in reset, by induction"
+check "$lanes" lanes kept_control FAIL "control stage 7 kept in reset, must reach the SRAM pins"
+check "$lanes" lanes never_written FAIL "false property: lane 0 never writes its slot 0 SRAM"
 
 if [ $verdict = 0 ]; then
   echo "formal mutants: PASS in $seconds s"
 else
-  fail "see $threshold/sby.log and $decimator/sby.log"
+  fail "see $threshold/sby.log and $lanes/sby.log"
 fi

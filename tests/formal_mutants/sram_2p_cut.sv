@@ -1,5 +1,5 @@
 // The decimator's two-port SRAM cut at its pins: the read port gives any
-// value, and the proof's harness says when the two copies read alike
+// value, and the proof script ties the two copies' read words together
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
