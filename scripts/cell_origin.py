@@ -24,6 +24,7 @@ KINDS = (
     ("clock_gate", "clock gates", "synthesis"),
     ("tie_floorplan", "tie cells, one per load", "floorplan (tie fanout repair)"),
     ("tie_scan", "tie cell of the lockup latches", "scan stitching"),
+    ("tie_repair", "tie cells that a repair split off", "placement repair and later"),
     ("lockup_latch", "lockup latches", "scan stitching"),
     ("scan_port_buffer", "scan port buffers", "scan stitching"),
     ("port_buffer", "port buffers", "global placement (port buffering)"),
@@ -45,14 +46,27 @@ LABELS = {key: label for key, label, _ in KINDS}
 # Flow margins for setup and hold (ns) under which a repair still counted an
 # end as failing: the post_cts hook and global route repair with
 # HOLD_SLACK_MARGIN, the ECO with its own margins
-MARGINS = {
-    "place_repair": (0.0, None),
-    "port_buffer": (0.0, None),
-    "grt_repair": (0.0, None),
-    "cts_hold": (0.0, 0.1),
-    "grt_hold": (0.0, 0.1),
-    "eco_hold": (0.05, 0.08),
-}
+def flow_margins():
+    """The hold margin of the flow settings and the ECO's margins."""
+    root = Path(__file__).resolve().parent.parent
+    config = (root / "flow/config.mk").read_text()
+    eco = (root / "flow/eco.tcl").read_text()
+    found = [re.search(r"^export HOLD_SLACK_MARGIN = (\S+)", config, re.M),
+             re.search(r"^set setup_margin (\S+)", eco, re.M), re.search(r"^set hold_margin (\S+)", eco, re.M)]
+    if not all(found):
+        raise SystemExit("cell_origin: no hold margin in flow/config.mk or no margins in flow/eco.tcl")
+    flow_hold, eco_setup, eco_hold = (float(match.group(1)) for match in found)
+    return {
+        "place_repair": (0.0, None),
+        "port_buffer": (0.0, None),
+        "grt_repair": (0.0, None),
+        "cts_hold": (0.0, flow_hold),
+        "grt_hold": (0.0, flow_hold),
+        "eco_hold": (eco_setup, eco_hold),
+    }
+
+
+MARGINS = flow_margins()
 
 # Groups of buffers taken out again: name, kinds, stage database, whether the
 # final layout's extraction applies. The last two are read right after the
@@ -155,6 +169,8 @@ def classify(name, row, stage, synth_master, clock_cells):
         if name == "scan_lockup_tie" and master.startswith("sg13g2_tie"):
             return "tie_scan"
         return None
+    if master.startswith("sg13g2_tie") and stage not in ("base/1_synth", "base/2_1_floorplan", "base/3_3_place_gp"):
+        return "tie_repair"
     if stage == "base/3_4_place_resized":
         return "place_repair" if REPAIR_NAME.match(name) and is_buffer else None
     if stage == "base/4_1_cts":
@@ -322,7 +338,7 @@ LOG_FIGURES = (
     ("base/5_1_grt.log", r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers", "hold buffers inserted", "grt_hold"),
     ("base/5_1_grt.log", r"\[INFO GRT-0015\] Inserted (\d+) diodes", "diodes inserted", "antenna"),
     ("base/5_2_route.log", r"\[INFO GRT-0015\] Inserted (\d+) diodes", "diodes inserted", "antenna"),
-    ("eco/eco.log", r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers", "hold buffers inserted", "eco_hold"),
+    ("eco/eco*.log", r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers", "hold buffers inserted", "eco_hold"),
 )
 LOG_REMOVALS = (
     ("base/4_1_cts.log", r"\[INFO RSZ-0059\] Removed (\d+) buffers", "buffers removed by setup repair"),
@@ -332,12 +348,13 @@ LOG_REMOVALS = (
 def log_figures(logs):
     rows = []
     for log, pattern, what, kind in LOG_FIGURES:
-        path = Path(logs) / log
-        if not path.is_file():
-            fail(f"missing log {path}")
-        values = [int(value) for value in re.findall(pattern, path.read_text())]
+        # The ECO writes one log a pass
+        paths = sorted(Path(logs).glob(log))
+        if not paths:
+            fail(f"missing log {Path(logs) / log}")
+        values = [int(value) for path in paths for value in re.findall(pattern, path.read_text())]
         if not values:
-            fail(f"{path} has no line that says how many {what}")
+            fail(f"{' '.join(str(path) for path in paths)} has no line that says how many {what}")
         rows.append((log, what, kind, sum(values)))
     for log, pattern, what in LOG_REMOVALS:
         path = Path(logs) / log
