@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``wcp`` is a hard block of 1,447.20 x 2,022.30 um with nine kit SRAMs, one
+``wcp`` is a hard block of 1,431.36 x 1,999.62 um with nine kit SRAMs, one
 supply pair on TopMetal1 and three clocks. These notes give what the chip
 must provide to place, power, clock and test it, and what it gets back. The
 port behaviour itself is in the interface specification. Figures name the
@@ -12,31 +12,40 @@ rerunning ``make signoff`` and the commands given here.
 Releases
 --------
 
-Release 2.0 is the current one. It has release 1.1's function at every port
-and the same outline, pins, pin order and supply pins, and it is a new
-layout of the RTL with clock gating and narrower CORDIC registers, which
-draws 48.8 mW on the workload (run W3) against release 1.1's 57.7 mW (run
-E2); the plan's section Power gives the changes. Software cannot tell it from release 1.1: ID and the register map
-are the same.
+Release 3.0 is the current one. It has release 2.0's function at every
+port, and ID and the register map are the same, so software cannot tell
+the two apart. It is a new layout on a smaller outline, sized at the
+specification's 52% from release 3.0's own frozen netlist, and the outline
+and the pin positions changed: the table of what moved under Pins gives
+each pin group's span in both releases. Every pin keeps its side, layer
+and order, and the foreign bus still enters north and leaves south on
+matching columns.
+
+Release 2.0 has release 1.1's function at every port and release 1.0's
+outline, pins, pin order and supply pins, and it is a new layout of the
+RTL with clock gating and narrower CORDIC registers, which draws 48.8 mW on
+the workload (run W3) against release 1.1's 57.7 mW (run E2). Commit
+bb3d691 rebuilds it (``make signoff``, as in run W3).
 
 Release 1.1 is release 1.0 with ECO 1, which adds ``STATUS.STALL`` and the
 ``STALLS`` register at 0x01C (interface specification, section Register
 map), made on release 1.0's routed layout. Software tells release 1.0 from
 the later ones by reading 0x01C, which answers SLVERR in release 1.0 and
-OKAY from release 1.1 on; ID is the same in all three.
+OKAY from release 1.1 on; ID is the same in all four.
 
-Figures below are from run W3 (release 2.0) where no other run is named.
-The figures of releases 1.0 and 1.1 are in their records (runs W2 and E2),
-and commit 71891f9 rebuilds both (``make signoff``, ``make eco1-signoff``).
+Figures below are from run W4 (release 3.0) where no other run is named.
+The figures of releases 1.0, 1.1 and 2.0 are in their records (runs W2, E2
+and W3); commit 71891f9 rebuilds releases 1.0 and 1.1 (``make signoff``,
+``make eco1-signoff``).
 
 Outline and placement
 ---------------------
 
 The block is a rectangle with its origin at the lower left corner of the
 die, which is also the origin of the LEF macro (``FOREIGN wcp 0 0``). The
-core sits at (10.08, 11.34) um and is 1,427.04 x 1,999.62 um. The pin tables
+core sits at (10.08, 11.34) um and is 1,411.20 x 1,976.94 um. The pin tables
 below hold for the block placed in R0, which is the orientation it was
-timed and checked in. The outline has been fixed since RTL freeze.
+timed and checked in. The outline is fixed since release 3.0's RTL freeze.
 
 Signals use Metal1 to Metal5, and the abstract blocks Metal1 to Metal4 over
 the logic and the macros. Over the whole block the chip may use:
@@ -64,29 +73,14 @@ centre of a free Metal5 band, not a reserved one.
 .. Table of what moved, written by scripts/pin_table.py
 .. Regenerate with the pin tables; the spans are also in doc/pin_groups.csv
 
-.. list-table:: What moved from release 2.0 to run A5 (um, pin spans along the edge from the die's lower left corner)
+.. list-table:: What moved from release 2.0 to run W4 (um, pin spans along the edge from the die's lower left corner)
    :header-rows: 1
 
    * - Item
      - Edge
      - release 2.0
-     - Run A5
+     - Run W4
      - Change
-   * - die
-     - 
-     - 1447.20 x 2022.30
-     - 1431.36 x 1999.62
-     - -15.84, -22.68
-   * - core origin
-     - 
-     - (10.08, 11.34)
-     - (10.08, 11.34)
-     - +0.00, +0.00
-   * - core
-     - 
-     - 1427.04 x 1999.62
-     - 1411.20 x 1976.94
-     - -15.84, -22.68
    * - ``bf_`` (68)
      - west
      - 1492.68 to 1830.36
@@ -138,7 +132,7 @@ centre of a free Metal5 band, not a reserved one.
 .. Pin tables, written by scripts/pin_table.py
 .. Regenerate with: python3 scripts/pin_table.py DEF doc/integration.rst --run RUN
 
-.. list-table:: Signal pins, run A5 (centre along the edge, um, from the die's lower left corner)
+.. list-table:: Signal pins, run W4 (centre along the edge, um, from the die's lower left corner)
    :header-rows: 1
 
    * - Edge
@@ -429,7 +423,7 @@ centre of a free Metal5 band, not a reserved one.
      - 1393.92 to 1401.12
      - 2.40
 
-.. list-table:: Supply pins, run A5 (um)
+.. list-table:: Supply pins, run W4 (um)
    :header-rows: 1
 
    * - Net

@@ -1,18 +1,18 @@
 name,figure,value
 wcp,bench_rows_per_s,390625
-wcp,cell_area_um2,635009
-wcp,core_area_um2,2.85354e+06
-wcp,die_area_um2,2.92667e+06
+wcp,cell_area_um2,609702
+wcp,core_area_um2,2.78986e+06
+wcp,die_area_um2,2.86218e+06
 wcp,excepted_endpoints,50
 wcp,exceptions,14
-wcp,hold_slack_ns,0.029482
+wcp,hold_slack_ns,0.051398
 wcp,max_delays_ns,18
 wcp,period_ns,10
-wcp,power_mw,48.7968
-wcp,setup_slack_ns,1.82524
-wcp,synth_cells,28175
-wcp,timed_endpoints,23059
-wcp,wire_length_um,2.23682e+06
+wcp,power_mw,47.2481
+wcp,setup_slack_ns,1.72592
+wcp,synth_cells,27840
+wcp,timed_endpoints,22457
+wcp,wire_length_um,2.25172e+06
 wcp-eco1,bench_rows_per_s,390625
 wcp-eco1,cell_area_um2,659177
 wcp-eco1,core_area_um2,2.85354e+06
