@@ -53,7 +53,7 @@ the logic and the macros. Over the whole block the chip may use:
 - every fourth Metal5 track, counted from the die's origin at the kit's
   0.42 um pitch: tracks 4j + 2, at y = 0.84 + 1.68j um. The abstract blocks
   Metal5 only in the bands between these tracks, and keeps 0.21 um from a
-  minimum-width wire on each track (1,205 bands in run W3).
+  minimum-width wire on each track (1,191 bands in run W4).
 - all of TopMetal2, on which the block draws nothing.
 
 TopMetal1 is blocked over the core except at the supply pins.
@@ -462,7 +462,7 @@ and VSS alternating every 40.32 um (each net every 80.64 um). The chip
 connects them from TopMetal2 with vias on the straps. Metal5 straps inside
 the block carry the supply to the cells and SRAMs.
 
-.. list-table:: Workload power and current, run W3
+.. list-table:: Workload power and current, run W4
    :header-rows: 1
 
    * - Corner
@@ -470,31 +470,33 @@ the block carry the supply to the cells and SRAMs.
      - Current (mA)
      - Leakage (mW)
    * - typical, 1.20 V, 25 C
-     - 48.7
-     - 40.6
+     - 47.1
+     - 39.3
      - 0.010
    * - slow, 1.08 V, 125 C
-     - 40.6
-     - 37.6
-     - 0.049
+     - 39.4
+     - 36.4
+     - 0.048
    * - fast, 1.32 V, -40 C
-     - 60.2
-     - 45.6
-     - 0.023
+     - 58.3
+     - 44.2
+     - 0.022
 
 Each corner is measured on the final layout with the bench's sustained
 workload (two pings of 64 rows at the full input rate) and that corner's
 extracted parasitics, by ``scripts/power_corners.sh``. The SRAMs take 16.8 mW
-of the typical figure, the clock network 7.5 mW. The sign-off command's own
-figure at typical is 48.8 mW.
+of the typical figure, the clock network 6.4 mW. The sign-off command's own
+figure at typical is 47.2 mW.
 
 The static IR drop inside the block, fed at its TopMetal1 pins with the
-typical workload current, is 3.26 mV (0.27%) on VDD and 5.08 mV (0.42%) on
-VSS in run W3. We keep 0.5% of the specification's 2% per rail for the
-block, so the chip may drop 1.5% (18 mV at 1.20 V) on each rail from its
-supplies to our pins. The fast corner draws 12% more current than typical,
-and its drop in the block is not measured; 0.42% scaled by that current is
-an estimate of 0.47%, inside the 0.5%.
+typical workload current, is 2.91 mV (0.24%) on VDD and 3.51 mV (0.29%) on
+VSS in run W4. With the fast corner's current it is 2.93 mV (0.22% of
+1.32 V) on VDD and 3.57 mV (0.27%) on VSS (``scripts/ir_corners.sh``, which
+reads the same drop as sign-off at the typical corner). We keep 0.5% of the
+specification's 2% per rail for the block, so the chip may drop 1.5%
+(18 mV at 1.20 V) on each rail from its supplies to our pins. The metal
+resistance is the kit's one set, so the fast figure does not count the
+lower resistance at -40 C.
 
 Clocks
 ------
@@ -536,7 +538,7 @@ Each tree inside the block is built to the mean insertion delay of the
 insertion delays below are the mean arrival at the registers, from the port,
 which is also the point that the port budgets count from.
 
-.. list-table:: Mean clock insertion delay (ns), run W3
+.. list-table:: Mean clock insertion delay (ns), run W4
    :header-rows: 1
 
    * - Clock
@@ -544,32 +546,32 @@ which is also the point that the port budgets count from.
      - Typical
      - Fast
    * - ``clk_core``
-     - 2.269
-     - 1.411
-     - 0.935
+     - 2.278
+     - 1.424
+     - 0.965
    * - ``clk_axi``
-     - 2.331
-     - 1.469
-     - 1.005
+     - 2.187
+     - 1.363
+     - 0.919
    * - ``clk_fbus``
-     - 2.295
-     - 1.468
-     - 1.028
+     - 2.261
+     - 1.432
+     - 0.987
 
-The registers of a clock spread by 0.23 ns around that mean at the slow
-corner, and those on port paths by 0.07 ns. The latest ``clk_core``
-register is clocked 2.391 ns after the port at the slow corner, a
-register behind one of the clock gates, and the earliest 2.043 ns
+The registers of a clock spread by 0.25 ns around that mean at the slow
+corner, and those on port paths by 0.13 ns. The latest ``clk_core``
+register is clocked 2.474 ns after the port at the slow corner, and the
+earliest sink, a decimator SRAM's clock pin, 2.081 ns
 (``scripts/clock_report.sh``). The Liberty models carry the delay from each
-clock port to the registers at their corner. Release 2.0 has 81 clock
-gates (``sg13g2_slgcp_1``, each opened by ``scan_en``); 2,339 of the 4,812
-``clk_core`` sinks sit behind one.
+clock port to the registers at their corner. Release 3.0 has 80 clock
+gates (``sg13g2_slgcp_1``, each opened by ``scan_en``), and ``clk_core``
+has 4,662 sinks.
 
 The ``clk_core`` trunk, from the Metal5 port to the last buffer level, is
 routed on Metal4 and Metal5 only. Below Metal4 it has only the via stacks
-that drop straight onto the Metal1 pins of its cells (912 trunk nets,
-31,423 um of wire on Metal4 and 40,061 um on Metal5, none below,
-``scripts/compliance.py``, ``runs/w3_compliance.txt``).
+that drop straight onto the Metal1 pins of its cells (732 trunk nets,
+28,395 um of wire on Metal4 and 35,691 um on Metal5, none below,
+``scripts/compliance.py``, ``runs/w4_compliance.txt``).
 
 Resets
 ------
@@ -652,8 +654,8 @@ are 1: every scan flop takes its scan data pin, every clock gate is open and
 the reset synchronizers are bypassed, so the reset ports drive the domains
 directly. The tester shifts at 25 MHz on all three clocks.
 
-There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 677 or 678
-flops (5,420 in all, W3 netlist, ``scripts/scan_chains.py``). Flops are
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 658 or 659
+flops (5,270 in all, W4 netlist, ``scripts/scan_chains.py``). Flops are
 ordered by domain and then by location. Chains 0 to 6 hold ``clk_core`` flops
 only. Chain 7 holds the last ``clk_core`` flops, a lockup latch
 (``scan_lockup_0``, ``sg13g2_dllrq_1``, open while ``clk_core`` is low), the
@@ -715,13 +717,21 @@ register pin that stands at the mean clock arrival differs between corners.
 Each Liberty model is written in a session of its own, from constraints
 without the driving cell on the inputs.
 
+Timed alone in OpenROAD's timer, the views of run W4 give sign-off's slack
+within 1.9 ps in every path group at the slow and fast corners
+(``scripts/views_compare.py``). At the typical corner ``clk_fbus`` reads
+10 ps more hold slack and 11 ps more setup slack than sign-off, because
+the views' constraints count the foreign bus budgets from another
+register of about the same mean arrival (``u_fbus.stage2_data[117]``)
+than sign-off's own choice there (39 groups compared). The other typical
+groups agree within 0.2 ps.
+
 Models and estimates
 --------------------
 
 Every timing figure above, the slack of the views and the SRAM read paths
-that set the worst setup slack (a tile SRAM read at the slow corner in
-W3) rest on the kit's own Liberty of each SRAM at each corner.
+that set the worst setup slack (at the slow corner in W4) rest on the
+kit's own Liberty of each SRAM at each corner.
 The fast corner pairs the cells at -40 C with the SRAMs at -55 C. The SRAMs'
-power at each corner comes from the same Liberty. The share of the IR drop
-that covers the fast corner's current is an estimate. The layout of the SRAMs in the GDS is
+power at each corner comes from the same Liberty. The layout of the SRAMs in the GDS is
 the kit's, compared shape for shape by ``scripts/views_gds.py``.

@@ -1,5 +1,5 @@
-A1: lane 1 on lane 0's control registers
-========================================
+A1R: lane 1 on lane 0's control registers
+=========================================
 
 Both lanes get the same beat control (valid, row start, ping start, ping
 take, ping end), the same reset, the same row gain and the same row taps.
@@ -261,3 +261,10 @@ chains will hold 150 flops fewer. The exhaustive CORDIC run
 (``make cordic-exhaustive``) was not run, because it starts eight
 processes. The CORDIC's data path did not change, and its default build
 (own control) is the one that the proof covers.
+
+Runs A5 and W4 later laid this RTL out on release 3.0's outline: the
+layout has 34,441 cells and passes sign-off with +0.051 ns of hold at the
+fast corner and +1.726 ns of setup (run W4), and the trace comparison with
+release 2.0 was run again on the final RTL, with the reader's check that
+takes the tile words at the macro's output: 12 of 12 runs clean, 2,062
+signals in both traces, none differs.

@@ -235,11 +235,82 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 635,009
+   * - A0
+     - bb3d691 (rebuilt)
+     - every cell of release 2.0's final layout by kind and stage
+       (``make cell-origin``)
+     - +1.825
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 635,009
+   * - C1
+     - bb3d691 and trials
+     - clock tree: a scripted upper tree not held (1.45 ns skew); clock
+       spacing beside the patched trunks kept
+     - +1.805
+     - 0
+     - +0.104 (router)
+     - 0
+     - 0
+     -
+   * - H1
+     - bb3d691 and the ECO fix
+     - router's timer against sign-off at 220 endpoints; ECO on scaled
+       parasitics and after the trunk patch
+     - +1.822
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 636,036
+   * - X1, X2
+     - bb3d691, a660164
+     - commit timing bench; proofs of the surviving mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - A1R
+     - a660164
+     - lane 1 on lane 0's control registers, synthesis and RTL checks
+     - -0.64 (synthesis)
+     -
+     -
+     -
+     -
+     - 475,494 (synthesis)
+   * - A1 to A5
+     - cd4307b to e5e64f7
+     - area levers on the new outline, to GDS (A5 sign-off partial: 10
+       checks pass, 47.25 mW)
+     - +1.726 (A5)
+     - 0
+     - +0.051 (A5)
+     - 0
+     - 0
+     - 609,702 (A5)
+   * - W4
+     - 5ff484a (clean clone)
+     - ``make signoff RECORD=1``: SIGNOFF PASS, 29 checks, power 47.25 mW;
+       own checks 10 of 10 (utilization 51.96% at the floorplan)
+     - +1.726
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 609,702
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
 :doc:`w1_signoff`, :doc:`t1_trunk_pins`, :doc:`r1_sram_registers`,
 :doc:`m1_mutants`, :doc:`w2_signoff`, :doc:`v1_views`, :doc:`rel1_release`,
 :doc:`e1_eco1`, :doc:`m2_eco_mutants`, :doc:`rel11_release`, :doc:`pw0_power`,
-:doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`. The compliance reports of the released layouts are
-``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0).
+:doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`, :doc:`a0_cells`,
+:doc:`c1_clock_tree`, :doc:`h1_hold_gap`, :doc:`x1_spec_points_and_mutants`,
+:doc:`x2_mutants`, :doc:`a1r_rtl_sharing`, :doc:`a1_a5_levers`,
+:doc:`w4_signoff`, :doc:`rel3_release`. The compliance reports of the released layouts are
+``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0).
