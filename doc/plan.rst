@@ -715,6 +715,14 @@ minutes.
      - taken: lane 1 runs on lane 0's gain, CORDIC and decimator control
        registers (150 flops, 335 cells, 8,630 um2 in synthesis, run A1R)
 
+Release 3.0's layout (run W4) holds 34,441 cells of 609,702 um2 against
+release 2.0's 36,597 and 635,009 um2. The flow added 6,601 cells to the
+netlist against 8,422: 1,160 tie cells against 2,368, 1,112 hold buffers
+against 1,549 and 1,868 clock tree cells against 2,201, while the
+placement repair, the setup repair after the tree and the port buffers
+stayed about as they were. The final utilization is 56.76%, and the
+workload power 47.25 mW against 48.80 mW.
+
 Internal interfaces
 -------------------
 
