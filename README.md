@@ -10,110 +10,119 @@ to beam-major order, stabilizes the beams for roll and sends the flagged
 samples to the record DMA. It is built on IHP SG13G2 with nine kit SRAMs,
 and the chip's DDR write-data bus passes through it in two register stages.
 
-![Routed layout of release 2.0 (run W3)](runs/wcp_w3_routed.png)
+![Routed layout of release 3.0 (run W4)](runs/wcp_w4_routed.png)
 
-**Release 2.0** is release 1.1's function at every port, with the same
-outline, pins and pin order, laid out anew at lower power: 48.80 mW on the
-bench workload at the typical corner against release 1.1's 57.68 mW
-(-15.4%, goal at most 51.9 mW). The RTL gates the clocks of the CORDIC's
-phase path, which the decimator reads in one row of eight, and of
-registers that load once a row or less; the CORDIC stores x and y only as
-wide as they can get; and the clock tree drives its sink clusters with
-small inverters (plan, section Power; runs PW0 to PW3). Run W3 (`make
-signoff RECORD=1` in a clean clone at commit a05660b) gave SIGNOFF PASS for
-`wcp` with 29 checks, the goals among them. Six of the project's seven own checks
-passed; the utilization check did not (see open items). The release bars
-(`signoff run signoff/wcp.toml --release` on W3's build at commit 52a135a)
-gave SIGNOFF PASS with 30 checks (run REL2).
+**Release 3.0** is release 2.0's function at every port on a new, smaller
+outline: die 1,431.36 x 1,999.62 um (2.862 mm2), core 1,411.20 x 1,976.94 um
+at (10.08, 11.34) um, sized at the specification's starting utilization of
+52% from release 3.0's own frozen netlist (51.96%), 1.4 tall to 1 wide. The
+pins keep their sides, layers and order, and the foreign bus enters north
+and leaves south on matching columns; the integration notes list what
+moved. The layout flow adds 6,601 cells to the netlist against release 2.0's
+8,422 (SRAM tie pins share tie cells, and hold is repaired to the margin
+that sign-off takes away once the router's timer sees sign-off's
+parasitics), and lane 1 runs on lane 0's control registers, 150 flops
+fewer (plan, section Area; runs A0 to A5). It draws 47.25 mW on the
+workload against release 2.0's 48.80 mW. Run W4 (`make signoff RECORD=1` in a clean clone at commit
+5ff484a) gave SIGNOFF PASS for `wcp` with 29 checks and all ten
+of the project's own checks passed. The release bars (`signoff run
+signoff/wcp.toml --release` on W4's build at commit 1d76773) gave
+SIGNOFF PASS with 30 checks, the record check comparing all 16 figures (run REL3).
 
-**Release 1.1** is release 1.0 with ECO 1 (`STATUS.STALL` and the `STALLS`
-counter at 0x01C), made on release 1.0's routed layout; signed off by run
-E2, release bars run REL11. **Release 1.0** is signed off by run W2, release
-bars run REL1; its RTL froze at commit 58d0415. Both are rebuilt from
-commit 71891f9, the last commit with the ECO machinery (`eco/`,
-`signoff/wcp_eco1.toml`):
+Earlier releases are rebuilt from their commits:
 
+    git checkout bb3d691
+    make signoff          # release 2.0, as in run W3
     git checkout 71891f9
     make signoff          # release 1.0, as in run W2
     make eco1-signoff     # release 1.1, as in run E2 (builds release 1.0 first)
 
-The outline is fixed: die 1,447.20 x 2,022.30 um (2.927 mm2), core
-1,427.04 x 1,999.62 um at (10.08, 11.34) um.
+Release 2.0 (runs W3, REL2) is release 1.1's function laid out anew at
+48.80 mW; release 1.1 (runs E2, REL11) is release 1.0 with ECO 1
+(`STATUS.STALL` and the `STALLS` counter at 0x01C); release 1.0 is signed
+off by runs W2 and REL1. Releases 1.0 to 2.0 share release 1.0's outline
+(die 1,447.20 x 2,022.30 um).
 
 ## Targets and results
 
 Figures are from the sign-off command unless a row names one of the
-project's own scripts. `runs/signoff.csv` holds run W3's (`wcp`, commit
-a05660b) and run E2's (`wcp-eco1`, commit 1c9e15a); release 1.0's are from
-run W2 at commit 256be4c. The SRAMs are timed by the kit's Liberty at each
-corner.
+project's own scripts. `runs/signoff.csv` holds run W4's (`wcp`, commit
+5ff484a) and run E2's (`wcp-eco1`, commit 1c9e15a); release 2.0's are from
+run W3 at commit a05660b, and the earlier releases' from their records. The
+SRAMs are timed by the kit's Liberty at each corner.
 
-| Target | Limit | Release 1.0 (W2) | Release 1.1 (E2) | Release 2.0 (W3) |
-|---|---|---|---|---|
-| Setup, slow corner, all modes | >= 0 | +1.670 ns | +1.047 ns | +1.825 ns (tile SRAM read) |
-| Hold, fast and slow corners, all modes | >= 0 | +0.067 ns | +0.067 ns | +0.029 ns (func, fast, a decimator SRAM's write data) |
-| Sustained input rate | >= 390,000 rows/s | 390,625 rows/s | 390,625 rows/s | 390,625 rows/s |
-| Power (workload, typical corner) | release 2.0: at most 51.9 mW | 57.5 mW | 57.7 mW | 48.8 mW; slow 40.6 mW, fast 60.2 mW (`scripts/power_corners.sh`) |
-| Cells | planned 32,000, at most 64,000 | 30,170 synthesized, 37,336 placed | 30,286 synthesized, 37,484 placed | 28,175 synthesized, 36,597 placed |
-| Die area | at most 2,927,000 um2 | 2,926,673 um2 | 2,926,673 um2 | 2,926,673 um2 |
-| Starting utilization | 52% | 51.96% at the floorplan, 57.14% final | 57.23% final | 51.10% at the floorplan (miss), 56.38% final (`scripts/utilization.tcl`) |
-| Core clock insertion delay | <= 2.7 ns | 1.89 ns mean, 2.06 ns latest (`scripts/clock_report.sh`) | 1.89 ns mean, 2.14 ns latest | 2.27 ns mean, 2.39 ns latest |
-| Core clock skew | <= 0.6 ns | 0.26 ns, 0.42 ns (`scripts/clock_report.sh`) | 0.35 ns, 0.51 ns | 0.23 ns, 0.35 ns |
-| Static IR drop | <= 2% per rail | 0.36% (4.3 mV) | 0.36% (4.3 mV) | 0.42% (5.1 mV) |
-| Scan chains | 8, within 10% | 694 or 695 flops, all shifted end to end (`scripts/scan_shift.sh`) | 694 to 707 flops | 677 or 678 flops, all shifted end to end |
-| Reader latency | <= 5 cycles | 5 cycles | 5 cycles | 5 cycles, asserted from the tile address register along the data path in every bench run |
-| Port budgets and skew at port registers | specification | pass, port skew 0.121 ns | pass, 0.226 ns | pass, 0.071 ns |
-| DRC (with the extra rules) and LVS | clean | clean | clean | clean |
-| Final netlist against the RTL | equivalent | proved (`make equiv-final`), sign-off's equiv and rtl pass | proved against the patched RTL | proved (`make equiv-final`), sign-off's equiv and rtl pass |
-| Coverage | 90% lines and branches; release 2.0 at least 1.1's | 99.48%, 97.48% | 99.49%, 97.56% | 99.52%, 97.63% |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Compliance report | clean | clean (`runs/w2_compliance.txt`) | clean (`runs/e1_compliance.txt`) | clean, no trunk wire below Metal4 (`runs/w3_compliance.txt`) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (goals among them) |
+| Target | Limit | Release 2.0 (W3) | Release 3.0 (W4) |
+|---|---|---|---|
+| Setup, slow corner, all modes | >= 0 | +1.825 ns | +1.726 ns |
+| Hold, fast and slow corners, all modes | >= 0 | +0.029 ns | +0.051 ns (fast corner) |
+| Sustained input rate | >= 390,000 rows/s | 390,625 rows/s | 390,625 rows/s |
+| Power (workload, typical corner) | at most 51.9 mW (goal) | 48.80 mW | 47.25 mW; slow 39.4 mW, fast 58.3 mW (`scripts/power_corners.sh`) |
+| Cells | planned 32,000, at most 64,000 | 28,175 synthesized, 36,597 placed | 27,840 synthesized, 34,441 placed |
+| Outline | 1.4 tall to 1 wide, fixed at RTL freeze | die 1,447.20 x 2,022.30 um | die 1,431.36 x 1,999.62 um (2.862 mm2), core 1,411.20 x 1,976.94 um |
+| Starting utilization | 52% | 51.10% (miss), 56.38% final | 51.96% at the floorplan, 56.76% final (`scripts/utilization.tcl`) |
+| Core clock insertion delay | <= 2.7 ns | 2.27 ns mean, 2.39 ns latest | 2.28 ns mean, 2.47 ns latest (`scripts/clock_report.sh`) |
+| Core clock skew | <= 0.6 ns | 0.23 ns, 0.35 ns | 0.25 ns, 0.39 ns (`scripts/clock_report.sh`) |
+| Static IR drop | <= 2% per rail | 0.42% (5.1 mV) | 0.29% (3.5 mV) typical; 0.27% fast (`scripts/ir_corners.sh`) |
+| Scan chains | 8, within 10% | 677 or 678 flops | 658 or 659 flops, all shifted end to end (`scripts/scan_shift.sh`) |
+| Reader latency | <= 5 cycles | 5 cycles | exactly 5 cycles, checked on the data in every bench run |
+| Port budgets and skew at port registers | specification | pass, port skew 0.071 ns | pass, port skew 0.132 ns |
+| DRC (with the extra rules) and LVS | clean | clean | clean |
+| Final netlist against the RTL | equivalent | proved | proved (`make equiv-final`); sign-off's equiv and rtl pass |
+| Coverage | at least release 2.0's | 99.52%, 97.63% | 99.53%, 97.69% |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 29 of 30, 19 of 20; both survivors proved unobservable (`make mutants-formal`) |
+| Compliance report | clean | clean | clean, no trunk wire below Metal4, clock spacing kept (`runs/w4_compliance.txt`) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (goals among them) |
 
-## Closed in release 2.0
+## Closed in release 3.0
 
-- Power: 48.80 mW on the workload (goal at most 51.9 mW), each lever
-  measured on its own layout (runs PW1 to PW3) from the breakdown of run
-  PW0, and power now measured at the slow and fast corners too
-  (`scripts/power_corners.sh`, an own check of `make signoff`).
-- The power plan was reviewed before layout (design review #26 to #30),
-  and the reader's latency assertion, which could not fail, now follows the
-  data path. Every bench run traced on release 1.1's RTL and on release
-  2.0's differs only in the phase path's unread cycles and the check's own
-  tags (`make trace-compare`).
-- An extra bench of five runs on new model cases for the gated paths
-  (`tests/make_power_cases.py`, `[[extra_bench]]` in `signoff/wcp.toml`).
-- Every layout stage restarts on its inputs' content, and a clean checkout
-  rebuilt all of it in run W3.
-- The core clock trunk patch converges on the deeper trees of the new
-  layouts (one round and an empty one in W3).
-- ECO 1 is part of the main line. The placer now puts the stall logic with
-  the register file that reads it (20 flops around x = 1,225 um,
-  y = 502 um in W3) rather than at the east edge, and the port skew is
-  0.071 ns against 0.226 ns in release 1.1.
+- The outline is sized at 52% from the frozen netlist by `make outline`,
+  which writes `flow/outline.mk`; the floorplan step prints that one
+  outline and the netlist's utilization over it. The own utilization check
+  passes (51.96% at the floorplan), and `signoff/pending` is empty.
+- Every cell that the flow adds is accounted for by kind and stage
+  (`make cell-origin`, runs A0 and W4), and the levers that served no limit
+  were cut: shared SRAM tie cells (1,179 fewer) and hold repair at a 0.03 ns
+  margin. Lane 1 shares lane 0's control registers in the RTL; every bench
+  run traces equal to release 2.0's RTL at every common signal
+  (`make trace-compare`).
+- Hold at the fast corner: the router's timer now reads within 14 ps of
+  sign-off at the hold-critical endpoints (run H1). Release 2.0's 0.029 ns
+  came from a net that the trunk patch routed again after the ECO, which
+  now runs once more after the patch.
+- The trunk patch keeps the clock rule's spacing beside the trunks, joins
+  over Metal5 where Metal4 is blocked, never closes a ring, and completes
+  every core trunk net on the new layouts; `scripts/clock_spacing.py` and
+  `scripts/clock_levels.sh` are own checks.
+- The reader latency check follows the data from the tile macro's output to
+  the queue entry and fires on copies with one stage more or fewer
+  (`make reader-latency`).
+- The interface specification gives commit timing around a ping's first
+  beat, COMMIT_PENDING's clear and CONFIG_BUSY's length, each tested by an
+  extra bench (`tests/config_timing`).
+- The fast corner's IR drop is measured with the fast corner's power
+  (`scripts/ir_corners.sh`, an own check).
+- Both surviving mutants are proved to change no port of their unit
+  (`make mutants-formal`, runs X1 and X2).
 
 ## Open items
 
-- The own utilization check fails: 51.10% at the floorplan against the
-  starting 52% (the check wants it to round to 52%). The outline is fixed
-  since RTL freeze and the power levers took 2,111 cells out; the item
-  stands in `signoff/pending`. No logic was added to reach a size.
-- Two mutants of the draw survive (the bar allows four): lane 1's
-  decimator control reset to valid, whose valid bit nothing reads, and one
-  bit of the threshold phase line's prefill, which is written over before
-  it is read. Both are survivors of release 1.0 too, and run M1 gives the
-  reason no port can observe them (from reading the RTL and simulations of
-  mutated copies; no formal proof).
-- Hold at the fast corner is +0.029 ns at a decimator SRAM's write data
-  pin, the smallest margin of the three releases.
+- The clock tree's upper levels are still the tree builder's own and
+  follow the placement. A scripted upper tree, root and tree cell options,
+  a leaf slew aim, cluster diameters and an inverter-only cell list were
+  tried (runs C1, A2) and none held a design; the plan derives the
+  builder's bounds and the tree is reported by level.
+- The equivalence checker gave no answer when release 3.0's netlist was
+  compared with release 2.0's RTL (lane 1's 150 registers have no partner);
+  the port behaviour rests on the trace comparison of every bench run and on
+  the derivation in run A1R.
+- The mutant proofs rest on input contracts that come from reading the
+  neighbouring units; scan mode is outside the lanes proof (run X2).
 - The kit's density rules were not run by any release's DRC.
 - The long bench runs (the 4,112-row ping and the 65,545-row stall
   saturation run) run among the own checks, outside the sign-off command's
   bench.
-- The fast corner's IR drop is an estimate scaled from the typical one
-  (integration notes, section Power).
 
-## Errata of releases 1.0, 1.1 and 2.0
+## Errata of releases 1.0 to 3.0
 
 The interface specification's section Errata gives each with what software
 sees: a row error in the last one or two `clk_core` cycles before a core
@@ -139,7 +148,7 @@ check.
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
 the hand-off views and the final equivalence proof. It then runs the whole
-sign-off command (about 57 minutes from a clean checkout in run W3, 42 of
+sign-off command (about 118 minutes from a clean checkout in run W4, 87 of
 them the DRC deck's extra rules)
 and the project's own checks listed in `scripts/own_checks.txt`. With
 `RECORD=1` it renews `runs/signoff.csv`.
@@ -147,10 +156,16 @@ and the project's own checks listed in `scripts/own_checks.txt`. With
 `make cordic-formal` proves by induction that the gated CORDIC gives the
 ungated pipeline's outputs (phase for every wanted beat), and
 `make cordic-exhaustive` compares the CORDIC with release 1.1's over all
-2^32 inputs; `make trace-compare` runs every bench run on release 1.1's
-RTL and on this one and compares every signal that both have, allowing
-differences only where nothing reads them. All three run outside CI, in
-about 2 to 5 minutes each, and the first needs SymbiYosys with Z3.
+2^32 inputs. `make trace-compare` runs every bench run on release 2.0's RTL
+(or 1.1's, with `TRACE_RELEASE=1.1`) and on this one and compares every
+signal that both have. `make mutants-formal` proves that the surviving
+mutants of the sign-off draw change no port of their unit, and
+`make reader-latency` shows the reader's latency check fire on copies of
+the RTL with one stage more and one fewer. `make cell-origin` counts the
+cells of the final layout by kind and by the stage that added them, and
+`make outline` writes the fixed outline from the frozen netlist (once, at
+RTL freeze). These run outside CI, in about 1 to 8 minutes each, and the
+proofs need SymbiYosys with Z3.
 
 `make views` builds the hand-off views in `build/views`: the GDS with the
 SRAMs merged in, the LEF abstract, the netlist, Liberty models and SPEF at
