@@ -303,6 +303,16 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 609,702
+   * - REL3
+     - 1d76773 on W4's build
+     - release bars of ``wcp``: SIGNOFF PASS, 30 checks, the record check
+       compared all 16 figures
+     - +1.726
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 609,702
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,

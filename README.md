@@ -23,11 +23,12 @@ moved. The layout flow adds 6,601 cells to the netlist against release 2.0's
 that sign-off takes away once the router's timer sees sign-off's
 parasitics), and lane 1 runs on lane 0's control registers, 150 flops
 fewer (plan, section Area; runs A0 to A5). It draws 47.25 mW on the
-workload against release 2.0's 48.80 mW. Run W4 (`make signoff RECORD=1` in a clean clone at commit
-5ff484a) gave SIGNOFF PASS for `wcp` with 29 checks and all ten
-of the project's own checks passed. The release bars (`signoff run
-signoff/wcp.toml --release` on W4's build at commit 1d76773) gave
-SIGNOFF PASS with 30 checks, the record check comparing all 16 figures (run REL3).
+workload against release 2.0's 48.80 mW. Run W4 (`make signoff RECORD=1`
+in a clean clone at commit 5ff484a) gave SIGNOFF PASS for `wcp` with 29
+checks, and all ten of the project's own checks passed. The release bars
+(`signoff run signoff/wcp.toml --release` on W4's build at commit 1d76773)
+gave SIGNOFF PASS with 30 checks, the record check comparing all 16
+figures (run REL3).
 
 Earlier releases are rebuilt from their commits:
 
