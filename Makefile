@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BUILD := build
+include flow/grade.mk
 REAL_BUILD = $(shell mkdir -p $(BUILD) && realpath $(BUILD))
 STAMPS := $(BUILD)/stamps
 THREADS ?= 4
@@ -39,7 +40,7 @@ hash_inputs = mkdir -p $(@D); sha256sum $(1) | sha256sum > $@.new; \
   if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/synth.sha: FORCE
-	@$(call hash_inputs,design.json $(RTL_FILES) constraints/wcp_func.sdc tools/synth.tcl tools/flow.mk)
+	@$(call hash_inputs,design.json $(RTL_FILES) constraints/wcp_func.sdc flow/grade.mk tools/synth.tcl tools/flow.mk)
 
 $(STAMPS)/bench.sha: FORCE
 	@$(call hash_inputs,design.json $(RTL_FILES) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(shell find tests/cases -type f | sort) tools/flow.mk)

@@ -14,7 +14,8 @@ export WCP_MACROS = RM_IHPSG13_1P_256x16_c2_bm_bist \
                     RM_IHPSG13_2P_256x32_c2_bm_bist \
                     RM_IHPSG13_1P_1024x32_c2_bm_bist
 
-# Netlist and constraints
+# Netlist and constraints, at the speed grade of flow/grade.mk
+include $(WCP_ROOT)/flow/grade.mk
 export WCP_NETLIST ?= $(WCP_ROOT)/build/synth/wcp.v
 export SYNTH_NETLIST_FILES = $(WCP_NETLIST)
 export SDC_FILE ?= $(WCP_ROOT)/constraints/wcp_func.sdc

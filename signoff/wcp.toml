@@ -10,9 +10,12 @@ synth = "build/synth/wcp.v"
 def = "build/flow/results/ihp-sg13g2/wcp/eco/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/wcp/eco/6_final.gds"
 
+# The functional constraints serve both speed grades; this configuration
+# judges the 100 MHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/wcp_func.sdc"]
+vars = { CORE_PERIOD_NS = "10" }
 
 [[mode]]
 name = "shift"
