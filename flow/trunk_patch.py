@@ -939,8 +939,11 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
             if chosen is None:
                 _, point, other = pairs[0]
                 reason = f"no room for a Metal4 jog from {point} to {other} ({clashes[-1] if clashes else 'nothing named'})"
+                # Only a stack of this net's own lists can move: a target
+                # on wire that is kept has no entry in either list
                 movable = [candidate for _, point, other in pairs for candidate in (point, other)
-                           if (candidate in stacks or candidate in origins) and candidate not in tried_moves]
+                           if (candidate in stacks or candidate in origins) and candidate not in tried_moves
+                           and (candidate in waiting or candidate in joined)]
                 for candidate in dict.fromkeys(movable):
                     tried_moves.add(candidate)
                     before = list(kept), list(added), list(joined), list(waiting), dict(counts), index.mark()

@@ -45,22 +45,22 @@ if { $::env(TC_PARASITICS) eq "placement" } {
   read_spef $::env(TC_PARASITICS)
 }
 
-# Every endpoint within 1 ns of failing, one line each, and the 20 worst
+# Every endpoint within 3 ns of failing, one line each, and the 20 worst
 # paths of the whole design with their stages
 foreach check {setup hold} delay {max min} {
   set out $::env(TC_OUT).$check
   report_checks -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 1.0 -format end > $out.end
+    -slack_max 3.0 -format end > $out.end
   report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {fanout cap slew} -digits 3 > $out.paths
-  set worst [sta::worst_slack_cmd $delay]
-  puts [format "timing_classes: %s %s worst %.3f ns" $corner $check $worst]
+  puts "timing_classes: $corner $check worst"
+  report_worst_slack -$delay -digits 3
 }
 
 # Start points of the failing and near endpoints
 set out [open $::env(TC_OUT).starts w]
 foreach check {setup hold} delay {max min} {
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 1.0] {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 3.0] {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     set capture [get_property [get_property $path endpoint_clock] full_name]
