@@ -313,6 +313,18 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 609,702
+   * - G0
+     - e6d81f9 on W4's build
+     - W4's routed layout timed at 125 MHz (``signoff/wcp125.toml --only
+       slack,clocks,...``): setup fails on 83 tile SRAM reads and 4
+       decimator products; our clock report's 2.474 ns insertion is over
+       the grade's 2.16 ns
+     - -0.214
+     - -5.404
+     - +0.051
+     - 0
+     - 0
+     - 609,702
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
@@ -322,5 +334,5 @@ Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`, :doc:`a0_cells`,
 :doc:`c1_clock_tree`, :doc:`h1_hold_gap`, :doc:`x1_spec_points_and_mutants`,
 :doc:`x2_mutants`, :doc:`a1r_rtl_sharing`, :doc:`a1_a5_levers`,
-:doc:`w4_signoff`, :doc:`rel3_release`. The compliance reports of the released layouts are
+:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`. The compliance reports of the released layouts are
 ``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0).
