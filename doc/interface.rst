@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      - 
-     - core clock, 100 MHz
+     - core clock, 100 MHz or 125 MHz by speed grade (section Speed grades)
    * - ``clk_axi``
      - in
      - 1
@@ -130,6 +130,59 @@ integration must check it (see the integration notes).
 Both streams follow the usual valid/ready rules: a transfer happens at a
 rising edge of ``clk_core`` where valid and ready are both high, and a source
 never withdraws valid or changes data before its transfer.
+
+Speed grades
+------------
+
+Release 4.0 is one design at two speed grades, which differ only in the
+clocks and the budgets that the chip gives the block at its ports. Every
+cycle count in this document (latencies, reset lengths, commit timing, the
+256 cycles of a row) holds at both grades; every time in nanoseconds below
+is the chip's budget outside the block, counted from the mean arrival of
+the port's clock at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz grade
+     - 125 MHz grade
+   * - ``clk_core`` period, setup uncertainty
+     - 10 ns, 0.30 ns
+     - 8 ns, 0.24 ns
+   * - ``clk_axi`` (``clk_core`` / 2)
+     - 20 ns, 0.60 ns
+     - 16 ns, 0.48 ns
+   * - ``clk_fbus`` (asynchronous)
+     - 8 ns, 0.24 ns
+     - 8 ns, 0.24 ns
+   * - Scan shift, all three clocks
+     - 40 ns
+     - 40 ns
+   * - Hold uncertainty
+     - 50 ps
+     - 50 ps
+   * - ``bf_`` input and output budget
+     - 4.0 ns
+     - 3.2 ns
+   * - ``rec_`` input and output budget
+     - 5.0 ns
+     - 4.0 ns
+   * - ``axi_`` input and output budget
+     - 9.0 ns
+     - 7.2 ns
+   * - ``fbus_`` input and output budget
+     - 4.0 ns
+     - 4.0 ns
+   * - Core clock insertion delay, skew
+     - at most 2.7 ns, 0.6 ns
+     - at most 2.16 ns, 0.48 ns
+   * - Sustained input rate
+     - 390,625 rows/s
+     - 488,281 rows/s
+   * - Workload power, typical corner
+     - at most 51.9 mW
+     - at most 64.9 mW
 
 Beamformer stream
 -----------------

@@ -1,6 +1,7 @@
 # Setup and hold endpoints of wcp by class, at one corner, in one session
 # Environment: TC_LAYOUT (DEF or a database the timer reads), TC_CORNER
-# (slow or fast), TC_PARASITICS (a SPEF file, or placement), TC_OUT (prefix
+# (slow or fast), TC_PARASITICS (a SPEF file, placement, global_routing or
+# extract, the kit's nominal extraction of a routed database), TC_OUT (prefix
 # of the reports), CORE_PERIOD_NS (the grade), PLATFORM_DIR, and the corner's
 # SLOW_LIB_FILES or FAST_LIB_FILES.
 foreach name {TC_LAYOUT TC_CORNER TC_PARASITICS TC_OUT CORE_PERIOD_NS PLATFORM_DIR} {
@@ -41,6 +42,8 @@ if { $::env(TC_PARASITICS) eq "placement" } {
   global_route -start_incremental
   global_route -end_incremental
   estimate_parasitics -global_routing
+} elseif { $::env(TC_PARASITICS) eq "extract" } {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 } else {
   read_spef $::env(TC_PARASITICS)
 }
