@@ -209,6 +209,88 @@ to 26 steps reached step 15 in 20 minutes with z3 and stalled at step 22
 for 10 minutes with bmc3. Both were stopped by their time-outs, so that
 neighbour was never seen to fail, and the control line took its place.
 
+Run time of the false property
+------------------------------
+
+The lanes file runs its four tasks under one 600 s time-out, and
+``never_written`` once took 541 s of it. The property reads only lane 0's
+control path, and its bounded run must reach step 22, where the first beat
+after the reset arrives at the SRAM write port. The model was large because
+of the start assumptions. Each ties a mutant register to its real twin, so
+they kept both copies' datapaths in every frame. ABC unrolled 3626
+registers into 593,794 variables at step 22 on the survivor's copy and
+3999 into 702,290 on the neighbour's (the control line). Finding the write
+there took 138 conflicts on the first and 1,407,535 on the second::
+
+   Running "bmc3". PI/PO/Reg = 4385/1/3999. And =  69739. Lev =    79. ObjNums = 46241.
+   22 + : Var =  702290. Cla =  2355342. Conf =1407535. Learn = 151694.    4 MB 159 MB   555.35 sec
+
+On that model Glucose needed 149 s and CaDiCaL 3.5 s, so the time came from
+the solver's search and not from the depth, which cannot go below 23 steps.
+
+The false property's run now leaves out the start assumptions (they are
+under ``ifndef NEVER_WRITTEN`` in the miter). They rule out no start of the
+real copy, so they cannot decide whether it writes. The reset in the first
+cycle and the free beat stream stay, and so does the depth of 24. The model
+becomes 66 registers and 306 AND gates, and ABC finds the write at step 22 in
+0.04 s on either copy::
+
+   Running "bmc3". PI/PO/Reg = 174/1/66. And =    306. Lev =    12. ObjNums =   391.
+   Output 0 of miter "model/design_aiger" was asserted in frame 22. Time =     0.04 sec
+
+``kept_control`` still runs with every assumption and fails at step 8, which
+shows that together they admit a run on its copy.
+
+The figures below were measured on this machine at commit e6d81f9, before
+and after the change, with a load average of 5 to 9 from other work. The
+single-task rows are ``sby -j 1 -f lanes.sby never_written`` on copies of the
+lanes folder that ``make mutants-formal`` writes, the neighbour's with the
+``kept_control`` CORDIC in place of the stage 7 one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``never_written`` alone, survivor's copy
+     - FAIL at step 22, 16 s
+     - FAIL at step 22, 2 s
+   * - ``never_written`` alone, neighbour's copy
+     - FAIL at step 22, 574 s
+     - FAIL at step 22, 2 s
+   * - ``never_written`` in ``make mutants-formal``
+     - FAIL, 42 s
+     - FAIL, 30 s
+   * - whole ``make mutants-formal``
+     - PASS, 52 s
+     - PASS, 40 s
+
+Most of the 30 s in the make target is spent waiting for one of the two
+slots of the lanes file, and the task's own processes take 4 s. Every other
+task kept its result, and its time moved only with the load (``lanes
+prove`` 25 s to 52 s, ``every_stage`` 25 s to 41 s, ``kept_control`` 32 s
+to 41 s, threshold tasks 2 s to 16 s).
+
+Two copies of the script, outside the repository, showed that the check
+still fails where it should. With the survivor's copy made from the control
+line, ``lanes prove`` failed in its base case at step 1 after 7 s,
+``never_written`` failed at step 22 in 39 s, and the script ended with
+``formal mutants: FAIL`` and exit status 1. With the false property bounded
+at 20 steps, short of the first write, the script reported::
+
+   formal mutants: lanes never_written (false property: lane 0 never writes its slot 0 SRAM) PASS in 25 s, expected FAIL
+
+and it also exited with status 1.
+
+``kept_control`` has the same large model, but its counterexample at step 8
+needs no conflicts and 0.1 s of solving, and its time is spent building the
+model. It was left as it is. The threshold tasks use z3 on a small unit and
+were not changed either. The false property no longer shows that the start
+assumptions admit a run on the survivor's copy itself, only ``kept_control``
+does so on its own. No run was made on a machine loaded beyond a load
+average of 9.
+
 Not proved or not run
 ---------------------
 

@@ -108,6 +108,12 @@ module lanes_miter #(
 
   // Both copies start in the same state. Merging pairs up the registers
   // that are loaded from the same inputs, and these are the rest.
+  // The false property's run leaves them out. They only tie mutant
+  // registers to their real twins, so they rule out no start of the real
+  // copy, which is all that property reads. Kept, they put both copies'
+  // datapaths into every frame of that run (about 3600 registers, not 66),
+  // and its time swung from 16 s to 574 s with the mutant copy.
+`ifndef NEVER_WRITTEN
   always_comb begin
     if (!started) begin
       assume (u_real_lane0.u_cordic.phase_row == u_mutant_lane0.u_cordic.phase_row);
@@ -134,6 +140,7 @@ module lanes_miter #(
       assume (u_real_lane1.u_dec.sum_phase == u_mutant_lane1.u_dec.sum_phase);
     end
   end
+`endif
 
 `ifdef NEVER_WRITTEN
   // False property, alone
