@@ -314,11 +314,15 @@ trunk's Metal4 blocks may move to any free point of its pin, and where no
 Metal4 jog fits, the patch runs Metal4 along the stack's column to a free
 Metal5 track (never a reserved one) and joins the net's wire over Metal5.
 A jog ends on the nearest point of the net's own wire, so that it never
-closes a ring, and wire left hanging by a moved stack is trimmed. The patch
-repeats until a round finds nothing to do (at most five rounds, or the
-flow stops), and the router's rule and wiring check must then pass on the
-result. Release 2.0's tree, with 1,144 trunk nets, took one round and an
-empty one (run W3).
+closes a ring, and wire left hanging by a moved stack is trimmed. The joins
+grow out from the net's own Metal4 wire, so a stack moved to a point beside
+that wire is joined to it directly. Joined anywhere else, its Via3 enclosure
+would still touch the wire and close a ring that the wiring check faults. A
+net whose touching metal would still join two parts of its wire is left as
+routed and listed. The patch repeats until a round finds nothing
+to do (at most five rounds, or the flow stops), and the router's rule and
+wiring check must then pass on the result. Release 2.0's tree, with 1,144
+trunk nets, took one round and an empty one (run W3).
 
 Scan
 ----

@@ -805,7 +805,11 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
         parts = upper_parts(anchors, kept, vias)
         joined_wire = [(element[2], element[3], parts[("Metal4", element[2])]) for element in kept
                        if element[0] == "segment" and element[1] == "Metal4"]
-        joined = [point for point in anchors if upper[point] == upper[anchors[0]]]
+        # The joined part starts on the net's own Metal4 wire, so that a stack
+        # moved or completed off it is joined to that wire's nearest point
+        wired = {root for _, _, root in joined_wire}
+        seed = next((point for point in anchors if upper[point] in wired), anchors[0])
+        joined = [point for point in anchors if upper[point] == upper[seed]]
 
         def targets(point):
             """Joined anchors, and the nearest point of each Metal4 wire of the
@@ -1034,6 +1038,12 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
                 changed.append(fill)
                 counts["fills"] += 1
 
+    # The joins follow centre lines, but an enclosure or a fill can still
+    # reach wire of the net that is joined to it elsewhere
+    tie = metal_tie(result, vias)
+    if tie is not None:
+        return f"touching {tie[0]} closes a ring at {tie[1]}"
+
     counts["removed"] += len(off)
     for element in result:
         for layer, *box in element_boxes(element, vias):
@@ -1223,6 +1233,50 @@ def layer_area(elements, vias, layer, point, reach=1000):
                 top = high
         area += covered * (right - left)
     return area
+
+
+def metal_tie(elements, vias):
+    """Layer and point where touching metal of the net joins two parts of its
+    wire that the wire on that layer does not join, or None. The router's
+    wiring check faults such a tie as a ring, or as a joint by metal alone."""
+    for layer in CHECKED:
+        parent = {}
+
+        def find(node):
+            while parent.setdefault(node, node) != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        # Parts of the wire on the layer, by centre lines and via points
+        points = {point for element in elements if element[0] == "segment" and element[1] == layer
+                  for point in (element[2], element[3])}
+        points |= {element[2] for element in elements if element[0] == "via"
+                   and any(box[0] == layer for box in vias[element[3]])}
+        for element in elements:
+            if element[0] == "segment" and element[1] == layer:
+                (x1, y1), (x2, y2) = element[2], element[3]
+                for point in points:
+                    if min(x1, x2) <= point[0] <= max(x1, x2) and min(y1, y2) <= point[1] <= max(y1, y2):
+                        parent[find(point)] = find(element[2])
+
+        # Pieces of touching metal, each of which must hold one part only
+        shapes = [(("shape", number), tuple(box), element[2] if element[0] != "rect" else None)
+                  for number, element in enumerate(elements)
+                  for box_layer, *box in element_boxes(element, vias) if box_layer == layer]
+        for position, (node, box, _) in enumerate(shapes):
+            for other, other_box, _ in shapes[position + 1:]:
+                if box[0] <= other_box[2] and other_box[0] <= box[2] and box[1] <= other_box[3] \
+                   and other_box[1] <= box[3]:
+                    parent[find(node)] = find(other)
+        held = {}
+        for node, _, point in shapes:
+            if point is None:
+                continue
+            piece = find(node)
+            if held.setdefault(piece, find(point)) != find(point):
+                return layer, point
+    return None
 
 
 def notch_fill(first, second):
