@@ -11,6 +11,7 @@ REAL_BUILD = $(shell mkdir -p $(BUILD) && realpath $(BUILD))
 STAMPS := $(BUILD)/stamps
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/wcp.toml
+SIGNOFF_CONFIG_125 := signoff/wcp125.toml
 
 read_design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
 RTL_FILES := $(call read_design,["files"])
@@ -29,7 +30,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 
 include tools/flow.mk
 
-.PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci check signoff views route gds own-checks own-checks-run equiv-final clean FORCE
+.PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci signoff-ci125 check signoff views route gds own-checks own-checks-run equiv-final clean FORCE
 
 all: check
 
@@ -97,9 +98,15 @@ signoff-ci:
 	mkdir -p $(BUILD)/signoff-ci
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
+# The 125 MHz grade's bench at its own period. Coverage and mutants are left
+# to the 100 MHz run, since the RTL and the runs are the same.
+signoff-ci125:
+	mkdir -p $(BUILD)/signoff-ci125
+	signoff run $(SIGNOFF_CONFIG_125) --only lock,design,bench --out $(BUILD)/signoff-ci125
+
 # CI set
 # Every step runs even when an earlier one fails, and the last line counts them.
-CHECK_STEPS := signoff-ci synth equiv-synth place equiv early check-floorplan check-sync-reset
+CHECK_STEPS := signoff-ci signoff-ci125 synth equiv-synth place equiv early check-floorplan check-sync-reset
 
 check:
 	@passed=0; failed=0; \
@@ -137,14 +144,18 @@ $(VIEWS_DIR)/done: $(BUILD)/flow/done
 	touch $@
 
 # Own checks beside the sign-off command
-# Each line of scripts/own_checks.txt is one command, run from the project's
-# root with the final layout's files in the environment. A missing list or
-# an empty one fails, as does any command.
+# Each line of scripts/own_checks.txt is one command, run once from the
+# project's root with the final layout's files in the environment. Each line
+# of scripts/own_checks_grade.txt runs once for each speed grade, with
+# CORE_PERIOD_NS (10 or 8), WCP_GRADE (100 or 125) and WCP_SIGNOFF_OUT, that
+# grade's sign-off folder, added. A missing list or an empty one fails, as
+# does any command.
 OWN_CHECKS_LIST := scripts/own_checks.txt
+GRADE_CHECKS_LIST := scripts/own_checks_grade.txt
 
 equiv-final: $(BUILD)/equiv/final.ok
 
-own-checks: $(BUILD)/flow/done
+own-checks: $(BUILD)/flow/done $(VIEWS_DIR)/done
 	@$(MAKE) --no-print-directory own-checks-run
 
 # OWN_CHECKS_DIR is the folder the checks run in, and OWN_RESULTS the
@@ -152,35 +163,60 @@ own-checks: $(BUILD)/flow/done
 OWN_CHECKS_DIR ?= .
 OWN_RESULTS ?= $(abspath $(FINAL_RESULTS))
 
+# Core clock period and sign-off folder of each grade
+GRADE_RUNS = 10:$(abspath $(SIGNOFF_OUT)) 8:$(abspath $(SIGNOFF_OUT_125))
+
 own-checks-run:
-	@if [ ! -s $(OWN_CHECKS_LIST) ]; then echo "own-checks: $(OWN_CHECKS_LIST) lists no check"; exit 1; fi
+	@for list in $(OWN_CHECKS_LIST) $(GRADE_CHECKS_LIST); do \
+	  if [ ! -s $$list ]; then echo "own-checks: $$list lists no check"; exit 1; fi; \
+	done
 	@export WCP_FINAL_DEF=$(OWN_RESULTS)/6_final.def WCP_FINAL_GDS=$(OWN_RESULTS)/6_final.gds \
 	  WCP_FINAL_NETLIST=$(OWN_RESULTS)/6_final.v WCP_FINAL_ODB=$(OWN_RESULTS)/6_final.odb; \
 	$(if $(UTILIZATION_NETLIST),export UTILIZATION_NETLIST=$(UTILIZATION_NETLIST);) \
-	list=$(abspath $(OWN_CHECKS_LIST)); cd $(OWN_CHECKS_DIR); \
+	once=$(abspath $(OWN_CHECKS_LIST)); each=$(abspath $(GRADE_CHECKS_LIST)); cd $(OWN_CHECKS_DIR); \
 	passed=0; failed=0; \
-	while IFS= read -r command; do \
-	  [ -n "$$command" ] || continue; \
-	  if bash -c "$$command" </dev/null; then \
-	    passed=$$((passed + 1)); echo "own-checks $$command: passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "own-checks $$command: FAILED"; \
-	  fi; \
-	done < $$list; \
+	run_list() { \
+	  local label=$$1 command; \
+	  while IFS= read -r command; do \
+	    [ -n "$$command" ] || continue; \
+	    if bash -c "$$command" </dev/null; then \
+	      passed=$$((passed + 1)); echo "own-checks $$label$$command: passed"; \
+	    else \
+	      failed=$$((failed + 1)); echo "own-checks $$label$$command: FAILED"; \
+	    fi; \
+	  done < $$2; \
+	}; \
+	run_list "" $$once; \
+	for grade in $(GRADE_RUNS); do \
+	  export CORE_PERIOD_NS=$${grade%%:*} WCP_SIGNOFF_OUT=$${grade#*:}; \
+	  export WCP_GRADE=$$((1000 / CORE_PERIOD_NS)); \
+	  run_list "at $$WCP_GRADE MHz " $$each; \
+	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Whole sign-off, outside CI
-# RECORD=1 renews runs/signoff.csv. The own checks run even when the command
-# fails, and either failure fails the target.
+# The two grades run side by side, each into its own folder and log, which
+# is printed when both have ended. RECORD=1 renews their rows of
+# runs/signoff.csv. The own checks run even when a sign-off run fails, and
+# any failure fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff-full
+SIGNOFF_OUT_125 := $(BUILD)/signoff-full125
 
 signoff: views equiv-final
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) && status=0 || status=$$?; \
-	  echo $$status > $(SIGNOFF_OUT).status
+	mkdir -p $(SIGNOFF_OUT) $(SIGNOFF_OUT_125)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) > $(SIGNOFF_OUT).log 2>&1 & first=$$!; \
+	signoff run $(SIGNOFF_CONFIG_125) --out $(SIGNOFF_OUT_125) $(if $(RECORD),--record) > $(SIGNOFF_OUT_125).log 2>&1 & second=$$!; \
+	wait $$first && status=0 || status=$$?; echo $$status > $(SIGNOFF_OUT).status; \
+	wait $$second && status=0 || status=$$?; echo $$status > $(SIGNOFF_OUT_125).status; \
+	cat $(SIGNOFF_OUT).log $(SIGNOFF_OUT_125).log
 	$(MAKE) --no-print-directory own-checks
-	@if [ "$$(cat $(SIGNOFF_OUT).status)" != 0 ]; then echo "signoff: the sign-off command failed, see $(SIGNOFF_OUT)"; exit 1; fi
+	@failed=0; \
+	for out in $(SIGNOFF_OUT) $(SIGNOFF_OUT_125); do \
+	  if [ "$$(cat $$out.status)" != 0 ]; then echo "signoff: the sign-off command failed, see $$out.log"; failed=1; fi; \
+	done; \
+	$(if $(RECORD),python3 scripts/record_check.py runs/signoff.csv $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT_125)/report.json || failed=1;) \
+	[ $$failed -eq 0 ]
 
 # CORDIC checks outside CI: the gated phase path against the ungated
 # pipeline by induction (about 2 minutes), and every (I, Q) pair against
@@ -202,11 +238,11 @@ trace-compare:
 	tests/trace_compare/run.sh $(BUILD)/trace_compare/$(TRACE_RELEASE) "" $(TRACE_RELEASE)
 
 # Cells of the final layout by kind and by the stage that added them, with
-# their power on the workload when power_corners.sh has run (run A0)
+# their power on the workload at 100 MHz when power_corners.sh has run (run A0)
 .PHONY: cell-origin
 
 cell-origin: $(VIEWS_DIR)/done
-	scripts/cell_origin.sh $(BUILD)/flow/results/ihp-sg13g2/wcp $(SYNTH_NETLIST) $(BUILD)/cell_origin $(wildcard $(BUILD)/power)
+	scripts/cell_origin.sh $(BUILD)/flow/results/ihp-sg13g2/wcp $(SYNTH_NETLIST) $(BUILD)/cell_origin $(wildcard $(BUILD)/power/100)
 
 # Proofs that the two surviving mutants of the sign-off draw change no port
 # of their unit, outside CI (about 1 minute on 4 threads)
@@ -223,4 +259,4 @@ reader-latency:
 	tests/reader_latency/run.sh $(BUILD)/reader_latency
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare $(BUILD)/formal_mutants $(BUILD)/reader_latency $(BUILD)/cell_origin
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-ci125 $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare $(BUILD)/formal_mutants $(BUILD)/reader_latency $(BUILD)/cell_origin

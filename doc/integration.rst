@@ -666,7 +666,10 @@ chain ends on a ``clk_fbus`` flop.
 Hand-off views
 --------------
 
-``make views`` writes into ``build/views``:
+``make views`` writes into ``build/views``. The layout, netlist, abstract
+and parasitics are one set for both speed grades. The constraints and
+Liberty models are written once for each grade, and their names carry the
+grade's core clock rate in MHz (``100`` or ``125``):
 
 .. list-table::
    :header-rows: 1
@@ -682,14 +685,21 @@ Hand-off views
      - final netlist, antenna diodes included and fill cells left out
    * - ``wcp_CORNER.spef``
      - parasitics at each corner
-   * - ``wcp_CORNER.lib``
-     - Liberty model of the functional mode at each corner
-   * - ``wcp_MODE_CORNER.sdc``
+   * - ``wcp_GRADE_CORNER.lib``
+     - Liberty model of the functional mode at each corner, for example
+       ``wcp_125_slow_1p08V_125C.lib``
+   * - ``wcp_MODE_GRADE_CORNER.sdc``
      - constraints of the ``func`` and ``shift`` modes at each corner, which
-       load on their own
-   * - ``README``, ``check.txt``
-     - contents, corners, and the slack of each path group timed from these
-       views alone
+       load on their own, for example ``wcp_func_125_slow_1p08V_125C.sdc``
+   * - ``README``, ``check_GRADE.txt``
+     - contents, grades, corners, and the slack of each path group timed
+       from these views alone
+
+The ``func`` constraints of the 100 MHz grade have ``clk_core`` at 10 ns
+and ``clk_axi`` at 20 ns, those of the 125 MHz grade 8 ns and 16 ns, with
+the port budgets and setup uncertainty scaled as in the constraints file.
+``clk_fbus`` stays at 8 ns in both. The shift mode runs at 25 MHz in either
+grade, so the two grades' ``shift`` files hold the same constraints.
 
 .. list-table:: Corners of the views
    :header-rows: 1
@@ -717,14 +727,20 @@ register pin that stands at the mean clock arrival differs between corners.
 Each Liberty model is written in a session of its own, from constraints
 without the driving cell on the inputs.
 
-Timed alone in OpenROAD's timer, the views of run W4 give sign-off's slack
-within 1.9 ps in every path group at the slow and fast corners
-(``scripts/views_compare.py``). At the typical corner ``clk_fbus`` reads
-10 ps more hold slack and 11 ps more setup slack than sign-off, because
-the views' constraints count the foreign bus budgets from another
-register of about the same mean arrival (``u_fbus.stage2_data[117]``)
-than sign-off's own choice there (39 groups compared). The other typical
-groups agree within 0.2 ps.
+The port delays of the views count from the same register clock pin as in
+sign-off, because the constraints are written in OpenROAD's timer, which
+sign-off runs, with the same parasitics. The router's timer reckons the mean
+arrival without the scan lockup latches. On ``clk_fbus`` that mattered
+because its 288 flops sit in two groups about 10.6 ps apart at the typical
+corner, with the mean between them. Leaving out ``scan_lockup_1`` moved the
+mean by 0.36 ps and the choice to the later group
+(``u_fbus.stage2_data[117]`` instead of sign-off's
+``u_fbus.stage2_data[86]``), so the views read 10 to 11 ps more
+``clk_fbus`` slack than sign-off. With the constraints written in OpenROAD's
+timer, the views of release 3.0's layout, timed alone in OpenROAD's timer,
+give sign-off's slack in all 39 path groups at each grade, to the 0.1 ps
+that the reports show (``scripts/views_compare.py``, an own check that fails
+beyond 2 ps).
 
 Models and estimates
 --------------------

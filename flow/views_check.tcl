@@ -1,8 +1,9 @@
-# Timing of wcp from the hand-off views alone, one mode at one corner
+# Timing of wcp from the hand-off views alone, one mode at one corner of one grade
 
 set timer $::env(WCP_TIMER)
 set mode $::env(WCP_MODE)
 set corner $::env(WCP_CORNER)
+set grade $::env(WCP_GRADE)
 set views $::env(WCP_VIEWS)
 set kit $::env(PLATFORM_DIR)
 
@@ -17,7 +18,7 @@ foreach lib $::env(WCP_LIBS) {
 read_verilog $views/wcp.v
 link_design wcp
 read_spef $views/wcp_$corner.spef
-read_sdc $views/wcp_${mode}_$corner.sdc
+read_sdc $views/wcp_${mode}_${grade}_$corner.sdc
 
 # Every driver of a load must have its wires, and every endpoint a constraint.
 # Unused SRAM outputs and spare buffer outputs drive no load and have none.
@@ -49,7 +50,7 @@ if { $missing != 0 || $partial != 0 } {
 
 # The divider of clk_axi lies outside the block, so its generated clock has no
 # path from its master here, and the timer's warning on it is no gap.
-set report $::env(WCP_LOGS)/check_${timer}_${mode}_${corner}_gaps.txt
+set report $::env(WCP_LOGS)/check_${timer}_${mode}_${grade}_${corner}_gaps.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report
 set input [open $report]
 set gaps [read $input]
@@ -57,12 +58,12 @@ close $input
 regsub -all -line {^.*STA-1062.*$} $gaps {} gaps
 puts $gaps
 if { [regexp {\S} $gaps] } {
-  utl::error FLW 943 "the hand-off constraints leave gaps in $mode at $corner"
+  utl::error FLW 943 "the hand-off constraints leave gaps in $mode at $corner at $grade MHz"
 }
 
 # Worst slack of each path group
 foreach side {max min} label {setup hold} {
-  set report $::env(WCP_LOGS)/check_${timer}_${mode}_${corner}_$label.txt
+  set report $::env(WCP_LOGS)/check_${timer}_${mode}_${grade}_${corner}_$label.txt
   report_checks -path_delay $side -format slack_only -digits 4 > $report
   set input [open $report]
   set table [read $input]

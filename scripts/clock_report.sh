@@ -1,12 +1,19 @@
 #!/bin/bash
 # Clock figures of wcp at both corners in both modes
-# Usage: clock_report.sh [DEF] [SPEF | extract | placement], the DEF by default $WCP_FINAL_DEF
+# Usage: clock_report.sh [DEF] [SPEF | extract | placement], the DEF by default
+# $WCP_FINAL_DEF, at the grade of CORE_PERIOD_NS (10 or 8); WCP_CLOCK_OUT
+# moves the output folder from build/own/clock/GRADE.
 set -euo pipefail
 
+case ${CORE_PERIOD_NS:-} in
+  10) grade=100 ;;
+  8) grade=125 ;;
+  *) echo "clock_report: set CORE_PERIOD_NS to the core clock period of the grade, 10 or 8" >&2; exit 1 ;;
+esac
 root=$(cd "$(dirname "$0")/.." && pwd)
 def=${1:-${WCP_FINAL_DEF:-$root/build/flow/results/ihp-sg13g2/wcp/eco/6_final.def}}
 parasitics=${2:-extract}
-out=$root/build/own/clock
+out=$(realpath -m "${WCP_CLOCK_OUT:-$root/build/own/clock/$grade}")
 mkdir -p "$out"
 [ -s "$def" ] || { echo "clock_report: missing $def" >&2; exit 1; }
 
@@ -23,7 +30,7 @@ elif [ "$parasitics" != placement ] && [ ! -s "$parasitics" ]; then
   echo "clock_report: missing $parasitics" >&2
   exit 1
 fi
-echo "clock_report: $def with parasitics from $parasitics"
+echo "clock_report: $def with parasitics from $parasitics, $grade MHz grade"
 
 failed=0
 for mode in func shift; do
@@ -42,4 +49,4 @@ for mode in func shift; do
   done
 done
 [ $failed -eq 0 ] || { echo "clock_report: $failed of 4 corner and mode runs failed"; exit 1; }
-echo "clock_report: PASS"
+echo "clock_report: PASS at $grade MHz"

@@ -1,14 +1,20 @@
 #!/bin/bash
 # Static IR drop of the final wcp layout at the typical and fast corners
 # Usage: ir_corners.sh [RESULTS] [POWER], by default the ECO results and the
-# output of scripts/power_corners.sh for the same layout (build/power);
-# WCP_IR_OUT moves the output folder.
+# output of scripts/power_corners.sh for the same layout and the grade of
+# CORE_PERIOD_NS (build/power/GRADE); WCP_IR_OUT moves the output folder from
+# build/ir/GRADE.
 set -euo pipefail
 
+case ${CORE_PERIOD_NS:-} in
+  10) grade=100 limits=wcp.limits.toml ;;
+  8) grade=125 limits=wcp125.limits.toml ;;
+  *) echo "ir_corners: set CORE_PERIOD_NS to the core clock period of the grade, 10 or 8" >&2; exit 1 ;;
+esac
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=$(realpath -m "${1:-$root/build/flow/results/ihp-sg13g2/wcp/eco}")
-power=$(realpath -m "${2:-${WCP_POWER_OUT:-$root/build/power}}")
-out=$(realpath -m "${WCP_IR_OUT:-$root/build/ir}")
+power=$(realpath -m "${2:-${WCP_POWER_OUT:-$root/build/power/$grade}}")
+out=$(realpath -m "${WCP_IR_OUT:-$root/build/ir/$grade}")
 def=$results/6_final.def
 
 # Corner and its supply in volts
@@ -64,7 +70,7 @@ cat "$report"
 
 # Each rail at each corner within the specification's drop limit
 limit=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' \
-  "$root/signoff/wcp.limits.toml")
+  "$root/signoff/$limits")
 awk -v limit="$limit" '{ sub("%", "", $6); if ($6 + 0 > limit + 0) { over++; print "ir_corners: " $1 " " $3 " drops " $6 "%, over " limit "%" } }
   END { exit over > 0 }' "$report" || { echo "ir_corners: FAIL" >&2; exit 1; }
-echo "ir_corners: PASS, every rail within $limit%"
+echo "ir_corners: PASS at $grade MHz, every rail within $limit%"

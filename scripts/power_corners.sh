@@ -1,14 +1,20 @@
 #!/bin/bash
 # Power of the final wcp layout at three corners, from the bench workload's activity
 # Usage: power_corners.sh [RESULTS] [VIEWS], by default the folder of
-# $WCP_FINAL_NETLIST and build/views; WCP_POWER_OUT moves the output folder
-# and WCP_SIGNOFF_REPORT names a sign-off report.json of the same layout.
+# $WCP_FINAL_NETLIST and build/views, at the grade of CORE_PERIOD_NS (10 or
+# 8); WCP_POWER_OUT moves the output folder from build/power/GRADE and
+# WCP_SIGNOFF_REPORT names a sign-off report.json of the same layout and grade.
 set -euo pipefail
 
+case ${CORE_PERIOD_NS:-} in
+  10) grade=100 ;;
+  8) grade=125 ;;
+  *) echo "power_corners: set CORE_PERIOD_NS to the core clock period of the grade, 10 or 8" >&2; exit 1 ;;
+esac
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=$(realpath -m "${1:-$(dirname "${WCP_FINAL_NETLIST:-$root/build/flow/results/ihp-sg13g2/wcp/eco/6_final.v}")}")
 views=$(realpath -m "${2:-${WCP_VIEWS:-$root/build/views}}")
-out=$(realpath -m "${WCP_POWER_OUT:-$root/build/power}")
+out=$(realpath -m "${WCP_POWER_OUT:-$root/build/power/$grade}")
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 netlist=$results/6_final.v
 def=$results/6_final.def
@@ -25,7 +31,7 @@ for file in "$netlist" "$def"; do
   [ -s "$file" ] || { echo "power_corners: missing $file" >&2; missing=1; }
 done
 while IFS=: read -r cells sram; do
-  for file in "$views/wcp_$cells.spef" "$views/wcp_func_$cells.sdc"; do
+  for file in "$views/wcp_$cells.spef" "$views/wcp_func_${grade}_$cells.sdc"; do
     [ -s "$file" ] || { echo "power_corners: missing $file" >&2; missing=1; }
   done
 done <<<"$corners"
@@ -33,12 +39,12 @@ done <<<"$corners"
 mkdir -p "$out"
 rm -rf "${out:?}/sim" "$out"/*_1p*V_* "$out/report.txt"
 mkdir -p "$out/sim"
-echo "power_corners: $results with the views of $views"
+echo "power_corners: $results with the $grade MHz views of $views"
 
-# Workload on the final netlist, as the bench runs it
+# Workload on the final netlist, as the bench runs it at this grade
 start=$SECONDS
 plusargs=$(cd "$root" && python3 -c 'import json; print(next(args for args in json.load(open("design.json"))["bench"]["plusargs"] if "+test=workload" in args.split()))')
-period=$(cd "$root" && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$CORE_PERIOD_NS
 printf '%s\n' +define+FUNCTIONAL \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
@@ -61,7 +67,7 @@ echo "power_corners: workload $plusargs +period_ns=$period simulated in $((SECON
 run_corner() {
   local cells=$1 sram=$2 begin=$SECONDS status=0
   mkdir -p "$out/$cells"
-  POWER_DEF=$def POWER_SDC=$views/wcp_func_$cells.sdc POWER_SPEF=$views/wcp_$cells.spef \
+  POWER_DEF=$def POWER_SDC=$views/wcp_func_${grade}_$cells.sdc POWER_SPEF=$views/wcp_$cells.spef \
     POWER_SAIF=$out/sim/pins.saif POWER_SCOPE=$scope POWER_CORNER=$cells POWER_SRAM_CORNER=$sram \
     POWER_OUT=$out/$cells POWER_DETAIL=$([ "$cells" = "$detail" ] && echo 1 || echo 0) \
     timeout 1800 openroad -no_init -exit -threads 4 "$root/scripts/power_corners.tcl" >"$out/$cells/power.log" 2>&1 \

@@ -141,7 +141,8 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, synthesis and its equivalence proof, the flow through global
+checks, the lock, design and bench checks of the 125 MHz grade (bench at a
+core clock period of 8 ns), synthesis and its equivalence proof, the flow through global
 placement, the equivalence proof of the placed netlist, the early sign-off
 run on the placed design, the floorplan check and the reset-structure
 check.
@@ -149,10 +150,14 @@ check.
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
 the hand-off views and the final equivalence proof. It then runs the whole
-sign-off command (about 118 minutes from a clean checkout in run W4, 87 of
-them the DRC deck's extra rules)
-and the project's own checks listed in `scripts/own_checks.txt`. With
-`RECORD=1` it renews `runs/signoff.csv`.
+sign-off command for both speed grades side by side, `signoff/wcp.toml`
+(100 MHz) into `build/signoff-full` and `signoff/wcp125.toml` (125 MHz) into
+`build/signoff-full125` (about 118 minutes from a clean checkout in run W4,
+87 of them the DRC deck's extra rules). The project's own checks follow.
+Those in `scripts/own_checks.txt` run once, and those that depend on the
+clock (clock report, power and IR drop at the corners, the views against
+sign-off) run once for each grade from `scripts/own_checks_grade.txt`. With
+`RECORD=1` both runs renew their rows of `runs/signoff.csv`.
 
 `make cordic-formal` proves by induction that the gated CORDIC gives the
 ungated pipeline's outputs (phase for every wanted beat), and
@@ -169,9 +174,9 @@ RTL freeze). These run outside CI, in about 1 to 8 minutes each, and the
 proofs need SymbiYosys with Z3.
 
 `make views` builds the hand-off views in `build/views`: the GDS with the
-SRAMs merged in, the LEF abstract, the netlist, Liberty models and SPEF at
-the slow, typical and fast corners, and the constraints of both modes
-written to stand alone. `doc/integration.rst` describes them.
+SRAMs merged in, the LEF abstract, the netlist and SPEF at the slow, typical
+and fast corners, and for each speed grade the Liberty models and the
+constraints of both modes written to stand alone. `doc/integration.rst` describes them.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD,
