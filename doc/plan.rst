@@ -309,7 +309,9 @@ the trunk's Metal4 wire with Metal4 jogs, fills the notches that this
 leaves, takes up any signal net in the way and has the router route it
 again. The patch writes the trunk nets back as fixed wiring, with their
 vias' taper flag kept, so that the router routes round them and does not
-move their wire while it routes the nets taken up. A stack that another
+move their wire while it routes the nets taken up, with the padding set
+again so that the antenna diodes that it adds keep clear of the padded cells
+(run C2). A stack that another
 trunk's Metal4 blocks may move to any free point of its pin, and where no
 Metal4 jog fits, the patch runs Metal4 along the stack's column to a free
 Metal5 track (never a reserved one) and joins the net's wire over Metal5.
@@ -340,48 +342,80 @@ Clock trees
 -----------
 
 Each clock gets its own tree, with clusters of at most eight sinks because
-the kit's Liberty limits fanout to 8. The tree builder's skew is bounded at
-0.3 ns, since without a bound it clocked the SRAMs 0.65 ns ahead of their
-capture registers (run F1). ``clk_axi`` and ``clk_fbus`` have no path from the
-``clk_core`` port inside the block, so their roots are delayed with buffers
-to the mean ``clk_core`` insertion delay: the chip balances the clocks at our
-ports, and shift mode times all three together. The root buffer of the
-``clk_core`` tree is moved beside its port after the tree is built, so that
-the trunk's first wire is a short Metal5 run. The core clock's trunk,
-from the port to the last buffer level and through the clock gates, is
-kept on Metal4 and Metal5 in global and detailed routing.
+the kit's Liberty limits fanout to 8. ``clk_axi`` and ``clk_fbus`` have no
+path from the ``clk_core`` port inside the block, so their roots are delayed
+with buffers to the mean ``clk_core`` insertion delay: the chip balances the
+clocks at our ports, and shift mode times all three together. The root
+buffer of the ``clk_core`` tree is moved beside its port after the tree is
+built, so that the trunk's first wire is a short Metal5 run. The core
+clock's trunk, from the port to the last buffer level and through the clock
+gates, is kept on Metal4 and Metal5 in global and detailed routing.
 
-The builder's bounds come from the sign-off limits of 2.7 ns insertion
-and 0.6 ns skew at the slow corner. Sign-off derates cells and nets by 5%
-early and late, and routing, extraction and the timing ECO add to what the
-builder estimates from placement. The builder's 0.3 ns bound already holds
-its own reserve for routing (0.084 ns). On release 2.0's layout (run W3)
-the builder estimated 2.28 ns latest and 0.255 ns of skew, and the
-extracted layout read 2.39 ns and 0.35 ns as the spread of register
-arrivals in our clock report, so we allow 5% and 0.1 ns for extraction and
-the ECO. The derates act on the part of the paths that two registers do
-not share. The tree's first levels are one chain, and W3's registers part
-about 1.5 ns before their clock pins, so the early and late derates add
-2 x 5% x 1.5 ns = 0.15 ns. The skew budget is then 0.3 + 0.1 + 0.15 =
-0.55 ns against 0.6 ns. Sign-off's own skew figure for W3 was 0.23 ns, well
-inside it. Insertion needs no bound of its own, since
-2.28 ns x 1.05 x 1.05 + 0.1 ns = 2.61 ns is still under 2.7 ns, but a tree
-that the builder estimates above 2.35 ns leaves no margin; our clock
-report and sign-off fail the layout in that case. Uncertainty (0.3 ns for
-setup, 50 ps for hold) is charged to slack and not to skew.
+The specification bounds the core clock at the slow corner to 2.7 ns of
+insertion delay and 0.6 ns of skew at 100 MHz. The 125 MHz grade keeps the
+same shares of the period, 27% and 6%, which gives 2.16 ns and 0.48 ns, and
+the layout is built for it. Skew is the spread of the register and SRAM
+clock arrivals, apart from the four tile SRAMs, which are clocked early on
+purpose (below). We aim at 2.0 ns and 0.43 ns. Uncertainty (3% of the period
+for setup, 50 ps for hold) is charged to slack and not to skew.
 
-The upper levels of the tree are the builder's own and follow the
-placement. ``scripts/clock_levels.sh`` lists the cells of ``clk_core`` by
-level and fails where a cell drives more than the kit's 8 loads. On W3's
-placement the builder stacks 16 levels of inverters of fanout 1 to 3
-before the tree spreads out, then five levels of buffers (212
-``sg13g2_buf_8`` and 16 ``sg13g2_buf_16`` in all) and the inverter levels
-at the clusters, 26 levels and 1,867 cells. A placement of the same
-netlist at a density of 0.62 gets 27 levels, 105 ``buf_8`` and 5
-``buf_16``, 1,647 cells (run C1). A scripted upper tree with the builder
-below it (``clock_tree_synthesis -clk_nets``) was tried and is not used:
-the builder then balances each listed net on its own and not against the
-others, and left 1.45 ns of skew on ``clk_core`` (run C1).
+The tree builder's bounds follow from those aims. Sign-off derates cells and
+nets by 5% early and late, and routing, extraction and the timing ECO add to
+what the builder estimates from placement. For insertion we allow 5% for the
+derate, 5% for extraction and 0.1 ns for the ECO, so the builder's latest
+arrival may be at most (2.0 - 0.1) / 1.05 / 1.05 = 1.72 ns. For skew the
+derates act on the part of the paths that two registers do not share. Our
+tree first branches at its third cell, 0.32 ns after the port, so about
+1.25 ns is unshared and the derates add 2 x 5% x 1.25 ns = 0.13 ns. With
+0.1 ns for extraction and the ECO, the builder's bound, which holds its own
+routing reserve, may be at most 0.43 - 0.1 - 0.13 = 0.20 ns.
+
+What makes a tree deep is the distance between its buffers. The port is on
+the west edge, 615 um from the centre of the sinks, and the reader and the
+packer in the south-east corner are 2,200 um from it. Release 3.0 used
+160 um. Its builder needed five levels to reach the centre and then walked
+north and south along the corridor in hops of 100 to 150 um. Every path
+passed 24 to 27 cells, about 10 of them single-load repeaters and 5
+single-load padding cells that held the near branches back to the far ones.
+We set 500 um, which reaches the centre in two cells. On this grade's
+placement the builder's latest arrival stays between 1.33 and 1.63 ns for
+distances of 400 to 700 um at bounds up to 0.12 ns, and rises to 1.95 ns at
+300 um. The skew bound is 0.08 ns, well inside 0.20 ns, because a looser
+bound buys little insertion (1.37 ns at 0.12 ns), and at 0.2 to 0.3 ns the
+builder clocks the decimator SRAMs 0.17 to 0.23 ns ahead of the registers.
+The builder then estimates 1.41 to 1.49 ns and 73 ps, and the sink clusters
+stay on ``sg13g2_inv_2`` (run PW1). On release 3.0's placement the same
+settings give 1.54 to 1.61 ns and 73 ps, so they do not hang on one
+placement.
+
+A tile SRAM read takes 7.25 to 7.44 ns at the slow corner, 7.73 ns with the
+late derate, and the read-data registers capture it in the same core cycle.
+At 125 MHz this fails by 0.21 ns with the macro clocked at the mean register
+arrival (run C2), so after the tree is built a flow script clocks each tile
+SRAM ahead of the registers. It takes the macro's clock pin off an earlier
+net of the tree through a tap of one or two cells, the first beside a tree
+cell within 300 um of the pin and the second at the pin, and keeps the tap
+whose advance is nearest to the aim at placement. Each nanosecond of advance
+gains about 0.9 ns of read slack: 1.05 from the late derate on the launch,
+less the common path that the macro no longer shares with its registers. To
+leave 0.1 ns of read slack at sign-off the advance must be at least (0.21 +
+0.1) / 0.9 = 0.35 ns. We aim at 0.45 ns, since the taps land within about
+0.08 ns of the aim and routing takes up to 0.03 ns off the advance. The
+window ends at 0.70 ns, which still leaves over 5 ns of setup into the
+macros and keeps the tap below the tree's upper levels, whose long nets
+would otherwise carry the macro's wire. Hold into the macros only improves
+with the advance. The flow stops if a tile SRAM lands outside 0.35 to
+0.70 ns at placement, and the clock report judges the routed layout against
+the same window.
+
+``scripts/clock_levels.sh`` lists the cells of ``clk_core`` by level and
+fails where a cell drives more than the kit's 8 loads. The 125 MHz tree has
+14 levels and 1,453 cells (58 of them clock gates), with ``sg13g2_buf_16``
+and ``sg13g2_inv_16`` on levels 2 to 6, and every path passes 12 to 14
+cells. A scripted upper tree with the builder below it
+(``clock_tree_synthesis -clk_nets``) was tried on release 2.0 and is not
+used: the builder then balances each listed net on its own and not against
+the others, and left 1.45 ns of skew on ``clk_core`` (run C1).
 
 The tree builder puts its non-default rule (0.56 um spacing on Metal2 and
 Metal4, 0.44 um on Metal3 and Metal5) on the nets of the upper half of each

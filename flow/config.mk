@@ -63,10 +63,17 @@ export PRE_DETAIL_PLACE_TCL = $(WCP_FLOW)/hooks/pre_legalize.tcl
 # own hook, after the constraints are read again against the built tree.
 export PRE_CTS_TCL = $(WCP_FLOW)/hooks/pre_legalize.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
-export WCP_CLOCK_SKEW_BOUND = 0.3
+# Long hops and a tight bound keep the builder's latest arrival under
+# 1.72 ns and its skew well under 0.20 ns, the shares of the 125 MHz limits
+# that it may spend
+export CTS_BUF_DISTANCE = 500
+export WCP_CLOCK_SKEW_BOUND = 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WCP_FLOW)/hooks/post_cts.tcl
+# The tile SRAMs are clocked ahead of the mean register arrival for their
+# reads: aim and window of the advance in ns at the slow corner
+export WCP_TILE_CLOCK_ADVANCE = 0.45
+export WCP_TILE_CLOCK_WINDOW = 0.35 0.7
 # The hold margin of the ECO, a little over twice the largest gap between
 # the router's timer and sign-off (run H1); the ECO repairs what is left
 export HOLD_SLACK_MARGIN = 0.03

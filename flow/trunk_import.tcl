@@ -47,6 +47,11 @@ if { [llength $reroute] } {
     assign_ndr -ndr trunk_neighbour -net $name
   }
 
+  # The router puts in antenna diodes as it routes, and the padding that
+  # keeps them off the padded cells is lost with the DEF
+  source $::env(WCP_FLOW)/rules.tcl
+  rules_pad_dense_masters
+
   source $::env(WCP_FLOW)/hooks/fastroute.tcl
   global_route
   detailed_route -output_drc $::env(WCP_TRUNK)/reroute_drc.rpt -droute_end_iter 64 -verbose 1

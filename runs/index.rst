@@ -325,6 +325,16 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 609,702
+   * - C2
+     - e6d81f9 with the new tree settings and tile SRAM taps
+     - GDS at 125 MHz, sign-off's slack and clock checks pass (setup
+       +0.162 ns at 8 ns, +2.054 ns at 10 ns)
+     - +0.162 (sign-off, 8 ns)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0
+     - 606,115
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
@@ -334,5 +344,5 @@ Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`, :doc:`a0_cells`,
 :doc:`c1_clock_tree`, :doc:`h1_hold_gap`, :doc:`x1_spec_points_and_mutants`,
 :doc:`x2_mutants`, :doc:`a1r_rtl_sharing`, :doc:`a1_a5_levers`,
-:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`. The compliance reports of the released layouts are
+:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`. The compliance reports of the released layouts are
 ``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0).

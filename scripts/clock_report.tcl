@@ -2,10 +2,11 @@
 #
 # Environment: CLOCK_DEF, CLOCK_MODE (func or shift), CLOCK_CORNER (slow or
 # fast), CLOCK_PARASITICS (a SPEF file, "extract:FILE" to extract into FILE,
-# or "placement" for estimates on a placed design). CLOCK_SDC overrides the
-# mode's constraints file.
+# or "placement" for estimates on a placed design), CORE_PERIOD_NS (the
+# grade) and CLOCK_TILE_WINDOW (least and most advance of the tile SRAM
+# clocks, ns). CLOCK_SDC overrides the mode's constraints file.
 
-foreach name {CLOCK_DEF CLOCK_MODE CLOCK_CORNER CLOCK_PARASITICS} {
+foreach name {CLOCK_DEF CLOCK_MODE CLOCK_CORNER CLOCK_PARASITICS CORE_PERIOD_NS CLOCK_TILE_WINDOW} {
   if { ![info exists ::env($name)] } {
     puts "clock_report: $name is not set"
     exit 1
@@ -17,9 +18,16 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set tag ${mode}_$corner
 
-# Limits of the specification for the core clock
-set core_insertion_limit 2.7
-set core_skew_limit 0.6
+# Limits of the specification for the core clock, as shares of its period
+if { ![string is double -strict $::env(CORE_PERIOD_NS)] || [llength $::env(CLOCK_TILE_WINDOW)] != 2 } {
+  puts "clock_report: CORE_PERIOD_NS ($::env(CORE_PERIOD_NS)) or CLOCK_TILE_WINDOW ($::env(CLOCK_TILE_WINDOW)) can't be read"
+  exit 1
+}
+set core_insertion_limit [expr { 0.27 * $::env(CORE_PERIOD_NS) }]
+set core_skew_limit [expr { 0.06 * $::env(CORE_PERIOD_NS) }]
+lassign $::env(CLOCK_TILE_WINDOW) tile_least tile_most
+puts [format "clock_report: clk_core limits %.2f ns insertion, %.2f ns skew at %s ns" $core_insertion_limit \
+  $core_skew_limit $::env(CORE_PERIOD_NS)]
 
 # Views
 set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
@@ -146,10 +154,53 @@ foreach clock [all_clocks] {
     continue
   }
 
+  # The tile SRAMs of clk_core are clocked ahead on purpose, so their clock
+  # pins are judged on their advance over the mean register arrival at the
+  # slow corner and left out of insertion delay and skew
+  set tiles {}
+  set registers {}
+  foreach sink $sinks {
+    set instance [[sta::sta_to_db_pin $sink] getInst]
+    if { [[$instance getMaster] isBlock] } {
+      if { $name eq "clk_core" && [string match u_tile* [$instance getName]] } {
+        lappend tiles $sink
+      }
+    } else {
+      lappend registers $sink
+    }
+  }
+  if { $name eq "clk_core" } {
+    set mean [expr { [tcl::mathop::+ {*}[lmap sink $registers { get_property $sink arrival_max_rise }]] \
+      / [llength $registers] }]
+    puts [format "FIGURE clock_register_mean_%s_%s_ns %.3f" $name $tag $mean]
+    if { ![llength $tiles] } {
+      puts "clock_report: FAIL clk_core reaches no tile SRAM in $tag"
+      incr failures
+    }
+    foreach tile $tiles {
+      set arrival [get_property $tile arrival_max_rise]
+      set advance [expr { $mean - $arrival }]
+      if { $corner eq "slow" } {
+        set judged [format "window %.2f to %.2f ns" $tile_least $tile_most]
+      } else {
+        set judged "the window holds at the slow corner"
+      }
+      puts [format "clock_report: %s at %.3f ns, %.3f ns ahead of the mean register arrival in %s (%s)" \
+        [get_full_name $tile] $arrival $advance $tag $judged]
+      if { $corner eq "slow" && ($advance < $tile_least || $advance > $tile_most) } {
+        puts "clock_report: FAIL tile SRAM clock [get_full_name $tile] [format %.3f $advance] ns ahead, outside its window in $tag"
+        incr failures
+      }
+    }
+  }
+
   # Insertion delay and skew over the register and SRAM clock pins
   set latest ""
   set earliest ""
   foreach sink $sinks {
+    if { $sink in $tiles } {
+      continue
+    }
     set arrival [get_property $sink arrival_max_rise]
     if { $latest eq "" || $arrival > [lindex $latest 0] } {
       set latest [list $arrival $sink]
@@ -167,11 +218,11 @@ foreach clock [all_clocks] {
   puts "clock_report: $name $tag latest [get_full_name [lindex $latest 1]], earliest [get_full_name [lindex $earliest 1]]"
   if { $name eq "clk_core" } {
     if { $insertion > $core_insertion_limit } {
-      puts "clock_report: FAIL clk_core insertion delay [format %.3f $insertion] ns over $core_insertion_limit ns in $tag"
+      puts "clock_report: FAIL clk_core insertion delay [format %.3f $insertion] ns over [format %.2f $core_insertion_limit] ns in $tag"
       incr failures
     }
     if { $skew > $core_skew_limit } {
-      puts "clock_report: FAIL clk_core skew [format %.3f $skew] ns over $core_skew_limit ns in $tag"
+      puts "clock_report: FAIL clk_core skew [format %.3f $skew] ns over [format %.2f $core_skew_limit] ns in $tag"
       incr failures
     }
   }

@@ -4,6 +4,8 @@ set ::clock_tree_built 1
 read_sdc $::env(WCP_SDC)
 estimate_parasitics -placement
 
+source $::env(WCP_FLOW)/sram_clock.tcl
+
 # Root delay of a clock tree, in buffers put in at its port one at a time
 # until its mean register arrival at the slow corner meets the reference's
 proc delay_clock_root { clock reference } {
