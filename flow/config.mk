@@ -56,6 +56,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WCP_FLOW)/hooks/post_global_place.tcl
+export POST_RESIZE_TCL = $(WCP_FLOW)/hooks/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(WCP_FLOW)/hooks/pre_legalize.tcl
 
 # Clock tree

@@ -97,6 +97,7 @@ stage_inputs=(
   "2_2_floorplan_macro.odb:$root/flow/macros.tcl $root/flow/hooks/post_macro_place.tcl $root/flow/pins.tcl $root/flow/rules.tcl $root/flow/scan.tcl"
   "2_4_floorplan_pdn.odb:$root/flow/pdn.tcl"
   "3_3_place_gp.odb:$root/flow/hooks/post_global_place.tcl $root/flow/sram_registers.tcl $root/flow/scan.tcl"
+  "3_4_place_resized.odb:$root/flow/hooks/post_resize.tcl $root/flow/unbuffer.tcl"
   "3_5_place_dp.odb:$root/flow/hooks/pre_legalize.tcl $root/flow/tie_share.tcl $root/flow/rules.tcl"
 )
 pending=()
@@ -119,7 +120,7 @@ if [ $stale = 1 ]; then
   flow_make -o "$results/1_2_yosys.v" -o "$results/1_2_yosys.sdc" place >"$WCP_WORK/place.log" 2>&1
   status=$?
   set -e
-  grep -E "^(floorplan|macros|pins|rules|scan|pdn|ties):|ERROR" "$WCP_WORK/place.log" || true
+  grep -E "^(floorplan|macros|pins|rules|scan|pdn|ties|unbuffer):|ERROR" "$WCP_WORK/place.log" || true
   [ $status = 0 ] || { echo "run_place: flow failed, see $WCP_WORK/place.log" >&2; exit 1; }
   for stamp in "${pending[@]}"; do
     echo "${stamp#*:}" >"$stamps/${stamp%%:*}.sha"

@@ -23,6 +23,7 @@ KINDS = (
     ("scan_flop_resized", "scan flops, resized after the swap", "synthesis, swap, then repair"),
     ("clock_gate", "clock gates", "synthesis"),
     ("tie_floorplan", "tie cells, one per load", "floorplan (tie fanout repair)"),
+    ("floorplan_setup", "setup repair buffers and inverters of the floorplan", "floorplan (repair_timing)"),
     ("tie_scan", "tie cell of the lockup latches", "scan stitching"),
     ("tie_repair", "tie cells that a repair split off", "placement repair and later"),
     ("lockup_latch", "lockup latches", "scan stitching"),
@@ -35,6 +36,8 @@ KINDS = (
     ("cts_remap", "logic rebuilt by setup repair", "after the tree (repair_timing)"),
     ("cts_hold", "hold buffers after the tree", "after the tree (repair_timing)"),
     ("grt_repair", "repair buffers after global route", "global route (repair_design)"),
+    ("grt_setup", "setup repair buffers and inverters after global route", "global route (repair_timing)"),
+    ("grt_remap", "logic rebuilt by setup repair after global route", "global route (repair_timing)"),
     ("grt_hold", "hold buffers after global route", "global route (repair_timing)"),
     ("eco_repair", "ECO repair buffers", "timing ECO (repair_design)"),
     ("eco_setup", "ECO setup repair cells", "timing ECO (repair_timing)"),
@@ -158,7 +161,11 @@ def classify(name, row, stage, synth_master, clock_cells):
     is_buffer = bool(BUFFER.match(master))
     is_inverter = bool(INVERTER.match(master))
     if stage == "base/2_1_floorplan":
-        return "tie_floorplan" if master.startswith("sg13g2_tie") else None
+        if master.startswith("sg13g2_tie"):
+            return "tie_floorplan"
+        if re.match(r"^(rebuffer|split|gain)\d+$", name) and (is_buffer or is_inverter):
+            return "floorplan_setup"
+        return None
     if stage == "base/3_3_place_gp":
         if re.match(r"^(input|output)\d+$", name) and is_buffer:
             return "port_buffer"
@@ -192,6 +199,10 @@ def classify(name, row, stage, synth_master, clock_cells):
             return "grt_repair"
         if re.match(r"^hold\d+$", name) and is_buffer:
             return "grt_hold"
+        if re.match(r"^(rebuffer|split|gain)\d+$", name) and (is_buffer or is_inverter):
+            return "grt_setup"
+        if re.match(r"^(remap|clone)\d+$", name):
+            return "grt_remap"
         return None
     if stage == "eco/6_0_timing":
         if REPAIR_NAME.match(name) and is_buffer:
@@ -325,9 +336,13 @@ def command_classify(arguments):
           f"{returned} names given again to new cells")
 
 
-# Repair logs: what each step says that it added
+# Repair logs: what each step says that it added. A setup repair that found
+# nothing to do says nothing, so its line may be missing while the final
+# layout holds none of its cells.
 LOG_FIGURES = (
     ("base/2_1_floorplan.log", r"\[INFO RSZ-0042\] Inserted (\d+) tie", "tie cells inserted", "tie_floorplan"),
+    ("base/2_1_floorplan.log", r"\[INFO RSZ-0040\] Inserted (\d+) buffers", "setup buffers inserted",
+     "floorplan_setup"),
     ("base/3_3_place_gp.log", r"\[INFO RSZ-002[78]\] Inserted (\d+) \S+ (?:input|output) buffers",
      "port buffers inserted", "port_buffer"),
     ("base/3_4_place_resized.log", r"\[INFO RSZ-0038\] Inserted (\d+) buffers", "buffers inserted", "place_repair"),
@@ -335,17 +350,26 @@ LOG_FIGURES = (
     ("base/4_1_cts.log", r"\[INFO RSZ-0040\] Inserted (\d+) buffers", "setup buffers inserted", "cts_setup"),
     ("base/4_1_cts.log", r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers", "hold buffers inserted", "cts_hold"),
     ("base/5_1_grt.log", r"\[INFO RSZ-0038\] Inserted (\d+) buffers", "buffers inserted", "grt_repair"),
+    ("base/5_1_grt.log", r"\[INFO RSZ-0040\] Inserted (\d+) buffers", "setup buffers inserted", "grt_setup"),
     ("base/5_1_grt.log", r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers", "hold buffers inserted", "grt_hold"),
     ("base/5_1_grt.log", r"\[INFO GRT-0015\] Inserted (\d+) diodes", "diodes inserted", "antenna"),
     ("base/5_2_route.log", r"\[INFO GRT-0015\] Inserted (\d+) diodes", "diodes inserted", "antenna"),
     ("eco/eco*.log", r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers", "hold buffers inserted", "eco_hold"),
 )
+OPTIONAL_FIGURES = {"floorplan_setup", "grt_setup"}
+# Logs of steps that take buffers out, whether each must say how many
 LOG_REMOVALS = (
-    ("base/4_1_cts.log", r"\[INFO RSZ-0059\] Removed (\d+) buffers", "buffers removed by setup repair"),
+    ("base/2_1_floorplan.log", r"\[INFO RSZ-0059\] Removed (\d+) buffers",
+     "buffers removed by the floorplan's setup repair", False),
+    ("base/3_4_place_resized.log", r"^unbuffer: (\d+) of \d+ repair buffers removed",
+     "repair buffers that serve no limit, taken out again", False),
+    ("base/4_1_cts.log", r"\[INFO RSZ-0059\] Removed (\d+) buffers", "buffers removed by setup repair", True),
+    ("base/5_1_grt.log", r"\[INFO RSZ-0059\] Removed (\d+) buffers",
+     "buffers removed by setup repair after global route", False),
 )
 
 
-def log_figures(logs):
+def log_figures(logs, stage_counts):
     rows = []
     for log, pattern, what, kind in LOG_FIGURES:
         # The ECO writes one log a pass
@@ -354,12 +378,18 @@ def log_figures(logs):
             fail(f"missing log {Path(logs) / log}")
         values = [int(value) for path in paths for value in re.findall(pattern, path.read_text())]
         if not values:
+            if kind in OPTIONAL_FIGURES and not stage_counts[kind]:
+                continue
             fail(f"{' '.join(str(path) for path in paths)} has no line that says how many {what}")
         rows.append((log, what, kind, sum(values)))
-    for log, pattern, what in LOG_REMOVALS:
+    for log, pattern, what, required in LOG_REMOVALS:
         path = Path(logs) / log
-        values = [int(value) for value in re.findall(pattern, path.read_text())] if path.is_file() else []
+        if not path.is_file():
+            fail(f"missing log {path}")
+        values = [int(value) for value in re.findall(pattern, path.read_text(), re.M)]
         if not values:
+            if not required:
+                continue
             fail(f"{path} has no line that says how many {what}")
         rows.append((log, what, None, -sum(values)))
     return rows
@@ -530,7 +560,7 @@ def command_report(arguments):
     # Stage against the logs
     stage_counts = collections.Counter(row["kind"] for row in rows)
     logged = collections.OrderedDict()
-    for log, what, kind, number in log_figures(arguments.logs):
+    for log, what, kind, number in log_figures(arguments.logs, stage_counts):
         key = kind or what
         if key in logged:
             logged[key][0] += f", {log}"

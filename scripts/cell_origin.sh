@@ -5,10 +5,12 @@
 # ../../../logs/ihp-sg13g2/wcp from there. POWER_DIR is the output folder of
 # scripts/power_corners.sh on the same layout, and WCP_VIEWS (build/views by
 # default) holds its extracted parasitics. The router comes from OPENROAD_EXE,
-# which the tools' make include sets.
+# which the tools' make include sets, and the speed grade from CORE_PERIOD_NS
+# (flow/grade.mk), which the func constraints read.
 set -euo pipefail
 
 : "${OPENROAD_EXE:?set OPENROAD_EXE to the router}"
+: "${CORE_PERIOD_NS:?set CORE_PERIOD_NS to the core clock period of the layout}"
 [ $# -ge 3 ] || { echo "usage: cell_origin.sh RESULTS_DIR SYNTH_NETLIST OUT_DIR [POWER_DIR]" >&2; exit 2; }
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=$(realpath -m "$1")
@@ -40,7 +42,8 @@ mkdir -p "$out/lists" "$out/removal" "$out/logs"
 
 run_router() {
   local log=$1; shift
-  env "$@" timeout 1800 "$OPENROAD_EXE" -exit -threads 4 "$root/scripts/cell_origin.tcl" </dev/null >"$log" 2>&1 \
+  env CORE_PERIOD_NS="$CORE_PERIOD_NS" "$@" timeout 1800 "$OPENROAD_EXE" -exit -threads 4 \
+    "$root/scripts/cell_origin.tcl" </dev/null >"$log" 2>&1 \
     || { echo "cell_origin: the router failed, see $log" >&2; exit 1; }
 }
 
