@@ -73,11 +73,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WCP_FLOW)/hooks/post_cts.tcl
 # The tile SRAMs are clocked ahead of the mean register arrival for their
 # reads: aim and window of the advance in ns at the slow corner
-export WCP_TILE_CLOCK_ADVANCE = 0.45
-export WCP_TILE_CLOCK_WINDOW = 0.35 0.7
-# The hold margin of the ECO, a little over twice the largest gap between
-# the router's timer and sign-off (run H1); the ECO repairs what is left
-export HOLD_SLACK_MARGIN = 0.03
+export WCP_TILE_CLOCK_ADVANCE = 0.55
+export WCP_TILE_CLOCK_WINDOW = 0.40 0.70
+# The hold margin of the ECO, over twice the largest gap between the router's
+# timer and sign-off (13 ps in run H1, 23 ps in run G2); the ECO repairs what
+# is left
+export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(WCP_FLOW)/hooks/pre_global_route.tcl

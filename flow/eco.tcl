@@ -41,9 +41,10 @@ proc eco_scenes { suffix } {
 }
 
 # Margins over what sign-off can still take away once the parasitics match:
-# its timer read up to 13 ps less hold than this one (run H1)
+# its timer read up to 13 ps less hold than this one (run H1), and 23 ps less
+# on a decimator SRAM address pin of the 8 ns layout (run G2)
 set setup_margin 0.05
-set hold_margin 0.03
+set hold_margin 0.05
 
 proc eco_figures { stage suffix } {
   global setup_margin hold_margin

@@ -2,8 +2,8 @@
 # Clock figures of wcp at both corners in both modes
 # Usage: clock_report.sh [DEF] [SPEF | extract | placement], the DEF by default
 # $WCP_FINAL_DEF, at the grade of CORE_PERIOD_NS (10 or 8); WCP_CLOCK_OUT
-# moves the output folder from build/own/clock/GRADE, and CLOCK_TILE_WINDOW
-# overrides the flow's window for the tile SRAM clocks.
+# moves the output folder from build/own/clock/GRADE. The window of the tile
+# SRAM clocks comes from the flow settings alone.
 set -euo pipefail
 
 case ${CORE_PERIOD_NS:-} in
@@ -13,7 +13,7 @@ case ${CORE_PERIOD_NS:-} in
 esac
 root=$(cd "$(dirname "$0")/.." && pwd)
 window=$(printf 'include %s\nprint:\n\t@echo $(WCP_TILE_CLOCK_WINDOW)\n' "$root/flow/config.mk" | make -s -f - print)
-export CLOCK_TILE_WINDOW=${CLOCK_TILE_WINDOW:-$window}
+export CLOCK_TILE_WINDOW=$window
 [ -n "$CLOCK_TILE_WINDOW" ] || { echo "clock_report: the flow settings give no WCP_TILE_CLOCK_WINDOW" >&2; exit 1; }
 export CORE_PERIOD_NS
 def=${1:-${WCP_FINAL_DEF:-$root/build/flow/results/ihp-sg13g2/wcp/eco/6_final.def}}

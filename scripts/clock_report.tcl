@@ -216,6 +216,13 @@ foreach clock [all_clocks] {
   puts [format "FIGURE clock_min_latency_%s_%s_ns %.3f" $name $tag [lindex $earliest 0]]
   puts [format "FIGURE clock_skew_%s_%s_ns %.3f" $name $tag $skew]
   puts "clock_report: $name $tag latest [get_full_name [lindex $latest 1]], earliest [get_full_name [lindex $earliest 1]]"
+  # The spread over every sink, the advanced tile SRAMs included, is printed
+  # beside the judged one and not judged: it holds the scheduled advance
+  set all_earliest [lindex $earliest 0]
+  foreach tile $tiles {
+    set all_earliest [expr { min($all_earliest, [get_property $tile arrival_max_rise]) }]
+  }
+  puts [format "FIGURE clock_spread_all_sinks_%s_%s_ns %.3f" $name $tag [expr { $insertion - $all_earliest }]]
   if { $name eq "clk_core" } {
     if { $insertion > $core_insertion_limit } {
       puts "clock_report: FAIL clk_core insertion delay [format %.3f $insertion] ns over [format %.2f $core_insertion_limit] ns in $tag"
