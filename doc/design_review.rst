@@ -512,3 +512,115 @@ It found the following.
      - minor
      - Corrected in the plan.
      - None needed
+
+Speed grade review
+------------------
+
+The speed-grade plan of release 4.0 (plan, sections Speed grade, Clock
+trees, Timing margins and Manufacturability rules, with runs G0 and C2) was
+read from the requirements, the grade table of the interface specification
+and the plan by a reader who had no part in it, after run C2. The reader
+checked every share of the 125 MHz grade against the constraints and both
+limits files (3.2, 4.0, 7.2 and 4.0 ns, 0.24 and 0.48 ns of uncertainty,
+2.16 and 0.48 ns for the tree, 488,281 rows/s, the 0.15 ns alignment kept),
+the builder's 1.72 ns bound, the window's lower end of 0.35 ns, the tile
+SRAM taps against the flow script (ungated clocks, tap nets counted as
+trunk nets), and the utilization of the 8 ns netlist (51.92%), and found
+them right. It found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - The clock report leaves the four advanced tile SRAMs out of its
+       skew figure. Over every sink, C2's spread is 0.644 ns (earliest
+       tile SRAM 0.925 ns, latest register 1.569 ns), over 0.48 ns and over
+       the 100 MHz grade's 0.6 ns, while release 3.0's figure counted every
+       SRAM pin.
+     - serious
+     - Kept as a stated definition: skew is the unplanned spread of the
+       tree, and the tile SRAMs' advance is a planned offset that the
+       grade's read needs (the specification's 0.48 ns can't hold both an
+       advance of at least 0.35 ns and the registers' own spread). The
+       report now prints the spread over every sink beside the judged one,
+       the plan says so under Clock trees, and the README and integration
+       notes state both figures. Not settled by a ruling of the
+       specification's owner.
+     - ``clock_spread_all_sinks`` in our clock report of runs G3 and W5
+   * - 47
+     - The repair-buffer removal (``flow/unbuffer.tcl``) was uncommitted,
+       unmeasured in C2, contradicts the Area table ("not taken"), rests
+       on a 0.40 ns loss with no record, and checks no hold.
+     - serious
+     - Measured in runs U1 and G2, recorded in the run record of G1 to G3;
+       the Area table says it is taken in release 4.0. Hold is repaired
+       after the tree, after global route and by the ECO at the sign-off
+       margin, so a removal's hold change is repaired there like any other.
+     - Runs U1, G2, G3 and W5 (sign-off hold at both corners)
+   * - 48
+     - The integrator is not told that the clock insertion changed: the
+       mean ``clk_core`` arrival moved from 2.278 to about 1.45 ns at the
+       slow corner (0.94 typical, 0.65 fast), which a chip balanced for
+       release 3.0 would lose from its own budgets.
+     - serious
+     - The integration notes give the mean arrival of each clock at each
+       corner for release 4.0 beside release 3.0's and say that the chip's
+       clocks must be balanced again at either grade, with the port
+       budgets of both grades.
+     - Integration notes at W5; views compared with sign-off per grade
+   * - 49
+     - The tap window counts the advance from the mean register arrival,
+       not from each SRAM's own capture registers, so a bank whose
+       registers sit early reads with less slack than derived; taps landed
+       0.107 ns off the aim.
+     - moderate
+     - Kept; the read's setup is judged by sign-off on the routed layout.
+       Run G2 showed it: advances of 0.41 to 0.42 ns left +0.066 ns, so the
+       aim is now 0.55 ns with a window of 0.40 to 0.70 ns.
+     - Sign-off setup of runs G2, G3 and W5
+   * - 50
+     - Run G1 had no record, and its decimator figure (+1.7 ns) could not
+       be set beside C2's (+0.284 ns).
+     - moderate
+     - G1's class figures came from a router session that did not time the
+       slow corner alone and are withdrawn. The same flow timed on
+       sign-off's extraction (run U1's reference layout) gives the
+       decimator +0.304 ns and the gain +0.438 ns with release 3.0's tree,
+       as C2 does with the new one. Recorded.
+     - Run record of G1 to G3
+   * - 51
+     - Power and IR drop at 125 MHz were not measured on any layout.
+     - moderate
+     - Measured at both grades by the own checks of ``make signoff``.
+     - Run W5
+   * - 52
+     - Numbers that do not add up: the estimated read gain, the late
+       derate counted twice in the slack per advance, the skew budget's
+       derates against a report that reads late arrivals only, and a
+       builder bound said to hold a routing reserve that the builder
+       warned was 117 ps.
+     - minor
+     - Corrected in the plan.
+     - None needed
+   * - 53
+     - The advance at the fast corner (0.19 to 0.25 ns) and in shift mode
+       is not stated, nor the hold into the tile SRAMs.
+     - minor
+     - Stated in the plan with the figures of the final layout.
+     - Our clock report (fast corner lines), sign-off hold of W5
+   * - 54
+     - Text left at 100 MHz (clock table, the opening, Timing margins'
+       "1.8 ns of slack", a budget row and a pairing of budgets), the
+       silent 8 ns default of ``flow/grade.mk``, and an environment
+       override of the tile window in the clock report.
+     - minor
+     - Text corrected; ``flow/grade.mk`` is stated as the layout's grade
+       (the constraints still stop without a grade); the override is
+       removed, so the window comes from the flow settings alone.
+     - None needed

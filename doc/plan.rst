@@ -3,9 +3,10 @@ Vratsa-WCP implementation plan
 
 The water-column processor ``wcp`` turns range rows of 512 beams from the
 beamformer into a sparse record of flagged, roll-stabilized samples. Even
-beams run in lane 0 and odd beams in lane 1, two beams a cycle at 100 MHz, so
-a row takes 256 cycles and the block accepts 390,625 rows/s against the
-transducer's 300,000. The block is implemented flat as one level, ``wcp``, on
+beams run in lane 0 and odd beams in lane 1, two beams a cycle, so a row
+takes 256 cycles and the block accepts 390,625 rows/s at 100 MHz and
+488,281 rows/s at 125 MHz (section Speed grade) against the transducer's
+300,000. The block is implemented flat as one level, ``wcp``, on
 IHP SG13G2 with nine kit SRAMs. What is seen at the ports is specified in the
 interface specification; this plan covers how the block is built.
 
@@ -22,12 +23,12 @@ Clocks and resets
      - Domain
    * - ``clk_core``
      - west
-     - 10 ns
+     - 10 ns or 8 ns
      - 40 ns
      - datapath and all nine SRAMs
    * - ``clk_axi``
      - south
-     - 20 ns
+     - 20 ns or 16 ns
      - 40 ns
      - AXI4-Lite slave and the shadow registers
    * - ``clk_fbus``
@@ -38,7 +39,8 @@ Clocks and resets
 
 ``clk_axi`` is ``clk_core`` divided by two outside the block, with rising edges
 aligned at our ports within 150 ps. We declare it as a generated clock of
-``clk_core``, so paths between the two are timed as synchronous paths at 10 ns,
+``clk_core``, so paths between the two are timed as synchronous paths at the
+core period (10 ns or 8 ns by grade),
 with the 150 ps added to their uncertainty, and need no synchronizer. Signals
 that go from the core domain to the AXI domain as events are held for two
 core cycles so that exactly one AXI edge samples them. ``clk_fbus`` is
@@ -356,7 +358,12 @@ insertion delay and 0.6 ns of skew at 100 MHz. The 125 MHz grade keeps the
 same shares of the period, 27% and 6%, which gives 2.16 ns and 0.48 ns, and
 the layout is built for it. Skew is the spread of the register and SRAM
 clock arrivals, apart from the four tile SRAMs, which are clocked early on
-purpose (below). We aim at 2.0 ns and 0.43 ns. Uncertainty (3% of the period
+purpose (below). That is our definition, not a ruling of the
+specification: the tile SRAMs' advance is a planned offset that the
+125 MHz read needs, and a spread that held it could not stay inside
+0.48 ns with any advance that meets the read. Our clock report therefore
+prints the spread over every sink beside the judged one, and the README and
+the integration notes give both. We aim at 2.0 ns and 0.43 ns. Uncertainty (3% of the period
 for setup, 50 ps for hold) is charged to slack and not to skew.
 
 The tree builder's bounds follow from those aims. Sign-off derates cells and
@@ -366,9 +373,13 @@ derate, 5% for extraction and 0.1 ns for the ECO, so the builder's latest
 arrival may be at most (2.0 - 0.1) / 1.05 / 1.05 = 1.72 ns. For skew the
 derates act on the part of the paths that two registers do not share. Our
 tree first branches at its third cell, 0.32 ns after the port, so about
-1.25 ns is unshared and the derates add 2 x 5% x 1.25 ns = 0.13 ns. With
-0.1 ns for extraction and the ECO, the builder's bound, which holds its own
-routing reserve, may be at most 0.43 - 0.1 - 0.13 = 0.20 ns.
+1.25 ns is unshared and the derates add at most 2 x 5% x 1.25 ns = 0.13 ns
+where an early arrival meets a late one (sign-off's setup and hold); our
+report compares late arrivals only, where they nearly cancel, so this
+errs on the safe side. With 0.1 ns for extraction and the ECO, the
+builder's bound may be at most 0.43 - 0.1 - 0.13 = 0.20 ns. The builder
+adds its own routing reserve to what it reports (117 ps at the 0.08 ns
+bound of run C2, which it warns about and passes); our 0.1 ns covers it.
 
 What makes a tree deep is the distance between its buffers. The port is on
 the west edge, 615 um from the centre of the sinks, and the reader and the
@@ -396,17 +407,23 @@ SRAM ahead of the registers. It takes the macro's clock pin off an earlier
 net of the tree through a tap of one or two cells, the first beside a tree
 cell within 300 um of the pin and the second at the pin, and keeps the tap
 whose advance is nearest to the aim at placement. Each nanosecond of advance
-gains about 0.9 ns of read slack: 1.05 from the late derate on the launch,
-less the common path that the macro no longer shares with its registers. To
-leave 0.1 ns of read slack at sign-off the advance must be at least (0.21 +
-0.1) / 0.9 = 0.35 ns. We aim at 0.45 ns, since the taps land within about
-0.08 ns of the aim and routing takes up to 0.03 ns off the advance. The
-window ends at 0.70 ns, which still leaves over 5 ns of setup into the
-macros and keeps the tap below the tree's upper levels, whose long nets
-would otherwise carry the macro's wire. Hold into the macros only improves
-with the advance. The flow stops if a tile SRAM lands outside 0.35 to
-0.70 ns at placement, and the clock report judges the routed layout against
-the same window.
+(measured on late arrivals) gains about 0.9 ns of read slack, less than 1
+because the macro no longer shares its upper tree with its registers, so
+the common-path credit falls. To leave 0.1 ns of read slack the advance
+must be at least (0.21 + 0.1) / 0.9 = 0.35 ns, counted from the mean
+register arrival. The advance is counted from that mean and not from each
+bank's own read-data registers, which sit up to 0.15 ns either side of it,
+so the read slack at one advance differs between layouts: run C2 read
++0.162 ns at an advance of 0.418 ns, run G2 +0.066 ns at 0.418 ns. We
+therefore aim at 0.55 ns with a window of 0.40 to 0.70 ns (0.45 and 0.35 in
+C2 and G2); the taps land within about 0.1 ns of the aim and routing takes
+up to 0.03 ns off the advance. The window ends at 0.70 ns, which still
+leaves over 5 ns of setup into the macros and keeps the tap below the
+tree's upper levels, whose long nets would otherwise carry the macro's
+wire. Hold into the macros only improves with the advance. The flow stops
+if a tile SRAM lands outside the window at placement, the clock report
+judges the routed layout against the same window at the slow corner, and
+sign-off judges the read itself.
 
 ``scripts/clock_levels.sh`` lists the cells of ``clk_core`` by level and
 fails where a cell drives more than the kit's 8 loads. The 125 MHz tree has
@@ -446,9 +463,11 @@ trunk patch after it routes a few dozen signal nets again, so the ECO runs
 once more on the patched layout, and the two take turns until an ECO pass
 finds nothing to repair. Over the 50 worst hold endpoints of each mode and
 corner the router's timer then reads between 14 ps less and 13 ps more
-slack than sign-off (run H1). The hold margin is therefore 0.03 ns, a
+slack than sign-off (run H1). The hold margin was therefore 0.03 ns, a
 little over twice the largest gap, in the ECO and in the hold repair after
-the tree and after global routing. Those two earlier repairs time estimated
+the tree and after global routing. On the 8 ns layout of run G2 sign-off
+read 23 ps less than the ECO's 0.03 ns on a decimator SRAM address pin at
+the fast corner (+0.007 ns), so release 4.0 takes 0.05 ns. Those two earlier repairs time estimated
 wires, whose error is larger, but whatever they leave the ECO repairs on
 the extracted layout at the same margin, so a larger margin there would
 only buy buffers that routing may make useless (555 of them in run A0).
@@ -456,7 +475,10 @@ The ECO and the trunk patch take at most three turns, and the flow stops
 if the third ECO pass still repairs. Before H1 these were 0.08 ns and
 0.1 ns, and the ECO still left 0.029 ns at sign-off, because a net that the
 trunk patch routed again after it lost 315 ps of hold. The setup margin
-stays 0.05 ns, which costs nothing with 1.8 ns of slack.
+stays 0.05 ns. At 100 MHz it cost nothing with 1.8 ns of slack; at 125 MHz
+the tile SRAM reads, which no repair reaches, set the slack, and the other
+classes keep 0.28 ns or more (run C2), so it still buys nothing that
+sign-off would not ask for.
 
 Power
 -----
@@ -760,6 +782,144 @@ against 1,549 and 1,868 clock tree cells against 2,201, while the
 placement repair, the setup repair after the tree and the port buffers
 stayed about as they were. The final utilization is 56.76%, and the
 workload power 47.25 mW against 48.80 mW.
+
+Speed grade
+-----------
+
+Release 4.0 is one layout of release 3.0's function on release 3.0's
+outline and pins, signed off at two grades: 100 MHz, as before, and
+125 MHz for the chip's faster product. The layout is closed at 125 MHz,
+the stricter grade, and the 100 MHz grade is judged on the same database
+and GDS. Every budget that the specification sets as a share of the core
+or AXI period keeps its share, and the insertion delay keeps its 27%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz
+     - 125 MHz
+   * - ``clk_core`` period, setup uncertainty
+     - 10 ns, 0.30 ns
+     - 8 ns, 0.24 ns
+   * - ``clk_axi`` (``clk_core`` / 2)
+     - 20 ns, 0.60 ns
+     - 16 ns, 0.48 ns
+   * - ``clk_fbus`` (asynchronous, the chip's)
+     - 8 ns, 0.24 ns
+     - 8 ns, 0.24 ns
+   * - Scan shift, all three clocks
+     - 40 ns
+     - 40 ns
+   * - Hold uncertainty
+     - 50 ps
+     - 50 ps
+   * - ``bf_`` input, ``rec_`` output, ``axi_``, ``fbus_`` budgets
+     - 4.0, 5.0, 9.0, 4.0 ns
+     - 3.2, 4.0, 7.2, 4.0 ns
+   * - Core clock insertion, skew (our clock report)
+     - at most 2.7 ns, 0.6 ns
+     - at most 2.16 ns, 0.48 ns
+   * - Sustained input rate
+     - 390,625 rows/s
+     - 488,281 rows/s
+   * - Workload power, typical corner
+     - at most 51.9 mW
+     - at most 64.9 mW
+
+Unchanged at both grades: the reader's latency of at most 5 cycles, exactly
+two foreign bus stages, eight scan chains within 10%, static IR drop at most
+2% per rail, the manufacturability rules with a clean compliance report,
+and the starting utilization of 52% on release 3.0's outline.
+
+One constraint file serves both grades. ``constraints/wcp_func.sdc`` takes the
+core period from ``CORE_PERIOD_NS`` (10 or 8) and derives every share from
+it; it stops when the variable is unset, so that no reader falls back to a
+grade silently. ``flow/grade.mk`` sets 8 ns for synthesis and the layout,
+and each sign-off configuration sets its own grade. The 0.15 ns alignment of
+``clk_axi`` to ``clk_core`` at our ports is kept at 125 MHz, which is the
+stricter reading. The sustained input rate is 256 cycles a row at either
+clock: the bench measures 488,281 rows/s at 8 ns.
+
+Paths at 125 MHz and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run G0 timed release 3.0's layout at 125 MHz. Setup misses by 0.214 ns
+on 83 tile SRAM reads and by 0.201 ns on four decimator products, the gain
+products are within 0.031 ns, and every other class has 0.32 ns or more
+(ports 1.16 ns or more, SRAM address and write paths and the AXI crossing
+more than 3 ns). Hold does not depend on the period. The tree's latest
+insertion, 2.474 ns, is over the grade's 2.16 ns; its spread, 0.393 ns, is
+inside 0.48 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (G0 WNS)
+     - Fix
+     - Estimated gain
+     - Measured
+   * - Tile SRAM reads (-0.214 ns, 83 endpoints)
+     - the four tile SRAMs clocked 0.45 ns ahead of the mean register
+       arrival, window 0.35 to 0.70 ns (section Clock trees)
+     - about 0.9 ns of read slack for each ns of advance: 0.2 ns at the
+       window's low end, 0.3 ns at the aim
+     - +0.162 ns at advances of 0.418 to 0.557 ns (run C2)
+   * - Decimator and gain products (-0.201 ns, +0.031 ns)
+     - synthesis and repair at 8 ns; no RTL stage
+     - synthesis sizes and restructures the multipliers for 8 ns; the
+       launch register's 0.37 ns of lateness goes with the new tree
+     - +0.284 ns and +0.459 ns (run C2)
+   * - Clock tree insertion (2.474 ns against 2.16 ns)
+     - the tree of section Clock trees: 500 um between buffers, skew bound
+       0.08 ns
+     - builder's latest arrival at most 1.72 ns, so 2.0 ns after derates,
+       extraction and the ECO
+     - 1.569 ns latest, 0.153 ns spread (run C2)
+   * - Ports (``rec_`` +1.155 ns, ``bf_`` +1.560 ns at 3.2 and 4.0 ns)
+     - none: the budgets count from the mean register arrival, so the
+       tree's insertion does not enter; only the port registers' spread
+       about the mean does (0.075 ns in G0)
+     - none needed
+     - port skew 0.082 ns (run C2)
+
+RTL stages. The interface specification fixes the reader's latency at 5
+cycles at most, the foreign bus at exactly two stages, and states the
+commit timing and the reset lengths in cycles; the beamformer and record
+streams are valid-ready and leave their internal latency free. No report
+showed a path that an RTL stage would fix once synthesis and repair run at
+8 ns (runs G1 and C2), so release 4.0 keeps release 3.0's RTL and every port
+latency. The tile SRAM read has no logic between the macro and its capture
+register, so a stage there would be a second cycle of the reader's five,
+which it already uses.
+
+Synthesis and repair. Synthesis reads the 8 ns constraints, so it sizes for
+the grade and estimates the layout's wires as before; the netlist has
+27,734 cells of 474,630 um2 against release 3.0's 27,840 and 475,614 um2,
+so the utilization over release 3.0's outline stays 52%. The repair after
+the tree and the ECO keep their margins (0.05 ns for setup, 0.03 ns for
+hold, section Timing margins), which were derived from the gaps between the
+router's timer and sign-off and not from the period.
+
+Layouts at 125 MHz are judged at the tree stage and at global route, with
+our timing by class (``scripts/timing_classes.tcl``, one corner a session),
+and routed only when nearly met. Run G1 laid out the 8 ns netlist with
+release 3.0's tree: in the router's timer the ECO left the tile SRAM reads
+at -0.140 ns and every other class passed, the decimator and gain products
+with 1.6 ns or more.
+Run C2 added the tree and the tile SRAM taps and met both grades at
+sign-off's slack and clock checks.
+
+The placement repair buffers many nets that meet every kit limit
+unbuffered, mostly nets of 7 or 8 loads under the fanout limit of 8. A
+script after the repair (``flow/unbuffer.tcl``) takes each of its buffers
+out on trial and keeps it out only if the net then meets every limit at the
+slow corner, with case analysis lifted so that the scan enable's nets are
+checked too, and no load's setup slack falls below 0.5 ns on placement
+estimates. The floor is the largest loss seen from those estimates to the
+routed and extracted layout (0.40 ns, on the ingress port paths), rounded
+up. It stops before removing anything from a list that is empty, names a
+missing cell, a clock net's cell or a fixed cell.
 
 Internal interfaces
 -------------------
