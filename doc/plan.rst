@@ -767,8 +767,9 @@ minutes.
        inputs (run A1 variant), which cost more than the buffers save
    * - No buffers on nets that meet every limit unbuffered
      - 474 cells, 3,900 um2
-     - not taken: the router's placement repair has no setting for it, and
-       removing its buffers by script would fight its next round
+     - not taken in release 3.0: the router's placement repair has no
+       setting for it, and removing its buffers by script would fight its
+       next round; taken in release 4.0 by script (below, runs U1 and G3)
    * - Lane 1's own phase row count and ``wanted`` pipeline, and the other
        lane control that repeats lane 0's, shared in the RTL
      - 18 flops and more
@@ -782,6 +783,24 @@ against 1,549 and 1,868 clock tree cells against 2,201, while the
 placement repair, the setup repair after the tree and the port buffers
 stayed about as they were. The final utilization is 56.76%, and the
 workload power 47.25 mW against 48.80 mW.
+
+Release 4.0 takes out the placement repair's buffers that serve no limit.
+The repair buffers many nets that meet every kit limit unbuffered, mostly
+nets of 7 or 8 loads under the fanout limit of 8. A script right after it
+(``flow/unbuffer.tcl``) takes each of its buffers out on trial and keeps it
+out only if the net then meets every limit at the slow corner, with case
+analysis lifted so that the scan enable's nets are checked too, and no
+load's setup slack falls below 0.5 ns on placement estimates. The floor is
+the largest loss seen from those estimates to the routed and extracted
+layout (0.400 ns, on the ingress port paths of run U1's reference), rounded
+up. A removal's hold is not checked there: the hold repairs after the tree,
+after global route and in the ECO treat it like any other path. The script
+stops before removing anything from a list that is empty or that names a
+missing cell, a cell on a clock net or a fixed or dont_touch cell, and it
+fails if the design's limit violations rise. In run U1 it took out 972 of
+2,216 buffers, the setup repair after the tree put 1,459 back on other
+nets, and the layout ended 590 cells and 4,685 um2 smaller, with 188
+placement repair buffers left that serve no limit against 953.
 
 Speed grade
 -----------
@@ -814,7 +833,7 @@ or AXI period keeps its share, and the insertion delay keeps its 27%:
    * - Hold uncertainty
      - 50 ps
      - 50 ps
-   * - ``bf_`` input, ``rec_`` output, ``axi_``, ``fbus_`` budgets
+   * - ``bf_``, ``rec_``, ``axi_``, ``fbus_`` budgets, input and output
      - 4.0, 5.0, 9.0, 4.0 ns
      - 3.2, 4.0, 7.2, 4.0 ns
    * - Core clock insertion, skew (our clock report)
@@ -860,35 +879,39 @@ inside 0.48 ns.
      - Estimated gain
      - Measured
    * - Tile SRAM reads (-0.214 ns, 83 endpoints)
-     - the four tile SRAMs clocked 0.45 ns ahead of the mean register
-       arrival, window 0.35 to 0.70 ns (section Clock trees)
-     - about 0.9 ns of read slack for each ns of advance: 0.2 ns at the
-       window's low end, 0.3 ns at the aim
-     - +0.162 ns at advances of 0.418 to 0.557 ns (run C2)
+     - the four tile SRAMs clocked 0.55 ns ahead of the mean register
+       arrival, window 0.40 to 0.70 ns (section Clock trees)
+     - about 0.9 ns of read slack for each ns of advance, counted from the
+       bank's own registers, which sit within 0.15 ns of the mean
+     - +0.162 ns at advances of 0.418 to 0.557 ns (run C2), +0.066 ns at
+       0.41 ns (run G2), +0.162 ns at 0.525 to 0.545 ns (run G3)
    * - Decimator and gain products (-0.201 ns, +0.031 ns)
      - synthesis and repair at 8 ns; no RTL stage
      - synthesis sizes and restructures the multipliers for 8 ns; the
        launch register's 0.37 ns of lateness goes with the new tree
-     - +0.284 ns and +0.459 ns (run C2)
+     - +0.304 ns and +0.438 ns with release 3.0's tree (run U1's
+       reference), +0.284 ns and +0.459 ns with the new one (run C2)
    * - Clock tree insertion (2.474 ns against 2.16 ns)
      - the tree of section Clock trees: 500 um between buffers, skew bound
        0.08 ns
      - builder's latest arrival at most 1.72 ns, so 2.0 ns after derates,
        extraction and the ECO
-     - 1.569 ns latest, 0.153 ns spread (run C2)
-   * - Ports (``rec_`` +1.155 ns, ``bf_`` +1.560 ns at 3.2 and 4.0 ns)
+     - 1.569 ns latest, 0.153 ns spread (run C2); 1.662 ns and 0.175 ns
+       (run G3)
+   * - Ports (``rec_`` +1.155 ns at 4.0 ns, ``bf_`` +1.560 ns at 3.2 ns)
      - none: the budgets count from the mean register arrival, so the
        tree's insertion does not enter; only the port registers' spread
        about the mean does (0.075 ns in G0)
      - none needed
-     - port skew 0.082 ns (run C2)
+     - port skew 0.082 ns (run C2), 0.101 ns (run G3); output setup
+       +1.232 ns (run G3)
 
 RTL stages. The interface specification fixes the reader's latency at 5
 cycles at most, the foreign bus at exactly two stages, and states the
 commit timing and the reset lengths in cycles; the beamformer and record
 streams are valid-ready and leave their internal latency free. No report
 showed a path that an RTL stage would fix once synthesis and repair run at
-8 ns (runs G1 and C2), so release 4.0 keeps release 3.0's RTL and every port
+8 ns (runs U1 and C2), so release 4.0 keeps release 3.0's RTL and every port
 latency. The tile SRAM read has no logic between the macro and its capture
 register, so a stage there would be a second cycle of the reader's five,
 which it already uses.
@@ -896,30 +919,35 @@ which it already uses.
 Synthesis and repair. Synthesis reads the 8 ns constraints, so it sizes for
 the grade and estimates the layout's wires as before; the netlist has
 27,734 cells of 474,630 um2 against release 3.0's 27,840 and 475,614 um2,
-so the utilization over release 3.0's outline stays 52%. The repair after
-the tree and the ECO keep their margins (0.05 ns for setup, 0.03 ns for
-hold, section Timing margins), which were derived from the gaps between the
-router's timer and sign-off and not from the period.
+so the utilization over release 3.0's outline stays 52% (51.92%). The
+repair after the tree and the ECO keep a setup margin of 0.05 ns and take a
+hold margin of 0.05 ns (section Timing margins); both follow from the gaps
+between the router's timer and sign-off and not from the period.
 
 Layouts at 125 MHz are judged at the tree stage and at global route, with
 our timing by class (``scripts/timing_classes.tcl``, one corner a session),
-and routed only when nearly met. Run G1 laid out the 8 ns netlist with
-release 3.0's tree: in the router's timer the ECO left the tile SRAM reads
-at -0.140 ns and every other class passed, the decimator and gain products
-with 1.6 ns or more.
-Run C2 added the tree and the tile SRAM taps and met both grades at
-sign-off's slack and clock checks.
+and routed only when nearly met (runs G1 to G3). Run G1 laid out the 8 ns
+netlist with release 3.0's tree, and on sign-off's extraction the same flow
+misses only the tile SRAM reads (run U1's reference). Run C2 added the tree
+and the tile SRAM taps, run G2 the removal of repair buffers that serve no
+limit (section Area), and run G3 the margins that G2 showed to be thin.
 
-The placement repair buffers many nets that meet every kit limit
-unbuffered, mostly nets of 7 or 8 loads under the fanout limit of 8. A
-script after the repair (``flow/unbuffer.tcl``) takes each of its buffers
-out on trial and keeps it out only if the net then meets every limit at the
-slow corner, with case analysis lifted so that the scan enable's nets are
-checked too, and no load's setup slack falls below 0.5 ns on placement
-estimates. The floor is the largest loss seen from those estimates to the
-routed and extracted layout (0.40 ns, on the ingress port paths), rounded
-up. It stops before removing anything from a list that is empty, names a
-missing cell, a clock net's cell or a fixed cell.
+The tile SRAMs' advance acts at every corner and in both modes, since the
+taps are part of the tree. At the fast corner it is 0.24 to 0.25 ns (run
+G3), which the clock report lists and does not judge; hold into the tile
+SRAMs, the class that the advance helps, was +0.055 to +0.074 ns before the
+taps and is repaired at the same margin as every other class. Out of the
+macros the fast corner's clock-to-output of about 2.6 ns leaves over 2 ns
+of hold. In shift mode the SRAMs are not on the scan chains, and their
+capture registers shift at 40 ns, where 0.55 ns of advance is small beside
+the period. The 100 MHz grade gets the same advance, which it does not
+need, since it is one layout.
+
+The block's clocks arrive earlier than in release 3.0: the mean
+``clk_core`` register arrival is 1.58 ns at the slow corner against
+2.28 ns, and the chip balances its clocks to our ports at either grade from
+the figures of the integration notes, since the port budgets count from
+that mean.
 
 Internal interfaces
 -------------------

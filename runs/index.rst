@@ -335,6 +335,44 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 606,115
+   * - G1
+     - e6d81f9
+     - 8 ns netlist, release 3.0's tree; trunk patch stopped (fixed in
+       3170c29 and 2b90fa6)
+     - -0.140 (ECO's timer)
+     - 
+     - +0.076 (ECO's timer)
+     - 
+     - 
+     - 
+   * - U1
+     - 25e6270 with and without ``flow/unbuffer.tcl``
+     - GDS; 972 of 2,216 repair buffers out, 590 cells fewer in the end
+     - -0.206 / -0.126 (tile reads, before the taps)
+     - 
+     - +0.059 / +0.065
+     - 
+     - 0
+     - 607,292 / 611,977
+   * - G2
+     - 8be5889 with the buffer removal
+     - GDS; both grades pass slack with +0.066 ns setup and +0.007 ns hold
+     - +0.066 (sign-off, 8 ns)
+     - 0
+     - +0.007
+     - 
+     - 0
+     - 609,067
+   * - G3
+     - 19f7fd3
+     - GDS; tile advance 0.55 ns, hold margin 0.05 ns; both grades pass
+       slack, clocks and electrical
+     - +0.162 (sign-off, 8 ns)
+     - 0
+     - +0.027
+     - 162 tracks on 43 edges (global route)
+     - 0
+     - 608,757
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
@@ -344,5 +382,5 @@ Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`, :doc:`a0_cells`,
 :doc:`c1_clock_tree`, :doc:`h1_hold_gap`, :doc:`x1_spec_points_and_mutants`,
 :doc:`x2_mutants`, :doc:`a1r_rtl_sharing`, :doc:`a1_a5_levers`,
-:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`. The compliance reports of the released layouts are
+:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`. The compliance reports of the released layouts are
 ``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0).
