@@ -617,24 +617,24 @@ Port budgets
      - Outside delay, in and out
    * - ``bf_*``
      - ``clk_core``
-     - 4.0 ns
+     - 4.0 ns at 100 MHz, 3.2 ns at 125 MHz
    * - ``rec_*``
      - ``clk_core``
-     - 5.0 ns
+     - 5.0 ns at 100 MHz, 4.0 ns at 125 MHz
    * - ``axi_*``
      - ``clk_axi``
-     - 9.0 ns
+     - 9.0 ns at 100 MHz, 7.2 ns at 125 MHz
    * - ``fbus_in_*``, ``fbus_rst_n``, ``fbus_out_*``
      - ``clk_fbus``
-     - 4.0 ns
+     - 4.0 ns at either grade
    * - ``scan_*``, ``test_mode`` in shift
      - the three shift clocks
-     - 10 ns at 40 ns
+     - 10 ns at 40 ns, at either grade
 
 Budgets count from the mean clock arrival at the port registers, so the
 hand-off constraints measure them from a register clock pin that sits at
 that mean at each corner. The reset ports are bounded to one ``clk_core``
-period in functional mode and have no hold check there.
+period in functional mode (10 ns or 8 ns) and have no hold check there.
 
 Foreign bus
 -----------

@@ -32,6 +32,7 @@ KINDS = (
     ("place_repair", "placement repair buffers", "placement (repair_design)"),
     ("clock_tree", "clock tree buffers and inverters", "clock tree synthesis"),
     ("clock_root", "clock root delay buffers", "after the tree (post_cts hook)"),
+    ("clock_tile_tap", "tile SRAM clock taps", "after the tree (sram_clock.tcl)"),
     ("cts_setup", "setup repair buffers and inverters", "after the tree (repair_timing)"),
     ("cts_remap", "logic rebuilt by setup repair", "after the tree (repair_timing)"),
     ("cts_hold", "hold buffers after the tree", "after the tree (repair_timing)"),
@@ -186,6 +187,8 @@ def classify(name, row, stage, synth_master, clock_cells):
                 return "clock_tree"
             if re.match(r"^clk_(axi|fbus|core)_root", name) and is_buffer:
                 return "clock_root"
+            if re.match(r"^clk_core_tile_\d+_\d+$", name) and (is_buffer or is_inverter):
+                return "clock_tile_tap"
             return None
         if re.match(r"^hold\d+$", name) and is_buffer:
             return "cts_hold"
@@ -533,7 +536,7 @@ def command_report(arguments):
                         "Tie cells by the pins they hold"))
 
     # Clock tree by level
-    levels = collections.Counter((row["clock"], int(row["level"])) for row in rows if row["kind"] in ("clock_tree", "clock_root"))
+    levels = collections.Counter((row["clock"], int(row["level"])) for row in rows if row["kind"] in ("clock_tree", "clock_root", "clock_tile_tap"))
     level_rows = []
     for clock in sorted({clock for clock, _ in levels}):
         depth = max(level for name, level in levels if name == clock)
