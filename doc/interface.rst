@@ -669,8 +669,8 @@ scan flop and opens every clock gate. Both are 0 in functional use.
 Errata
 ------
 
-These hold for releases 1.0 to 3.0. The function is unchanged in releases
-2.0 and 3.0, so they stay open.
+These hold for releases 1.0 to 4.0. The function is unchanged in releases
+2.0, 3.0 and 4.0, so they stay open, and they hold at both speed grades.
 
 .. list-table::
    :header-rows: 1
