@@ -12,7 +12,18 @@ rerunning ``make signoff`` and the commands given here.
 Releases
 --------
 
-Release 3.0 is the current one. It has release 2.0's function at every
+Release 4.0 is the current one. It is release 3.0's function, outline,
+pins and pin order, a drop-in for the chip's floorplan as the floorplan
+check holds against ``doc/pin_groups.csv``, on one new layout signed off at
+two speed grades: 100 MHz under the specification's limits and 125 MHz,
+where every budget that is a share of the core or AXI period keeps its
+share (interface specification, section Speed grades). Its clocks arrive
+earlier than release 3.0's (section Clocks), so the chip balances its
+clocks to the block again, and its constraints and Liberty models come per
+grade (section Hand-off views). Commit e47ce97 rebuilds release 3.0
+(``make signoff``, as in run W4).
+
+Release 3.0 has release 2.0's function at every
 port, and ID and the register map are the same, so software cannot tell
 the two apart. It is a new layout on a smaller outline, sized at the
 specification's 52% from release 3.0's own frozen netlist, and the outline
@@ -33,7 +44,7 @@ map), made on release 1.0's routed layout. Software tells release 1.0 from
 the later ones by reading 0x01C, which answers SLVERR in release 1.0 and
 OKAY from release 1.1 on; ID is the same in all four.
 
-Figures below are from run W4 (release 3.0) where no other run is named.
+Figures below are from run W5 (release 4.0) where no other run is named.
 The figures of releases 1.0, 1.1 and 2.0 are in their records (runs W2, E2
 and W3); commit 71891f9 rebuilds releases 1.0 and 1.1 (``make signoff``,
 ``make eco1-signoff``).
@@ -69,6 +80,10 @@ which replaces them in place and stops if a Metal5 pin lies on a reserved
 track. Every signal pin is on Metal2, Metal3 or Metal4 except ``clk_core``,
 which enters on Metal5 at y = 950.88 um on the west edge. That track is the
 centre of a free Metal5 band, not a reserved one.
+
+The pins of release 4.0 are release 3.0's: the PINS section of run W5's
+final DEF is byte for byte run W4's, supply pins included, so the tables
+below, written from W4's DEF, stand for both releases.
 
 .. Table of what moved, written by scripts/pin_table.py
 .. Regenerate with the pin tables; the spans are also in doc/pin_groups.csv
@@ -462,39 +477,53 @@ and VSS alternating every 40.32 um (each net every 80.64 um). The chip
 connects them from TopMetal2 with vias on the straps. Metal5 straps inside
 the block carry the supply to the cells and SRAMs.
 
-.. list-table:: Workload power and current, run W4
+.. list-table:: Workload power and current, run W5, at 100 MHz and 125 MHz
    :header-rows: 1
 
    * - Corner
-     - Power (mW)
+     - Power at 100 MHz (mW)
+     - Current (mA)
+     - Power at 125 MHz (mW)
      - Current (mA)
      - Leakage (mW)
    * - typical, 1.20 V, 25 C
-     - 47.1
-     - 39.3
+     - 46.4
+     - 38.7
+     - 56.8
+     - 47.3
      - 0.010
    * - slow, 1.08 V, 125 C
-     - 39.4
-     - 36.4
+     - 38.8
+     - 35.9
+     - 47.4
+     - 43.9
      - 0.048
    * - fast, 1.32 V, -40 C
-     - 58.3
-     - 44.2
+     - 57.4
+     - 43.5
+     - 70.3
+     - 53.3
      - 0.022
 
 Each corner is measured on the final layout with the bench's sustained
-workload (two pings of 64 rows at the full input rate) and that corner's
-extracted parasitics, by ``scripts/power_corners.sh``. The SRAMs take 16.8 mW
-of the typical figure, the clock network 6.4 mW. The sign-off command's own
-figure at typical is 47.2 mW.
+workload (two pings of 64 rows at the full input rate, at the grade's core
+clock) and that corner's extracted parasitics, by
+``scripts/power_corners.sh``. At 100 MHz the SRAMs take 16.8 mW of the
+typical figure and the clock network 6.1 mW; at 125 MHz 21.0 mW and
+7.4 mW. The sign-off command's own figures at typical are 46.5 mW and
+56.9 mW, against goals of at most 51.9 mW and 64.9 mW for the two grades.
 
 The static IR drop inside the block, fed at its TopMetal1 pins with the
-typical workload current, is 2.91 mV (0.24%) on VDD and 3.51 mV (0.29%) on
-VSS in run W4. With the fast corner's current it is 2.93 mV (0.22% of
-1.32 V) on VDD and 3.57 mV (0.27%) on VSS (``scripts/ir_corners.sh``, which
-reads the same drop as sign-off at the typical corner). We keep 0.5% of the
-specification's 2% per rail for the block, so the chip may drop 1.5%
-(18 mV at 1.20 V) on each rail from its supplies to our pins. The metal
+typical workload current, is 5.64 mV (0.47%) on VDD and 6.16 mV (0.51%) on
+VSS at 100 MHz, and 5.66 mV (0.47%) and 6.19 mV (0.52%) at 125 MHz (run
+W5, sign-off). With the fast corner's current it is 6.14 mV (0.47% of
+1.32 V) on VSS at 100 MHz and 6.18 mV (0.47%) at 125 MHz
+(``scripts/ir_corners.sh``). The worst place is the same at both grades: a
+cluster of ``fbus_out_data`` output buffers in the corridor, whose clock
+does not change with the grade; the mean drop is about 0.5 mV. Release 3.0
+dropped 3.51 mV there at most. We keep 0.6% of the specification's 2% per
+rail for the block (0.5% up to release 3.0), so the chip may drop 1.4%
+(16.8 mV at 1.20 V) on each rail from its supplies to our pins. The metal
 resistance is the kit's one set, so the fast figure does not count the
 lower resistance at -40 C.
 
@@ -511,12 +540,12 @@ Clocks
      - Relation
    * - ``clk_core``
      - west
-     - 10 ns
+     - 10 ns (100 MHz grade) or 8 ns (125 MHz grade)
      - 40 ns
      - reference
    * - ``clk_axi``
      - south
-     - 20 ns
+     - 20 ns or 16 ns
      - 40 ns
      - ``clk_core`` divided by two in the chip
    * - ``clk_fbus``
@@ -535,43 +564,56 @@ three at 25 MHz with their rising edges together.
 
 Each tree inside the block is built to the mean insertion delay of the
 ``clk_core`` tree, so the chip balances the three clocks at our ports. The
-insertion delays below are the mean arrival at the registers, from the port,
-which is also the point that the port budgets count from.
+insertion delays below are the mean arrival at the port registers, from the
+port, which is also the point that the port budgets count from. They are
+the same at both grades, since the layout is one. They are earlier than
+release 3.0's by 0.72 ns at the slow corner and 0.28 ns at the fast corner,
+because release 4.0's tree has 14 levels where release 3.0's had 27: a chip
+balanced for release 3.0 must balance its clocks to our ports again before
+it takes release 4.0, at either grade.
 
-.. list-table:: Mean clock insertion delay (ns), run W4
+.. list-table:: Mean clock insertion delay (ns), release 4.0 (run W5) and release 3.0 (run W4)
    :header-rows: 1
 
    * - Clock
      - Slow
      - Typical
      - Fast
+     - Slow, typical, fast in release 3.0
    * - ``clk_core``
-     - 2.278
-     - 1.424
-     - 0.965
+     - 1.561
+     - 0.998
+     - 0.688
+     - 2.278, 1.424, 0.965
    * - ``clk_axi``
-     - 2.187
-     - 1.363
-     - 0.919
+     - 1.620
+     - 1.022
+     - 0.691
+     - 2.187, 1.363, 0.919
    * - ``clk_fbus``
-     - 2.261
-     - 1.432
-     - 0.987
+     - 1.523
+     - 0.974
+     - 0.672
+     - 2.261, 1.432, 0.987
 
-The registers of a clock spread by 0.25 ns around that mean at the slow
-corner, and those on port paths by 0.13 ns. The latest ``clk_core``
-register is clocked 2.474 ns after the port at the slow corner, and the
-earliest sink, a decimator SRAM's clock pin, 2.081 ns
-(``scripts/clock_report.sh``). The Liberty models carry the delay from each
-clock port to the registers at their corner. Release 3.0 has 80 clock
-gates (``sg13g2_slgcp_1``, each opened by ``scan_en``), and ``clk_core``
-has 4,662 sinks.
+The ``clk_core`` registers and SRAMs spread by 0.175 ns at the slow corner
+(0.104 ns at the fast corner), and the latest register is clocked 1.662 ns
+after the port (our clock report, ``scripts/clock_report.sh``), against the
+125 MHz grade's 2.16 ns and 0.48 ns. The four tile SRAMs are clocked on
+purpose 0.525 to 0.545 ns ahead of the mean register arrival at the slow
+corner (0.241 to 0.254 ns at the fast corner), so that their reads meet
+8 ns; counted with them, the ``clk_core`` sinks spread by 0.623 ns at the
+slow corner. The block's registers on port paths stay within 0.101 ns of
+the mean (sign-off's port skew). The Liberty models carry the delay from
+each clock port to the registers at their corner. Release 4.0 has 80 clock
+gates (``sg13g2_slgcp_1``, each opened by ``scan_en``), and ``clk_core`` has
+4,662 sinks.
 
 The ``clk_core`` trunk, from the Metal5 port to the last buffer level, is
 routed on Metal4 and Metal5 only. Below Metal4 it has only the via stacks
-that drop straight onto the Metal1 pins of its cells (732 trunk nets,
-28,395 um of wire on Metal4 and 35,691 um on Metal5, none below,
-``scripts/compliance.py``, ``runs/w4_compliance.txt``).
+that drop straight onto the Metal1 pins of its cells (658 trunk nets,
+37,553 um of wire on Metal4 and 41,043 um on Metal5, none below,
+``scripts/compliance.py``, ``runs/w5_compliance.txt``).
 
 Resets
 ------
@@ -655,7 +697,7 @@ the reset synchronizers are bypassed, so the reset ports drive the domains
 directly. The tester shifts at 25 MHz on all three clocks.
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 658 or 659
-flops (5,270 in all, W4 netlist, ``scripts/scan_chains.py``). Flops are
+flops (5,270 in all, W4 and W5 netlists, ``scripts/scan_chains.py``). Flops are
 ordered by domain and then by location. Chains 0 to 6 hold ``clk_core`` flops
 only. Chain 7 holds the last ``clk_core`` flops, a lockup latch
 (``scan_lockup_0``, ``sg13g2_dllrq_1``, open while ``clk_core`` is low), the
@@ -737,16 +779,18 @@ mean by 0.36 ps and the choice to the later group
 (``u_fbus.stage2_data[117]`` instead of sign-off's
 ``u_fbus.stage2_data[86]``), so the views read 10 to 11 ps more
 ``clk_fbus`` slack than sign-off. With the constraints written in OpenROAD's
-timer, the views of release 3.0's layout, timed alone in OpenROAD's timer,
-give sign-off's slack in all 39 path groups at each grade, to the 0.1 ps
-that the reports show (``scripts/views_compare.py``, an own check that fails
-beyond 2 ps).
+timer, the views of release 3.0's layout and of release 4.0's (run W5),
+timed alone in OpenROAD's timer, give sign-off's slack in all 39 path
+groups at each grade, to the 0.1 ps that the reports show
+(``scripts/views_compare.py``, an own check of ``make signoff`` at each
+grade that fails beyond 2 ps).
 
 Models and estimates
 --------------------
 
 Every timing figure above, the slack of the views and the SRAM read paths
-that set the worst setup slack (at the slow corner in W4) rest on the
+that set the worst setup slack (at the slow corner in W4 and, at 125 MHz,
+in W5) rest on the
 kit's own Liberty of each SRAM at each corner.
 The fast corner pairs the cells at -40 C with the SRAMs at -55 C. The SRAMs'
 power at each corner comes from the same Liberty. The layout of the SRAMs in the GDS is

@@ -373,6 +373,26 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 162 tracks on 43 edges (global route)
      - 0
      - 608,757
+   * - W5
+     - fca4711 (clean clone)
+     - ``make signoff RECORD=1``: SIGNOFF PASS for ``wcp`` and ``wcp125``,
+       29 checks each, power 46.55 and 56.95 mW; own checks 15 of 15
+     - +2.102 (10 ns), +0.162 (8 ns)
+     - 0
+     - +0.027
+     - 162 tracks on 43 edges (global route)
+     - 0
+     - 608,757
+   * - REL4
+     - b5cec2a on W5's build
+     - release bars of ``wcp`` and ``wcp125``: SIGNOFF PASS, 30 checks
+       each, the record check compared all 16 figures of each
+     - +2.102, +0.162
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 608,757
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
@@ -382,5 +402,5 @@ Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`, :doc:`a0_cells`,
 :doc:`c1_clock_tree`, :doc:`h1_hold_gap`, :doc:`x1_spec_points_and_mutants`,
 :doc:`x2_mutants`, :doc:`a1r_rtl_sharing`, :doc:`a1_a5_levers`,
-:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`. The compliance reports of the released layouts are
-``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0).
+:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`. The compliance reports of the released layouts are
+``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0) and ``w5_compliance.txt`` (release 4.0).

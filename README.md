@@ -2,128 +2,137 @@
 
 `wcp` is the water-column imaging processor of a 512-beam multibeam
 echosounder SoC, one block per sonar head. It takes range rows of 512 beams
-from the beamformer, two beams a cycle at 100 MHz, applies time-varying
-gain, converts I and Q to magnitude and phase with a 14-stage CORDIC,
-decimates in range by 8, compresses to a 12-bit log amplitude, flags
-samples above the local across-track mean, turns the tiles from range-major
-to beam-major order, stabilizes the beams for roll and sends the flagged
-samples to the record DMA. It is built on IHP SG13G2 with nine kit SRAMs,
-and the chip's DDR write-data bus passes through it in two register stages.
+from the beamformer, two beams a cycle at 100 MHz or, in the faster speed
+grade, 125 MHz, applies time-varying gain, converts I and Q to magnitude
+and phase with a 14-stage CORDIC, decimates in range by 8, compresses to a
+12-bit log amplitude, flags samples above the local across-track mean,
+turns the tiles from range-major to beam-major order, stabilizes the beams
+for roll and sends the flagged samples to the record DMA. It is built on
+IHP SG13G2 with nine kit SRAMs, and the chip's DDR write-data bus passes
+through it in two register stages.
 
-![Routed layout of release 3.0 (run W4)](runs/wcp_w4_routed.png)
+![Routed layout of release 4.0 (run W5)](runs/wcp_w5_routed.png)
 
-**Release 3.0** is release 2.0's function at every port on a new, smaller
-outline: die 1,431.36 x 1,999.62 um (2.862 mm2), core 1,411.20 x 1,976.94 um
-at (10.08, 11.34) um, sized at the specification's starting utilization of
-52% from release 3.0's own frozen netlist (51.96%), 1.4 tall to 1 wide. The
-pins keep their sides, layers and order, and the foreign bus enters north
-and leaves south on matching columns; the integration notes list what
-moved. The layout flow adds 6,601 cells to the netlist against release 2.0's
-8,422 (SRAM tie pins share tie cells, and hold is repaired to the margin
-that sign-off takes away once the router's timer sees sign-off's
-parasitics), and lane 1 runs on lane 0's control registers, 150 flops
-fewer (plan, section Area; runs A0 to A5). It draws 47.25 mW on the
-workload against release 2.0's 48.80 mW. Run W4 (`make signoff RECORD=1`
-in a clean clone at commit 5ff484a) gave SIGNOFF PASS for `wcp` with 29
-checks, and all ten of the project's own checks passed. The release bars
-(`signoff run signoff/wcp.toml --release` on W4's build at commit 1d76773)
-gave SIGNOFF PASS with 30 checks, the record check comparing all 16
-figures (run REL3).
+**Release 4.0** is release 3.0's function, outline and pins on one new
+layout that is signed off at two speed grades: 100 MHz under the
+specification's limits (`signoff/wcp.toml`) and 125 MHz under the limits of
+the faster grade, in which every budget that is a share of the core or AXI
+period keeps its share (`signoff/wcp125.toml`; the plan and the interface
+specification give both grades in one table). The RTL is release 3.0's,
+unchanged; the layout is closed at 125 MHz with a new clock tree of 14
+levels (1.66 ns latest insertion against release 3.0's 2.47 ns) and the
+four tile SRAMs clocked 0.53 to 0.55 ns ahead of the mean register
+arrival, which their 7.7 ns read needs at 8 ns. The chip must balance its clocks to the
+block again: the mean clock arrival is 0.72 ns earlier at the slow corner
+(integration notes, section Clocks). Run W5 (`make signoff RECORD=1` in a
+clean clone at commit fca4711) gave SIGNOFF PASS for `wcp` and for
+`wcp125`, 29 checks each, and all 15 of the project's own checks passed,
+those that depend on the clock at each grade. The release bars
+(`--release` for both configurations on W5's build at commit b5cec2a) gave SIGNOFF PASS for both, 30 checks each, the
+record check comparing all 16 figures of each (run REL4).
 
 Earlier releases are rebuilt from their commits:
 
+    git checkout e47ce97
+    make signoff          # release 3.0, as in run W4
     git checkout bb3d691
     make signoff          # release 2.0, as in run W3
     git checkout 71891f9
     make signoff          # release 1.0, as in run W2
     make eco1-signoff     # release 1.1, as in run E2 (builds release 1.0 first)
 
-Release 2.0 (runs W3, REL2) is release 1.1's function laid out anew at
-48.80 mW; release 1.1 (runs E2, REL11) is release 1.0 with ECO 1
-(`STATUS.STALL` and the `STALLS` counter at 0x01C); release 1.0 is signed
-off by runs W2 and REL1. Releases 1.0 to 2.0 share release 1.0's outline
-(die 1,447.20 x 2,022.30 um).
+Release 3.0 (runs W4, REL3) is release 2.0's function on the smaller
+outline that release 4.0 keeps (die 1,431.36 x 1,999.62 um); release 2.0
+(runs W3, REL2) is release 1.1's function laid out anew at 48.80 mW;
+release 1.1 (runs E2, REL11) is release 1.0 with ECO 1 (`STATUS.STALL` and
+the `STALLS` counter at 0x01C); release 1.0 is signed off by runs W2 and
+REL1. Releases 1.0 to 2.0 share release 1.0's outline (die 1,447.20 x
+2,022.30 um). Those commits hold the limits files of their day, so beside
+today's lock the sign-off command's `lock` check fails there; the rest of
+the run rebuilds and judges the release as its record says.
 
 ## Targets and results
 
 Figures are from the sign-off command unless a row names one of the
-project's own scripts. `runs/signoff.csv` holds run W4's (`wcp`, commit
-5ff484a) and run E2's (`wcp-eco1`, commit 1c9e15a); release 2.0's are from
-run W3 at commit a05660b, and the earlier releases' from their records. The
-SRAMs are timed by the kit's Liberty at each corner.
+project's own scripts. `runs/signoff.csv` holds run W5's rows for `wcp`
+and `wcp125` (commit fca4711) and run E2's for `wcp-eco1` (commit 1c9e15a);
+release 3.0's are from run W4 at commit 5ff484a. The SRAMs are timed by the
+kit's Liberty at each corner. Both grades judge one layout, so the figures
+that do not depend on the clock are given once.
 
-| Target | Limit | Release 2.0 (W3) | Release 3.0 (W4) |
-|---|---|---|---|
-| Setup, slow corner, all modes | >= 0 | +1.825 ns | +1.726 ns |
-| Hold, fast and slow corners, all modes | >= 0 | +0.029 ns | +0.051 ns (fast corner) |
-| Sustained input rate | >= 390,000 rows/s | 390,625 rows/s | 390,625 rows/s |
-| Power (workload, typical corner) | at most 51.9 mW (goal) | 48.80 mW | 47.25 mW; slow 39.4 mW, fast 58.3 mW (`scripts/power_corners.sh`) |
-| Cells | planned 32,000, at most 64,000 | 28,175 synthesized, 36,597 placed | 27,840 synthesized, 34,441 placed |
-| Outline | 1.4 tall to 1 wide, fixed at RTL freeze | die 1,447.20 x 2,022.30 um | die 1,431.36 x 1,999.62 um (2.862 mm2), core 1,411.20 x 1,976.94 um |
-| Starting utilization | 52% | 51.10% (miss), 56.38% final | 51.96% at the floorplan, 56.76% final (`scripts/utilization.tcl`) |
-| Core clock insertion delay | <= 2.7 ns | 2.27 ns mean, 2.39 ns latest | 2.28 ns mean, 2.47 ns latest (`scripts/clock_report.sh`) |
-| Core clock skew | <= 0.6 ns | 0.23 ns, 0.35 ns | 0.25 ns, 0.39 ns (`scripts/clock_report.sh`) |
-| Static IR drop | <= 2% per rail | 0.42% (5.1 mV) | 0.29% (3.5 mV) typical; 0.27% fast (`scripts/ir_corners.sh`) |
-| Scan chains | 8, within 10% | 677 or 678 flops | 658 or 659 flops, all shifted end to end (`scripts/scan_shift.sh`) |
-| Reader latency | <= 5 cycles | 5 cycles | exactly 5 cycles, checked on the data in every bench run |
-| Port budgets and skew at port registers | specification | pass, port skew 0.071 ns | pass, port skew 0.132 ns |
-| DRC (with the extra rules) and LVS | clean | clean | clean |
-| Final netlist against the RTL | equivalent | proved | proved (`make equiv-final`); sign-off's equiv and rtl pass |
-| Coverage | at least release 2.0's | 99.52%, 97.63% | 99.53%, 97.69% |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 29 of 30, 19 of 20; both survivors proved unobservable (`make mutants-formal`) |
-| Compliance report | clean | clean | clean, no trunk wire below Metal4, clock spacing kept (`runs/w4_compliance.txt`) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (goals among them) |
+| Target | Limit, 100 MHz / 125 MHz | Release 3.0 (W4) | Release 4.0 (W5), 100 MHz | Release 4.0 (W5), 125 MHz |
+|---|---|---|---|---|
+| Setup, slow corner, all modes | >= 0 | +1.726 ns | +2.102 ns | +0.162 ns |
+| Hold, fast and slow corners, all modes | >= 0 | +0.051 ns (fast) | +0.027 ns (fast) | +0.027 ns (fast) |
+| Sustained input rate | >= 390,000 / 488,000 rows/s | 390,625 rows/s | 390,625 rows/s | 488,281 rows/s |
+| Power (workload, typical corner) | at most 51.9 / 64.9 mW (goals) | 47.25 mW | 46.55 mW; slow 38.78 mW, fast 57.44 mW (`scripts/power_corners.sh`) | 56.95 mW; slow 47.41 mW, fast 70.34 mW |
+| Cells | planned 32,000, at most 64,000 | 27,840 synthesized, 34,441 placed | 27,725 synthesized, 34,370 placed | the same layout |
+| Outline | fixed at release 3.0's | die 1,431.36 x 1,999.62 um | the same, pins unchanged (`scripts/check_floorplan.py`) | the same |
+| Starting utilization | 52% | 51.96%, 56.76% final | 51.93%, 56.73% final (`scripts/utilization.tcl`) | the same |
+| Core clock insertion delay | <= 2.7 / 2.16 ns | 2.47 ns latest | 1.66 ns latest, 1.58 ns mean register arrival (`scripts/clock_report.sh`) | the same |
+| Core clock skew | <= 0.6 / 0.48 ns | 0.39 ns | 0.175 ns without the four tile SRAMs, which are clocked 0.53 to 0.55 ns ahead on purpose; 0.623 ns over every sink (see Open items) | the same |
+| Static IR drop | <= 2% per rail | 0.29% typical | 0.51% (6.16 mV) typical; 0.47% (6.14 mV) fast (`scripts/ir_corners.sh`) | 0.52% (6.19 mV) typical; 0.47% (6.18 mV) fast |
+| Scan chains | 8, within 10% | 658 or 659 flops | 658 or 659 flops, all shifted end to end (`scripts/scan_shift.sh`) | the same |
+| Reader latency | <= 5 cycles | exactly 5 cycles | exactly 5 cycles (the RTL is release 3.0's) | the same |
+| Port budgets and skew at port registers | specification | pass, port skew 0.132 ns | pass, 0.101 ns | pass, 0.101 ns |
+| Hand-off views against sign-off | within 2 ps (own check) | 10 to 11 ps at typical on `clk_fbus` | 0.0 ps in all 39 path groups (`scripts/views_compare.py`) | 0.0 ps in all 39 path groups |
+| DRC (with the extra rules) and LVS | clean | clean | clean | clean |
+| Final netlist against the RTL | equivalent | proved | proved (`make equiv-final`); sign-off's equiv and rtl pass | the same |
+| Coverage | at least release 3.0's | 99.53%, 97.69% | 99.53%, 97.69% | 99.53%, 97.69% (bench at 8 ns) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Compliance report | clean | clean | clean, no trunk wire below Metal4 (`runs/w5_compliance.txt`) | the same layout |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 
-## Closed in release 3.0
+## Closed in release 4.0
 
-- The outline is sized at 52% from the frozen netlist by `make outline`,
-  which writes `flow/outline.mk`; the floorplan step prints that one
-  outline and the netlist's utilization over it. The own utilization check
-  passes (51.96% at the floorplan), and `signoff/pending` is empty.
-- Every cell that the flow adds is accounted for by kind and stage
-  (`make cell-origin`, runs A0 and W4), and the levers that served no limit
-  were cut: shared SRAM tie cells (1,179 fewer) and hold repair at a 0.03 ns
-  margin. Lane 1 shares lane 0's control registers in the RTL; every bench
-  run traces equal to release 2.0's RTL at every common signal
-  (`make trace-compare`).
-- Hold at the fast corner: the router's timer now reads within 14 ps of
-  sign-off at the hold-critical endpoints (run H1). Release 2.0's 0.029 ns
-  came from a net that the trunk patch routed again after the ECO, which
-  now runs once more after the patch.
-- The trunk patch keeps the clock rule's spacing beside the trunks, joins
-  over Metal5 where Metal4 is blocked, never closes a ring, and completes
-  every core trunk net on the new layouts; `scripts/clock_spacing.py` and
-  `scripts/clock_levels.sh` are own checks.
-- The reader latency check follows the data from the tile macro's output to
-  the queue entry and fires on copies with one stage more or fewer
-  (`make reader-latency`).
-- The interface specification gives commit timing around a ping's first
-  beat, COMMIT_PENDING's clear and CONFIG_BUSY's length, each tested by an
-  extra bench (`tests/config_timing`).
-- The fast corner's IR drop is measured with the fast corner's power
-  (`scripts/ir_corners.sh`, an own check).
-- Both surviving mutants are proved to change no port of their unit
-  (`make mutants-formal`, runs X1 and X2).
+- The 125 MHz grade: its limits file, `signoff/wcp125.toml`, one set of
+  constraint files that take the core period (`CORE_PERIOD_NS`) and keep
+  every share, synthesis and layout at 8 ns (`flow/grade.mk`), and
+  `make signoff` running both configurations side by side with the own
+  checks that depend on the clock run at each grade.
+- Run G0 timed release 3.0's layout at 125 MHz (tile SRAM reads -0.214 ns,
+  four decimator products -0.201 ns, tree insertion 2.474 ns over 2.16 ns);
+  the plan's section Speed grade takes each class with its fix, and a
+  review of that plan gave findings 46 to 54 of the design review.
+- The clock tree: the head levels of release 3.0's tree were repeaters at
+  160 um and padding cells that held the near branches back; 500 um
+  between buffers and a 0.08 ns skew bound give 14 levels, 1.66 ns latest
+  and 0.175 ns spread (runs C2, G3); the clock report judges 27% and 6% of
+  each grade's period and reports the tile SRAM advance on its own.
+- The hand-off views count every port budget from sign-off's own reference
+  register, and agree with sign-off to 0.0 ps at every corner at both
+  grades; each grade has its own constraints and Liberty models.
+- The lanes proof's false property runs on a model of 66 registers in
+  about 2 s instead of up to 574 s, and still fails at step 22.
+- Placement repair buffers that serve no limit are taken out after the
+  repair (972 of 2,216); the final layout keeps 191 that serve no visible
+  limit against release 3.0's 360 (`make cell-origin`, runs U1, W4 and W5).
+- The trunk patch no longer stops on a stack that it cannot find in its
+  lists, and never closes a ring with a moved stack.
 
 ## Open items
 
-- The clock tree's upper levels are still the tree builder's own and
-  follow the placement. A scripted upper tree, root and tree cell options,
-  a leaf slew aim, cluster diameters and an inverter-only cell list were
-  tried (runs C1, A2) and none held a design; the plan derives the
-  builder's bounds and the tree is reported by level.
+- Skew: our clock report judges the spread of the `clk_core` sinks without
+  the four tile SRAMs, whose advance is planned (0.175 ns against
+  0.48 ns); over every sink the spread is 0.623 ns, over both grades'
+  limits. This definition is ours (plan, section Clock trees; design
+  review 46) and awaits a ruling on what the specification's skew counts.
+- Thin margins at 125 MHz: setup +0.162 ns on a tile SRAM read, hold
+  +0.027 ns at the fast corner on a decimator SRAM address pin; the router's
+  timer read 23 ps more hold than sign-off there (run G2).
+- The setup repair after the tree puts back many of the buffers that the
+  removal takes out (1,459 in run U1), on nets with ample slack.
 - The equivalence checker gave no answer when release 3.0's netlist was
-  compared with release 2.0's RTL (lane 1's 150 registers have no partner);
-  the port behaviour rests on the trace comparison of every bench run and on
-  the derivation in run A1R.
+  compared with release 2.0's RTL; the port behaviour of release 3.0 and
+  4.0 (the same RTL) rests on the trace comparison against release 2.0.
 - The mutant proofs rest on input contracts that come from reading the
   neighbouring units; scan mode is outside the lanes proof (run X2).
 - The kit's density rules were not run by any release's DRC.
 - The long bench runs (the 4,112-row ping and the 65,545-row stall
   saturation run) run among the own checks, outside the sign-off command's
-  bench.
+  bench, at 100 MHz only.
 
-## Errata of releases 1.0 to 3.0
+## Errata of releases 1.0 to 4.0
 
 The interface specification's section Errata gives each with what software
 sees: a row error in the last one or two `clk_core` cycles before a core
@@ -152,8 +161,9 @@ the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
 the hand-off views and the final equivalence proof. It then runs the whole
 sign-off command for both speed grades side by side, `signoff/wcp.toml`
 (100 MHz) into `build/signoff-full` and `signoff/wcp125.toml` (125 MHz) into
-`build/signoff-full125` (about 118 minutes from a clean checkout in run W4,
-87 of them the DRC deck's extra rules). The project's own checks follow.
+`build/signoff-full125` (3 h 18 min from a clean checkout in run W5, on a
+busy machine; the DRC deck's extra rules took 130 minutes of it in both
+runs at once). The project's own checks follow.
 Those in `scripts/own_checks.txt` run once, and those that depend on the
 clock (clock report, power and IR drop at the corners, the views against
 sign-off) run once for each grade from `scripts/own_checks_grade.txt`. With
