@@ -919,7 +919,7 @@ which it already uses.
 Synthesis and repair. Synthesis reads the 8 ns constraints, so it sizes for
 the grade and estimates the layout's wires as before; the netlist has
 27,734 cells of 474,630 um2 against release 3.0's 27,840 and 475,614 um2,
-so the utilization over release 3.0's outline stays 52% (51.92%). The
+so the utilization over release 3.0's outline stays 52% (51.93% in run W5). The
 repair after the tree and the ECO keep a setup margin of 0.05 ns and take a
 hold margin of 0.05 ns (section Timing margins); both follow from the gaps
 between the router's timer and sign-off and not from the period.
@@ -931,6 +931,8 @@ netlist with release 3.0's tree, and on sign-off's extraction the same flow
 misses only the tile SRAM reads (run U1's reference). Run C2 added the tree
 and the tile SRAM taps, run G2 the removal of repair buffers that serve no
 limit (section Area), and run G3 the margins that G2 showed to be thin.
+Run W5 rebuilt G3's layout byte for byte from a clean checkout and signed
+it off at both grades.
 
 The tile SRAMs' advance acts at every corner and in both modes, since the
 taps are part of the tree. At the fast corner it is 0.24 to 0.25 ns (run
