@@ -649,6 +649,50 @@ and starts again once both domains are out of reset.
 - The reset values are reached from any state, and every output is known
   after each reset's minimum length.
 
+Row error at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core domain enters reset at the fourth rising ``clk_core`` edge at which
+``rst_core_n`` is low; call that edge R. ``bf_ready`` is low from R on, so the
+last beat that the ingress can accept before the reset is accepted at R, and
+the one before it at R-1 at the earliest.
+
+A row error is seen on the beat at the edge that accepts it (edge A). The
+ingress holds it for the AXI domain as an event that is high for the two
+``clk_core`` cycles from A to A+2, and ``STATUS.ROW_ERROR`` is set at the first
+``clk_axi`` edge among A+1 and A+2. In release 5.1, for A = R-1 and A = R:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Core domain
+     - Row-error event
+   * - A
+     - the erroneous beat is accepted
+     - rises
+   * - A+1
+     - in reset from R on
+     - stays high, whether or not the core domain is now in reset
+   * - A+2
+     - in reset
+     - falls
+   * - later, while in reset
+     - in reset
+     - stays low: a beat offered while the core domain is in reset is not
+       accepted and is never a row error
+
+So ``STATUS.ROW_ERROR`` is set by the error at either phase of ``clk_axi``, and
+keeps its value through the core reset. If ``rst_axi_n`` is asserted as
+well, the AXI domain's reset clears ``ROW_ERROR`` and the bit reads 0 once
+both domains are out of reset, whether the event reached it before the AXI
+domain entered reset or not (an event while the AXI domain is in reset may
+be lost, as above).
+
+In releases 1.0 to 5.0 the core reset also cleared the event at R+1, so the
+error of a beat accepted at R was held for one ``clk_core`` cycle only, and
+was lost when R+1 was not a ``clk_axi`` edge (first erratum below).
+
 Foreign bus
 -----------
 
