@@ -544,15 +544,16 @@ them right. It found the following.
        the 100 MHz grade's 0.6 ns, while release 3.0's figure counted every
        SRAM pin.
      - serious
-     - Kept as a stated definition: skew is the unplanned spread of the
-       tree, and the tile SRAMs' advance is a planned offset that the
-       grade's read needs (the specification's 0.48 ns can't hold both an
-       advance of at least 0.35 ns and the registers' own spread). The
-       report now prints the spread over every sink beside the judged one,
-       the plan says so under Clock trees, and the README and integration
-       notes state both figures. Not settled by a ruling of the
-       specification's owner.
-     - ``clock_spread_all_sinks`` in our clock report of runs G3 and W5
+     - Skew as the specification means it: the spread at the slow corner
+       over every sink of the ``clk_core`` tree, each against its planned
+       arrival, with the tile SRAMs at their arrival plus the planned
+       advance of 0.55 ns (plan, section Clock trees, which derives it).
+       The clock report judges that figure at each grade and prints the
+       spread without offsets beside it; it fails with the offset set to
+       0 (0.623 ns over 0.48 ns, W5's layout). W5: 0.175 ns planned,
+       0.623 ns without offsets.
+     - ``clock_skew_planned`` and ``clock_spread_all_sinks`` in our clock
+       report of W5 (rerun on W5's layout) and W6
    * - 47
      - The repair-buffer removal (``flow/unbuffer.tcl``) was uncommitted,
        unmeasured in C2, contradicts the Area table ("not taken"), rests

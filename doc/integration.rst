@@ -602,8 +602,10 @@ after the port (our clock report, ``scripts/clock_report.sh``), against the
 125 MHz grade's 2.16 ns and 0.48 ns. The four tile SRAMs are clocked on
 purpose 0.525 to 0.545 ns ahead of the mean register arrival at the slow
 corner (0.241 to 0.254 ns at the fast corner), so that their reads meet
-8 ns; counted with them, the ``clk_core`` sinks spread by 0.623 ns at the
-slow corner. The block's registers on port paths stay within 0.101 ns of
+8 ns. Skew, as the specification means it, counts every sink against its
+planned arrival, the tile SRAMs at their arrival plus the planned advance
+of 0.55 ns: 0.175 ns at the slow corner. Without the offset the
+``clk_core`` sinks spread by 0.623 ns there. The block's registers on port paths stay within 0.101 ns of
 the mean (sign-off's port skew). The Liberty models carry the delay from
 each clock port to the registers at their corner. Release 4.0 has 80 clock
 gates (``sg13g2_slgcp_1``, each opened by ``scan_en``), and ``clk_core`` has

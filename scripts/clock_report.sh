@@ -2,8 +2,8 @@
 # Clock figures of wcp at both corners in both modes
 # Usage: clock_report.sh [DEF] [SPEF | extract | placement], the DEF by default
 # $WCP_FINAL_DEF, at the grade of CORE_PERIOD_NS (10 or 8); WCP_CLOCK_OUT
-# moves the output folder from build/own/clock/GRADE. The window of the tile
-# SRAM clocks comes from the flow settings alone.
+# moves the output folder from build/own/clock/GRADE. The planned advance of
+# the tile SRAM clocks and its window come from the flow settings alone.
 set -euo pipefail
 
 case ${CORE_PERIOD_NS:-} in
@@ -12,9 +12,13 @@ case ${CORE_PERIOD_NS:-} in
   *) echo "clock_report: set CORE_PERIOD_NS to the core clock period of the grade, 10 or 8" >&2; exit 1 ;;
 esac
 root=$(cd "$(dirname "$0")/.." && pwd)
-window=$(printf 'include %s\nprint:\n\t@echo $(WCP_TILE_CLOCK_WINDOW)\n' "$root/flow/config.mk" | make -s -f - print)
-export CLOCK_TILE_WINDOW=$window
+flow_setting() {
+  printf 'include %s\nprint:\n\t@echo $(%s)\n' "$root/flow/config.mk" "$1" | make -s -f - print
+}
+export CLOCK_TILE_WINDOW=$(flow_setting WCP_TILE_CLOCK_WINDOW)
+export CLOCK_TILE_ADVANCE=$(flow_setting WCP_TILE_CLOCK_ADVANCE)
 [ -n "$CLOCK_TILE_WINDOW" ] || { echo "clock_report: the flow settings give no WCP_TILE_CLOCK_WINDOW" >&2; exit 1; }
+[ -n "$CLOCK_TILE_ADVANCE" ] || { echo "clock_report: the flow settings give no WCP_TILE_CLOCK_ADVANCE" >&2; exit 1; }
 export CORE_PERIOD_NS
 def=${1:-${WCP_FINAL_DEF:-$root/build/flow/results/ihp-sg13g2/wcp/eco/6_final.def}}
 parasitics=${2:-extract}

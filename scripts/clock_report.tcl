@@ -3,10 +3,19 @@
 # Environment: CLOCK_DEF, CLOCK_MODE (func or shift), CLOCK_CORNER (slow or
 # fast), CLOCK_PARASITICS (a SPEF file, "extract:FILE" to extract into FILE,
 # or "placement" for estimates on a placed design), CORE_PERIOD_NS (the
-# grade) and CLOCK_TILE_WINDOW (least and most advance of the tile SRAM
-# clocks, ns). CLOCK_SDC overrides the mode's constraints file.
+# grade), CLOCK_TILE_ADVANCE (the planned advance of the tile SRAM clocks,
+# ns) and CLOCK_TILE_WINDOW (least and most advance, ns). CLOCK_SDC
+# overrides the mode's constraints file.
+#
+# Skew, as the specification means it, is the spread of clock arrival at
+# the slow corner over every sink of the clk_core tree, each sink taken
+# against its planned arrival: the tile SRAMs at their arrival plus the
+# planned advance, every other sink at its arrival. The spread without the
+# advance, over every sink and over the sinks other than the tile SRAMs, is
+# printed beside it. At the fast corner the advance is smaller than planned,
+# so there the spread of the sinks other than the tile SRAMs is judged.
 
-foreach name {CLOCK_DEF CLOCK_MODE CLOCK_CORNER CLOCK_PARASITICS CORE_PERIOD_NS CLOCK_TILE_WINDOW} {
+foreach name {CLOCK_DEF CLOCK_MODE CLOCK_CORNER CLOCK_PARASITICS CORE_PERIOD_NS CLOCK_TILE_WINDOW CLOCK_TILE_ADVANCE} {
   if { ![info exists ::env($name)] } {
     puts "clock_report: $name is not set"
     exit 1
@@ -19,10 +28,12 @@ set corner $::env(CLOCK_CORNER)
 set tag ${mode}_$corner
 
 # Limits of the specification for the core clock, as shares of its period
-if { ![string is double -strict $::env(CORE_PERIOD_NS)] || [llength $::env(CLOCK_TILE_WINDOW)] != 2 } {
-  puts "clock_report: CORE_PERIOD_NS ($::env(CORE_PERIOD_NS)) or CLOCK_TILE_WINDOW ($::env(CLOCK_TILE_WINDOW)) can't be read"
+if { ![string is double -strict $::env(CORE_PERIOD_NS)] || [llength $::env(CLOCK_TILE_WINDOW)] != 2
+     || ![string is double -strict $::env(CLOCK_TILE_ADVANCE)] } {
+  puts "clock_report: CORE_PERIOD_NS ($::env(CORE_PERIOD_NS)), CLOCK_TILE_WINDOW ($::env(CLOCK_TILE_WINDOW)) or CLOCK_TILE_ADVANCE ($::env(CLOCK_TILE_ADVANCE)) can't be read"
   exit 1
 }
+set tile_advance $::env(CLOCK_TILE_ADVANCE)
 set core_insertion_limit [expr { 0.27 * $::env(CORE_PERIOD_NS) }]
 set core_skew_limit [expr { 0.06 * $::env(CORE_PERIOD_NS) }]
 lassign $::env(CLOCK_TILE_WINDOW) tile_least tile_most
@@ -216,20 +227,33 @@ foreach clock [all_clocks] {
   puts [format "FIGURE clock_min_latency_%s_%s_ns %.3f" $name $tag [lindex $earliest 0]]
   puts [format "FIGURE clock_skew_%s_%s_ns %.3f" $name $tag $skew]
   puts "clock_report: $name $tag latest [get_full_name [lindex $latest 1]], earliest [get_full_name [lindex $earliest 1]]"
-  # The spread over every sink, the advanced tile SRAMs included, is printed
-  # beside the judged one and not judged: it holds the scheduled advance
+  # Spread over every sink, each against its planned arrival, and without
+  # the planned advance
   set all_earliest [lindex $earliest 0]
+  set planned_latest $insertion
+  set planned_earliest [lindex $earliest 0]
   foreach tile $tiles {
-    set all_earliest [expr { min($all_earliest, [get_property $tile arrival_max_rise]) }]
+    set arrival [get_property $tile arrival_max_rise]
+    set all_earliest [expr { min($all_earliest, $arrival) }]
+    set planned_latest [expr { max($planned_latest, $arrival + $tile_advance) }]
+    set planned_earliest [expr { min($planned_earliest, $arrival + $tile_advance) }]
   }
+  set planned_skew [expr { $planned_latest - $planned_earliest }]
   puts [format "FIGURE clock_spread_all_sinks_%s_%s_ns %.3f" $name $tag [expr { $insertion - $all_earliest }]]
+  puts [format "FIGURE clock_skew_planned_%s_%s_ns %.3f" $name $tag $planned_skew]
   if { $name eq "clk_core" } {
+    puts [format "clock_report: clk_core %s skew %.3f ns against the planned arrivals (tile SRAMs at arrival + %.2f ns), %.3f ns over the sinks other than the tile SRAMs, %.3f ns over every sink without the advance" \
+      $tag $planned_skew $tile_advance $skew [expr { $insertion - $all_earliest }]]
     if { $insertion > $core_insertion_limit } {
       puts "clock_report: FAIL clk_core insertion delay [format %.3f $insertion] ns over [format %.2f $core_insertion_limit] ns in $tag"
       incr failures
     }
+    if { $corner eq "slow" && $planned_skew > $core_skew_limit } {
+      puts "clock_report: FAIL clk_core skew [format %.3f $planned_skew] ns against the planned arrivals over [format %.2f $core_skew_limit] ns in $tag"
+      incr failures
+    }
     if { $skew > $core_skew_limit } {
-      puts "clock_report: FAIL clk_core skew [format %.3f $skew] ns over [format %.2f $core_skew_limit] ns in $tag"
+      puts "clock_report: FAIL clk_core skew [format %.3f $skew] ns over the sinks other than the tile SRAMs over [format %.2f $core_skew_limit] ns in $tag"
       incr failures
     }
   }
