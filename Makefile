@@ -29,6 +29,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 
 include tools/flow.mk
+include tools/eco2_bench.mk
 
 .PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci signoff-ci125 check signoff views route gds own-checks own-checks-run equiv-final clean FORCE
 
