@@ -485,6 +485,275 @@ the tile SRAM reads, which no repair reaches, set the slack, and the other
 classes keep 0.28 ns or more (run C2), so it still buys nothing that
 sign-off would not ask for.
 
+Spare cells
+-----------
+
+From release 5.0 on, the layout carries spare cells for metal-only ECOs.
+Release 5.0 is release 4.0's RTL, outline and pins laid out again with
+them. After global placement, right after the scan chains are stitched,
+``flow/spares.tcl`` puts in modules of spare cells on a regular grid, snaps
+each module to a free run of sites in one row and fixes it there, so no
+later legalization or repair moves it and no chain takes a spare flop. The
+figures below are from run S3 (``make gds`` and ``make views`` in a build
+folder of its own, then ``scripts/spare_report.sh`` on its final DEF).
+
+Module mix
+~~~~~~~~~~
+
+There are two kinds of module, each a row of small cells with one
+``sg13g2_tielo`` and one ``sg13g2_tiehi`` of its own. The kit limits fanout
+to 8, so each tie holds at most eight pins, and that sets the size of a
+module.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Width
+     - Area (um2)
+     - Pins on tielo, tiehi
+   * - logic
+     - 2 ``nand2_1``, 2 ``nor2_1``, ``a21oi_1``, ``o21ai_1``, 2 ``inv_1``
+     - 19.20 um
+     - 72.6
+     - 8, 8
+   * - register
+     - 2 ``dfrbpq_1``, ``xor2_1``, ``nand2_1``, ``nor2_1``, ``inv_1``,
+       ``inv_2``, ``buf_2``, ``dlygate4sd3_1``
+     - 49.44 um
+     - 179.6
+     - 8, 8
+
+The mix follows ECO 1 of release 1.1, the one change so far that added
+logic. Its netlist patch synthesizes to 137 cells: 19 flops
+(``dfrbpq_1``), 117 gates and a tie cell. By family the gates are 28 NAND
+(``nand2`` 12, ``nand2b`` 3, ``nand3`` 8, ``nand4`` 5), 33 NOR (``nor2`` 8,
+``nor2b`` 8, ``nor3`` 10, ``nor4`` 7), 20 AOI and OAI (``a21oi`` 8,
+``o21ai`` 9, ``a22oi`` 3), 25 AO, AND and OR (``a21o`` 17, ``and3`` 2,
+``and4`` 3, ``or2`` 1, ``or4`` 2), 7 inverters, 3 buffers and one XOR. In
+the layout ECO 1 added 148 cells: those 136 gates and flops, 7 tie cells,
+one repair buffer and 4 leaf clock buffers for its flops. The spares hold no
+wide gate, so a three- or four-input gate takes two or three two-input
+spares, and an AND, OR or AO takes a NAND, NOR or AOI with an inverter.
+Mapped so, ECO 1 needs 62 ``nand2``, 64 ``nor2``, 100 ``inv``, 28
+``a21oi``, 9 ``o21ai``, 3 buffers, one ``xor2`` and 19 flops. A pair of
+modules gives 3 ``nand2``, 3 ``nor2``, 3 ``inv``, one each of ``a21oi``,
+``o21ai`` and ``xor2``, and 2 flops, which is ECO 1's ratio of about six
+gates to a flop. Some inverters are saved by pushing bubbles into the NAND
+and NOR gates around them.
+
+The errata of the interface specification (section Errata) would need
+little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - Fix
+     - Spares
+   * - A row error just before a core reset can be lost
+     - The row-error event must not be cleared by the core reset. In the
+       synthesized netlist its register's data input is an ``a21o`` whose
+       AND term takes
+       ``error_delayed`` and the inverted reset, so that reset input must
+       be held at 1. A spare ``inv`` gives a constant 1 with its input
+       left on its module's ``tielo``, and every tie already holds eight
+       pins.
+     - one ``inv``
+   * - An access at the ``clk_axi`` edge before a core reset is accepted
+     - The ready terms would need the reset notice one edge earlier. A new
+       register at the end of the core reset synchronizer delays the reset
+       by a cycle, so that the notice leads it by one more edge.
+     - a flop and 2 gates
+   * - The start of the 8-cycle window is not defined
+     - The specification names the address handshake, which the RTL and
+       the testbench already follow.
+     - none
+
+Each register module also holds a ``buf_2`` for the slew of a changed net
+that runs long, a ``dlygate4sd3_1`` for its hold, and an ``inv_2``, the
+tree builder's sink driver, for a new clock leaf (below).
+
+Grid and dense regions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has a pitch of 200 um (``SPARE_PITCH``) from the core's lower-left
+corner, 8 columns by 10 lines. Each grid cell gets one module at its
+centre, logic and register modules alternating as on a chess board. A cell
+with at least 60 cells of the control units in global placement
+(``SPARE_DENSE_CELLS``), found by the instance prefixes ``u_ingress``,
+``u_regs``, ``u_packer`` and ``u_reader``, gets four modules instead, two of
+each kind, at the centres of its quarters. A cell with fewer than 20 placed
+cells of any kind gets none. The script finds the rows, the macros and the
+placement blockages in the database and puts each module on the nearest run
+of free sites within half the pitch (a quarter in a dense cell), one site
+clear of a row's end, two sites from the next module and outside every
+macro and its halo. The soft blockages over the channels between the
+decimator SRAMs only steer global placement, and the decimators' logic in
+them gets spares too.
+
+.. list-table:: Grid of run S3
+   :header-rows: 1
+
+   * - Grid cells
+     - Under macros or near empty
+     - Dense
+     - Points without free sites
+     - Modules
+   * - 80
+     - 18
+     - 11
+     - 8
+     - 87 (44 logic, 43 register)
+
+Ten of the dense cells lie in the block from x = 810 to 1,410 um and
+y = 11 to 811 um (all of it but two corner cells west of x = 1,010 um),
+where the register file, the packer, the reader and most of the ingress
+sit. It holds 34 modules with 51 ``nand2``, 49 ``nor2``, 50 ``inv``
+and 34 flops. The eleventh is the ingress front end by the ``bf_`` pins,
+x = 10 to 210 um and y = 1,611 to 1,811 um, with 4 modules. Of the
+control units' cells in global placement, 654 of 782 in the ingress, 685 of
+686 in the register file, 290 of 314 in the packer and 762 of 920 in the
+reader lie in dense cells. ECO 1 as a whole would take all the gates of the
+dense block and some of its neighbours' spares, and 19 of its 34 flops.
+
+Distance from every other cell of the final layout (33,846 cells, centre to
+centre, Manhattan) to the nearest spare of each kind, run S3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Max (um)
+     - Mean (um)
+     - 95% (um)
+   * - ``nand2``, ``nor2``, ``inv``
+     - 272 to 288
+     - 83 to 84
+     - 154 to 155
+   * - ``a21oi``, ``o21ai``
+     - 289 to 299
+     - 115
+     - 193
+   * - ``dfrbpq_1``
+     - 364
+     - 109
+     - 189
+   * - ``xor2``, ``inv_2``, ``buf_2``, ``dlygate4sd3_1``
+     - 355 to 360
+     - 116 to 117
+     - 197 to 198
+
+The largest distance to a ``nand2`` is a clock tree buffer (288 um), and
+no other cell lies more than 199 um from one. The kinds of the register
+module reach furthest at the tie cells on the pins of the lane 1 decimator
+SRAMs, along the core's east edge.
+
+Tie-offs and names
+~~~~~~~~~~~~~~~~~~
+
+No spare toggles. Every input is held by its module's ``tielo`` or
+``tiehi``, and every output is left open. The logic module has its NAND,
+AOI and one inverter on ``tielo`` and its NOR, OAI and the other inverter on
+``tiehi``. The register module has the flops' ``D``, ``CLK`` and
+``RESET_B`` and the XOR on ``tielo`` (the flops are held in reset), and the
+rest on ``tiehi``. The spare flops are plain ``dfrbpq_1``, off the scan
+chains, which still hold 658 or 659 flops each in run S3.
+
+Every spare instance is named ``spare_<NNN>_<kind>_<i>``, with the module
+number in three digits and ``i`` counting that kind within the module (for
+example ``spare_017_nand2_0`` or ``spare_017_dff_1``). The kinds are
+``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``inv``, ``xor2``, ``dff``,
+``clkinv`` (``inv_2``), ``buf`` and ``dly``. The ties are
+``spare_<NNN>_tielo`` and ``spare_<NNN>_tiehi``, on the nets
+``spare_<NNN>_lo`` and ``spare_<NNN>_hi``. No other instance starts with
+``spare_``, and the flow stops if one does before the spares go in.
+
+Spares are placed FIRM. Gates, ties and the spare nets are dont_touch, so
+repair, tie sharing and buffer removal leave them alone. The flops are not,
+because a dont_touch flop stops the tree builder, and with their clock pins
+tied the builder never sees them. The flops take the flow's padding of one
+site each side inside their module, and no spare master has five or more
+signal pins. The timer lists the flops' clock pins as unclocked, so the
+views' own timing check leaves out the pins ``spare_<NNN>_dff_<i>/CLK``,
+and only those. ``scripts/spare_report.sh`` checks the names, masters,
+placement status, ties and their fanout, and fails on a layout without
+spares.
+
+Area and count
+~~~~~~~~~~~~~~
+
+.. list-table:: Spares of run S3
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - ``dfrbpq_1``
+     - 86
+     - 4,213
+   * - ``nand2_1``, ``nor2_1``
+     - 131 each
+     - 951 each
+   * - ``inv_1``
+     - 131
+     - 713
+   * - ``dlygate4sd3_1``
+     - 43
+     - 702
+   * - ``xor2_1``
+     - 43
+     - 624
+   * - ``a21oi_1``, ``o21ai_1``
+     - 44 each
+     - 399 each
+   * - ``buf_2``
+     - 43
+     - 390
+   * - ``inv_2``
+     - 43
+     - 312
+   * - ``tielo``, ``tiehi``
+     - 87 each
+     - 631 each
+   * - all
+     - 913
+     - 10,917
+
+The starting utilization counts the spares with the synthesized netlist,
+since both are placed on the fixed outline: (474,749 + 10,917 + 973,924) /
+2,789,858 = 52.32%, which still rounds to the specified 52%
+(``scripts/utilization.tcl``; the netlist alone gives 51.93%). At most about
+16,000 um2 of spares fit under 52.5%.
+
+What a metal-only change cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A new register has no clock of its own. Its flop's ``CLK`` is taken off
+  the tie and onto the nearest leaf net of the tree that drives fewer than
+  8 sinks, which is nearly any leaf (976 of the 980 leaf nets of
+  ``clk_core`` in run S3, most of them driven by ``inv_2``). Where the wire
+  would run long, the module's ``inv_2`` becomes a new leaf on the parent
+  net of the nearest leaf inverter, as ECO 1 did with its four leaf
+  buffers. The new flop then arrives with that leaf plus the wire to
+  it, about 10 to 20 ps at 100 to 200 um, and the inverter's input adds a
+  picosecond or two to the other leaves of the parent net. The skew that
+  the clock report judges (0.178 ns in run S3, against 0.48 ns) moves by
+  no more than that.
+- A new register is not on a scan chain. Stitching it in moves the chain's
+  order, so it stays out and its logic is tested only functionally.
+- No cell changes its master or drive. A register keeps its reset, a gate
+  that misses timing cannot be upsized, and a wide or complex gate is built
+  from two or three spares with their delay.
+- The spares hold no clock gate, no latch, no mux, no scan flop and no
+  cell above drive 2, and nothing changes at the SRAMs or the pins.
+- A module is on average 80 to 120 um from the logic, and a spare path
+  adds that wire twice. At 125 MHz this rules out changes on the tile SRAM
+  reads and other paths with a few tenths of a nanosecond of slack.
+- A change larger than the nearby modules, such as ECO 1 with its 19 flops,
+  has to reach into the neighbouring grid cells.
+
 Power
 -----
 

@@ -58,6 +58,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WCP_FLOW)/hooks/post_global_place.tcl
 export POST_RESIZE_TCL = $(WCP_FLOW)/hooks/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(WCP_FLOW)/hooks/pre_legalize.tcl
+# Spare modules for metal-only ECOs, one to each grid cell of SPARE_PITCH um
+# and four to a cell that holds SPARE_DENSE_CELLS or more cells of the
+# control units
+export SPARE_PITCH = 200
+export SPARE_DENSE_UNITS = u_ingress u_regs u_packer u_reader
+export SPARE_DENSE_CELLS = 60
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too. Timing is repaired in our

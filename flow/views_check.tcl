@@ -56,6 +56,13 @@ set input [open $report]
 set gaps [read $input]
 close $input
 regsub -all -line {^.*STA-1062.*$} $gaps {} gaps
+# Spare flops have their clock pin tied, so the timer lists them as
+# unclocked. Any other unclocked pin is still a gap.
+set spares [regsub -all -line {^\s*spare_\d{3}_dff_\d+/CLK\s*$} $gaps {} gaps]
+if { [regexp -line {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $gaps -> unclocked]
+     && $unclocked == $spares } {
+  regsub -all -line {^Warning: There (?:are|is) \d+ unclocked register/latch pins?\.$} $gaps {} gaps
+}
 puts $gaps
 if { [regexp {\S} $gaps] } {
   utl::error FLW 943 "the hand-off constraints leave gaps in $mode at $corner at $grade MHz"

@@ -28,6 +28,7 @@ KINDS = (
     ("tie_repair", "tie cells that a repair split off", "placement repair and later"),
     ("lockup_latch", "lockup latches", "scan stitching"),
     ("scan_port_buffer", "scan port buffers", "scan stitching"),
+    ("spare", "spare cells and their tie cells", "global placement, after scan stitching (spares.tcl)"),
     ("port_buffer", "port buffers", "global placement (port buffering)"),
     ("place_repair", "placement repair buffers", "placement (repair_design)"),
     ("clock_tree", "clock tree buffers and inverters", "clock tree synthesis"),
@@ -157,6 +158,8 @@ def classify(name, row, stage, synth_master, clock_cells):
             twin = synth_master.replace("sg13g2_df", "sg13g2_sdf", 1)
             return "scan_flop" if master == twin else "scan_flop_resized"
         return "synthesis" if master == synth_master else "synthesis_resized"
+    if name.startswith("spare_"):
+        return "spare" if stage == "base/3_3_place_gp" else None
     if row["type"] == "CORE_ANTENNACELL" or master.startswith("sg13g2_antenna"):
         return "antenna" if stage in ("base/5_1_grt", "base/5_2_route", "eco/6_0_timing") else None
     is_buffer = bool(BUFFER.match(master))
@@ -527,7 +530,12 @@ def command_report(arguments):
     held = collections.defaultdict(lambda: [0, 0])
     for row in ties:
         pins = [pin for pin in row["load_pins"].split(",") if pin]
-        target = "SRAM pins" if pins and all(pin.startswith("RM_") for pin in pins) else "other pins"
+        if row["instance"].startswith("spare_"):
+            target = "spare cells' pins"
+        elif pins and all(pin.startswith("RM_") for pin in pins):
+            target = "SRAM pins"
+        else:
+            target = "other pins"
         held[(row["master"], target)][0] += 1
         held[(row["master"], target)][1] += len(pins)
     report.append(table(["tie", "holds", "cells", "pins", f"cells at fanout {arguments.fanout_limit}"],

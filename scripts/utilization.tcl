@@ -1,8 +1,8 @@
 # Utilization of wcp at the floorplan and on the final layout
 #
 # Cells and macros over the core, fill and decap cells left out. The
-# floorplan figure takes the synthesized netlist's cells over the layout's
-# core, since the outline is fixed. Environment: UTILIZATION_DEF (else
+# floorplan figure takes the synthesized netlist's cells and the layout's
+# spare cells over the layout's core, since the outline is fixed. Environment: UTILIZATION_DEF (else
 # WCP_FINAL_DEF) and UTILIZATION_NETLIST, with defaults in the build folder.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -54,14 +54,20 @@ proc master_area { master } {
   return [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
 }
 
-# Final layout
+# Final layout, and the spare cells that the flow adds to the netlist
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![counted $master] } {
     continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    set spare_area [expr { $spare_area + [master_area $master] }]
+    incr spares
   }
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + [master_area $master] }]
@@ -102,18 +108,22 @@ if { $start_cells == 0 } {
   puts "utilization: no cells found in $netlist"
   exit 1
 }
-set start [expr { 100.0 * ($start_cell_area + $start_macro_area) / $core_area }]
+set netlist_start [expr { 100.0 * ($start_cell_area + $start_macro_area) / $core_area }]
+set start [expr { 100.0 * ($start_cell_area + $spare_area + $start_macro_area) / $core_area }]
 
 puts [format "FIGURE core_area_um2 %.0f" $core_area]
 puts [format "FIGURE utilization_floorplan_pct %.2f" $start]
+puts [format "FIGURE utilization_floorplan_netlist_pct %.2f" $netlist_start]
 puts [format "FIGURE floorplan_cells %d" $start_cells]
 puts [format "FIGURE floorplan_cell_area_um2 %.0f" $start_cell_area]
+puts [format "FIGURE spare_cells %d" $spares]
+puts [format "FIGURE spare_area_um2 %.0f" $spare_area]
 puts [format "FIGURE floorplan_macro_area_um2 %.0f" $start_macro_area]
 puts [format "FIGURE utilization_final_pct %.2f" $final]
 puts [format "FIGURE final_cells %d" $cells]
 puts [format "FIGURE final_cell_area_um2 %.0f" $cell_area]
 puts [format "FIGURE final_macro_area_um2 %.0f" $macro_area]
-puts "utilization: floorplan from $netlist, final from $def_file"
+puts "utilization: floorplan from $netlist and the layout's spare cells, final from $def_file"
 if { abs($start - $start_target) > $start_tolerance } {
   puts [format "utilization: FAIL the floorplan is at %.2f%%, not the starting %.0f%%" $start $start_target]
   exit 1
