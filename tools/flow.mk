@@ -67,6 +67,11 @@ sys.stdout.write(text)
 endef
 export strip_scan_out := $(strip_scan_out_text)
 
+# The RTL that an equivalence job proves against. A job of another RTL sets it
+# for its own target alone: a target-specific RTL_FILES would reach the
+# release's synthesis through the job's prerequisites.
+EQUIV_RTL_FILES = $(RTL_FILES)
+
 # eqcheck refuses paths through links and inputs in its own folder, so each
 # job runs in the real build folder with its inputs one level below.
 # $(1) job name, $(2) netlist, $(3) folder of synthesis stages or empty
@@ -74,7 +79,7 @@ define equivalence_job
 	rm -rf $(REAL_BUILD)/equiv/$(1)
 	mkdir -p $(REAL_BUILD)/equiv/$(1)/in
 	timeout 1800 gatesyn ref --top wcp $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  -o $(REAL_BUILD)/equiv/$(1)/in/ref.v --findings $(REAL_BUILD)/equiv/$(1)/in/findings.txt $(RTL_FILES) \
+	  -o $(REAL_BUILD)/equiv/$(1)/in/ref.v --findings $(REAL_BUILD)/equiv/$(1)/in/findings.txt $(EQUIV_RTL_FILES) \
 	  > $(REAL_BUILD)/equiv/$(1)/ref.log 2>&1
 	python3 -c "$$strip_scan_out" $(2) > $(REAL_BUILD)/equiv/$(1)/in/netlist.v
 	$(if $(3),cp -r $(3) $(REAL_BUILD)/equiv/$(1)/in/stages)
