@@ -12,7 +12,6 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(WCP_SDC_FUNC)
 read_sdc -mode shift $::env(WCP_SDC_SHIFT)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Scenes with the parasitics of each corner as sign-off takes them: the
 # nominal extraction with the wire capacitance scaled by corner. One nominal
@@ -22,11 +21,35 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # extraction comes in under new scene names.
 set capacitance_scale {slow 1.12 fast 0.88}
 
+# The nominal extraction is OpenROAD's, from a DEF of the layout, as for the
+# views and in sign-off. The router's own extraction leaves out the via
+# resistance, so the clock pins behind the trunk's pin stacks and the long
+# nets came early in its timer, and it read up to 59 ps more hold slack than
+# sign-off at the fast corner on release 4.0's layout.
+proc eco_nominal_spef { spef } {
+  set def $::env(WCP_ECO)/eco_extract.def
+  write_def $def
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros [[$inst getMaster] getName]
+    }
+  }
+  set ::env(WCP_DEF) $def
+  set ::env(WCP_MACROS) [lsort -unique $macros]
+  set ::env(WCP_LOGS) $::env(WCP_ECO)
+  set log $::env(WCP_ECO)/eco_extract.log
+  if { [catch { exec openroad -no_init -exit -threads 4 $::env(WCP_FLOW)/views_extract.tcl >& $log }] } {
+    utl::error FLW 971 "eco: the extraction failed, see $log"
+  }
+  file rename -force $::env(WCP_ECO)/wcp_nominal.spef $spef
+  file delete $def
+}
+
 proc eco_scenes { suffix } {
-  global rules capacitance_scale slow_libs fast_libs
+  global capacitance_scale slow_libs fast_libs
   set nominal $::env(WCP_ECO)/eco_nominal.spef
-  extract_parasitics -ext_model_file $rules
-  write_spef $nominal
+  eco_nominal_spef $nominal
   foreach corner {slow fast} {
     set spef $::env(WCP_ECO)/eco_$corner.spef
     exec python3 $::env(WCP_SPEF_SCALE) $nominal $spef [dict get $capacitance_scale $corner]
@@ -41,8 +64,8 @@ proc eco_scenes { suffix } {
 }
 
 # Margins over what sign-off can still take away once the parasitics match:
-# its timer read up to 13 ps less hold than this one (run H1), and 23 ps less
-# on a decimator SRAM address pin of the 8 ns layout (run G2)
+# its timer read up to 13 ps less hold than this one in run H1, and up to
+# 15 ps less in run F2, on the same parasitics (clk_axi register paths)
 set setup_margin 0.05
 set hold_margin 0.05
 

@@ -100,7 +100,7 @@ slow_libs=$(config_value SLOW_LIB_FILES)
 fast_libs=$(config_value FAST_LIB_FILES)
 eco_logs=$WCP_WORK/logs/ihp-sg13g2/wcp/eco
 trunk=$WCP_WORK/trunk
-hash=$(content_hash "$hash" "$root/flow/eco.tcl" \
+hash=$(content_hash "$hash" "$root/flow/eco.tcl" "$root/flow/views_extract.tcl" \
   "$root/scripts/views_spef.py" "$root/flow/hooks/pre_global_route.tcl" "$root/flow/hooks/fastroute.tcl" \
   "$root/flow/rules.tcl" "$root/constraints/wcp_func.sdc" "$root/constraints/wcp_shift.sdc" \
   "$root/flow/trunk_export.tcl" "$root/flow/trunk_patch.py" "$root/flow/trunk_import.tcl" "$(config_value WCP_ROUTER_CHECK)")

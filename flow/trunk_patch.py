@@ -758,7 +758,8 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
                     index.undo(mark)
                     continue
                 for element in [element for element in kept if element[2] == point and
-                                (element[0] == "rect" or via_cut(element[3], vias) in ("Via1", "Via2", "Via3"))]:
+                                (element[0] == "rect" or element[0] == "via"
+                                 and via_cut(element[3], vias) in ("Via1", "Via2", "Via3"))]:
                     kept.remove(element)
                     counts["removed"] += 1
                 # A stack moved before leaves no vias behind

@@ -38,12 +38,28 @@ read_sdc -mode shift $::env(WCP_SDC_SHIFT)
 source $kit/setRC.tcl
 
 # Parasitics: the router's nominal extraction for all scenes (the ECO stage
-# of release 2.0), that extraction scaled by corner as the ECO stage now
-# takes it, or one SPEF file for each corner
-if { $::env(GAP_PARASITICS) eq "scaled" } {
+# of release 2.0), that extraction scaled by corner (release 3.0 and 4.0),
+# OpenROAD's extraction scaled by corner as the ECO stage now takes it, or
+# one SPEF file for each corner
+if { $::env(GAP_PARASITICS) in {scaled openroad} } {
   set nominal $::env(GAP_OUT).nominal.spef
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $nominal
+  if { $::env(GAP_PARASITICS) eq "scaled" } {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $nominal
+  } else {
+    set def $::env(GAP_OUT).def
+    write_def $def
+    set ::env(WCP_DEF) $def
+    set ::env(WCP_MACROS) {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
+    set ::env(WCP_LOGS) [file dirname $::env(GAP_OUT)]
+    if { [catch { exec openroad -no_init -exit -threads 4 [file dirname [info script]]/../flow/views_extract.tcl \
+                    >& $::env(GAP_OUT).extract.log }] } {
+      puts "timer_gap: the extraction failed, see $::env(GAP_OUT).extract.log"
+      exit 1
+    }
+    file rename -force $::env(WCP_LOGS)/wcp_nominal.spef $nominal
+    file delete $def
+  }
   set file [open [file dirname [info script]]/../flow/eco.tcl]
   set found [regexp -line {^set capacitance_scale \{(.*)\}$} [read $file] -> scale]
   close $file
@@ -84,7 +100,7 @@ switch $::env(GAP_PARASITICS) {
     define_scene shift_fast -mode shift -liberty $fast_libs -spef fast
   }
   default {
-    puts "timer_gap: GAP_PARASITICS is extract, scaled or spef, not $::env(GAP_PARASITICS)"
+    puts "timer_gap: GAP_PARASITICS is extract, scaled, openroad or spef, not $::env(GAP_PARASITICS)"
     exit 1
   }
 }
