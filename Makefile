@@ -259,5 +259,82 @@ mutants-formal:
 reader-latency:
 	tests/reader_latency/run.sh $(BUILD)/reader_latency
 
+# ECO 2: the row error at a core reset, metal only on release 5.0's layout
+# Release 5.0's RTL, bench and scripts stay as they are. The ECO's RTL and
+# bench are copies in build/eco2 with the patches in eco/ applied, which read
+# the rest of the project through links, and the ECO is a stage on release
+# 5.0's final database (eco/run_eco2.sh) written as the flow variant eco2.
+ECO2 := $(BUILD)/eco2
+ECO2_DESIGN := $(ECO2)/design.json
+ECO2_SYNTH := $(ECO2)/synth/wcp.v
+ECO2_RTL_FILES := $(addprefix $(ECO2)/,$(RTL_FILES))
+ECO2_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/wcp/eco2
+ECO2_VIEWS := $(ECO2)/build/views
+ECO2_CONFIG := signoff/wcp_eco2.toml
+ECO2_CONFIG_125 := signoff/wcp125_eco2.toml
+ECO2_SIGNOFF_OUT := $(ECO2)/signoff-full
+ECO2_SIGNOFF_OUT_125 := $(ECO2)/signoff-full125
+
+.PHONY: eco2 eco2-src eco2-synth eco2-route eco2-views eco2-equiv eco2-own-checks eco2-signoff
+
+$(STAMPS)/eco2_src.sha: FORCE
+	@$(call hash_inputs,design.json design125.json $(RTL_FILES) $(shell find tb tests/config_timing -type f | sort) eco/rtl.patch $(wildcard eco/tb.patch) eco/eco2_design.py eco/bench_json.py)
+
+eco2-src: $(ECO2_DESIGN)
+
+$(ECO2_DESIGN): $(STAMPS)/eco2_src.sha
+	python3 eco/eco2_design.py $(ECO2)
+
+$(STAMPS)/eco2_synth.sha: $(ECO2_DESIGN) FORCE
+	@$(call hash_inputs,$(ECO2_RTL_FILES) constraints/wcp_func.sdc flow/grade.mk tools/synth.tcl tools/eco2.mk)
+
+eco2-synth: $(ECO2_SYNTH)
+
+# The ECO's layout starts from release 5.0's, which make builds first
+$(STAMPS)/eco2_route.sha: FORCE
+	@$(call hash_inputs,eco/eco2.tcl eco/eco2_route.tcl eco/eco2_check.tcl eco/eco2_splice.py eco/eco2_compare.py eco/run_eco2.sh constraints/wcp_func.sdc constraints/wcp_shift.sdc flow/rules.tcl flow/hooks/fastroute.tcl flow/report_timing.tcl tools/router_check.tcl tools/router_eco2.tcl)
+
+eco2-route: $(ECO2)/route.done
+
+# Hand-off views of the ECO, made by the release's script in a work folder
+# in which that variant is the ECO's
+eco2-views: $(ECO2_VIEWS)/done
+
+$(ECO2_VIEWS)/done: $(ECO2)/route.done
+	rm -rf $(ECO2)/views_work
+	mkdir -p $(ECO2)/views_work/results/ihp-sg13g2/wcp
+	ln -s $(abspath $(ECO2_RESULTS)) $(ECO2)/views_work/results/ihp-sg13g2/wcp/eco
+	flow/views.sh $(abspath $(ECO2)/views_work) $(abspath $(ECO2_VIEWS))
+	touch $@
+
+eco2: $(ECO2_SYNTH) $(ECO2)/route.done $(ECO2_VIEWS)/done
+
+eco2-equiv: $(BUILD)/equiv/eco2.ok
+
+# Own checks on the ECO's layout at both grades, run in the copy so that
+# their results stay in build/eco2/build
+eco2-own-checks: $(ECO2)/route.done $(ECO2_VIEWS)/done $(ECO2_DESIGN)
+	@$(MAKE) --no-print-directory own-checks-run OWN_CHECKS_DIR=$(ECO2) OWN_RESULTS=$(abspath $(ECO2_RESULTS)) \
+	  OWN_CHECKS_LIST=eco/own_checks.txt GRADE_CHECKS_LIST=eco/own_checks_grade.txt \
+	  SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) SIGNOFF_OUT_125=$(ECO2_SIGNOFF_OUT_125)
+
+# Sign-off of the ECO at both grades, side by side as for the release
+eco2-signoff: eco2 eco2-equiv
+	mkdir -p $(ECO2_SIGNOFF_OUT) $(ECO2_SIGNOFF_OUT_125)
+	signoff run $(ECO2_CONFIG) --out $(ECO2_SIGNOFF_OUT) $(if $(RECORD),--record) > $(ECO2_SIGNOFF_OUT).log 2>&1 & first=$$!; \
+	signoff run $(ECO2_CONFIG_125) --out $(ECO2_SIGNOFF_OUT_125) $(if $(RECORD),--record) > $(ECO2_SIGNOFF_OUT_125).log 2>&1 & second=$$!; \
+	wait $$first && status=0 || status=$$?; echo $$status > $(ECO2_SIGNOFF_OUT).status; \
+	wait $$second && status=0 || status=$$?; echo $$status > $(ECO2_SIGNOFF_OUT_125).status; \
+	cat $(ECO2_SIGNOFF_OUT).log $(ECO2_SIGNOFF_OUT_125).log
+	$(MAKE) --no-print-directory eco2-own-checks
+	@failed=0; \
+	for out in $(ECO2_SIGNOFF_OUT) $(ECO2_SIGNOFF_OUT_125); do \
+	  if [ "$$(cat $$out.status)" != 0 ]; then echo "eco2-signoff: the sign-off command failed, see $$out.log"; failed=1; fi; \
+	done; \
+	$(if $(RECORD),python3 scripts/record_check.py runs/signoff.csv $(ECO2_SIGNOFF_OUT)/report.json $(ECO2_SIGNOFF_OUT_125)/report.json || failed=1;) \
+	[ $$failed -eq 0 ]
+
+include tools/eco2.mk
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-ci125 $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare $(BUILD)/formal_mutants $(BUILD)/reader_latency $(BUILD)/cell_origin
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-ci125 $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare $(BUILD)/formal_mutants $(BUILD)/reader_latency $(BUILD)/cell_origin $(BUILD)/eco2

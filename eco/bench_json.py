@@ -12,12 +12,21 @@ RUNS = [
     "+test=row_error_reset +seed=16",
 ]
 
-if len(sys.argv) != 3:
-    sys.exit("usage: bench_json.py IN OUT")
-source, out = Path(sys.argv[1]), Path(sys.argv[2])
-design = json.loads(source.read_text())
-plusargs = design["bench"]["plusargs"]
-for run in RUNS:
-    if run not in plusargs:
-        plusargs.append(run)
-out.write_text(json.dumps(design, indent=2) + "\n")
+def add_runs(design):
+    plusargs = design["bench"]["plusargs"]
+    for run in RUNS:
+        if run not in plusargs:
+            plusargs.append(run)
+    return design
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: bench_json.py IN OUT")
+    source, out = Path(sys.argv[1]), Path(sys.argv[2])
+    design = add_runs(json.loads(source.read_text()))
+    out.write_text(json.dumps(design, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
