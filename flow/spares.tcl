@@ -1,29 +1,29 @@
 # Spare cells for metal-only ECOs
 
 # Module kinds: kind of spare, master and the tie that holds its inputs, in
-# row order, with the ties between their loads
+# row order, with the ties between their loads. Each tie keeps one load
+# free: a spare flop that an ECO takes needs its reset pin moved to 1.
 set ::spare_modules {
   logic {
     nand2 sg13g2_nand2_1 lo
-    nand2 sg13g2_nand2_1 lo
     a21oi sg13g2_a21oi_1 lo
+    inv sg13g2_inv_1 lo
     inv sg13g2_inv_1 lo
     tielo sg13g2_tielo -
     tiehi sg13g2_tiehi -
     inv sg13g2_inv_1 hi
-    o21ai sg13g2_o21ai_1 hi
+    nand2 sg13g2_nand2_1 hi
     nor2 sg13g2_nor2_1 hi
     nor2 sg13g2_nor2_1 hi
   }
   register {
     dff sg13g2_dfrbpq_1 lo
     dff sg13g2_dfrbpq_1 lo
-    xor2 sg13g2_xor2_1 lo
+    inv sg13g2_inv_1 lo
     tielo sg13g2_tielo -
     tiehi sg13g2_tiehi -
     nand2 sg13g2_nand2_1 hi
     nor2 sg13g2_nor2_1 hi
-    inv sg13g2_inv_1 hi
     clkinv sg13g2_inv_2 hi
     buf sg13g2_buf_2 hi
     dly sg13g2_dlygate4sd3_1 hi
