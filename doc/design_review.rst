@@ -625,3 +625,158 @@ them right. It found the following.
        (the constraints still stop without a grade); the override is
        removed, so the window comes from the flow settings alone.
      - None needed
+
+Spare-cell and ECO 2 review
+---------------------------
+
+The spare-cell plan of release 5.0 (plan, section Spare cells, as of run
+SP3) and the plan of ECO 2 (the ECO 2 plan, with its RTL patch and scripts)
+were read against the requirements by a reader with no part in either.
+The reader ran nothing; the figures are the plans' and the reader's
+arithmetic on them. Findings 66 to 68 are the open findings of the review
+of release 4.0 (finding 46 there is the first).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 55
+     - The mix does not follow ECO 1: mapped onto two-input spares ECO 1
+       needs 267 gates for 19 flops (14 a flop, 5.3 inverters a flop),
+       while a pair of modules gave 6 gates and 1.5 inverters a flop; the
+       plan's "six gates to a flop" was the ratio before mapping. ECO 1
+       would use 76% of the fabric's inverters, while 43 ``xor2`` and 44
+       ``o21ai`` stood against ECO 1's 1 and 9.
+     - serious
+     - The ``o21ai`` and ``xor2`` sites became inverters (175 against
+       131), each logic module holds 3 inverters; the plan states the mapped
+       demand, the fabric's supply of each kind (1.5 to 4 times ECO 1's)
+       and that a change of ECO 1's shape runs out of a region's gates
+       before its flops.
+     - Run SP4 (``scripts/spare_report.sh``), W6
+   * - 56
+     - A new register's clock was to come from the nearest leaf with room,
+       with no check of its clock or gate: a leaf behind another clock gate
+       would load the register only while that gate is open, and scan
+       shift hides it. Only ``clk_core`` leaves were counted.
+     - serious
+     - The plan's rule takes a leaf of the register's own clock behind the
+       same gate or none; ``scripts/clock_leaves.tcl`` traces every leaf
+       to its root and gates and counts them by clock (SP4: ``clk_core``
+       392 ungated, 381 with room; ``clk_axi`` 15 and ``clk_fbus`` 55
+       ungated, all with room).
+     - Run SP4 (``scripts/clock_leaves.tcl``); no ECO has added a register
+   * - 57
+     - Every spare flop's ``RESET_B`` is on ``tielo`` and every tie held 8
+       pins, so a flop could not be used without a constant 1 brought
+       from another module or a re-tie of two more nets.
+     - serious
+     - Each tie now holds 7 pins and keeps one load free, so a flop's
+       ``RESET_B`` moves to its own module's ``tiehi``; two inverters of
+       each logic module and one of each register module sit on ``tielo``
+       as constant-1 sources.
+     - Run SP4 (``scripts/spare_report.sh`` checks ties and fanout), ET2
+   * - 58
+     - A register added by an ECO is off the scan chains, since the spare
+       flops are plain ``dfrbpq_1``; stitching at a chain's tail would need
+       only two nets.
+     - moderate
+     - Not changed: a scan flop has five signal inputs, which the module's
+       ties cannot hold with one free load each. The plan states that an
+       ECO register is tested only functionally and scan coverage loses
+       it; listed as open.
+     - None; open item in the README
+   * - 59
+     - The ``inv_2`` new-leaf route had no count of parent nets with room,
+       ignores that the branch is trunk (Metal4 and Metal5 with pin stacks,
+       the tree's spacing) and that a fixed spare may sit under the grid's
+       stacks; its 10 to 20 ps skew figure had no run.
+     - moderate
+     - Parent nets counted (SP4: 64, 10 and 9 for the three clocks, all
+       with room); the plan states the trunk rule for the branch and that
+       no ECO has routed one and its skew is not measured. No trial routed.
+     - Run SP4 (``scripts/clock_leaves.tcl``); the rest open
+   * - 60
+     - The ECO's own checks left out the four-state reset check (the patch
+       takes two registers' reset away), clock spacing, clock levels, the
+       spare report, utilization and the views' comparison.
+     - moderate
+     - The four-state reset check of the patched RTL, clock spacing and
+       clock levels join the ECO's own checks. The spare report describes
+       the release's unused fabric and the utilization is the release's
+       (no cell changes); the ECO's views are written but not compared
+       with sign-off.
+     - Run E3 (``make eco2-signoff``)
+   * - 61
+     - The ECO plan named no spare, distance or net of release 5.0's
+       layout and pointed to a run that did not exist; the only trial was
+       a stand-in with four modules of another mix.
+     - moderate
+     - The stage ran on SP3 (run ET1) and on SP4 (run ET2, ``spare_013_inv_0``
+       at 30.2 um, 2 nets, 0 cells changed); the ECO plan gives both.
+     - Runs ET1, ET2, E3
+   * - 62
+     - The second erratum's fix ("a flop and 2 gates") moves edge R and
+       the reset lengths, adds a non-scan flop to the test-mode reset path
+       and needs the constant and leaf of 56 and 57.
+     - moderate
+     - Not planned as an ECO; the plan says why. The erratum stays as the
+       specification states it.
+     - None needed
+   * - 63
+     - The 200 um grid does not divide the core: the last column is 11 um
+       wide and can never hold a register module; dense points fall under
+       the lane 1 tile banks, so the dense block got 34 of 40 modules.
+     - minor
+     - Not changed in release 5.0; stated in the plan with the count of
+       points dropped (8).
+     - Run SP4 (the flow's spare line)
+   * - 64
+     - The ECO's routing said antennas were mended with metal alone but
+       checked none.
+     - minor
+     - ``eco/eco2_check.tcl`` runs the antenna check on the spliced layout
+       and stops on any violation or an unread count.
+     - Runs ET2 (0 nets), E3; sign-off's antenna check
+   * - 65
+     - Counts and texts that disagree: the dense block's 51/49/50, the
+       sign-off reason naming a tie-high net, the ECO plan's spare names.
+     - minor
+     - Corrected from run SP4 and the scripts.
+     - None needed
+   * - 66
+     - About 40 ``fbus_out_data`` output buffers stood in the corridor
+       700 um north of their pins and gave the worst IR drop (6.2 mV,
+       release 3.0 3.5 mV), with no stated reason.
+     - moderate
+     - Cause: nothing holds the bus to its pins, and global placement
+       pressed the buffers against the threshold logic. The hook after the
+       placement repair puts each output buffer at its pin and repairs the
+       long wires that follow (run FN2: 3.18 mV; output setup of the
+       northern bits +1.260 ns, now the 100 MHz grade's worst path).
+     - Runs FN1, FN2, SP4, W6 (sign-off ``ir``)
+   * - 67
+     - After the repair-buffer removal the setup repair after the tree put
+       back 986 buffers on nets with ample slack.
+     - moderate
+     - Cause found: sizing alone closes every end, and the repair's
+       buffering step then rebuilds the design repair's splits of nets of 7
+       or 8 loads anyway (448 of the new cells on the scan enable tree).
+       Sizing first (run FN1) removed them after the tree but the repair
+       after global routing put 744 back; not taken. Left open with the
+       cause stated.
+     - Runs FN1, FN2 (``make cell-origin``); open
+   * - 68
+     - Hold at the fast corner was +0.027 ns where the router's timer read
+       23 ps more than sign-off.
+     - moderate
+     - Cause: the router's extraction leaves out via resistance (45 ps mean
+       over the 50 worst ends). The timing ECO now reads OpenROAD's
+       extraction of its own layout; what remains is 9 ps between the two
+       timers, inside the 0.05 ns margin (FN2 sign-off hold +0.073 ns).
+     - Runs FN2, SP4, W6

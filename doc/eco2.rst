@@ -56,12 +56,12 @@ a21o:
 
 With A2 at 1 the gate gives ``(row_error & ~reset) | error_delayed``, which
 is release 5.1's function. The change is one pin and one spare cell's open
-output. Every spare tie of the fabric already drives the kit's fanout limit
-of eight pins, so the 1 comes from a spare ``inv_1`` whose input is on its
-module's ``tielo``: its output is open in release 5.0 and takes A2 alone.
-We also looked at four others. A spare tie-high net with room under the
-limit would serve as well, and the stage falls back to one if no such
-inverter is free, but the fabric has none. Joining A2 to A1's net gives the
+output. Each spare tie of the fabric keeps its one free load for the reset
+pin of a spare flop (plan, section Spare cells), so the 1 comes from a
+spare ``inv_1`` whose input is on its module's ``tielo``: its output is open
+in release 5.0 and takes A2 alone. We also looked at four others. The free
+load of a spare tie-high net would serve as well, and the stage falls back
+to one if no such inverter is free. Joining A2 to A1's net gives the
 same function without a spare, but loads the flop's output and uses no
 spare. A spare or2 in place of the a21o takes a spare cell and routes four
 nets. The tie cells that the release shares among flop reset pins sit
@@ -78,9 +78,9 @@ stops the stage with the cell it found.
 Spares and nets
 ---------------
 
-The fabric's spare cells are named ``spare_NNN_<kind><i>``, with tie cells
-``spare_NNN_tielo`` and ``spare_NNN_tiehi`` driving the nets ``spare_NNN_lo``
-and ``spare_NNN_hi``, to which the spares' inputs are tied. The ECO takes
+The fabric's spare cells are named ``spare_<NNN>_<kind>_<i>``, with tie cells
+``spare_<NNN>_tielo`` and ``spare_<NNN>_tiehi`` driving the nets
+``spare_<NNN>_lo`` and ``spare_<NNN>_hi``, to which the spares' inputs are tied. The ECO takes
 one spare inverter:
 
 .. list-table::
@@ -96,7 +96,7 @@ one spare inverter:
        ``eco2_row_error_mask_one``
 
 The stage prints the spare it takes and its distance, since both follow the
-fabric's layout (run E0 below). Two nets are routed again, and no other net
+fabric's layout (runs ET1 and ET2, below). Two nets are routed again, and no other net
 may change:
 
 .. list-table::
@@ -232,6 +232,39 @@ and antenna checks alone.
      - 8 passed: compliance 0 misses, scan shift through all 8 chains,
        clock report, power, and IR drop at most 0.517% at either grade
 
-The same stage runs on release 5.0's real database without change: it finds
-the flops, the gate and the tie by query, and stops with a message where the
-layout does not match the structure above.
+Runs on the spare layouts
+-------------------------
+
+The stage then ran unchanged but for the constant's source on the fabric's
+layouts: ET1 on run SP3 and ET2 on run SP4, release 5.0's layout (record
+of runs SP1 to SP4, ET1 and ET2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ET1 (SP3)
+     - ET2 (SP4, release 5.0)
+   * - Spare taken, distance to the a21o's A2 pin
+     - ``spare_027_inv_0``, 69.8 um
+     - ``spare_013_inv_0``, 30.2 um
+   * - Net that A2 leaves
+     - ``_00735_``
+     - ``net11107``, the inverted reset behind a repair buffer
+   * - New net
+     - ``eco2_row_error_mask_one``
+     - ``eco2_row_error_mask_one``
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Router rule and wiring check, antenna check
+     - 0, 0, not run
+     - 0, 0, 0 nets
+   * - Worst slack at 8 ns, the router's timer
+     - unchanged in func; shift within 5 ps
+     - func setup, slow corner, +0.200 ns against +0.206 ns; the rest
+       unchanged
+
+The stage finds the flops, the gate and the spare by query, and stops with
+a message where the layout does not match the structure above. Run E3
+(``make eco2-signoff`` in a clean checkout) gives the sign-off figures.

@@ -493,17 +493,21 @@ Release 5.0 is release 4.0's RTL, outline and pins laid out again with
 them. After global placement, right after the scan chains are stitched,
 ``flow/spares.tcl`` puts in modules of spare cells on a regular grid, snaps
 each module to a free run of sites in one row and fixes it there, so no
-later legalization or repair moves it and no chain takes a spare flop. The
-figures below are from run S3 (``make gds`` and ``make views`` in a build
-folder of its own, then ``scripts/spare_report.sh`` on its final DEF).
+later legalization or repair moves it and no chain takes a spare flop.
+Run SP3 was the first full layout with the fabric; the review of the plan
+(design review 55 to 65) changed the module mix, and the figures below are
+from run SP4, which is the layout of release 5.0 (``make gds``, then
+``scripts/spare_report.sh``, ``scripts/utilization.tcl`` and
+``scripts/clock_leaves.tcl`` on its final DEF), unless a line names SP3.
 
 Module mix
 ~~~~~~~~~~
 
 There are two kinds of module, each a row of small cells with one
 ``sg13g2_tielo`` and one ``sg13g2_tiehi`` of its own. The kit limits fanout
-to 8, so each tie holds at most eight pins, and that sets the size of a
-module.
+to 8, and each tie holds seven spare pins, so that one load stays free on
+each: a spare flop that an ECO takes needs its ``RESET_B`` moved to 1, and
+a gate may need a 0 or a 1.
 
 .. list-table:: Modules
    :header-rows: 1
@@ -514,16 +518,16 @@ module.
      - Area (um2)
      - Pins on tielo, tiehi
    * - logic
-     - 2 ``nand2_1``, 2 ``nor2_1``, ``a21oi_1``, ``o21ai_1``, 2 ``inv_1``
-     - 19.20 um
-     - 72.6
-     - 8, 8
+     - 2 ``nand2_1``, 2 ``nor2_1``, ``a21oi_1``, 3 ``inv_1``
+     - 18.24 um
+     - 68.9
+     - 7, 7
    * - register
-     - 2 ``dfrbpq_1``, ``xor2_1``, ``nand2_1``, ``nor2_1``, ``inv_1``,
-       ``inv_2``, ``buf_2``, ``dlygate4sd3_1``
-     - 49.44 um
-     - 179.6
-     - 8, 8
+     - 2 ``dfrbpq_1``, ``nand2_1``, ``nor2_1``, ``inv_1``, ``inv_2``,
+       ``buf_2``, ``dlygate4sd3_1``
+     - 45.60 um (padding included)
+     - 165.1
+     - 7, 7
 
 The mix follows ECO 1 of release 1.1, the one change so far that added
 logic. Its netlist patch synthesizes to 137 cells: 19 flops
@@ -537,11 +541,16 @@ one repair buffer and 4 leaf clock buffers for its flops. The spares hold no
 wide gate, so a three- or four-input gate takes two or three two-input
 spares, and an AND, OR or AO takes a NAND, NOR or AOI with an inverter.
 Mapped so, ECO 1 needs 62 ``nand2``, 64 ``nor2``, 100 ``inv``, 28
-``a21oi``, 9 ``o21ai``, 3 buffers, one ``xor2`` and 19 flops. A pair of
-modules gives 3 ``nand2``, 3 ``nor2``, 3 ``inv``, one each of ``a21oi``,
-``o21ai`` and ``xor2``, and 2 flops, which is ECO 1's ratio of about six
-gates to a flop. Some inverters are saved by pushing bubbles into the NAND
-and NOR gates around them.
+``a21oi``, 9 ``o21ai`` (each a ``nor2`` and an ``inv`` here), 3 buffers, one
+``xor2`` (four ``nand2``) and 19 flops: 267 gates, 14 to a flop, and more
+than 5 inverters to a flop. The fabric as a whole holds 131 ``nand2``,
+131 ``nor2``, 175 ``inv``, 44 ``a21oi`` and 86 flops, about 1.5 to 4 times
+ECO 1's need of each kind, but only 5.6 gates to a flop, so a change of ECO
+1's shape uses a region's gates long before its flops. The first mix (run
+SP3) had 6 gates to a flop counted before mapping, 131 ``inv``, and 43
+``xor2`` and 44 ``o21ai`` against ECO 1's 1 and 9; SP4 turns the ``o21ai``
+and ``xor2`` sites into inverters and keeps a free load on each tie, and the
+fabric shrinks from 10,917 to 10,133 um2.
 
 The errata of the interface specification (section Errata) would need
 little:
@@ -555,17 +564,18 @@ little:
    * - A row error just before a core reset can be lost
      - The row-error event must not be cleared by the core reset. In the
        synthesized netlist its register's data input is an ``a21o`` whose
-       AND term takes
-       ``error_delayed`` and the inverted reset, so that reset input must
-       be held at 1. A spare ``inv`` gives a constant 1 with its input
-       left on its module's ``tielo``, and every tie already holds eight
-       pins.
+       AND term takes ``error_delayed`` and the inverted reset, so that
+       reset input must be held at 1: a spare ``inv_1`` whose input is on
+       its module's ``tielo`` gives it (ECO 2, release 5.1).
      - one ``inv``
    * - An access at the ``clk_axi`` edge before a core reset is accepted
-     - The ready terms would need the reset notice one edge earlier. A new
-       register at the end of the core reset synchronizer delays the reset
-       by a cycle, so that the notice leads it by one more edge.
-     - a flop and 2 gates
+     - Not planned as an ECO. A notice one edge earlier would need one more
+       register at the end of the core reset synchronizer, which moves the
+       edge at which the core domain enters reset and so the specification's
+       reset timing and minimum lengths, and puts a flop that scan does not
+       reach on the test-mode reset path. The RTL follows one reading of the
+       specification, which the erratum states.
+     - none
    * - The start of the 8-cycle window is not defined
      - The specification names the address handshake, which the RTL and
        the testbench already follow.
@@ -593,7 +603,7 @@ macro and its halo. The soft blockages over the channels between the
 decimator SRAMs only steer global placement, and the decimators' logic in
 them gets spares too.
 
-.. list-table:: Grid of run S3
+.. list-table:: Grid of runs SP3 and SP4
    :header-rows: 1
 
    * - Grid cells
@@ -610,16 +620,19 @@ them gets spares too.
 Ten of the dense cells lie in the block from x = 810 to 1,410 um and
 y = 11 to 811 um (all of it but two corner cells west of x = 1,010 um),
 where the register file, the packer, the reader and most of the ingress
-sit. It holds 34 modules with 51 ``nand2``, 49 ``nor2``, 50 ``inv``
-and 34 flops. The eleventh is the ingress front end by the ``bf_`` pins,
+sit. It held 34 modules in run SP3, 17 of each kind. The eleventh is the
+ingress front end by the ``bf_`` pins,
 x = 10 to 210 um and y = 1,611 to 1,811 um, with 4 modules. Of the
 control units' cells in global placement, 654 of 782 in the ingress, 685 of
 686 in the register file, 290 of 314 in the packer and 762 of 920 in the
-reader lie in dense cells. ECO 1 as a whole would take all the gates of the
-dense block and some of its neighbours' spares, and 19 of its 34 flops.
+reader lie in dense cells. Seventeen modules of each kind with SP4's mix
+hold 51 ``nand2``, 51 ``nor2``, 68 ``inv``, 17 ``a21oi`` and 34 flops, so
+ECO 1 as a whole would take every NAND, NOR, inverter and AOI gate of the
+dense block and reach into the neighbouring grid cells for about 32 more
+inverters, 11 NOR gates and 11 AOI gates.
 
-Distance from every other cell of the final layout (33,846 cells, centre to
-centre, Manhattan) to the nearest spare of each kind, run S3:
+Distance from every other cell of the final layout (34,006 cells, centre to
+centre, Manhattan) to the nearest spare of each kind, run SP4:
 
 .. list-table::
    :header-rows: 1
@@ -629,46 +642,45 @@ centre, Manhattan) to the nearest spare of each kind, run S3:
      - Mean (um)
      - 95% (um)
    * - ``nand2``, ``nor2``, ``inv``
-     - 272 to 288
-     - 83 to 84
-     - 154 to 155
-   * - ``a21oi``, ``o21ai``
-     - 289 to 299
+     - 202 to 204
+     - 81 to 84
+     - 152 to 156
+   * - ``a21oi``
+     - 289
      - 115
      - 193
    * - ``dfrbpq_1``
-     - 364
+     - 363
      - 109
      - 189
-   * - ``xor2``, ``inv_2``, ``buf_2``, ``dlygate4sd3_1``
-     - 355 to 360
-     - 116 to 117
-     - 197 to 198
+   * - ``inv_2``, ``buf_2``, ``dlygate4sd3_1``
+     - 356 to 361
+     - 117
+     - 198
 
-The largest distance to a ``nand2`` is a clock tree buffer (288 um), and
-no other cell lies more than 199 um from one. The kinds of the register
-module reach furthest at the tie cells on the pins of the lane 1 decimator
-SRAMs, along the core's east edge.
+The kinds of the register module reach furthest at the cells on the pins
+of the lane 1 decimator SRAMs, along the core's east edge (run SP3).
 
 Tie-offs and names
 ~~~~~~~~~~~~~~~~~~
 
 No spare toggles. Every input is held by its module's ``tielo`` or
-``tiehi``, and every output is left open. The logic module has its NAND,
-AOI and one inverter on ``tielo`` and its NOR, OAI and the other inverter on
-``tiehi``. The register module has the flops' ``D``, ``CLK`` and
-``RESET_B`` and the XOR on ``tielo`` (the flops are held in reset), and the
-rest on ``tiehi``. The spare flops are plain ``dfrbpq_1``, off the scan
-chains, which still hold 658 or 659 flops each in run S3.
+``tiehi``, and every output is left open. The logic module has one NAND,
+the AOI and two inverters on ``tielo`` and the other NAND, both NORs and the
+third inverter on ``tiehi``; each inverter on ``tielo`` is a constant 1
+that an ECO can take. The register module has the flops' ``D``, ``CLK``
+and ``RESET_B`` and one inverter on ``tielo`` (the flops are held in
+reset), and the rest on ``tiehi``. The spare flops are plain ``dfrbpq_1``,
+off the scan chains, which still hold 658 or 659 flops each.
 
 Every spare instance is named ``spare_<NNN>_<kind>_<i>``, with the module
 number in three digits and ``i`` counting that kind within the module (for
 example ``spare_017_nand2_0`` or ``spare_017_dff_1``). The kinds are
-``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``inv``, ``xor2``, ``dff``,
-``clkinv`` (``inv_2``), ``buf`` and ``dly``. The ties are
-``spare_<NNN>_tielo`` and ``spare_<NNN>_tiehi``, on the nets
-``spare_<NNN>_lo`` and ``spare_<NNN>_hi``. No other instance starts with
-``spare_``, and the flow stops if one does before the spares go in.
+``nand2``, ``nor2``, ``a21oi``, ``inv``, ``dff``, ``clkinv`` (``inv_2``),
+``buf`` and ``dly``. The ties are ``spare_<NNN>_tielo`` and
+``spare_<NNN>_tiehi``, on the nets ``spare_<NNN>_lo`` and
+``spare_<NNN>_hi``. No other instance starts with ``spare_``, and the flow
+stops if one does before the spares go in.
 
 Spares are placed FIRM. Gates, ties and the spare nets are dont_touch, so
 repair, tie sharing and buffer removal leave them alone. The flops are not,
@@ -684,7 +696,7 @@ spares.
 Area and count
 ~~~~~~~~~~~~~~
 
-.. list-table:: Spares of run S3
+.. list-table:: Spares of run SP4
    :header-rows: 1
 
    * - Kind
@@ -693,21 +705,18 @@ Area and count
    * - ``dfrbpq_1``
      - 86
      - 4,213
+   * - ``inv_1``
+     - 175
+     - 953
    * - ``nand2_1``, ``nor2_1``
      - 131 each
      - 951 each
-   * - ``inv_1``
-     - 131
-     - 713
    * - ``dlygate4sd3_1``
      - 43
      - 702
-   * - ``xor2_1``
-     - 43
-     - 624
-   * - ``a21oi_1``, ``o21ai_1``
-     - 44 each
-     - 399 each
+   * - ``a21oi_1``
+     - 44
+     - 399
    * - ``buf_2``
      - 43
      - 390
@@ -718,41 +727,55 @@ Area and count
      - 87 each
      - 631 each
    * - all
-     - 913
-     - 10,917
+     - 870
+     - 10,133
 
 The starting utilization counts the spares with the synthesized netlist,
-since both are placed on the fixed outline: (474,749 + 10,917 + 973,924) /
-2,789,858 = 52.32%, which still rounds to the specified 52%
-(``scripts/utilization.tcl``; the netlist alone gives 51.93%). At most about
-16,000 um2 of spares fit under 52.5%.
+since both are placed on the fixed outline: (474,749 + 10,133 + 973,924) /
+2,789,858 = 52.29%, which still rounds to the specified 52%
+(``scripts/utilization.tcl``; the netlist alone gives 51.93%). At most
+about 16,000 um2 of spares fit under 52.5%.
 
 What a metal-only change cannot do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A new register has no clock of its own. Its flop's ``CLK`` is taken off
-  the tie and onto the nearest leaf net of the tree that drives fewer than
-  8 sinks, which is nearly any leaf (976 of the 980 leaf nets of
-  ``clk_core`` in run S3, most of them driven by ``inv_2``). Where the wire
-  would run long, the module's ``inv_2`` becomes a new leaf on the parent
-  net of the nearest leaf inverter, as ECO 1 did with its four leaf
-  buffers. The new flop then arrives with that leaf plus the wire to
-  it, about 10 to 20 ps at 100 to 200 um, and the inverter's input adds a
-  picosecond or two to the other leaves of the parent net. The skew that
-  the clock report judges (0.178 ns in run S3, against 0.48 ns) moves by
-  no more than that.
-- A new register is not on a scan chain. Stitching it in moves the chain's
-  order, so it stays out and its logic is tested only functionally.
+- A new register has no clock of its own. Its flop's ``CLK`` leaves the tie
+  for a leaf net of its own clock behind the same clock gate, or behind
+  none, with room under the fanout limit; a leaf behind another gate would
+  load the register only while that gate is open, which scan shift does
+  not show. ``scripts/clock_leaves.tcl`` traces every leaf to its root and
+  gates. In run SP4, ``clk_core`` has 392 ungated leaf nets (381 with room)
+  and 538 behind gates (519 with room), ``clk_axi`` 15 ungated and 158
+  gated, all with room, and ``clk_fbus`` 55, all with room. Its
+  ``RESET_B`` moves from the module's ``tielo`` to the free load of its
+  ``tiehi``. Where the nearest suitable leaf is far, the module's ``inv_2``
+  can become a new leaf on the parent net of a leaf inverter (64 such
+  parent nets of ``clk_core``, 10 of ``clk_axi`` and 9 of ``clk_fbus``,
+  each with room for one more load), as ECO 1 did with its four leaf
+  buffers. That branch is part of the trunk, so it must be routed on Metal4
+  and Metal5 with a pin stack under the trunk rule and the tree's spacing;
+  no ECO has routed one yet, and its effect on skew (the new flop's leaf
+  plus its wire, and one more load on the parent net) has not been
+  measured.
+- A new register is not on a scan chain. A scan flop at a chain's tail
+  would take two nets, but the spare flops are plain ``dfrbpq_1``, whose
+  three inputs fit the module's ties; a register added by an ECO is tested
+  only functionally, and scan coverage loses it.
 - No cell changes its master or drive. A register keeps its reset, a gate
   that misses timing cannot be upsized, and a wide or complex gate is built
   from two or three spares with their delay.
-- The spares hold no clock gate, no latch, no mux, no scan flop and no
-  cell above drive 2, and nothing changes at the SRAMs or the pins.
+- The spares hold no clock gate, no latch, no mux, no scan flop, no XOR or
+  OAI gate and no cell above drive 2, and nothing changes at the SRAMs or
+  the pins.
 - A module is on average 80 to 120 um from the logic, and a spare path
   adds that wire twice. At 125 MHz this rules out changes on the tile SRAM
   reads and other paths with a few tenths of a nanosecond of slack.
 - A change larger than the nearby modules, such as ECO 1 with its 19 flops,
   has to reach into the neighbouring grid cells.
+- The grid's pitch does not divide the core (its last column is 11 um
+  wide), and a module point with no free run of sites within reach is
+  dropped, not moved (8 points in SP4); the dense block got 34 modules from
+  its 40 points in SP3.
 
 Power
 -----

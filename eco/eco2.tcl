@@ -101,11 +101,11 @@ puts "eco2: event [$event getName], D [[eco_pin_net $event D] getName] from [$ga
 puts "eco2: mask [$gate getName]/[[$mask_pin getMTerm] getName] on [$mask_net getName]"
 
 # The constant 1 for the mask input
-# Every spare tie already holds the kit's fanout limit of 8 pins, so the 1
-# comes from the nearest free spare inverter whose input is on its module's
-# tielo: its output is open in the release and takes the mask input alone.
-# A spare tie-high net with room under the limit serves if there is no such
-# inverter.
+# Each spare tie keeps its one free load for a spare flop's reset pin, so
+# the 1 comes from the nearest free spare inverter whose input is on its
+# module's tielo: its output is open in the release and takes the mask input
+# alone. A spare tie-high net with room under the limit serves if there is
+# no such inverter.
 lassign [eco_center $mask_pin] gate_x gate_y
 proc eco_distance { iterm } {
   lassign [eco_center $iterm] x y
