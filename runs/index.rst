@@ -393,6 +393,64 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 0
      - 608,757
+   * - B1
+     - aad537b
+     - ECO 2's bench: ``row_error_reset`` fails on release 5.0's RTL in
+       one case and the patched bench passes 26 of 26 on release 5.1 at
+       both periods; hand mutants 10 killed, 1 proved equivalent
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - FN1
+     - 5a6b4ab with the three fixes (W5's build)
+     - GDS; foreign bus output buffers at their pins, ECO on OpenROAD's
+       extraction, setup repair after the tree by sizing first
+     - +0.160 (sign-off, 8 ns)
+     - 0
+     - +0.073
+     - not read
+     - not run
+     - 611,707
+   * - FN2
+     - 5a6b4ab with fixes 2 and 4
+     - GDS; as FN1 without the sizing-first repair
+     - +0.158 (8 ns), +1.260 (10 ns, ``fbus_out``)
+     - 0
+     - +0.073
+     - not read
+     - not run
+     - 608,884
+   * - SP3
+     - 1487787
+     - GDS with the first spare fabric (913 cells, 10,917 um2)
+     - +0.190 (sign-off, 8 ns)
+     - 0
+     - +0.018
+     - 135
+     - not run
+     - not read
+   * - SP4
+     - e9a443d
+     - GDS with the reviewed fabric (870 cells, 10,133 um2) and fixes 2
+       and 4; release 5.0's layout
+     - +0.239 (8 ns), +1.261 (10 ns)
+     - 0
+     - +0.063
+     - 154
+     - not run
+     - 613,097
+   * - ET1, ET2
+     - 5f52e7d, e9a443d
+     - ECO 2's stage on SP3 and SP4: 0 cells changed, 2 nets
+     - +0.200 (router, 8 ns, ET2)
+     - 0
+     - +0.073 (router, ET2)
+     - 
+     - router check 0
+     - unchanged
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
@@ -402,5 +460,5 @@ Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`, :doc:`a0_cells`,
 :doc:`c1_clock_tree`, :doc:`h1_hold_gap`, :doc:`x1_spec_points_and_mutants`,
 :doc:`x2_mutants`, :doc:`a1r_rtl_sharing`, :doc:`a1_a5_levers`,
-:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`. The compliance reports of the released layouts are
+:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`, :doc:`b1_eco2_bench`, :doc:`fn1_fn2_findings`, :doc:`sp1_sp4_spares`. The compliance reports of the released layouts are
 ``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0) and ``w5_compliance.txt`` (release 4.0).

@@ -112,6 +112,63 @@ margin's basis of 23 ps; SP4 carries the ECO's new extraction (finding 4 of
 the review of release 4.0), and the gap there closes to sign-off's
 +0.063 ns.
 
+Cells by kind in SP4
+--------------------
+
+``make cell-origin`` on SP4 (power not measured in this run), with the
+spares as a kind of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (stage)
+     - Cells
+     - Area (um2)
+   * - logic from synthesis, as synthesized and resized
+     - 21,558
+     - 206,629
+   * - scan flops, as swapped and resized
+     - 5,270
+     - 334,993
+   * - clock gates
+     - 80
+     - 2,468
+   * - tie cells, one per load (floorplan)
+     - 1,155
+     - 8,383
+   * - spare cells and their tie cells (``flow/spares.tcl``)
+     - 870
+     - 10,133
+   * - port and scan port buffers
+     - 542
+     - 4,029
+   * - repair buffers: floorplan setup, placement, after global route
+     - 331, 943, 139
+     - 1,916, 7,604, 1,027
+   * - clock tree cells, root delay buffers, tile SRAM clock taps
+     - 1,638, 10, 6
+     - 15,493, 145, 96
+   * - setup repair after the tree, after global route (and rebuilt logic)
+     - 1,150, 80 (18)
+     - 7,608, 570 (154)
+   * - hold buffers after the tree, after global route, ECO
+     - 534, 99, 450
+     - 7,468, 815, 3,293
+   * - antenna diodes, lockup latches and their tie
+     - 38, 3
+     - 207, 65
+   * - all cells
+     - 34,914
+     - 613,097
+
+Against W5 the setup repair after the tree put back 1,150 buffers (W5 986,
+finding 3 of the review of release 4.0, left open), the ECO's hold
+buffers rose from 292 to 450 with its new extraction (finding 4), and (in
+run FN2) 50 repair buffers carry the foreign bus's long output wires
+(finding 2).
+Of the placement repair buffers, 188 serve no visible limit when each
+kind is taken out alone, and the scan enable tree holds 850 buffers.
+
 ECO 2's stage on the spare layouts
 ----------------------------------
 
