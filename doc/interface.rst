@@ -134,8 +134,9 @@ never withdraws valid or changes data before its transfer.
 Speed grades
 ------------
 
-Release 4.0 is one design at two speed grades, which differ only in the
-clocks and the budgets that the chip gives the block at its ports. Every
+Releases 4.0, 5.0 and 5.1 are each one design at two speed grades, which
+differ only in the clocks and the budgets that the chip gives the block at
+its ports. Every
 cycle count in this document (latencies, reset lengths, commit timing, the
 256 cycles of a row) holds at both grades; every time in nanoseconds below
 is the chip's budget outside the block, counted from the mean arrival of
@@ -713,23 +714,28 @@ scan flop and opens every clock gate. Both are 0 in functional use.
 Errata
 ------
 
-These hold for releases 1.0 to 4.0. The function is unchanged in releases
-2.0, 3.0 and 4.0, so they stay open, and they hold at both speed grades.
+The first holds for releases 1.0 to 5.0 and is fixed in release 5.1; the
+other two hold for every release. The function is unchanged in releases
+2.0 to 5.0, and each holds at both speed grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - What software sees
-   * - A row error in the last ``clk_core`` cycles before a core reset can
+     - Releases
+   * - A row error in the last ``clk_core`` cycle before a core reset can
        be lost. The ingress stretches the row-error event over two cycles
        for the AXI domain to sample, and the core reset clears that
        stretch (design review finding #16 fixed the same structure for
        STALL in release 1.1).
-     - ``STATUS.ROW_ERROR`` can stay 0 for a row error in the last one or
-       two ``clk_core`` cycles before the core domain enters reset. Software
-       that resets the core domain should not rely on ROW_ERROR for the
-       rows just before the reset.
+     - ``STATUS.ROW_ERROR`` stays 0 for a row error on the beat accepted
+       at edge R, the edge at which the core domain enters reset (section
+       Resets, Row error at a core reset), when R+1 is not a ``clk_axi``
+       edge. Software that resets the core domain should not rely on
+       ROW_ERROR for the rows just before the reset.
+     - 1.0 to 5.0; fixed in 5.1 (section Resets, Row error at a core
+       reset)
    * - "The slave stops accepting from the ``clk_axi`` edge before the core
        domain enters reset" can be read as "no access is accepted at that
        edge" or as "none after it". The RTL follows the second reading.
@@ -737,6 +743,7 @@ These hold for releases 1.0 to 4.0. The function is unchanged in releases
        OKAY. Its core-domain fields read either their value before the
        reset or 0, as for a read while the core domain is in reset. A GAIN
        access accepted there completes with SLVERR, as above.
+     - all
    * - The start of the 8-cycle window in which core-domain events become
        visible to reads is not defined (the read's address handshake, its
        data capture or its response). The testbench measures from the
@@ -745,3 +752,4 @@ These hold for releases 1.0 to 4.0. The function is unchanged in releases
        more ``clk_core`` cycles after the event sees it. Software should
        allow 8 ``clk_core`` cycles from the event to the read's address
        handshake.
+     - all
