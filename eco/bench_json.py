@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Adds ECO 2's bench runs to a design file: bench_json.py IN OUT"""
+"""Adds ECO 2's bench test to a design file: bench_json.py IN OUT"""
 
 import json
 import sys
@@ -7,16 +7,22 @@ from pathlib import Path
 
 # Row errors in the last two clk_core cycles before a core reset, at both
 # clk_axi phases, with and without the AXI reset, and around a clear of
-# ROW_ERROR
-RUNS = [
-    "+test=row_error_reset +seed=16",
-]
+# ROW_ERROR. The limits allow 12 bench runs, which the release's design
+# files already hold, so the ECO's test joins the AXI and foreign bus run
+# (each test of a run starts from a reset).
+JOINED = {
+    "+test=axi,fbus +seed=11": "+test=axi,fbus,row_error_reset +seed=11",
+}
+
 
 def add_runs(design):
     plusargs = design["bench"]["plusargs"]
-    for run in RUNS:
+    for run, joined in JOINED.items():
+        if joined in plusargs:
+            continue
         if run not in plusargs:
-            plusargs.append(run)
+            sys.exit(f"bench_json: the design file has no run '{run}' for the ECO's test to join")
+        plusargs[plusargs.index(run)] = joined
     return design
 
 
