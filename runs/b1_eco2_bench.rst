@@ -14,10 +14,16 @@ at a core reset, and section Register map.
 Bench changes
 -------------
 
-``eco/tb.patch`` adds the test ``row_error_reset`` to the testbench, and
-``eco/bench_json.py`` appends one run of it, ``+test=row_error_reset
-+seed=16``, to the ECO copy's design files of both grades. The run takes
-1,430 ``clk_core`` cycles (about 1 s in the simulator). It has two parts.
+``eco/tb.patch`` adds the test ``row_error_reset`` to the testbench. As
+first written, ``eco/bench_json.py`` appended one run of it,
+``+test=row_error_reset +seed=16``, to the ECO copy's design files of both
+grades, and the figures below up to the section "Joined to the AXI run"
+are from that version. The limits allow 12 bench runs, which the release
+already has, so sign-off's design check failed the ECO's first sign-off
+attempt (13 runs), and the test now joins the AXI and foreign bus run as
+``+test=axi,fbus,row_error_reset +seed=11`` (each test of a run starts
+from a reset). The test takes 1,430 ``clk_core`` cycles (about 1 s in the
+simulator). It has two parts.
 
 Core reset. With ROW_ERROR cleared and the ingress at the first beat of a
 row, ``rst_core_n`` falls just after edge E0, so that the core domain
@@ -121,6 +127,25 @@ On release 5.1 the whole bench passes at both periods, 13 runs at 10 ns and
 Verilator 5.046 passes ``row_error_reset`` at both periods too
 (``eco2-bench-verilator: 2 passed, 0 failed``). Its build took 580 s on
 three cores.
+
+Joined to the AXI run
+---------------------
+
+With the test in the AXI and foreign bus run (commit 781329f), in the
+development build:
+
+.. code-block:: text
+
+   make eco2-bench                          eco2-bench: 24 passed, 0 failed
+   make eco2-bench ECO2_BENCH_RELEASE=5.0   eco2-bench: 22 passed, 2 failed
+     FAIL 10 ns +test=axi,fbus,row_error_reset +seed=11
+     FAIL 8 ns +test=axi,fbus,row_error_reset +seed=11
+     ERROR 243086 ns: row error at R, R+1 no clk_axi edge, core reset alone: STATUS reads 00000008 after the reset, ROW_ERROR should be 1
+   make eco2-mutants                        11 mutants, 10 killed, 1 survived and proved equivalent (99 s)
+
+The same case fails on release 5.0 as before, and every mutant is killed
+by the joined run or proved as before. The Verilator build was not run
+again; sign-off's bench check runs the joined run in Verilator.
 
 Hand mutants
 ------------
