@@ -397,7 +397,8 @@ SRAMs are timed by the kit's Liberty at each corner.
      - aad537b
      - ECO 2's bench: ``row_error_reset`` fails on release 5.0's RTL in
        one case and the patched bench passes 26 of 26 on release 5.1 at
-       both periods; hand mutants 10 killed, 1 proved equivalent
+       both periods (24 of 24 once the test joined the AXI run at
+       781329f); hand mutants 10 killed, 1 proved equivalent
      - 
      - 
      - 
