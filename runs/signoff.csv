@@ -1,18 +1,18 @@
 name,figure,value
 wcp,bench_rows_per_s,390625
-wcp,cell_area_um2,608757
+wcp,cell_area_um2,613097
 wcp,core_area_um2,2.78986e+06
 wcp,die_area_um2,2.86218e+06
-wcp,excepted_endpoints,50
+wcp,excepted_endpoints,46
 wcp,exceptions,14
-wcp,hold_slack_ns,0.027369
+wcp,hold_slack_ns,0.063212
 wcp,max_delays_ns,18
 wcp,period_ns,10
-wcp,power_mw,46.5455
-wcp,setup_slack_ns,2.10247
+wcp,power_mw,45.4215
+wcp,setup_slack_ns,1.26048
 wcp,synth_cells,27725
-wcp,timed_endpoints,22457
-wcp,wire_length_um,2.30895e+06
+wcp,timed_endpoints,22455
+wcp,wire_length_um,2.30567e+06
 wcp-eco1,bench_rows_per_s,390625
 wcp-eco1,cell_area_um2,659177
 wcp-eco1,core_area_um2,2.85354e+06
@@ -28,16 +28,16 @@ wcp-eco1,synth_cells,30286
 wcp-eco1,timed_endpoints,23561
 wcp-eco1,wire_length_um,2.32531e+06
 wcp125,bench_rows_per_s,488281
-wcp125,cell_area_um2,608757
+wcp125,cell_area_um2,613097
 wcp125,core_area_um2,2.78986e+06
 wcp125,die_area_um2,2.86218e+06
-wcp125,excepted_endpoints,50
+wcp125,excepted_endpoints,46
 wcp125,exceptions,14
-wcp125,hold_slack_ns,0.027369
+wcp125,hold_slack_ns,0.063212
 wcp125,max_delays_ns,8
 wcp125,period_ns,8
-wcp125,power_mw,56.9475
-wcp125,setup_slack_ns,0.162472
+wcp125,power_mw,55.5147
+wcp125,setup_slack_ns,0.238533
 wcp125,synth_cells,27725
-wcp125,timed_endpoints,22457
-wcp125,wire_length_um,2.30895e+06
+wcp125,timed_endpoints,22455
+wcp125,wire_length_um,2.30567e+06
