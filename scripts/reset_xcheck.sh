@@ -18,7 +18,7 @@ rm -f "$out/sim.log"
       RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist; do
     echo "$sram/$model.v"
   done
-  python3 -c 'import json, sys; [print(sys.argv[1] + "/" + name.split("/", 1)[1]) for name in json.load(open(sys.argv[2]))["files"]]' \
+  python3 -c 'import json, sys; [print(sys.argv[1] + "/" + name.rsplit("/", 1)[1]) for name in json.load(open(sys.argv[2]))["files"]]' \
     "$rtl" "$root/design.json"
   echo "$root/tb/models/sg13g2_slgcp_1.v"
   echo "$root/tb/reset_xcheck_tb.sv"
