@@ -12,16 +12,32 @@ rerunning ``make signoff`` and the commands given here.
 Releases
 --------
 
-Release 4.0 is the current one. It is release 3.0's function, outline,
-pins and pin order, a drop-in for the chip's floorplan as the floorplan
-check holds against ``doc/pin_groups.csv``, on one new layout signed off at
-two speed grades: 100 MHz under the specification's limits and 125 MHz,
-where every budget that is a share of the core or AXI period keeps its
-share (interface specification, section Speed grades). Its clocks arrive
-earlier than release 3.0's (section Clocks), so the chip balances its
-clocks to the block again, and its constraints and Liberty models come per
-grade (section Hand-off views). Commit e47ce97 rebuilds release 3.0
-(``make signoff``, as in run W4).
+Release 5.1 is the current one. It is release 5.0 with ECO 2, which
+fixes the first erratum of the interface specification (a row error on the
+beat accepted at the edge at which the core domain enters reset could be
+lost from ``STATUS.ROW_ERROR``; section Resets, Row error at a core reset).
+ECO 2 is metal only: it takes one spare inverter of release 5.0's fabric,
+adds, moves and removes no cell, and changes only the Metal and Via masks
+(section Spare cells). Nothing else changes at the ports: the abstract,
+the pins, the supply pins and the views' timing arcs are release 5.0's but
+for the timing of the row-error event inside the block.
+
+Release 5.0 is release 4.0's function, RTL, outline, pins and pin order,
+laid out again with a fabric of spare cells for metal-only ECOs and signed
+off at both speed grades. The PINS section and the die of its DEF are byte
+for byte release 4.0's, so it drops into the chip's floorplan as release
+4.0 did. Its clock arrivals moved with the new tree (section Clocks, where
+the chip's balance figures are), its worst IR drop is about half of release
+4.0's, and its views come per grade as before. Commit f321a8c rebuilds release 4.0
+(``make signoff``, as in run W5), and commit e47ce97 release 3.0 (as in
+run W4).
+
+Release 4.0 is release 3.0's function, outline, pins and pin order on one
+new layout signed off at two speed grades: 100 MHz under the
+specification's limits and 125 MHz, where every budget that is a share of
+the core or AXI period keeps its share (interface specification, section
+Speed grades). Its clocks arrived earlier than release 3.0's, so the chip
+balanced its clocks to the block again.
 
 Release 3.0 has release 2.0's function at every
 port, and ID and the register map are the same, so software cannot tell
@@ -44,7 +60,7 @@ map), made on release 1.0's routed layout. Software tells release 1.0 from
 the later ones by reading 0x01C, which answers SLVERR in release 1.0 and
 OKAY from release 1.1 on; ID is the same in all four.
 
-Figures below are from run W5 (release 4.0) where no other run is named.
+Figures below are from run W6 (release 5.0) and run E3 (release 5.1) where they are named; the others are from run W5 (release 4.0), whose layout release 5.0 repeats but for the spares and the fixes named.
 The figures of releases 1.0, 1.1 and 2.0 are in their records (runs W2, E2
 and W3); commit 71891f9 rebuilds releases 1.0 and 1.1 (``make signoff``,
 ``make eco1-signoff``).
@@ -477,7 +493,7 @@ and VSS alternating every 40.32 um (each net every 80.64 um). The chip
 connects them from TopMetal2 with vias on the straps. Metal5 straps inside
 the block carry the supply to the cells and SRAMs.
 
-.. list-table:: Workload power and current, run W5, at 100 MHz and 125 MHz
+.. list-table:: Workload power and current, run W6 (release 5.0), at 100 MHz and 125 MHz
    :header-rows: 1
 
    * - Corner
@@ -487,45 +503,68 @@ the block carry the supply to the cells and SRAMs.
      - Current (mA)
      - Leakage (mW)
    * - typical, 1.20 V, 25 C
-     - 46.4
-     - 38.7
-     - 56.8
-     - 47.3
+     - 45.3
+     - 37.8
+     - 55.4
+     - 46.1
      - 0.010
    * - slow, 1.08 V, 125 C
-     - 38.8
-     - 35.9
-     - 47.4
-     - 43.9
+     - 37.9
+     - 35.1
+     - 46.3
+     - 42.8
      - 0.048
    * - fast, 1.32 V, -40 C
-     - 57.4
-     - 43.5
-     - 70.3
-     - 53.3
+     - 56.1
+     - 42.5
+     - 68.6
+     - 52.0
      - 0.022
 
 Each corner is measured on the final layout with the bench's sustained
 workload (two pings of 64 rows at the full input rate, at the grade's core
 clock) and that corner's extracted parasitics, by
 ``scripts/power_corners.sh``. At 100 MHz the SRAMs take 16.8 mW of the
-typical figure and the clock network 6.1 mW; at 125 MHz 21.0 mW and
-7.4 mW. The sign-off command's own figures at typical are 46.5 mW and
-56.9 mW, against goals of at most 51.9 mW and 64.9 mW for the two grades.
+typical figure and the clock network 4.9 mW; at 125 MHz 21.0 mW and
+6.0 mW. The sign-off command's own figures at typical are 45.4 mW and
+55.5 mW (release 5.1: 45.4 and 55.5 mW), against goals of at most 51.9 mW
+and 64.9 mW for the two grades. The spare cells draw no dynamic power.
 
 The static IR drop inside the block, fed at its TopMetal1 pins with the
-typical workload current, is 5.64 mV (0.47%) on VDD and 6.16 mV (0.51%) on
-VSS at 100 MHz, and 5.66 mV (0.47%) and 6.19 mV (0.52%) at 125 MHz (run
-W5, sign-off). With the fast corner's current it is 6.14 mV (0.47% of
-1.32 V) on VSS at 100 MHz and 6.18 mV (0.47%) at 125 MHz
-(``scripts/ir_corners.sh``). The worst place is the same at both grades: a
-cluster of ``fbus_out_data`` output buffers in the corridor, whose clock
-does not change with the grade; the mean drop is about 0.5 mV. Release 3.0
-dropped 3.51 mV there at most. We keep 0.6% of the specification's 2% per
-rail for the block (0.5% up to release 3.0), so the chip may drop 1.4%
-(16.8 mV at 1.20 V) on each rail from its supplies to our pins. The metal
-resistance is the kit's one set, so the fast figure does not count the
-lower resistance at -40 C.
+typical workload current, is 3.04 mV (0.25%) on VSS at both grades (run
+W6, sign-off; release 5.1 the same in run E3). With the fast corner's
+current it is 3.44 mV (0.26% of 1.32 V) on VSS at 125 MHz
+(``scripts/ir_corners.sh``). The worst place is now the ``fbus_out_data``
+output buffers in the bottom row, which stand at their pins since release
+5.0; in release 4.0 about 40 of them stood in the corridor 700 um from
+their pins and dropped 6.2 mV. We keep 0.6% of the specification's 2% per
+rail for the block, so the chip may drop 1.4% (16.8 mV at 1.20 V) on each
+rail from its supplies to our pins. The metal resistance is the kit's one
+set, so the fast figure does not count the lower resistance at -40 C.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 5.0 the block holds 870 spare cells in 87 modules on a 200 um
+grid over the standard-cell rows, four to a grid cell over the control
+logic (plan, section Spare cells): NAND, NOR, AOI and inverters, 86 plain
+flops, buffers, delay cells and clock inverters, each module with its own
+tie cells. Their inputs are tied, their outputs open and their flops' clocks
+tied, so they draw no dynamic power and are no clock sinks; they are off
+the scan chains. They change nothing at the block's pins, abstract or
+timing views. A metal-only ECO changes Metal1 to Metal5 and Via1 to Via4
+inside the block only; the chip's own layers over the block (the reserved
+Metal5 tracks and TopMetal2) stay free, and TopMetal1 keeps its supply
+pins.
+
+Release 5.1 (ECO 2) changes two nets: the new net from the spare inverter
+``spare_013_inv_0`` to the row-error event gate's input, and the inverted
+core reset net that gave up that input. The masks that change are Metal1 to
+Metal5 and Via1 to Via4; every base layer, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 is release 5.0's. The frozen check of run E3 found no change in
+base layers, ports, pins, pin order or outline, and 0 cells added, moved or
+removed. A chip taped out with release 5.0 takes release 5.1 by new Metal
+and Via masks alone; its abstract and pins are release 5.0's.
 
 Clocks
 ------
@@ -566,50 +605,50 @@ Each tree inside the block is built to the mean insertion delay of the
 ``clk_core`` tree, so the chip balances the three clocks at our ports. The
 insertion delays below are the mean arrival at the port registers, from the
 port, which is also the point that the port budgets count from. They are
-the same at both grades, since the layout is one. They are earlier than
-release 3.0's by 0.72 ns at the slow corner and 0.28 ns at the fast corner,
-because release 4.0's tree has 14 levels where release 3.0's had 27: a chip
-balanced for release 3.0 must balance its clocks to our ports again before
-it takes release 4.0, at either grade.
+the same at both grades, since the layout is one, and release 5.1's tree is
+release 5.0's. Release 5.0's tree was built anew around the spare cells:
+its arrivals are 2 to 41 ps earlier than release 4.0's, so a chip balanced
+for release 4.0 checks its balance against these figures.
 
-.. list-table:: Mean clock insertion delay (ns), release 4.0 (run W5) and release 3.0 (run W4)
+.. list-table:: Mean clock insertion delay (ns), release 5.0 (run W6) and release 4.0 (run W5)
    :header-rows: 1
 
    * - Clock
      - Slow
      - Typical
      - Fast
-     - Slow, typical, fast in release 3.0
+     - Slow, typical, fast in release 4.0
    * - ``clk_core``
-     - 1.561
-     - 0.998
-     - 0.688
-     - 2.278, 1.424, 0.965
+     - 1.528
+     - 0.979
+     - 0.671
+     - 1.561, 0.998, 0.688
    * - ``clk_axi``
-     - 1.620
-     - 1.022
-     - 0.691
-     - 2.187, 1.363, 0.919
+     - 1.579
+     - 0.989
+     - 0.665
+     - 1.620, 1.022, 0.691
    * - ``clk_fbus``
-     - 1.523
-     - 0.974
-     - 0.672
-     - 2.261, 1.432, 0.987
+     - 1.521
+     - 0.970
+     - 0.670
+     - 1.523, 0.974, 0.672
 
-The ``clk_core`` registers and SRAMs spread by 0.175 ns at the slow corner
-(0.104 ns at the fast corner), and the latest register is clocked 1.662 ns
-after the port (our clock report, ``scripts/clock_report.sh``), against the
-125 MHz grade's 2.16 ns and 0.48 ns. The four tile SRAMs are clocked on
-purpose 0.525 to 0.545 ns ahead of the mean register arrival at the slow
-corner (0.241 to 0.254 ns at the fast corner), so that their reads meet
-8 ns. Skew, as the specification means it, counts every sink against its
-planned arrival, the tile SRAMs at their arrival plus the planned advance
-of 0.55 ns: 0.175 ns at the slow corner. Without the offset the
-``clk_core`` sinks spread by 0.623 ns there. The block's registers on port paths stay within 0.101 ns of
-the mean (sign-off's port skew). The Liberty models carry the delay from
-each clock port to the registers at their corner. Release 4.0 has 80 clock
+The latest ``clk_core`` register is clocked 1.648 ns after the port at the
+slow corner (our clock report, ``scripts/clock_report.sh``, run W6), against
+the 125 MHz grade's 2.16 ns. The four tile SRAMs are clocked on purpose
+0.525 to 0.553 ns ahead of the mean register arrival at the slow corner, so
+that their reads meet 8 ns. Skew, as the specification means it, counts
+every sink against its planned arrival, the tile SRAMs at their arrival
+plus the planned advance of 0.55 ns: 0.221 ns at the slow corner (release
+4.0: 0.175 ns), against 0.48 ns. Without the offset the ``clk_core`` sinks
+spread by 0.659 ns there (release 4.0: 0.623 ns). The block's registers on
+port paths stay within 0.100 ns of the mean in release 5.0 and 0.106 ns in
+release 5.1 (sign-off's port skew). The Liberty models carry the delay from
+each clock port to the registers at their corner. The block has 80 clock
 gates (``sg13g2_slgcp_1``, each opened by ``scan_en``), and ``clk_core`` has
-4,662 sinks.
+4,662 sinks; the 86 spare flops have their clock pins tied and are no
+sinks.
 
 The ``clk_core`` trunk, from the Metal5 port to the last buffer level, is
 routed on Metal4 and Metal5 only. Below Metal4 it has only the via stacks

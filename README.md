@@ -11,28 +11,33 @@ for roll and sends the flagged samples to the record DMA. It is built on
 IHP SG13G2 with nine kit SRAMs, and the chip's DDR write-data bus passes
 through it in two register stages.
 
-![Routed layout of release 4.0 (run W5)](runs/wcp_w5_routed.png)
+![Routed layout of release 5.0 (run W6)](runs/wcp_w6_routed.png)
 
-**Release 4.0** is release 3.0's function, outline and pins on one new
-layout that is signed off at two speed grades: 100 MHz under the
-specification's limits (`signoff/wcp.toml`) and 125 MHz under the limits of
-the faster grade, in which every budget that is a share of the core or AXI
-period keeps its share (`signoff/wcp125.toml`; the plan and the interface
-specification give both grades in one table). The RTL is release 3.0's,
-unchanged; the layout is closed at 125 MHz with a new clock tree of 14
-levels (1.66 ns latest insertion against release 3.0's 2.47 ns) and the
-four tile SRAMs clocked 0.53 to 0.55 ns ahead of the mean register
-arrival, which their 7.7 ns read needs at 8 ns. The chip must balance its clocks to the
-block again: the mean clock arrival is 0.72 ns earlier at the slow corner
-(integration notes, section Clocks). Run W5 (`make signoff RECORD=1` in a
-clean clone at commit fca4711) gave SIGNOFF PASS for `wcp` and for
-`wcp125`, 29 checks each, and all 15 of the project's own checks passed,
-those that depend on the clock at each grade. The release bars
-(`--release` for both configurations on W5's build at commit b5cec2a) gave SIGNOFF PASS for both, 30 checks each, the
-record check comparing all 16 figures of each (run REL4).
+**Release 5.1** is release 5.0 with ECO 2, which fixes the first erratum
+(a row error on the beat accepted at the edge at which the core domain
+enters reset could be lost from `STATUS.ROW_ERROR`) as a metal-only ECO on
+release 5.0's routed database: the reset mask input of the row-error
+event's gate moves to the open output of a spare inverter tied low, so no
+cell is added, moved or removed and only Metal and Via masks change
+(`doc/eco2.rst`). Its RTL and bench changes are patches in `eco/` that
+make applies to a copy; `make eco2-signoff` builds release 5.0 first and
+then the ECO. Run E3 (`make eco2-signoff RECORD=1` in a clean clone at commit 781329f) rebuilt release 5.0 byte for byte (`scripts/same_release.py`) and gave SIGNOFF PASS for `wcp-eco2` and `wcp125-eco2`, 30 checks each, with the frozen base layers, ports, pins, pin order and outline unchanged, 0 cells added, moved or removed and 2 nets rerouted, as the ECO plan set before the first run. The release bars of both are run REL51 (`runs/rel51_release.rst`).
+
+**Release 5.0** is release 4.0's RTL, outline and pins laid out again with
+a fabric of 870 spare cells (87 modules on a 200 um grid, denser over the
+control logic; plan, section Spare cells; picture below), with the foreign
+bus output buffers at their pins (the worst IR drop halves) and the timing
+ECO on OpenROAD's extraction (fast-corner hold +0.063 ns). Run W6
+(`make signoff RECORD=1` in a clean clone at commit e9a443d) gave SIGNOFF
+PASS for `wcp` (100 MHz) and `wcp125` (125 MHz), 29 checks each, and all
+16 own checks passed. The release bars of both configurations are run REL5 (`runs/rel5_release.rst`).
+
+![Spare modules of release 5.0 (run SP4)](runs/wcp_sp4_spares.png)
 
 Earlier releases are rebuilt from their commits:
 
+    git checkout f321a8c
+    make signoff          # release 4.0, as in run W5
     git checkout e47ce97
     make signoff          # release 3.0, as in run W4
     git checkout bb3d691
@@ -41,102 +46,121 @@ Earlier releases are rebuilt from their commits:
     make signoff          # release 1.0, as in run W2
     make eco1-signoff     # release 1.1, as in run E2 (builds release 1.0 first)
 
-Release 3.0 (runs W4, REL3) is release 2.0's function on the smaller
-outline that release 4.0 keeps (die 1,431.36 x 1,999.62 um); release 2.0
-(runs W3, REL2) is release 1.1's function laid out anew at 48.80 mW;
-release 1.1 (runs E2, REL11) is release 1.0 with ECO 1 (`STATUS.STALL` and
-the `STALLS` counter at 0x01C); release 1.0 is signed off by runs W2 and
-REL1. Releases 1.0 to 2.0 share release 1.0's outline (die 1,447.20 x
-2,022.30 um). Those commits hold the limits files of their day, so beside
-today's lock the sign-off command's `lock` check fails there; the rest of
-the run rebuilds and judges the release as its record says.
+Release 4.0 (runs W5, REL4) is release 3.0's function on one layout signed
+off at 100 and 125 MHz; release 3.0 (runs W4, REL3) moved to the smaller
+outline that later releases keep (die 1,431.36 x 1,999.62 um); release 2.0
+(runs W3, REL2) is release 1.1's function at 48.80 mW; release 1.1 (runs
+E2, REL11) is release 1.0 with ECO 1 (`STATUS.STALL` and `STALLS`); release
+1.0 is signed off by runs W2 and REL1. Those commits hold the limits files
+of their day, so beside today's lock the sign-off command's `lock` check
+fails there; the rest of the run rebuilds and judges the release as its
+record says.
 
 ## Targets and results
 
 Figures are from the sign-off command unless a row names one of the
-project's own scripts. `runs/signoff.csv` holds run W5's rows for `wcp`
-and `wcp125` (commit fca4711) and run E2's for `wcp-eco1` (commit 1c9e15a);
-release 3.0's are from run W4 at commit 5ff484a. The SRAMs are timed by the
-kit's Liberty at each corner. Both grades judge one layout, so the figures
-that do not depend on the clock are given once.
+project's own scripts. `runs/signoff.csv` holds run W6's rows for `wcp` and
+`wcp125` (commit e9a443d) and run E3's for `wcp-eco2` and `wcp125-eco2`
+(commit 781329f); release 4.0's are from run W5 at commit fca4711. The SRAMs
+are timed by the kit's Liberty at each corner. Both grades judge one
+layout in each release, so the figures that do not depend on the clock are
+given once.
 
-| Target | Limit, 100 MHz / 125 MHz | Release 3.0 (W4) | Release 4.0 (W5), 100 MHz | Release 4.0 (W5), 125 MHz |
+| Target | Limit, 100 MHz / 125 MHz | Release 4.0 (W5) | Release 5.0 (W6), 100 / 125 MHz | Release 5.1 (E3), 100 / 125 MHz |
 |---|---|---|---|---|
-| Setup, slow corner, all modes | >= 0 | +1.726 ns | +2.102 ns | +0.162 ns |
-| Hold, fast and slow corners, all modes | >= 0 | +0.051 ns (fast) | +0.027 ns (fast) | +0.027 ns (fast) |
-| Sustained input rate | >= 390,000 / 488,000 rows/s | 390,625 rows/s | 390,625 rows/s | 488,281 rows/s |
-| Power (workload, typical corner) | at most 51.9 / 64.9 mW (goals) | 47.25 mW | 46.55 mW; slow 38.78 mW, fast 57.44 mW (`scripts/power_corners.sh`) | 56.95 mW; slow 47.41 mW, fast 70.34 mW |
-| Cells | planned 32,000, at most 64,000 | 27,840 synthesized, 34,441 placed | 27,725 synthesized, 34,370 placed | the same layout |
-| Outline | fixed at release 3.0's | die 1,431.36 x 1,999.62 um | the same, pins unchanged (`scripts/check_floorplan.py`) | the same |
-| Starting utilization | 52% | 51.96%, 56.76% final | 51.93%, 56.73% final (`scripts/utilization.tcl`) | the same |
-| Core clock insertion delay | <= 2.7 / 2.16 ns | 2.47 ns latest | 1.66 ns latest, 1.58 ns mean register arrival (`scripts/clock_report.sh`) | the same |
-| Core clock skew | <= 0.6 / 0.48 ns | 0.39 ns | 0.175 ns over every sink against its planned arrival (the four tile SRAMs at arrival + 0.55 ns, their planned advance); 0.623 ns without the offset (`scripts/clock_report.sh`) | the same |
-| Static IR drop | <= 2% per rail | 0.29% typical | 0.51% (6.16 mV) typical; 0.47% (6.14 mV) fast (`scripts/ir_corners.sh`) | 0.52% (6.19 mV) typical; 0.47% (6.18 mV) fast |
-| Scan chains | 8, within 10% | 658 or 659 flops | 658 or 659 flops, all shifted end to end (`scripts/scan_shift.sh`) | the same |
-| Reader latency | <= 5 cycles | exactly 5 cycles | exactly 5 cycles (the RTL is release 3.0's) | the same |
-| Port budgets and skew at port registers | specification | pass, port skew 0.132 ns | pass, 0.101 ns | pass, 0.101 ns |
-| Hand-off views against sign-off | within 2 ps (own check) | 10 to 11 ps at typical on `clk_fbus` | 0.0 ps in all 39 path groups (`scripts/views_compare.py`) | 0.0 ps in all 39 path groups |
+| Setup, slow corner, all modes | >= 0 | +2.102 / +0.162 ns | +1.261 / +0.239 ns | +1.261 / +0.232 ns |
+| Hold, fast and slow corners, all modes | >= 0 | +0.027 ns (fast) | +0.063 ns (fast) | +0.063 ns (fast) |
+| Sustained input rate | >= 390,000 / 488,000 rows/s | 390,625 / 488,281 rows/s | 390,625 / 488,281 rows/s | 390,625 / 488,281 rows/s |
+| Power (workload, typical corner) | at most 51.9 / 64.9 mW (goals) | 46.55 / 56.95 mW | 45.42 / 55.51 mW; slow 37.90 / 46.27 mW, fast 56.08 / 68.61 mW (`scripts/power_corners.sh`) | 45.42 / 55.52 mW |
+| Cells | planned 32,000, at most 64,000 | 27,725 synthesized, 34,370 placed | 27,725 synthesized, 34,914 placed (870 of them spares) | the same cells |
+| Frozen layout (ECO) | 0 cells added, moved, removed; nets rerouted as planned | | | 0, 0, 0; 2 nets (goal at most 2); base layers, ports, pins, pin order, outline unchanged |
+| Outline | fixed at release 3.0's | die 1,431.36 x 1,999.62 um | the same, pins unchanged (`scripts/check_floorplan.py`; PINS byte for byte W5's) | the same |
+| Starting utilization | 52% | 51.93%, 56.73% final | 52.29% with the spares (51.93% without), 56.89% final (`scripts/utilization.tcl`) | the same |
+| Core clock insertion delay | <= 2.7 / 2.16 ns | 1.66 ns latest | 1.648 ns latest (`scripts/clock_report.sh`) | the same tree (clock report passed at both grades) |
+| Core clock skew (every sink against its planned arrival) | <= 0.6 / 0.48 ns | 0.175 ns; 0.623 ns without the offset | 0.221 ns; 0.659 ns without the offset (`scripts/clock_report.sh`) | the same tree |
+| Static IR drop | <= 2% per rail | 0.51% / 0.52% typical | 0.25% (3.04 mV) typical; 0.26% (3.44 mV) fast (`scripts/ir_corners.sh`) | 0.25% (3.04 mV) typical |
+| Scan chains | 8, within 10% | 658 or 659 flops | 658 or 659 flops, all shifted end to end (`scripts/scan_shift.sh`) | all eight shifted end to end |
+| Reader latency | <= 5 cycles | exactly 5 cycles | exactly 5 cycles (release 4.0's RTL) | the same |
+| Port budgets and skew at port registers | specification | pass, 0.101 ns | pass, 0.100 ns | pass, 0.106 ns |
+| Hand-off views against sign-off | within 2 ps (own check) | 0.0 ps in all 39 groups | within 2 ps in all 39 groups at each grade (`scripts/views_compare.py`) | views written, not compared |
 | DRC (with the extra rules) and LVS | clean | clean | clean | clean |
-| Final netlist against the RTL | equivalent | proved | proved (`make equiv-final`); sign-off's equiv and rtl pass | the same |
-| Coverage | at least release 3.0's | 99.53%, 97.69% | 99.53%, 97.69% | 99.53%, 97.69% (bench at 8 ns) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Compliance report | clean | clean | clean, no trunk wire below Metal4 (`runs/w5_compliance.txt`) | the same layout |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| Final netlist against the RTL | equivalent | proved | proved (`make equiv-final`); sign-off's equiv and rtl pass | proved against the patched RTL (`make eco2-equiv`); sign-off's equiv and rtl pass |
+| Coverage | at least release 3.0's | 99.53%, 97.69% | 99.53%, 97.69% | 99.53%, 97.69% (patched bench) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; hand mutants of the change 10 killed, 1 proved equivalent (run B1) |
+| Compliance report | clean | clean | clean, no trunk wire below Metal4 (`runs/w6_compliance.txt`) | clean |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks each | SIGNOFF PASS, 30 checks each (frozen included) |
 
-## Closed in release 4.0
+## Closed in releases 5.0 and 5.1
 
-- The 125 MHz grade: its limits file, `signoff/wcp125.toml`, one set of
-  constraint files that take the core period (`CORE_PERIOD_NS`) and keep
-  every share, synthesis and layout at 8 ns (`flow/grade.mk`), and
-  `make signoff` running both configurations side by side with the own
-  checks that depend on the clock run at each grade.
-- Run G0 timed release 3.0's layout at 125 MHz (tile SRAM reads -0.214 ns,
-  four decimator products -0.201 ns, tree insertion 2.474 ns over 2.16 ns);
-  the plan's section Speed grade takes each class with its fix, and a
-  review of that plan gave findings 46 to 54 of the design review.
-- The clock tree: the head levels of release 3.0's tree were repeaters at
-  160 um and padding cells that held the near branches back; 500 um
-  between buffers and a 0.08 ns skew bound give 14 levels, 1.66 ns latest
-  and 0.175 ns spread (runs C2, G3); the clock report judges 27% and 6% of
-  each grade's period and reports the tile SRAM advance on its own.
-- The hand-off views count every port budget from sign-off's own reference
-  register, and agree with sign-off to 0.0 ps at every corner at both
-  grades; each grade has its own constraints and Liberty models.
-- The lanes proof's false property runs on a model of 66 registers in
-  about 2 s instead of up to 574 s, and still fails at step 22.
-- Placement repair buffers that serve no limit are taken out after the
-  repair (972 of 2,216); the final layout keeps 191 that serve no visible
-  limit against release 3.0's 360 (`make cell-origin`, runs U1, W4 and W5).
-- The trunk patch no longer stops on a stack that it cannot find in its
-  lists, and never closes a ring with a moved stack.
+- Skew as the specification means it: the clock report judges the spread
+  at the slow corner over every `clk_core` sink against its planned
+  arrival, the tile SRAMs at their arrival plus the planned 0.55 ns
+  advance, and prints the spread without the offset beside it (W5: 0.175
+  and 0.623 ns).
+- The spare-cell fabric, its plan and its review (design review 55 to 65):
+  870 cells, 10,133 um2, ties with one free load each, spares off the scan
+  chains and fixed; `scripts/spare_report.sh` checks it and
+  `scripts/clock_leaves.tcl` counts the clock leaves a new register could
+  take, by clock and gate.
+- The foreign bus output buffers that stood in the corridor 700 um from
+  their pins (finding 2 of the review of release 4.0) now stand at their
+  pins: IR drop 0.25% against 0.52%.
+- The hold gap between the timing ECO and sign-off (finding 4) came from
+  the router's extraction, which leaves out via resistance; the ECO now
+  times on OpenROAD's extraction, and fast hold is +0.063 ns.
+- ECO 2 (release 5.1): metal only, one spare inverter, two nets; its bench
+  test fails on release 5.0 in the erratum's case and passes on 5.1, and
+  ten of eleven hand mutants are killed, the eleventh proved equivalent
+  (run B1).
 
 ## Open items
 
-- Thin margins at 125 MHz: setup +0.162 ns on a tile SRAM read, hold
-  +0.027 ns at the fast corner on a decimator SRAM address pin; the router's
-  timer read 23 ps more hold than sign-off there (run G2).
-- The setup repair after the tree puts back many of the buffers that the
-  removal takes out (1,459 in run U1), on nets with ample slack.
+- The setup repair after the tree still puts back about 1,150 buffers
+  (finding 3 of the review of release 4.0): sizing alone closes every end,
+  and the repair's buffering step rebuilds the design repair's splits of
+  nets of 7 or 8 loads anyway. Sizing first moved them to the repair after
+  global routing (run FN1); not taken.
+- The 100 MHz grade's worst setup is now a foreign bus output of a
+  northern bit (+1.261 ns, against +2.102 ns in release 4.0), since its
+  register drives the 1.9 mm wire to its pin; moving those registers south
+  was not tried.
+- A register added by a metal-only ECO would be off the scan chains (the
+  spare flops are plain flops, whose three inputs fit the ties); no ECO
+  has yet taken a spare flop or routed a new clock leaf, so the skew cost
+  of that is unmeasured.
+- The spare grid does not divide the core, and 8 module points with no
+  free sites are dropped, not moved.
+- The ECO stage's antenna check was not seen to fail on a bad input, and
+  our equivalence job was not seen to give a counterexample on a wrong
+  ECO netlist (a netlist with the mask pin tied low ran into its time-out,
+  which counts as a failure).
 - The equivalence checker gave no answer when release 3.0's netlist was
-  compared with release 2.0's RTL; the port behaviour of release 3.0 and
-  4.0 (the same RTL) rests on the trace comparison against release 2.0.
+  compared with release 2.0's RTL; the port behaviour of releases 3.0 to
+  5.0 (the same RTL) rests on the trace comparison against release 2.0.
 - The mutant proofs rest on input contracts that come from reading the
   neighbouring units; scan mode is outside the lanes proof (run X2).
 - The kit's density rules were not run by any release's DRC.
-- The long bench runs (the 4,112-row ping and the 65,545-row stall
-  saturation run) run among the own checks, outside the sign-off command's
-  bench, at 100 MHz only.
+- The long bench runs run among the own checks, outside the sign-off
+  command's bench, at 100 MHz only.
 
-## Errata of releases 1.0 to 4.0
+## Errata
 
 The interface specification's section Errata gives each with what software
-sees: a row error in the last one or two `clk_core` cycles before a core
-reset can be lost from `STATUS.ROW_ERROR`; a register read at the
-`clk_axi` edge before the core domain enters reset is accepted, and its
-core-domain fields read either their value before the reset or 0; and the
-start of the 8-cycle window in which core-domain events become visible is
-not defined, so software should allow 8 `clk_core` cycles from the event to
-the read's address handshake, from which the testbench measures.
+sees and the releases it holds for: a row error on the beat accepted at
+the edge at which the core domain enters reset can be lost from
+`STATUS.ROW_ERROR` when the next edge is not a `clk_axi` edge (releases
+1.0 to 5.0, fixed in 5.1); a register read at the `clk_axi` edge before the
+core domain enters reset is accepted, and its core-domain fields read
+either their value before the reset or 0 (all releases); and the start of
+the 8-cycle window in which core-domain events become visible is not
+defined, so software should allow 8 `clk_core` cycles from the event to
+the read's address handshake (all releases).
+
+| Erratum | 1.0 | 1.1 | 2.0 | 3.0 | 4.0 | 5.0 | 5.1 |
+|---|---|---|---|---|---|---|---|
+| Row error lost at a core reset | open | open | open | open | open | open | fixed |
+| Read at the edge before a core reset | open | open | open | open | open | open | open |
+| Start of the 8-cycle window | open | open | open | open | open | open | open |
 
 ## Use
 
@@ -146,8 +170,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the lock, design and bench checks of the 125 MHz grade (bench at a
-core clock period of 8 ns), synthesis and its equivalence proof, the flow through global
-placement, the equivalence proof of the placed netlist, the early sign-off
+core clock period of 8 ns), ECO 2's patched bench on release 5.1's RTL at
+both periods (`make eco2-bench`), synthesis and its equivalence proof, the
+flow through global placement with the spare cells, the equivalence proof of the placed netlist, the early sign-off
 run on the placed design, the floorplan check and the reset-structure
 check.
 
@@ -156,13 +181,24 @@ the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
 the hand-off views and the final equivalence proof. It then runs the whole
 sign-off command for both speed grades side by side, `signoff/wcp.toml`
 (100 MHz) into `build/signoff-full` and `signoff/wcp125.toml` (125 MHz) into
-`build/signoff-full125` (3 h 18 min from a clean checkout in run W5, on a
-busy machine; the DRC deck's extra rules took 130 minutes of it in both
-runs at once). The project's own checks follow.
+`build/signoff-full125` (3 h 16 min from a clean checkout in run W6, on a
+machine that ran ECO 2's two sign-off runs at the same time; the DRC deck
+took about 2 h 30 min of it in each run). The project's own checks follow.
 Those in `scripts/own_checks.txt` run once, and those that depend on the
 clock (clock report, power and IR drop at the corners, the views against
 sign-off) run once for each grade from `scripts/own_checks_grade.txt`. With
 `RECORD=1` both runs renew their rows of `runs/signoff.csv`.
+
+`make eco2-signoff` builds release 5.0 as `make signoff` does, then release
+5.1: the patched RTL and bench in `build/eco2`, their synthesis, the ECO
+stage on release 5.0's routed database (`eco/run_eco2.sh`, written as the
+flow variant `eco2`), the ECO's views, the equivalence proof against the
+patched RTL, the sign-off command on `signoff/wcp_eco2.toml` and
+`signoff/wcp125_eco2.toml` side by side, and the ECO's own checks at both
+grades (`eco/own_checks.txt`, `eco/own_checks_grade.txt`). `make
+eco2-bench` runs the patched bench (`ECO2_BENCH_RELEASE=5.0` runs it on
+release 5.0's RTL, where the erratum's case fails), and `make eco2-mutants`
+the hand mutants of the change.
 
 `make cordic-formal` proves by induction that the gated CORDIC gives the
 ungated pipeline's outputs (phase for every wanted beat), and
@@ -198,6 +234,7 @@ gives their versions and the step that each one runs.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | timing constraints for the `func` and `shift` modes |
 | `flow/` | floorplan, macro, pin, power grid, rule, scan, clock, routing, ECO and view scripts |
+| `eco/` | ECO 2 of release 5.1: RTL and bench patches, hand mutants, the metal-only ECO stage and its checks |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | the plan, the interface specification, integration notes, the design review |
