@@ -39,6 +39,10 @@ The ECO stage
    compare: nets added or removed 1, with other pins 1, rerouted 1, ports unchanged
    compare: PASS, metal only
 
+``runs/wcp_e3_eco2_change.png`` shows the two nets in a window around the
+new one (``scripts/picture_eco2.tcl`` on E3's final DEF), the new net
+highlighted in yellow from the spare inverter to the a21o.
+
 Our equivalence job proved the ECO's final netlist equal to the patched RTL
 (``eqcheck`` verdict EQUIVALENT, ``make eco2-equiv``).
 

@@ -34,6 +34,8 @@ PASS for `wcp` (100 MHz) and `wcp125` (125 MHz), 29 checks each, and all
 
 ![Spare modules of release 5.0 (run SP4)](runs/wcp_sp4_spares.png)
 
+![ECO 2's new net in release 5.1 (run E3)](runs/wcp_e3_eco2_change.png)
+
 Earlier releases are rebuilt from their commits:
 
     git checkout f321a8c
