@@ -66,7 +66,9 @@ find its files: it built the path of each RTL file of the copy's design
 files as ``build/eco2/rtl/eco2/rtl/...``. Commit f821192 takes each file
 by its name within the RTL folder; run in E3's ECO copy, the check then
 passed (no control output unknown after the minimum reset lengths, on the
-patched ingress). The record check of the two runs' rows was run by hand
+patched ingress). ``make eco2-own-checks`` then ran all eleven again in
+E3's clone at commit f4032c6, on E3's build with nothing rebuilt: 11
+passed, 0 failed. The record check of the two runs' rows was run by hand
 on ``runs/signoff.csv`` and passed, since the make run stops at a failed
 own check.
 

@@ -21,7 +21,7 @@ event's gate moves to the open output of a spare inverter tied low, so no
 cell is added, moved or removed and only Metal and Via masks change
 (`doc/eco2.rst`). Its RTL and bench changes are patches in `eco/` that
 make applies to a copy; `make eco2-signoff` builds release 5.0 first and
-then the ECO. Run E3 (`make eco2-signoff RECORD=1` in a clean clone at commit 781329f) rebuilt release 5.0 byte for byte (`scripts/same_release.py`) and gave SIGNOFF PASS for `wcp-eco2` and `wcp125-eco2`, 30 checks each, with the frozen base layers, ports, pins, pin order and outline unchanged, 0 cells added, moved or removed and 2 nets rerouted, as the ECO plan set before the first run. The release bars of both are run REL51 (`runs/rel51_release.rst`).
+then the ECO. Run E3 (`make eco2-signoff RECORD=1` in a clean clone at commit 781329f) rebuilt release 5.0 byte for byte (`scripts/same_release.py`) and gave SIGNOFF PASS for `wcp-eco2` and `wcp125-eco2`, 30 checks each, with the frozen base layers, ports, pins, pin order and outline unchanged, 0 cells added, moved or removed and 2 nets rerouted, as the ECO plan set before the first run. The ECO's own checks passed 11 of 11 (the four-state reset check after a fix of its file lookup, record of run E3), and the release bars gave SIGNOFF PASS for both, 31 checks each, the record check comparing all 16 figures of each (run REL51).
 
 **Release 5.0** is release 4.0's RTL, outline and pins laid out again with
 a fabric of 870 spare cells (87 modules on a 200 um grid, denser over the
