@@ -403,10 +403,13 @@ def check(args):
                 fail(f"supply pin {name} is not on TopMetal1")
 
     # Scan flops and chains
+    # Spare flops (plan, section Spare cells) stay off the chains by design
+    spares = {name for name, item in design["components"].items()
+              if name.startswith("spare_") and re.match(r"sg13g2_s?df", item[0])}
     flops = {name: item[0] for name, item in design["components"].items()
-             if re.match(r"sg13g2_s?df", item[0])}
+             if re.match(r"sg13g2_s?df", item[0]) and name not in spares}
     scan = [name for name, master in flops.items() if master.startswith("sg13g2_sdf")]
-    print(f"flops {len(flops)}, scan flops {len(scan)}")
+    print(f"flops {len(flops)}, scan flops {len(scan)}, spare flops off the chains {len(spares)}")
     if not flops or len(scan) != len(flops):
         fail(f"{len(flops) - len(scan)} flops are not scan flops")
     loads = {}

@@ -4,6 +4,8 @@
 The kit's flops all have an asynchronous RESET_B (or SET_B) pin. In this
 design each of them must be held inactive by a tie-high cell, directly or
 through buffers, so that a reset of one domain is timed as a data path.
+Spare flops (instances named spare_*) are held in reset by a tie-low cell
+until an ECO takes them; they are counted apart and must be tied so.
 Usage: check_sync_reset.py NETLIST.v
 """
 import re
@@ -23,6 +25,7 @@ def main():
         sys.exit("check_sync_reset: cannot read the netlist: %s" % error)
 
     tied_high = set()
+    tied_low = set()
     buffer_input = {}
     async_pins = []
     cells = 0
@@ -31,6 +34,8 @@ def main():
         pins = dict(CONNECTION.findall(body))
         if cell == "sg13g2_tiehi":
             tied_high.add(pins.get("L_HI"))
+        elif cell == "sg13g2_tielo":
+            tied_low.add(pins.get("L_LO"))
         elif re.fullmatch(r"sg13g2_buf_\d+", cell):
             buffer_input[pins.get("X")] = pins.get("A")
         for pin in ASYNC_PINS:
@@ -50,15 +55,22 @@ def main():
             net = buffer_input[net]
         return False
 
-    live = [entry for entry in async_pins if not is_high(entry[3])]
+    def is_spare_held(entry):
+        name = entry[0].lstrip("\\")
+        return name.startswith("spare_") and entry[3] in tied_low
+
+    spares_held = [entry for entry in async_pins if not is_high(entry[3]) and is_spare_held(entry)]
+    live = [entry for entry in async_pins if not is_high(entry[3]) and not is_spare_held(entry)]
     for name, cell, pin, net in live[:20]:
         print("live asynchronous %s on %s (%s), net %s" % (pin, name, cell, net))
     print("FIGURE flops_with_async_pin %d" % len(async_pins))
     print("FIGURE flops_with_live_async_reset %d" % len(live))
+    print("FIGURE spare_flops_held_in_reset %d" % len(spares_held))
     if live:
         print("check_sync_reset: FAIL, %d flops have a live asynchronous set or reset" % len(live))
         return 1
-    print("check_sync_reset: PASS, all %d flops reset through D" % len(async_pins))
+    print("check_sync_reset: PASS, all %d flops reset through D, %d spare flops held in reset"
+          % (len(async_pins) - len(spares_held), len(spares_held)))
     return 0
 
 
