@@ -30,7 +30,7 @@ bus output buffers at their pins (the worst IR drop halves) and the timing
 ECO on OpenROAD's extraction (fast-corner hold +0.063 ns). Run W6
 (`make signoff RECORD=1` in a clean clone at commit e9a443d) gave SIGNOFF
 PASS for `wcp` (100 MHz) and `wcp125` (125 MHz), 29 checks each, and all
-16 own checks passed. The release bars of both configurations are run REL5 (`runs/rel5_release.rst`).
+16 own checks passed. The release bars (`--release` for both on W6's build at commit 66e9e57) gave SIGNOFF PASS for both, 30 checks each, the record check comparing all 16 figures of each (run REL5).
 
 ![Spare modules of release 5.0 (run SP4)](runs/wcp_sp4_spares.png)
 
