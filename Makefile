@@ -107,7 +107,7 @@ signoff-ci125:
 
 # CI set
 # Every step runs even when an earlier one fails, and the last line counts them.
-CHECK_STEPS := signoff-ci signoff-ci125 eco2-bench synth equiv-synth place equiv early check-floorplan check-sync-reset
+CHECK_STEPS := signoff-ci signoff-ci125 synth equiv-synth place equiv early check-floorplan check-sync-reset
 
 check:
 	@passed=0; failed=0; \

@@ -78,7 +78,7 @@
       "+test=reset_core +case=smoke +seed=7",
       "+test=reset_axi +seed=8",
       "+test=reset_min +seed=9",
-      "+test=axi,fbus +seed=11",
+      "+test=axi,fbus,row_error_reset +seed=11",
       "+test=stall,stall_random +seed=13"
     ]
   },
