@@ -12,7 +12,8 @@ rerunning ``make signoff`` and the commands given here.
 Releases
 --------
 
-Release 5.1 is the current one. It is release 5.0 with ECO 2, which
+Release 5.1 is the latest signed-off release, and release 6.0 follows it
+(section Release 6.0). Release 5.1 is release 5.0 with ECO 2, which
 fixes the first erratum of the interface specification (a row error on the
 beat accepted at the edge at which the core domain enters reset could be
 lost from ``STATUS.ROW_ERROR``; section Resets, Row error at a core reset).
@@ -64,6 +65,46 @@ Figures below are from run W6 (release 5.0) and run E3 (release 5.1) where they 
 The figures of releases 1.0, 1.1 and 2.0 are in their records (runs W2, E2
 and W3); commit 71891f9 rebuilds releases 1.0 and 1.1 (``make signoff``,
 ``make eco1-signoff``).
+
+Release 6.0
+-----------
+
+Release 6.0 is release 5.1's function with ECO 2's change made in the RTL,
+so the fix of the first erratum is in every mask of the release, base
+layers included, and not in the Metal and Via masks alone. Its outline,
+pins and pin order are release 4.0's, as in releases 5.0 and 5.1, so it
+drops into the chip's floorplan as they did. It carries over release 5.0's
+fabric of spare cells (section Spare cells and metal-only ECOs) on a new
+layout, run W7, in which the foreign bus registers are placed at the edges
+that hold their pins and the setup repair's surplus buffers are taken out.
+A chip that took release 5.0 or 5.1 therefore needs a full mask set for
+release 6.0.
+
+Run W7 has not been run, so the figures of release 6.0 are not known yet.
+Its clock arrivals will differ from release 5.0's with the new layout, and
+the chip balances its clocks to the arrivals below once W7 gives them.
+Until then the other figures in these notes are those of releases 5.0 and
+5.1.
+
+.. list-table:: Mean clock insertion delay (ns), release 6.0 (run W7, pending)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - see run W7
+     - see run W7
+     - see run W7
+   * - ``clk_axi``
+     - see run W7
+     - see run W7
+     - see run W7
+   * - ``clk_fbus``
+     - see run W7
+     - see run W7
+     - see run W7
 
 Outline and placement
 ---------------------

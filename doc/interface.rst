@@ -134,7 +134,7 @@ never withdraws valid or changes data before its transfer.
 Speed grades
 ------------
 
-Releases 4.0, 5.0 and 5.1 are each one design at two speed grades, which
+Releases 4.0 to 6.0 are each one design at two speed grades, which
 differ only in the clocks and the budgets that the chip gives the block at
 its ports. Every
 cycle count in this document (latencies, reset lengths, commit timing, the
@@ -661,7 +661,8 @@ the one before it at R-1 at the earliest.
 A row error is seen on the beat at the edge that accepts it (edge A). The
 ingress holds it for the AXI domain as an event that is high for the two
 ``clk_core`` cycles from A to A+2, and ``STATUS.ROW_ERROR`` is set at the first
-``clk_axi`` edge among A+1 and A+2. In release 5.1, for A = R-1 and A = R:
+``clk_axi`` edge among A+1 and A+2. From release 5.1 on, for A = R-1 and
+A = R:
 
 .. list-table::
    :header-rows: 1
@@ -690,10 +691,6 @@ both domains are out of reset, whether the event reached it before the AXI
 domain entered reset or not (an event while the AXI domain is in reset may
 be lost, as above).
 
-In releases 1.0 to 5.0 the core reset also cleared the event at R+1, so the
-error of a beat accepted at R was held for one ``clk_core`` cycle only, and
-was lost when R+1 was not a ``clk_axi`` edge (first erratum below).
-
 Foreign bus
 -----------
 
@@ -714,9 +711,9 @@ scan flop and opens every clock gate. Both are 0 in functional use.
 Errata
 ------
 
-The first holds for releases 1.0 to 5.0 and is fixed in release 5.1; the
-other two hold for every release. The function is unchanged in releases
-2.0 to 5.0, and each holds at both speed grades.
+The first holds for releases 1.0 to 5.0 and is fixed in releases 5.1 and
+6.0. The other two hold for every release. The function is unchanged in
+releases 2.0 to 5.0, and each holds at both speed grades.
 
 .. list-table::
    :header-rows: 1
@@ -727,15 +724,16 @@ other two hold for every release. The function is unchanged in releases
    * - A row error in the last ``clk_core`` cycle before a core reset can
        be lost. The ingress stretches the row-error event over two cycles
        for the AXI domain to sample, and the core reset clears that
-       stretch (design review finding #16 fixed the same structure for
-       STALL in release 1.1).
+       stretch at R+1, so the event of a beat accepted at R is high for
+       one ``clk_core`` cycle only (design review finding #16 fixed the
+       same structure for STALL in release 1.1).
      - ``STATUS.ROW_ERROR`` stays 0 for a row error on the beat accepted
        at edge R, the edge at which the core domain enters reset (section
        Resets, Row error at a core reset), when R+1 is not a ``clk_axi``
        edge. Software that resets the core domain should not rely on
        ROW_ERROR for the rows just before the reset.
-     - 1.0 to 5.0; fixed in 5.1 (section Resets, Row error at a core
-       reset)
+     - 1.0 to 5.0; fixed in 5.1 and 6.0 (section Resets, Row error at a
+       core reset)
    * - "The slave stops accepting from the ``clk_axi`` edge before the core
        domain enters reset" can be read as "no access is accepted at that
        edge" or as "none after it". The RTL follows the second reading.
