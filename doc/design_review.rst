@@ -734,8 +734,11 @@ of release 4.0 (finding 46 there is the first).
        the lane 1 tile banks, so the dense block got 34 of 40 modules.
      - minor
      - Not changed in release 5.0; stated in the plan with the count of
-       points dropped (8).
-     - Run SP4 (the flow's spare line)
+       points dropped (8). For release 6.0 the grid is fitted to the core
+       (7 by 10 cells of 201.6 by 197.7 um), and a point without free sites
+       moves to the nearest run that holds its module.
+     - Run SP4 (the flow's spare line); run SG1 (7 points moved, none
+       dropped)
    * - 64
      - The ECO's routing said antennas were mended with metal alone but
        checked none.

@@ -499,6 +499,9 @@ Run SP3 was the first full layout with the fabric; the review of the plan
 from run SP4, which is the layout of release 5.0 (``make gds``, then
 ``scripts/spare_report.sh``, ``scripts/utilization.tcl`` and
 ``scripts/clock_leaves.tcl`` on its final DEF), unless a line names SP3.
+For release 6.0 the grid is fitted to the core, and the sections on the
+grid and on area and count give the figures of run SG1, which is the
+placed design (``make place``) with that grid.
 
 Module mix
 ~~~~~~~~~~
@@ -588,51 +591,106 @@ tree builder's sink driver, for a new clock leaf (below).
 Grid and dense regions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid has a pitch of 200 um (``SPARE_PITCH``) from the core's lower-left
-corner, 8 columns by 10 lines. Each grid cell gets one module at its
-centre, logic and register modules alternating as on a chess board. A cell
-with at least 60 cells of the control units in global placement
-(``SPARE_DENSE_CELLS``), found by the instance prefixes ``u_ingress``,
-``u_regs``, ``u_packer`` and ``u_reader``, gets four modules instead, two of
-each kind, at the centres of its quarters. A cell with fewer than 20 placed
-cells of any kind gets none. The script finds the rows, the macros and the
-placement blockages in the database and puts each module on the nearest run
-of free sites within half the pitch (a quarter in a dense cell), one site
-clear of a row's end, two sites from the next module and outside every
-macro and its halo. The soft blockages over the channels between the
-decimator SRAMs only steer global placement, and the decimators' logic in
-them gets spares too.
+The grid is fitted to the core. ``SPARE_PITCH`` (200 um) is a target: the
+core is cut into the whole number of columns and lines nearest to it, all of
+the same size, so the fixed outline gets 7 columns of 201.6 um and 10 lines
+of 197.7 um from the core's lower-left corner. Release 5.0 stepped exactly
+200 um from that corner, which left an east column 11 um wide that could
+never hold a register module and a north line of 177 um. The flow stops if
+half a column (a dense cell's quarter) cannot hold the widest module, the
+register module of 45.6 um, and six sites more for its gaps, which a pitch
+under about 100 um would bring.
 
-.. list-table:: Grid of runs SP3 and SP4
+Each grid cell gets one module at its centre, logic and register modules
+alternating as on a chess board. A cell with at least 60 cells of the
+control units in global placement (``SPARE_DENSE_CELLS``), found by the
+instance prefixes ``u_ingress``, ``u_regs``, ``u_packer`` and ``u_reader``,
+gets four modules instead, two of each kind, at the centres of its
+quarters. A cell with fewer than 20 placed cells of any kind gets none, so
+the strips between the macros stay empty. The script finds the rows, the
+macros and the placement blockages in the database and puts each module on
+the nearest run of free sites within its own cell (its own quarter in a
+dense cell), one site clear of a row's end, two sites from the next module
+and outside every macro and its halo. The soft blockages over the channels
+between the decimator SRAMs only steer global placement, and the
+decimators' logic in them gets spares too.
+
+A point with no free run within its cell, because it lies under a macro or
+its halo or the rows there are taken, moves to the nearest free run
+anywhere in the core (Manhattan distance from the point to the module's
+centre). The flow prints each moved module with its distance, and stops
+if no row in the core can take the module, so every point gets its
+module. In run SG1 seven points moved. Six are quarters of dense cells over
+the tile 1 banks and one is the centre of the cell over tile 1 bank 0:
+
+.. list-table:: Moved points of run SG1
+   :header-rows: 1
+
+   * - Module
+     - Point (um)
+     - Placed at (um)
+     - Distance (um)
+   * - ``spare_003`` (logic)
+     - 1,068.5, 60.8
+     - 1,154.4, 62.4
+     - 87.5
+   * - ``spare_005`` (register)
+     - 1,068.5, 159.6
+     - 1,168.1, 160.7
+     - 100.6
+   * - ``spare_015`` (register)
+     - 766.1, 258.5
+     - 664.6, 255.2
+     - 104.8
+   * - ``spare_018`` (logic)
+     - 866.9, 258.5
+     - 866.9, 372.3
+     - 113.9
+   * - ``spare_019`` (register)
+     - 967.7, 258.5
+     - 967.9, 372.3
+     - 114.1
+   * - ``spare_022`` (logic)
+     - 1,068.5, 258.5
+     - 1,154.4, 258.9
+     - 86.4
+   * - ``spare_052`` (register)
+     - 917.3, 703.3
+     - 917.5, 519.8
+     - 183.8
+
+.. list-table:: Grid of run SG1
    :header-rows: 1
 
    * - Grid cells
      - Under macros or near empty
      - Dense
-     - Points without free sites
+     - Points moved
      - Modules
-   * - 80
-     - 18
-     - 11
+   * - 70
      - 8
-     - 87 (44 logic, 43 register)
+     - 13
+     - 7
+     - 101 (51 logic, 50 register)
 
-Ten of the dense cells lie in the block from x = 810 to 1,410 um and
-y = 11 to 811 um (all of it but two corner cells west of x = 1,010 um),
-where the register file, the packer, the reader and most of the ingress
-sit. It held 34 modules in run SP3, 17 of each kind. The eleventh is the
-ingress front end by the ``bf_`` pins,
-x = 10 to 210 um and y = 1,611 to 1,811 um, with 4 modules. Of the
-control units' cells in global placement, 654 of 782 in the ingress, 685 of
-686 in the register file, 290 of 314 in the packer and 762 of 920 in the
-reader lie in dense cells. Seventeen modules of each kind with SP4's mix
-hold 51 ``nand2``, 51 ``nor2``, 68 ``inv``, 17 ``a21oi`` and 34 flops, so
-ECO 1 as a whole would take every NAND, NOR, inverter and AOI gate of the
-dense block and reach into the neighbouring grid cells for about 32 more
-inverters, 11 NOR gates and 11 AOI gates.
+Eleven of the dense cells lie in the block from x = 615 to 1,421 um and
+y = 11 to 802 um, where the register file, the packer, the reader and most
+of the ingress sit. Only the two western cells of its lowest line and the
+three western cells of its top line are not dense. Its dense cells hold
+44 modules, 22 of each kind, six of them moved to the edges of the tile 1
+banks. The other two dense cells are the ingress front end by the ``bf_``
+pins, x = 10 to 212 um and y = 1,395 to 1,791 um, with 8 modules. Of the
+control units' cells in global placement, 709 of 782 in the ingress, 684
+of 686 in the register file, all 314 in the packer and 826 of 920 in the
+reader lie in dense cells. The 44 dense modules hold 66 ``nand2``, 66
+``nor2``, 88 ``inv``, 22 ``a21oi`` and 44 flops. ECO 1 mapped onto them
+(66 ``nand2``, 73 ``nor2``, 109 ``inv``, 28 ``a21oi`` and 19 flops, with
+each ``o21ai`` as a NOR gate and an inverter and the XOR as four NAND
+gates) would take every NAND gate of the block and reach into the
+neighbouring cells for about 7 NOR gates, 21 inverters and 6 AOI gates.
 
-Distance from every other cell of the final layout (34,006 cells, centre to
-centre, Manhattan) to the nearest spare of each kind, run SP4:
+Distance from every other cell of the placed design (30,711 cells, centre
+to centre, Manhattan) to the nearest spare of each kind, run SG1:
 
 .. list-table::
    :header-rows: 1
@@ -642,24 +700,29 @@ centre, Manhattan) to the nearest spare of each kind, run SP4:
      - Mean (um)
      - 95% (um)
    * - ``nand2``, ``nor2``, ``inv``
-     - 202 to 204
-     - 81 to 84
-     - 152 to 156
+     - 195 to 200
+     - 76 to 79
+     - 148 to 152
    * - ``a21oi``
-     - 289
-     - 115
-     - 193
-   * - ``dfrbpq_1``
-     - 363
-     - 109
+     - 276
+     - 105
      - 189
+   * - ``dfrbpq_1``
+     - 327
+     - 107
+     - 191
    * - ``inv_2``, ``buf_2``, ``dlygate4sd3_1``
-     - 356 to 361
-     - 117
-     - 198
+     - 358 to 363
+     - 115 to 116
+     - 201 to 203
 
-The kinds of the register module reach furthest at the cells on the pins
-of the lane 1 decimator SRAMs, along the core's east edge (run SP3).
+The kinds of the register module reach furthest at the south-west corner
+of the core (``scan_in_buffer_0``), whose grid cell holds a logic module;
+the nearest register module is one line up, west of tile 0's lower bank.
+Placed on release 5.0's grid, the same netlist gives 203 to 218 um for the
+small gates and 362 to 367 um for the register module's kinds (run SG0).
+Release 5.0's final layout gave 202 to 289 um for the gates and 356 to
+363 um for the register kinds (run SP4).
 
 Tie-offs and names
 ~~~~~~~~~~~~~~~~~~
@@ -696,45 +759,50 @@ spares.
 Area and count
 ~~~~~~~~~~~~~~
 
-.. list-table:: Spares of run SP4
+.. list-table:: Spares of run SG1
    :header-rows: 1
 
    * - Kind
      - Cells
      - Area (um2)
    * - ``dfrbpq_1``
-     - 86
-     - 4,213
+     - 100
+     - 4,899
    * - ``inv_1``
-     - 175
-     - 953
+     - 203
+     - 1,105
    * - ``nand2_1``, ``nor2_1``
-     - 131 each
-     - 951 each
+     - 152 each
+     - 1,103 each
    * - ``dlygate4sd3_1``
-     - 43
-     - 702
+     - 50
+     - 816
    * - ``a21oi_1``
-     - 44
-     - 399
+     - 51
+     - 463
    * - ``buf_2``
-     - 43
-     - 390
+     - 50
+     - 454
    * - ``inv_2``
-     - 43
-     - 312
+     - 50
+     - 363
    * - ``tielo``, ``tiehi``
-     - 87 each
-     - 631 each
+     - 101 each
+     - 733 each
    * - all
-     - 870
-     - 10,133
+     - 1,010
+     - 11,772
 
-The starting utilization counts the spares with the synthesized netlist,
-since both are placed on the fixed outline: (474,749 + 10,133 + 973,924) /
-2,789,858 = 52.29%, which still rounds to the specified 52%
-(``scripts/utilization.tcl``; the netlist alone gives 51.93%). At most
-about 16,000 um2 of spares fit under 52.5%.
+The fitted grid has more modules than release 5.0's (101 against 87 in run
+SP4), because its seven wide columns leave fewer cells empty than the
+eight columns of 200 um with their sliver, and no point is dropped. The
+starting utilization counts the spares with the synthesized netlist, since
+both are placed on the fixed outline: (475,278 + 11,772 + 973,924) /
+2,789,858 = 52.37%, which still rounds to the specified 52%
+(``scripts/utilization.tcl`` on run SG1's placed design; the netlist alone
+gives 51.95%). At most about 15,500 um2 of spares fit under 52.5%, so the
+grid keeps about 3,700 um2 in hand. Release 5.0 had 870 spare cells of
+10,133 um2 and 52.29% on its own netlist (run SP4).
 
 What a metal-only change cannot do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -772,10 +840,10 @@ What a metal-only change cannot do
   reads and other paths with a few tenths of a nanosecond of slack.
 - A change larger than the nearby modules, such as ECO 1 with its 19 flops,
   has to reach into the neighbouring grid cells.
-- The grid's pitch does not divide the core (its last column is 11 um
-  wide), and a module point with no free run of sites within reach is
-  dropped, not moved (8 points in SP4); the dense block got 34 modules from
-  its 40 points in SP3.
+- A module whose point lies under a macro sits at the macro's edge, up to
+  184 um from its point (7 points in run SG1), so the logic under and
+  between the tile 1 banks is further from its spares than the grid
+  suggests.
 
 Power
 -----

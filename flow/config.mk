@@ -58,9 +58,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WCP_FLOW)/hooks/post_global_place.tcl
 export POST_RESIZE_TCL = $(WCP_FLOW)/hooks/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(WCP_FLOW)/hooks/pre_legalize.tcl
-# Spare modules for metal-only ECOs, one to each grid cell of SPARE_PITCH um
-# and four to a cell that holds SPARE_DENSE_CELLS or more cells of the
-# control units
+# Spare modules for metal-only ECOs, one to each grid cell and four to a cell
+# that holds SPARE_DENSE_CELLS or more cells of the control units. The grid
+# takes the whole number of columns and lines nearest to SPARE_PITCH um
+# over the core (7 by 10 cells of 201.6 by 197.7 um on the fixed outline).
 export SPARE_PITCH = 200
 export SPARE_DENSE_UNITS = u_ingress u_regs u_packer u_reader
 export SPARE_DENSE_CELLS = 60

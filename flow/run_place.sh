@@ -120,7 +120,7 @@ if [ $stale = 1 ]; then
   flow_make -o "$results/1_2_yosys.v" -o "$results/1_2_yosys.sdc" place >"$WCP_WORK/place.log" 2>&1
   status=$?
   set -e
-  grep -E "^(floorplan|macros|pins|rules|scan|pdn|ties|unbuffer):|ERROR" "$WCP_WORK/place.log" || true
+  grep -E "^(floorplan|macros|pins|rules|scan|pdn|spares|ties|unbuffer):|ERROR" "$WCP_WORK/place.log" || true
   [ $status = 0 ] || { echo "run_place: flow failed, see $WCP_WORK/place.log" >&2; exit 1; }
   for stamp in "${pending[@]}"; do
     echo "${stamp#*:}" >"$stamps/${stamp%%:*}.sha"

@@ -90,7 +90,7 @@ proc spare_blocked_boxes { } {
 }
 
 # Cells of the control units, and all placed cells, by grid cell
-proc spare_cell_counts { units x0 y0 pitch } {
+proc spare_cell_counts { units x0 y0 core_width core_height columns lines } {
   set control [dict create]
   set all [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -98,7 +98,9 @@ proc spare_cell_counts { units x0 y0 pitch } {
       continue
     }
     lassign [$inst getLocation] x y
-    set key "[expr { ($x - $x0) / $pitch }] [expr { ($y - $y0) / $pitch }]"
+    set column [expr { min(max(($x - $x0) * $columns / $core_width, 0), $columns - 1) }]
+    set line [expr { min(max(($y - $y0) * $lines / $core_height, 0), $lines - 1) }]
+    set key "$column $line"
     dict incr all $key
     set name [$inst getName]
     foreach unit $units {
@@ -113,13 +115,13 @@ proc spare_cell_counts { units x0 y0 pitch } {
 
 # Free run of sites nearest to a point: the row and the module's first site,
 # or an empty list when none lies within reach
-proc spare_find_place { rows blocked taken x y width reach site_width } {
+proc spare_find_place { rows blocked taken x y width reach_x reach_y site_width } {
   set best {}
   set best_cost ""
   foreach row $rows {
     lassign $row row_x1 row_y1 row_x2 row_y2 orient
     set dy [expr { abs(($row_y1 + $row_y2) / 2 - $y) }]
-    if { $dy > $reach || $row_x2 - $row_x1 < $width + 2 * $site_width } {
+    if { $dy > $reach_y || $row_x2 - $row_x1 < $width + 2 * $site_width } {
       continue
     }
     # Intervals of the row already taken
@@ -146,7 +148,7 @@ proc spare_find_place { rows blocked taken x y width reach site_width } {
         continue
       }
       set cost [expr { abs($start + $width / 2 - $x) + $dy }]
-      if { abs($start + $width / 2 - $x) > $reach || ($best_cost ne "" && $cost >= $best_cost) } {
+      if { abs($start + $width / 2 - $x) > $reach_x || ($best_cost ne "" && $cost >= $best_cost) } {
         continue
       }
       set free 1
@@ -216,9 +218,10 @@ proc spares_insert { pitch_um units dense_cells } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set pitch [expr { round($pitch_um * $dbu) }]
   set x0 [$core xMin]
   set y0 [$core yMin]
+  set core_width [expr { [$core xMax] - $x0 }]
+  set core_height [expr { [$core yMax] - $y0 }]
 
   foreach inst [$block getInsts] {
     if { [string match spare_* [$inst getName]] } {
@@ -229,10 +232,12 @@ proc spares_insert { pitch_um units dense_cells } {
   # Rows and the boxes between them
   set rows {}
   set site_width ""
+  set row_height ""
   foreach row [$block getRows] {
     set box [$row getBBox]
     lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
     set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
   }
   if { ![llength $rows] } {
     utl::error FLW 992 "no rows for the spares"
@@ -242,12 +247,27 @@ proc spares_insert { pitch_um units dense_cells } {
   foreach row $rows {
     dict set taken [lindex $row 1] {}
   }
+  set widths [dict create]
+  foreach kind [dict keys $::spare_modules] {
+    dict set widths $kind [expr { [spare_module_sites $kind $site_width] * $site_width }]
+  }
+
+  # Grid fitted to the core
+  # The pitch is rounded to a whole number of columns and lines over the
+  # core, so that no column or line is a sliver at the core's edge. A dense
+  # cell's quarter must still take the widest module and six sites for its
+  # gaps.
+  set columns [expr { max(1, round(double($core_width) / ($pitch_um * $dbu))) }]
+  set lines [expr { max(1, round(double($core_height) / ($pitch_um * $dbu))) }]
+  set widest [tcl::mathfunc::max {*}[dict values $widths]]
+  if { $core_width / $columns / 2 < $widest + 6 * $site_width || $core_height / $lines / 2 < $row_height } {
+    utl::error FLW 993 [format "a grid of %d by %d is too fine for a module %.2f um wide" \
+      $columns $lines [expr { double($widest) / $dbu }]]
+  }
 
   # Grid points, with four modules in each cell where the control units'
   # cells are dense
-  lassign [spare_cell_counts $units $x0 $y0 $pitch] control all
-  set columns [expr { ([$core xMax] - $x0 + $pitch - 1) / $pitch }]
-  set lines [expr { ([$core yMax] - $y0 + $pitch - 1) / $pitch }]
+  lassign [spare_cell_counts $units $x0 $y0 $core_width $core_height $columns $lines] control all
   set points {}
   set dense 0
   set empty 0
@@ -261,37 +281,53 @@ proc spares_insert { pitch_um units dense_cells } {
       if { $members >= $dense_cells } {
         incr dense
         foreach {di dj} {0 0 1 0 0 1 1 1} {
-          lappend points [list [expr { $x0 + $i * $pitch + (2 * $di + 1) * $pitch / 4 }] \
-            [expr { $y0 + $j * $pitch + (2 * $dj + 1) * $pitch / 4 }] \
-            [expr { ($di + $dj) % 2 ? "register" : "logic" }] [expr { $pitch / 4 }]]
+          lappend points [list [expr { $x0 + (4 * $i + 2 * $di + 1) * $core_width / (4 * $columns) }] \
+            [expr { $y0 + (4 * $j + 2 * $dj + 1) * $core_height / (4 * $lines) }] \
+            [expr { ($di + $dj) % 2 ? "register" : "logic" }] \
+            [expr { $core_width / (4 * $columns) }] [expr { $core_height / (4 * $lines) }]]
         }
       } else {
-        lappend points [list [expr { $x0 + $i * $pitch + $pitch / 2 }] [expr { $y0 + $j * $pitch + $pitch / 2 }] \
-          [expr { ($i + $j) % 2 ? "register" : "logic" }] [expr { $pitch / 2 }]]
+        lappend points [list [expr { $x0 + (2 * $i + 1) * $core_width / (2 * $columns) }] \
+          [expr { $y0 + (2 * $j + 1) * $core_height / (2 * $lines) }] \
+          [expr { ($i + $j) % 2 ? "register" : "logic" }] \
+          [expr { $core_width / (2 * $columns) }] [expr { $core_height / (2 * $lines) }]]
       }
     }
   }
 
   # Each point snapped to the nearest free run of sites within its own cell
-  set widths [dict create]
-  foreach kind [dict keys $::spare_modules] {
-    dict set widths $kind [expr { [spare_module_sites $kind $site_width] * $site_width }]
-  }
+  # (or quarter). A point under a macro or in full rows moves to the nearest
+  # free run anywhere in the core, and the flow stops if there is none.
   set number 0
-  set missed 0
+  set moved 0
+  set furthest 0
   foreach point $points {
-    lassign $point x y kind reach
+    lassign $point x y kind reach_x reach_y
     set width [dict get $widths $kind]
-    set place [spare_find_place $rows $blocked $taken $x $y $width $reach $site_width]
+    set place [spare_find_place $rows $blocked $taken $x $y $width $reach_x $reach_y $site_width]
+    set outside [expr { ![llength $place] }]
+    if { $outside } {
+      set place [spare_find_place $rows $blocked $taken $x $y $width $core_width $core_height $site_width]
+    }
     if { ![llength $place] } {
-      incr missed
-      continue
+      utl::error FLW 994 [format "no free run of sites in the core holds the %s module of the point at (%.2f, %.2f)" \
+        $kind [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
     }
     lassign $place row_x row_y orient start
     spare_build_module $number $kind $start $row_y $orient $site_width
     # Two sites between modules
     dict lappend taken $row_y [list [expr { $start - 2 * $site_width }] $row_y \
       [expr { $start + $width + 2 * $site_width }] [expr { $row_y + 1 }]]
+    if { $outside } {
+      set centre_x [expr { $start + $width / 2 }]
+      set centre_y [expr { $row_y + $row_height / 2 }]
+      set distance [expr { double(abs($centre_x - $x) + abs($centre_y - $y)) / $dbu }]
+      puts [format "spares: %s module %03d moved %.1f um from (%.2f, %.2f) to (%.2f, %.2f), no free sites within its cell" \
+        $kind $number $distance [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] \
+        [expr { double($centre_x) / $dbu }] [expr { double($centre_y) / $dbu }]]
+      incr moved
+      set furthest [expr { max($furthest, $distance) }]
+    }
     incr number
   }
   global_connect
@@ -315,6 +351,7 @@ proc spares_insert { pitch_um units dense_cells } {
       $net setDoNotTouch 1
     }
   }
-  puts [format "spares: %d modules (%d grid cells, %d of them empty and %d dense, %d points without free sites), %d cells, %.0f um2" \
-    $number [expr { $columns * $lines }] $empty $dense $missed $cells $area]
+  puts [format "spares: %d modules (%d by %d grid cells of %.2f by %.2f um, %d of them empty and %d dense, %d points moved, furthest %.1f um), %d cells, %.0f um2" \
+    $number $columns $lines [expr { double($core_width) / $columns / $dbu }] [expr { double($core_height) / $lines / $dbu }] \
+    $empty $dense $moved $furthest $cells $area]
 }
