@@ -22,6 +22,7 @@ FIRST_PERIOD_NS := $(call read_design,["clocks"][0]["period_ns"].__str__().split
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/wcp.v
 BENCH_DIR := $(BUILD)/bench
+BENCH_DIR_125 := $(BUILD)/bench125
 
 # Placed design, as the layout flow leaves it
 FLOW_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/wcp/base
@@ -31,7 +32,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 include tools/flow.mk
 include tools/eco2_bench.mk
 
-.PHONY: all synth synth-units bench floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci signoff-ci125 check signoff views route gds own-checks own-checks-run equiv-final clean FORCE
+.PHONY: all synth synth-units bench bench125 floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci signoff-ci125 check signoff views route gds own-checks own-checks-run equiv-final clean FORCE
 
 all: check
 
@@ -47,6 +48,9 @@ $(STAMPS)/synth.sha: FORCE
 $(STAMPS)/bench.sha: FORCE
 	@$(call hash_inputs,design.json $(RTL_FILES) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(shell find tests/cases -type f | sort) tools/flow.mk)
 
+$(STAMPS)/bench125.sha: FORCE
+	@$(call hash_inputs,design125.json $(RTL_FILES) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(shell find tests/cases -type f | sort) tools/flow.mk)
+
 $(STAMPS)/place.sha: $(SYNTH_NETLIST) FORCE
 	@$(call hash_inputs,$(SYNTH_NETLIST) constraints/wcp_func.sdc constraints/wcp_shift.sdc $(shell find flow -type f | sort))
 
@@ -58,7 +62,11 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 synth-units: $(SYNTH_DIR)/units/synth.log
 
 # Simulation
+# bench runs design.json's entries at its core period, and bench125 those of
+# design125.json at 8 ns.
 bench: $(BENCH_DIR)/bench.txt
+
+bench125: $(BENCH_DIR_125)/bench.txt
 
 # Layout through global placement
 # The flow scripts live under flow/ and scripts/, and flow/run_place.sh runs
@@ -259,6 +267,44 @@ mutants-formal:
 reader-latency:
 	tests/reader_latency/run.sh $(BUILD)/reader_latency
 
+# Long testbench runs of tb/long_runs.sh at one speed grade (GRADE=100 or
+# 125), outside CI. The script reads the period from design.json, so the
+# 125 MHz runs use a scratch tree whose design.json is design125.json.
+.PHONY: long-runs
+GRADE ?= 100
+
+long-runs:
+	scripts/long_runs_grade.sh $(GRADE) $(BUILD)/long_runs/$(GRADE)
+
+# Release 6.0 against releases 5.0 and 5.1, outside CI
+# release-rtl-src rebuilds release 5.0's RTL from its commit, and release
+# 5.1's from it with that commit's eco/rtl.patch. release-rtl compares rtl/
+# with the RTL of RELEASE_COMPARE file by file, and release-equiv proves
+# that RTL against the synthesized netlist of rtl/, which equiv-synth proves
+# against rtl/ (each under a minute on 4 threads; against release 5.0's RTL
+# the job ends without an answer after about 36 minutes). row-error-bench runs the
+# test row_error_reset on release 5.0's RTL, where it must fail in the
+# erratum's case alone, and on rtl/, where it must pass, at 10 and 8 ns.
+RELEASE_RTL := $(BUILD)/release_rtl
+RELEASE_COMPARE ?= 5.1
+ifeq ($(filter 5.0 5.1,$(RELEASE_COMPARE)),)
+$(error RELEASE_COMPARE must be 5.0 or 5.1)
+endif
+RELEASE_COMPARE_RTL = $(patsubst rtl/%,$(RELEASE_RTL)/rtl$(subst .,,$(RELEASE_COMPARE))/%,$(RTL_FILES))
+
+.PHONY: release-rtl-src release-rtl release-equiv row-error-bench
+
+release-rtl-src:
+	python3 scripts/release_rtl.py $(RELEASE_RTL) --write-only
+
+release-rtl:
+	python3 scripts/release_rtl.py $(RELEASE_RTL) --compare $(RELEASE_COMPARE)
+
+release-equiv: release-rtl-src
+
+row-error-bench: release-rtl-src
+	scripts/row_error_bench.sh $(BUILD)/row_error_bench $(RELEASE_RTL)/rtl50
+
 # ECO 2: the row error at a core reset, metal only on release 5.0's layout
 # Release 5.0's RTL, bench and scripts stay as they are. The ECO's RTL and
 # bench are copies in build/eco2 with the patches in eco/ applied, which read
@@ -337,4 +383,4 @@ eco2-signoff: eco2 eco2-equiv
 include tools/eco2.mk
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-ci125 $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare $(BUILD)/formal_mutants $(BUILD)/reader_latency $(BUILD)/cell_origin $(BUILD)/eco2
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/bench125 $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-ci125 $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare $(BUILD)/formal_mutants $(BUILD)/reader_latency $(BUILD)/cell_origin $(BUILD)/eco2 $(BUILD)/release_rtl $(BUILD)/row_error_bench $(BUILD)/long_runs
