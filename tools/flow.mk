@@ -32,25 +32,40 @@ $(SYNTH_DIR)/units/synth.log: $(STAMPS)/synth.sha
 	mv $@.part $@
 
 # Simulation
-# One run of the testbench for each plusargs entry of design.json, with the
-# period of the first clock added last as sign-off does.
-$(BENCH_DIR)/bench.txt: $(STAMPS)/bench.sha
-	rm -rf $(BENCH_DIR)/runs
-	mkdir -p $(BENCH_DIR)/runs
-	printf '%s\n' +define+FUNCTIONAL $(RTL_FILES) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(BENCH_FILES) > $(BENCH_DIR)/files.f
+# One run of the testbench for each plusargs entry of a design file, with the
+# period of its first clock added last as sign-off does.
+# $(1) design file, $(2) output folder
+design_list = python3 -c 'import json, sys; [print(item) for item in json.load(open(sys.argv[1]))$(2)]' $(1)
+
+define bench_runs
+	rm -rf $(2)/runs
+	mkdir -p $(2)/runs
+	printf '%s\n' +define+FUNCTIONAL $$($(call design_list,$(1),["files"])) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v \
+	  $$($(call design_list,$(1),["bench"]["files"])) > $(2)/files.f
+	top=$$($(call design_list,$(1),["bench"]["top"].split())); \
+	period=$$($(call design_list,$(1),["clocks"][0]["period_ns"].__str__().split())); \
+	echo "bench of $(1) at $$period ns"; \
 	passed=0; failed=0; number=0; \
 	while IFS= read -r plusargs; do \
 	  number=$$((number + 1)); \
-	  log=$(BENCH_DIR)/runs/run$$number.log; \
-	  if timeout 600 poppy sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $$number $$plusargs +period_ns=$(FIRST_PERIOD_NS) > $$log 2>&1 \
+	  log=$(2)/runs/run$$number.log; \
+	  if timeout 600 poppy sim -f $(2)/files.f --top $$top --seed $$number $$plusargs +period_ns=$$period > $$log 2>&1 \
 	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "PASS $$plusargs"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$plusargs ($$log)"; \
 	  fi; \
-	done < <(python3 -c 'import json; [print(args) for args in json.load(open("design.json"))["bench"]["plusargs"]]'); \
+	done < <($(call design_list,$(1),["bench"]["plusargs"])); \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+$(BENCH_DIR)/bench.txt: $(STAMPS)/bench.sha
+	$(call bench_runs,design.json,$(BENCH_DIR))
+	touch $@
+
+$(BENCH_DIR_125)/bench.txt: $(STAMPS)/bench125.sha
+	$(call bench_runs,design125.json,$(BENCH_DIR_125))
 	touch $@
 
 # Equivalence
@@ -119,6 +134,14 @@ $(BUILD)/equiv/synth.ok: $(SYNTH_NETLIST)
 $(BUILD)/equiv/placed.ok: $(PLACED_NETLIST)
 	$(call equivalence_job,placed,$(PLACED_NETLIST),)
 	touch $@
+
+# An earlier release's RTL, rebuilt by the top Makefile, against the netlist
+# of rtl/. eqcheck refuses a reference of gatesyn ref as the candidate
+# ("parameters on an instance", exit 3), so the proof of rtl/ against that
+# RTL goes through this netlist, which equiv-synth proves against rtl/.
+release-equiv: EQUIV_RTL_FILES = $(RELEASE_COMPARE_RTL)
+release-equiv: $(SYNTH_NETLIST)
+	$(call equivalence_job,release_$(RELEASE_COMPARE),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
 
 # The final netlist, after clock trees, repair and the ECO stage
 $(BUILD)/equiv/final.ok: $(BUILD)/flow/done
