@@ -1153,7 +1153,7 @@ Release 4.0 takes out the placement repair's buffers that serve no limit.
 The repair buffers many nets that meet every kit limit unbuffered, mostly
 nets of 7 or 8 loads under the fanout limit of 8. A script right after it
 (``flow/unbuffer.tcl``) takes each of its buffers out on trial and keeps it
-out only if the net then meets every limit at the slow corner, with case
+out only if the net then meets every limit at both corners, with case
 analysis lifted so that the scan enable's nets are checked too, and no
 load's setup slack falls below 0.5 ns on placement estimates. The floor is
 the largest loss seen from those estimates to the routed and extracted
@@ -1166,6 +1166,29 @@ fails if the design's limit violations rise. In run U1 it took out 972 of
 2,216 buffers, the setup repair after the tree put 1,459 back on other
 nets, and the layout ended 590 cells and 4,685 um2 smaller, with 188
 placement repair buffers left that serve no limit against 953.
+
+The repair splits those nets each time it runs. It buffers the long nets
+within one or two loads of whichever fanout limit binds, the kit's
+Liberty or the constraints, and no option of the repair reaches that
+rule (run RB1). Release 6.0 therefore keeps the setup repair after the
+tree from adding them and takes them out after global route as after
+placement. After the tree the setup repair sizes first and
+buffers only if sizing leaves a setup miss, since its buffering rebuilt
+the split trees for no slack (1,150 buffers in run W6). After global route
+the removal follows the flow's own design repair, ahead of the
+incremental route, with the same setup floor. Its trials run on placement
+estimates, since on global-route estimates the timer read a merged net's
+old wire, and no load's hold slack may fall below the flow's hold margin
+of 0.05 ns. In run RB1 the removal took out 644 of the 650 buffers of the
+repair after global route, no setup repair buffer was added after the
+tree, and the layout ended 541 cells and 917 um2 smaller than W6's with
+sign-off slack of +0.235 ns setup at 125 MHz (W6 +0.239 ns) and +0.071 ns
+hold (W6 +0.063 ns).
+The placement repair buffers left hold 239 that serve no limit in the
+final layout. Placement kept them for slew or the setup floor before the
+tree's sizing. Trying them again after the tree (run RB2) took out 101,
+but the ECO then put in 121 more hold buffers, and the layout ended 11
+cells larger.
 
 Speed grade
 -----------

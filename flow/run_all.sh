@@ -56,7 +56,7 @@ run_tool() {
 hash=$(cat "$stamps/3_5_place_dp.sha")
 stage_inputs=(
   "4_1_cts.odb:$root/tools/pnr_flow.mk $root/flow/hooks/pre_legalize.tcl $root/flow/tie_share.tcl $root/flow/hooks/post_cts.tcl $root/flow/sram_clock.tcl $root/flow/rules.tcl $root/flow/trunk_stacks.tcl"
-  "5_1_grt.odb:$root/flow/hooks/pre_global_route.tcl $root/flow/hooks/fastroute.tcl $root/flow/rules.tcl $(config_value WCP_ROUTER_HOOK)"
+  "5_1_grt.odb:$root/flow/hooks/pre_global_route.tcl $root/flow/unbuffer.tcl $root/flow/hooks/fastroute.tcl $root/flow/rules.tcl $(config_value WCP_ROUTER_HOOK)"
   "5_2_route.odb:$root/flow/hooks/pre_detail_route.tcl $root/flow/rules.tcl $root/flow/trunk_stacks.tcl $(config_value WCP_ROUTER_DETAIL_HOOK)"
   "5_3_fillcell.odb:"
   "6_1_fill.odb:"

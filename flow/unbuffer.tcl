@@ -1,10 +1,12 @@
-# Placement repair buffers that serve no limit
+# Repair buffers that serve no limit
 #
 # repair_design also buffers nets that meet every limit unbuffered, mostly
-# nets of 7 or 8 loads under the kit's fanout limit of 8, and none of its
-# options turns that off. Each such buffer is taken out on trial and put back
-# unless the net it leaves meets every limit at the slow corner and no load
-# of that net loses setup slack under the floor.
+# long nets of 7 or 8 loads under the kit's fanout limit of 8, each time it
+# runs. It does so within one or two loads of whichever fanout limit binds,
+# the Liberty's or the constraints', and none of its options turns that off.
+# Each such buffer is taken out on trial and put back unless the net it
+# leaves meets every limit at both corners and no load of that net loses
+# setup slack under the floor.
 
 proc unbuffer_signal_iterm { inst direction } {
   set found {}
@@ -56,11 +58,11 @@ proc unbuffer_driver { net } {
   return ""
 }
 
-# Limits that the timer finds broken on one net at the slow corner, from the
+# Limits that the timer finds broken on one net at either corner, from the
 # Liberty and from the constraints
 proc unbuffer_broken_limits { driver } {
   sta::with_output_to_variable text {
-    report_check_types -max_slew -max_capacitance -max_fanout -corner slow -violators \
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
       -net [get_nets -of_objects $driver]
   }
   set broken {}
@@ -81,12 +83,18 @@ proc unbuffer_broken_limits { driver } {
   return [lsort -unique $broken]
 }
 
-# Buffers of the placement repair, in the order it made them. repair_design
-# names each after the limit that it repaired, with a running number.
-proc unbuffer_repair_names { } {
+# Buffers of repair_design, in the order it made them, leaving out those
+# named in skip. repair_design names each after the limit that it repaired,
+# with a running number.
+proc unbuffer_repair_names { {skip {}} } {
+  set skipped [dict create]
+  foreach name $skip {
+    dict set skipped $name 1
+  }
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [regexp {^(load_slew|fanout|max_cap|wire|max_length)(\d+)$} [$inst getName] -> kind number] } {
+    if { [regexp {^(load_slew|fanout|max_cap|wire|max_length)(\d+)$} [$inst getName] -> kind number]
+         && ![dict exists $skipped [$inst getName]] } {
       lappend found [list $number [$inst getName]]
     }
   }
@@ -119,8 +127,10 @@ proc unbuffer_violations { } {
 # the order given, and prints what it did with each. A name that is not a
 # plain buffer off the clock nets stops the run before anything is removed,
 # and so does an empty list, since remove_buffers strips every buffer of the
-# design, the clock trees too, when it is given no instance.
-proc unbuffer_repair_buffers { names setup_floor } {
+# design, the clock trees too, when it is given no instance. Behind the
+# clock tree a hold floor can be given too, which no load may fall under by
+# a removal, since a hold buffer would only take the removed one's place.
+proc unbuffer_repair_buffers { names setup_floor {hold_floor ""} } {
   set block [ord::get_db_block]
   if { [llength $names] == 0 } {
     error "unbuffer: no buffer named"
@@ -182,8 +192,10 @@ proc unbuffer_repair_buffers { names setup_floor } {
       set reason "max fanout"
     } else {
       set slack_before {}
+      set hold_slack_before {}
       foreach load $loads {
         lappend slack_before [get_property $load slack_max]
+        lappend hold_slack_before [get_property $load slack_min]
       }
       set count [llength [$block getInsts]]
       odb::dbDatabase_beginEco $block
@@ -201,6 +213,15 @@ proc unbuffer_repair_buffers { names setup_floor } {
             set after [get_property $load slack_max]
             if { $after < $before && $after < $setup_floor } {
               set reason "setup"
+              break
+            }
+          }
+        }
+        if { $reason eq "" && $hold_floor ne "" } {
+          foreach load $loads before $hold_slack_before {
+            set after [get_property $load slack_min]
+            if { $after < $before && $after < $hold_floor } {
+              set reason "hold"
               break
             }
           }
@@ -223,6 +244,7 @@ proc unbuffer_repair_buffers { names setup_floor } {
   set violations_after [unbuffer_violations]
   foreach check {slew capacitance fanout} before $violations_before after $violations_after {
     if { $after > $before } {
+      report_check_types -max_slew -max_capacitance -max_fanout -violators
       error "unbuffer: max $check violations rose from $before to $after"
     }
   }
@@ -234,7 +256,7 @@ proc unbuffer_repair_buffers { names setup_floor } {
   set kept [join [lmap entry [lsort -integer -decreasing -index 0 $kept] { join $entry " for " }] ", "]
   puts [format "unbuffer: %d of %d repair buffers removed, kept %s" $removed [llength $names] \
     [expr { $kept eq "" ? "none" : $kept }]]
-  puts [format "unbuffer: setup WNS %s to %s ns, TNS %s to %s ns, hold WNS %s to %s ns (estimates, ideal clocks)" \
+  puts [format "unbuffer: setup WNS %s to %s ns, TNS %s to %s ns, hold WNS %s to %s ns (estimates)" \
     [sta::format_time $setup_before 3] [sta::format_time [sta::worst_slack_cmd max] 3] \
     [sta::format_time $setup_total_before 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] \
     [sta::format_time $hold_before 3] [sta::format_time [sta::worst_slack_cmd min] 3]]

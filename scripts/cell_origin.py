@@ -362,14 +362,16 @@ LOG_FIGURES = (
     ("base/5_2_route.log", r"\[INFO GRT-0015\] Inserted (\d+) diodes", "diodes inserted", "antenna"),
     ("eco/eco*.log", r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers", "hold buffers inserted", "eco_hold"),
 )
-OPTIONAL_FIGURES = {"floorplan_setup", "grt_setup"}
+OPTIONAL_FIGURES = {"floorplan_setup", "cts_setup", "grt_setup"}
 # Logs of steps that take buffers out, whether each must say how many
 LOG_REMOVALS = (
     ("base/2_1_floorplan.log", r"\[INFO RSZ-0059\] Removed (\d+) buffers",
      "buffers removed by the floorplan's setup repair", False),
     ("base/3_4_place_resized.log", r"^unbuffer: (\d+) of \d+ repair buffers removed",
      "repair buffers that serve no limit, taken out again", False),
-    ("base/4_1_cts.log", r"\[INFO RSZ-0059\] Removed (\d+) buffers", "buffers removed by setup repair", True),
+    ("base/4_1_cts.log", r"\[INFO RSZ-0059\] Removed (\d+) buffers", "buffers removed by setup repair", False),
+    ("base/5_1_grt.log", r"^unbuffer: (\d+) of \d+ repair buffers removed",
+     "repair buffers that serve no limit, taken out again after global route", False),
     ("base/5_1_grt.log", r"\[INFO RSZ-0059\] Removed (\d+) buffers",
      "buffers removed by setup repair after global route", False),
 )

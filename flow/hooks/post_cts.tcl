@@ -51,7 +51,17 @@ $clock_root setPlacementStatus PLACED
 
 source $::env(WCP_FLOW)/rules.tcl
 rules_pad_dense_masters
-repair_timing_helper
+
+# Setup repair by sizing first, and with buffering only if sizing leaves a
+# miss. The full repair rebuilds the buffer trees of nets whose paths meet
+# already, the scan enable tree among them, although sizing alone closed
+# every end on these estimates (run FN1).
+repair_timing_helper -setup -sequence "sizeup,swap"
+puts "repair: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns after sizing"
+if { [sta::worst_slack_cmd max] < $::env(SETUP_SLACK_MARGIN) } {
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold
 detailed_placement
 
 # Trunk cells clear of the grid's stacks, so that each trunk pin can be
