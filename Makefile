@@ -30,7 +30,6 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 
 include tools/flow.mk
-include tools/eco2_bench.mk
 
 .PHONY: all synth synth-units bench bench125 floorplan place equiv equiv-synth early check-floorplan check-sync-reset signoff-ci signoff-ci125 check signoff views route gds own-checks own-checks-run equiv-final clean FORCE
 
@@ -45,8 +44,9 @@ hash_inputs = mkdir -p $(@D); sha256sum $(1) | sha256sum > $@.new; \
 $(STAMPS)/synth.sha: FORCE
 	@$(call hash_inputs,design.json $(RTL_FILES) constraints/wcp_func.sdc flow/grade.mk tools/synth.tcl tools/flow.mk)
 
+# The ECO stage's cases (tests/cases/eco_*) are not read by the bench
 $(STAMPS)/bench.sha: FORCE
-	@$(call hash_inputs,design.json $(RTL_FILES) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(shell find tests/cases -type f | sort) tools/flow.mk)
+	@$(call hash_inputs,design.json $(RTL_FILES) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(shell find tests/cases -type f -not -path 'tests/cases/eco_*' | sort) tools/flow.mk)
 
 $(STAMPS)/bench125.sha: FORCE
 	@$(call hash_inputs,design125.json $(RTL_FILES) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(shell find tests/cases -type f | sort) tools/flow.mk)
@@ -305,82 +305,99 @@ release-equiv: release-rtl-src
 row-error-bench: release-rtl-src
 	scripts/row_error_bench.sh $(BUILD)/row_error_bench $(RELEASE_RTL)/rtl50
 
-# ECO 2: the row error at a core reset, metal only on release 5.0's layout
-# Release 5.0's RTL, bench and scripts stay as they are. The ECO's RTL and
-# bench are copies in build/eco2 with the patches in eco/ applied, which read
-# the rest of the project through links, and the ECO is a stage on release
-# 5.0's final database (eco/run_eco2.sh) written as the flow variant eco2.
-ECO2 := $(BUILD)/eco2
-ECO2_DESIGN := $(ECO2)/design.json
-ECO2_SYNTH := $(ECO2)/synth/wcp.v
-ECO2_RTL_FILES := $(addprefix $(ECO2)/,$(RTL_FILES))
-ECO2_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/wcp/eco2
-ECO2_VIEWS := $(ECO2)/build/views
-ECO2_CONFIG := signoff/wcp_eco2.toml
-ECO2_CONFIG_125 := signoff/wcp125_eco2.toml
-ECO2_SIGNOFF_OUT := $(ECO2)/signoff-full
-ECO2_SIGNOFF_OUT_125 := $(ECO2)/signoff-full125
+# Metal-only ECO on a release's routed layout
+# ECO names the change script eco/changes/$(ECO).tcl, with the ECO's own
+# sign-off goals beside it in eco/changes/$(ECO).toml, and ECO_START the
+# release's results folder, which make never rebuilds: after the ECO's RTL
+# change a rebuilt layout would not be the release's. The ECO's folder
+# build/eco/$(ECO) reads the project through links, so that the own checks
+# find the ECO's layout and views where they look for the release's.
+ECO ?=
+ECO_CHANGE ?= eco/changes/$(ECO).tcl
+ECO_GOALS ?= $(ECO_CHANGE:.tcl=.toml)
+ECO_START ?= $(FINAL_RESULTS)
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_WORK := $(ECO_DIR)/build/flow
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/wcp/eco
+ECO_VIEWS := $(ECO_DIR)/build/views
+ECO_LINKS := constraints design.json design125.json doc flow model rtl scripts signoff tb tests tools
+ECO_CONFIG := signoff/wcp_eco.toml
+ECO_CONFIG_125 := signoff/wcp125_eco.toml
+ECO_SIGNOFF_OUT := $(ECO_DIR)/signoff-full
+ECO_SIGNOFF_OUT_125 := $(ECO_DIR)/signoff-full125
 
-.PHONY: eco2 eco2-src eco2-synth eco2-route eco2-views eco2-equiv eco2-own-checks eco2-signoff
+.PHONY: eco eco-route eco-views eco-equiv eco-own-checks eco-signoff eco-regression eco-antenna eco-cases eco-name
 
-$(STAMPS)/eco2_src.sha: FORCE
-	@$(call hash_inputs,design.json design125.json $(RTL_FILES) $(shell find tb tests/config_timing -type f | sort) eco/rtl.patch $(wildcard eco/tb.patch) eco/eco2_design.py eco/bench_json.py)
+eco-name:
+	@if [ -z "$(ECO)" ]; then echo "name the ECO: make $(MAKECMDGOALS) ECO=NAME"; exit 1; fi
+	@if [ ! -s $(ECO_CHANGE) ]; then echo "no change script $(ECO_CHANGE)"; exit 1; fi
+	@if [ ! -s $(ECO_GOALS) ]; then echo "no goals $(ECO_GOALS) beside the change script"; exit 1; fi
 
-eco2-src: $(ECO2_DESIGN)
+$(STAMPS)/eco_$(ECO).sha: eco-name FORCE
+	@$(call hash_inputs,$(ECO_CHANGE) $(ECO_START)/6_final.def $(ECO_START)/6_1_fill.sdc $(wildcard eco/*.tcl eco/*.py eco/*.sh eco/*.txt) \
+	  constraints/wcp_func.sdc constraints/wcp_shift.sdc flow/rules.tcl flow/hooks/fastroute.tcl flow/report_timing.tcl \
+	  tools/router_check.tcl tools/router_eco.tcl)
 
-$(ECO2_DESIGN): $(STAMPS)/eco2_src.sha
-	python3 eco/eco2_design.py $(ECO2)
+eco-route: $(ECO_DIR)/route.done
 
-$(STAMPS)/eco2_synth.sha: $(ECO2_DESIGN) FORCE
-	@$(call hash_inputs,$(ECO2_RTL_FILES) constraints/wcp_func.sdc flow/grade.mk tools/synth.tcl tools/eco2.mk)
-
-eco2-synth: $(ECO2_SYNTH)
-
-# The ECO's layout starts from release 5.0's, which make builds first
-$(STAMPS)/eco2_route.sha: FORCE
-	@$(call hash_inputs,eco/eco2.tcl eco/eco2_route.tcl eco/eco2_check.tcl eco/eco2_splice.py eco/eco2_compare.py eco/run_eco2.sh constraints/wcp_func.sdc constraints/wcp_shift.sdc flow/rules.tcl flow/hooks/fastroute.tcl flow/report_timing.tcl tools/router_check.tcl tools/router_eco2.tcl)
-
-eco2-route: $(ECO2)/route.done
-
-# Hand-off views of the ECO, made by the release's script in a work folder
-# in which that variant is the ECO's
-eco2-views: $(ECO2_VIEWS)/done
-
-$(ECO2_VIEWS)/done: $(ECO2)/route.done
-	rm -rf $(ECO2)/views_work
-	mkdir -p $(ECO2)/views_work/results/ihp-sg13g2/wcp
-	ln -s $(abspath $(ECO2_RESULTS)) $(ECO2)/views_work/results/ihp-sg13g2/wcp/eco
-	flow/views.sh $(abspath $(ECO2)/views_work) $(abspath $(ECO2_VIEWS))
+$(ECO_DIR)/links.done: | eco-name
+	@test -d $(BUILD)/kit || { echo "no $(BUILD)/kit: the release's layout flow builds it"; exit 1; }
+	mkdir -p $(ECO_DIR)/build
+	for name in $(ECO_LINKS); do ln -sfn $(CURDIR)/$$name $(ECO_DIR)/$$name; done
+	ln -sfn $(realpath $(BUILD)/kit) $(ECO_DIR)/build/kit
+	ln -sfn $(abspath $(SYNTH_DIR)) $(ECO_DIR)/build/synth
 	touch $@
 
-eco2: $(ECO2_SYNTH) $(ECO2)/route.done $(ECO2_VIEWS)/done
+# Hand-off views of the ECO by the release's script
+eco-views: $(ECO_VIEWS)/done
 
-eco2-equiv: $(BUILD)/equiv/eco2.ok
+$(ECO_VIEWS)/done: $(ECO_DIR)/route.done
+	flow/views.sh $(abspath $(ECO_WORK)) $(abspath $(ECO_VIEWS))
+	touch $@
 
-# Own checks on the ECO's layout at both grades, run in the copy so that
-# their results stay in build/eco2/build
-eco2-own-checks: $(ECO2)/route.done $(ECO2_VIEWS)/done $(ECO2_DESIGN)
-	@$(MAKE) --no-print-directory own-checks-run OWN_CHECKS_DIR=$(ECO2) OWN_RESULTS=$(abspath $(ECO2_RESULTS)) \
+eco: eco-name $(ECO_DIR)/route.done $(ECO_VIEWS)/done
+
+eco-equiv: eco-name $(BUILD)/equiv/eco_$(ECO).ok
+
+# Own checks on the ECO's layout at both grades, run in the ECO's folder
+eco-own-checks: eco-name $(ECO_DIR)/route.done $(ECO_VIEWS)/done
+	@$(MAKE) --no-print-directory own-checks-run OWN_CHECKS_DIR=$(ECO_DIR) OWN_RESULTS=$(abspath $(ECO_RESULTS)) \
 	  OWN_CHECKS_LIST=eco/own_checks.txt GRADE_CHECKS_LIST=eco/own_checks_grade.txt \
-	  SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) SIGNOFF_OUT_125=$(ECO2_SIGNOFF_OUT_125)
+	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_OUT_125=$(ECO_SIGNOFF_OUT_125)
 
 # Sign-off of the ECO at both grades, side by side as for the release
-eco2-signoff: eco2 eco2-equiv
-	mkdir -p $(ECO2_SIGNOFF_OUT) $(ECO2_SIGNOFF_OUT_125)
-	signoff run $(ECO2_CONFIG) --out $(ECO2_SIGNOFF_OUT) $(if $(RECORD),--record) > $(ECO2_SIGNOFF_OUT).log 2>&1 & first=$$!; \
-	signoff run $(ECO2_CONFIG_125) --out $(ECO2_SIGNOFF_OUT_125) $(if $(RECORD),--record) > $(ECO2_SIGNOFF_OUT_125).log 2>&1 & second=$$!; \
-	wait $$first && status=0 || status=$$?; echo $$status > $(ECO2_SIGNOFF_OUT).status; \
-	wait $$second && status=0 || status=$$?; echo $$status > $(ECO2_SIGNOFF_OUT_125).status; \
-	cat $(ECO2_SIGNOFF_OUT).log $(ECO2_SIGNOFF_OUT_125).log
-	$(MAKE) --no-print-directory eco2-own-checks
+eco-signoff: eco eco-equiv
+	mkdir -p $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_OUT_125)
+	signoff run $(ECO_CONFIG) -D eco=$(ECO) -D goals=$(ECO_GOALS) --out $(ECO_SIGNOFF_OUT) $(if $(RECORD),--record) > $(ECO_SIGNOFF_OUT).log 2>&1 & first=$$!; \
+	signoff run $(ECO_CONFIG_125) -D eco=$(ECO) -D goals=$(ECO_GOALS) --out $(ECO_SIGNOFF_OUT_125) $(if $(RECORD),--record) > $(ECO_SIGNOFF_OUT_125).log 2>&1 & second=$$!; \
+	wait $$first && status=0 || status=$$?; echo $$status > $(ECO_SIGNOFF_OUT).status; \
+	wait $$second && status=0 || status=$$?; echo $$status > $(ECO_SIGNOFF_OUT_125).status; \
+	cat $(ECO_SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT_125).log
+	$(MAKE) --no-print-directory eco-own-checks
 	@failed=0; \
-	for out in $(ECO2_SIGNOFF_OUT) $(ECO2_SIGNOFF_OUT_125); do \
-	  if [ "$$(cat $$out.status)" != 0 ]; then echo "eco2-signoff: the sign-off command failed, see $$out.log"; failed=1; fi; \
+	for out in $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_OUT_125); do \
+	  if [ "$$(cat $$out.status)" != 0 ]; then echo "eco-signoff: the sign-off command failed, see $$out.log"; failed=1; fi; \
 	done; \
-	$(if $(RECORD),python3 scripts/record_check.py runs/signoff.csv $(ECO2_SIGNOFF_OUT)/report.json $(ECO2_SIGNOFF_OUT_125)/report.json || failed=1;) \
+	$(if $(RECORD),python3 scripts/record_check.py runs/signoff.csv $(ECO_SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT_125)/report.json || failed=1;) \
 	[ $$failed -eq 0 ]
 
-include tools/eco2.mk
+# The flow's own cases, outside CI, on release 5.0's routed layout
+# (ECO_CASE_START, its results folder), both built from commit c97e99b:
+# ECO 2's change run again must give release 5.1's spare, nets and wires
+# (ECO_REFERENCE, release 5.1's final DEF), and a long driverless net must
+# stop the stage (about 3 minutes and 1 minute).
+eco-regression eco-antenna: eco-cases
+eco-cases:
+	@if [ -z "$(ECO_CASE_START)" ]; then echo "set ECO_CASE_START to release 5.0's results folder"; exit 1; fi
+
+eco-regression:
+	@if [ -z "$(ECO_REFERENCE)" ]; then echo "set ECO_REFERENCE to release 5.1's final DEF"; exit 1; fi
+	tests/cases/eco_row_error/run.sh $(ECO_CASE_START) $(ECO_REFERENCE) $(BUILD)/eco_cases/row_error
+
+eco-antenna:
+	tests/cases/eco_antenna/run.sh $(ECO_CASE_START) $(BUILD)/eco_cases/antenna
+
+include tools/eco.mk
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/bench125 $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-ci125 $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare $(BUILD)/formal_mutants $(BUILD)/reader_latency $(BUILD)/cell_origin $(BUILD)/eco2 $(BUILD)/release_rtl $(BUILD)/row_error_bench $(BUILD)/long_runs
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/bench125 $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/flow $(BUILD)/signoff-ci $(BUILD)/signoff-ci125 $(BUILD)/signoff-early $(BUILD)/cordic $(BUILD)/trace_compare $(BUILD)/formal_mutants $(BUILD)/reader_latency $(BUILD)/cell_origin $(BUILD)/release_rtl $(BUILD)/row_error_bench $(BUILD)/long_runs $(BUILD)/eco $(BUILD)/eco_cases

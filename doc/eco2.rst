@@ -13,6 +13,13 @@ spare-cell fabric, and release 5.1 is a metal-only ECO on release 5.0's
 routed database: no cell is added, moved or removed, and only Metal and Via
 masks change.
 
+This document describes release 5.1 as it was built. The main line has
+since folded the RTL and bench changes into ``rtl/`` and ``tb/``, and the
+ECO's patches, scripts and make targets named below are those of commit
+c97e99b, from which releases 5.0 and 5.1 are rebuilt. The stage itself
+lives on in a generic form for later ECOs (document "Metal-only ECOs"),
+with this ECO's change as its first test case.
+
 The logic
 ---------
 
@@ -165,6 +172,8 @@ clock wire moves.
 
 Make targets
 ------------
+
+At commit c97e99b these targets build release 5.1 (``make eco2-signoff``):
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
-# Picture of ECO 2's change on its routed layout: the row-error event's
-# gate, the spare inverter it takes its 1 from and the two nets routed
-# again, highlighted in a window around them (runs/wcp_eco2_change.png).
+# Picture of a metal-only ECO on its routed layout: the changed nets
+# highlighted in a window around the pins of the first (for ECO 2,
+# runs/wcp_e3_eco2_change.png).
 # Environment: PLATFORM_DIR, ADDITIONAL_LEFS, WCP_DEF, WCP_NETS (the changed
-# nets) and WCP_PICTURE.
+# nets, the new one first) and WCP_PICTURE.
 
 set kit $::env(PLATFORM_DIR)
 read_lef $kit/lef/sg13g2_tech.lef
@@ -21,7 +21,7 @@ set ys {}
 foreach name [lrange $::env(WCP_NETS) 0 0] {
   set net [$block findNet $name]
   if { $net eq "NULL" } {
-    puts "picture_eco2: no net $name"
+    puts "picture_eco: no net $name"
     exit 1
   }
   foreach iterm [$net getITerms] {

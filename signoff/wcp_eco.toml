@@ -1,28 +1,29 @@
-# Release 5.1, ECO 2 (the row error at a core reset) on release 5.0's routed
-# layout, judged at the 125 MHz grade: the same layout, netlist and constraint
-# files as signoff/wcp_eco2.toml, with the bench at a core clock period of 8 ns
-include = "signoff/wcp125.limits.toml"
-name = "wcp125-eco2"
-design = "build/eco2/design125.json"
+# A metal-only ECO on a release's routed layout, judged at the 100 MHz grade
+# (make eco-signoff ECO=NAME gives the ECO's name and goals)
+include = ["signoff/wcp.limits.toml", "$goals"]
+name = "wcp-eco-$eco"
+design = "design.json"
 
 # The tester drives clk_core and clk_axi from one source in shift, and the
 # chip divides clk_axi from clk_core in functional use.
 related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
-synth = "build/eco2/synth/wcp.v"
-def = "build/flow/results/ihp-sg13g2/wcp/eco2/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/wcp/eco2/6_final.gds"
+synth = "build/synth/wcp.v"
+def = "build/eco/$eco/build/flow/results/ihp-sg13g2/wcp/eco/6_final.def"
+gds = "build/eco/$eco/build/flow/results/ihp-sg13g2/wcp/eco/6_final.gds"
 
-# Release 5.0's final layout is the start. The ECO changes metal and vias
-# alone, so every cell stays as placed and the block's abstract as handed off.
+# The release's final layout, as the ECO's stage copied it, is the start.
+# The ECO changes metal and vias alone, so every cell stays as placed and
+# the block's abstract as handed off.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/wcp/eco/6_final.def"
+start = "build/eco/$eco/build/flow/start/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 5.1 is a metal-only ECO on release 5.0's base layers: the reset mask input of the row-error event's gate moves to the open output of a spare inverter whose input is tied low (a constant 1), and only that new net and the one the input leaves are routed again"
+reason = "a metal-only ECO on the release's base layers: gate pins move onto spare cells' pins and new nets, and only the nets that gain or lose a pin are routed again"
 
-# Goals from the ECO plan, set before the first run: no cell added, moved or
-# removed, and two nets routed again
+# Goals of every metal-only ECO: no cell added, moved or removed. The
+# number of nets routed again is each ECO's own goal, set in its plan before
+# the first run and kept beside its change script (goals).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -35,16 +36,12 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-[[goal]]
-figure = "nets_rerouted"
-max = 2
-
 # The functional constraints serve both speed grades; this configuration
-# judges the 125 MHz grade
+# judges the 100 MHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/wcp_func.sdc"]
-vars = { CORE_PERIOD_NS = "8" }
+vars = { CORE_PERIOD_NS = "10" }
 
 [[mode]]
 name = "shift"
@@ -94,7 +91,7 @@ reason = "bits 62:60 of every record are 0 by the record format of the interface
 # changed or kept between pings, and commits in the cycles around a ping start.
 [[extra_bench]]
 top = "wcp_tb"
-files = ["build/eco2/tb/wcp_tb.sv"]
+files = ["tb/wcp_tb.sv"]
 plusargs = [
   "+test=vectors +case=power_lengths,power_gaps +seed=21",
   "+test=long +case=power_lengths +seed=22",
@@ -110,15 +107,20 @@ plusargs = [
 # after a row that completes a decimation window
 [[extra_bench]]
 top = "config_timing_tb"
-files = ["build/eco2/tests/config_timing/config_timing_tb.sv"]
+files = ["tests/config_timing/config_timing_tb.sv"]
 plusargs = [
   "+test=commit",
   "+test=pending",
   "+test=busy",
 ]
 
-# Power budget of the 125 MHz grade on the workload at the typical corner:
-# release 2.0's 51.9 mW scaled with the clock rate (51.9 x 1.25)
+# Release 2.0's power budget on the workload at the typical corner: 10%
+# below release 1.1's 57.7 mW, for the chip's two blocks
 [[goal]]
 figure = "power_mw"
-max = 64.9
+max = 51.9
+
+# The ECO's name and its own goals, given by make eco-signoff
+[vars]
+eco = "none"
+goals = "eco/changes/none.toml"

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco2_splice import Failure, net_blocks, read_nets, sections, split_block  # noqa: E402
+from splice import Failure, net_blocks, read_nets, sections, split_block  # noqa: E402
 
 
 def components(lines):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Held routing for ECO 2: the scratch DEF in which only the changed nets can be routed, and the splice of their new wiring into the patched DEF."""
+"""Held routing for a metal-only ECO: the scratch DEF in which only the changed nets can be routed, and the splice of their new wiring into the patched DEF."""
 
 import argparse
 import re

@@ -96,10 +96,10 @@ address handshake (all releases).
   that is unmeasured.
 - The spare grid does not divide the core, and 8 module points with no
   free sites are dropped, not moved.
-- The ECO stage's antenna check was not seen to fail on a bad input, and
-  our equivalence job was not seen to give a counterexample on a wrong ECO
-  netlist (a netlist with the mask pin tied low ran into its time-out,
-  which counts as a failure).
+- Our equivalence job was not seen to give a counterexample on a wrong
+  ECO netlist (a netlist with the mask pin tied low ran into its time-out,
+  which counts as a failure). The ECO stage's antenna check has now been
+  seen to stop the stage on a long driverless net (run ET3).
 - The equivalence checker gave no answer when release 3.0's netlist was
   compared with release 2.0's RTL. The port behaviour of releases 3.0 to
   5.0 (the same RTL) rests on the trace comparison against release 2.0.
@@ -127,12 +127,35 @@ the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
 the hand-off views and the final equivalence proof. It then runs the whole
 sign-off command for both speed grades side by side, `signoff/wcp.toml`
 (100 MHz) into `build/signoff-full` and `signoff/wcp125.toml` (125 MHz) into
-`build/signoff-full125`, which took 3 h 16 min in run W6. The project's own
-checks follow. Those in `scripts/own_checks.txt` run once, and those that
-depend on the clock (clock report, power and IR drop at the corners, the
-views against sign-off) run once for each grade from
-`scripts/own_checks_grade.txt`. With `RECORD=1` both runs renew their rows
-of `runs/signoff.csv`.
+`build/signoff-full125` (3 h 16 min from a clean checkout in run W6, on a
+machine that ran ECO 2's two sign-off runs at the same time; the DRC deck
+took about 2 h 30 min of it in each run). The project's own checks follow.
+Those in `scripts/own_checks.txt` run once, and those that depend on the
+clock (clock report, power and IR drop at the corners, the views against
+sign-off) run once for each grade from `scripts/own_checks_grade.txt`. With
+`RECORD=1` both runs renew their rows of `runs/signoff.csv`.
+
+A metal-only ECO on a release's routed layout runs from a change script
+`eco/changes/NAME.tcl` and its goals `eco/changes/NAME.toml`:
+`make eco ECO=NAME ECO_START=DIR`, where DIR is the release's final results
+folder, then `make eco-signoff ECO=NAME ECO_START=DIR`, which signs off the
+ECO at both grades with `signoff/wcp_eco.toml` and `signoff/wcp125_eco.toml`
+(`doc/eco.rst`). `make eco-regression` and `make eco-antenna` run the
+flow's own cases on release 5.0's layout (run ET3).
+
+`make cordic-formal` proves by induction that the gated CORDIC gives the
+ungated pipeline's outputs (phase for every wanted beat), and
+`make cordic-exhaustive` compares the CORDIC with release 1.1's over all
+2^32 inputs. `make trace-compare` runs every bench run on release 2.0's RTL
+(or 1.1's, with `TRACE_RELEASE=1.1`) and on this one and compares every
+signal that both have. `make mutants-formal` proves that the surviving
+mutants of the sign-off draw change no port of their unit, and
+`make reader-latency` shows the reader's latency check fire on copies of
+the RTL with one stage more and one fewer. `make cell-origin` counts the
+cells of the final layout by kind and by the stage that added them, and
+`make outline` writes the fixed outline from the frozen netlist (once, at
+RTL freeze). These run outside CI, in about 1 to 8 minutes each, and the
+proofs need SymbiYosys with Z3.
 
 `make views` builds the hand-off views in `build/views`: the GDS with the
 SRAMs merged in, the LEF abstract, the netlist and SPEF at the slow,
@@ -190,7 +213,7 @@ rebuilds and judges the release as its record says.
 - [Integration notes](doc/integration.rst)
 - [Design review](doc/design_review.rst)
 - [Release notes](doc/releases.rst)
-- [ECO 1 plan](doc/eco1.rst) and [ECO 2 plan](doc/eco2.rst)
+- [Metal-only ECO flow](doc/eco.rst), with the [ECO 1 plan](doc/eco1.rst) and [ECO 2 plan](doc/eco2.rst) of releases 1.1 and 5.1
 - [Runs](runs/index.rst), with a record of each run that decided something
 
 ## Layout of the repository
@@ -202,7 +225,7 @@ rebuilds and judges the release as its record says.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | timing constraints for the `func` and `shift` modes |
 | `flow/` | floorplan, macro, pin, power grid, rule, scan, spare cell, clock, routing, ECO and view scripts |
-| `eco/` | ECO 2 of release 5.1: RTL and bench patches, hand mutants, the metal-only ECO stage and its checks |
+| `eco/` | the metal-only ECO stage, its checks and own-check lists, and each ECO's change script in `eco/changes/` |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configurations and the locked limits |
 | `doc/` | the plan, the interface specification, integration notes, the design review, the ECO plans and the release notes |
