@@ -123,7 +123,7 @@ patch_trunks() {
   mkdir -p "$trunk"
   WCP_DB=$eco/6_0_timing.odb WCP_SDC_FUNC=$root/constraints/wcp_func.sdc WCP_FLOW=$root/flow WCP_TRUNK=$trunk \
     SLOW_LIB_FILES="$slow_libs" run_tool "$trunk/export.log" "$root/flow/trunk_export.tcl"
-  for round in 1 2 3 4 5; do
+  for round in 1 2 3 4 5 6 7 8; do
     python3 "$root/flow/trunk_patch.py" --def "$trunk/trunk_routed.def" --pins "$trunk/trunk_pins.txt" \
       --tech "$kit/lef/sg13g2_tech.lef" --out "$trunk/trunk_patched.def" --reroute "$trunk/trunk_reroute.txt" \
       >"$trunk/patch_$round.log" || { echo "run_all: the trunk patch failed, see $trunk/patch_$round.log" >&2; exit 1; }

@@ -1045,11 +1045,51 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
     if tie is not None:
         return f"touching {tie[0]} closes a ring at {tie[1]}"
 
+    # A stack moved within its pin whose join failed can leave the old way
+    # down as dead ends, and their trimming then takes the whole trunk wire
+    # between the stacks (clknet_3_0__f__00419_ in run L1). Such a net keeps
+    # its routed wire.
+    apart = pins_apart(result, pins, vias, ports)
+    if apart:
+        return f"its patched wire leaves {', '.join(apart)} apart"
+
     counts["removed"] += len(off)
     for element in result:
         for layer, *box in element_boxes(element, vias):
             index.add(name, layer, tuple(box), shape_spacing(element, layer, rule))
     return result
+
+
+def pins_apart(result, pins, vias, ports=()):
+    """Pins of the net that no one connected part of its wire and ports
+    reaches, or an empty list when one part reaches them all."""
+    shapes = [element_boxes(element, vias) for element in result] + [[(layer, *box)] for layer, box in ports]
+    parent = list(range(len(shapes)))
+
+    def find(node):
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    def touch(a, b):
+        return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+    for first in range(len(shapes)):
+        for second in range(first + 1, len(shapes)):
+            if any(layer == other_layer and touch(box, other)
+                   for layer, *box in shapes[first] for other_layer, *other in shapes[second]):
+                parent[find(first)] = find(second)
+    reached = defaultdict(set)
+    names = sorted({pin[0] for pin in pins})
+    for pin in pins:
+        for number, boxes in enumerate(shapes):
+            if any(layer == "Metal1" and touch(box, pin[1:]) for layer, *box in boxes):
+                reached[find(number)].add(pin[0])
+    if any(len(found) == len(names) for found in reached.values()):
+        return []
+    best = max(reached.values(), key=len, default=set())
+    return [name for name in names if name not in best]
 
 
 def upper_components(anchors, elements, vias):
