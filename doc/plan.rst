@@ -252,6 +252,109 @@ the read-data registers qualify (252 of them): the units' address, data and
 enable registers also feed other logic, so the placer keeps them. Run R1
 shows what this gained.
 
+Foreign bus
+~~~~~~~~~~~
+
+The foreign bus is two register stages on ``clk_fbus`` (8 ns at both
+grades) from the 144 ``fbus_in_`` pins at the head of the corridor to the
+144 ``fbus_out_`` pins at its foot, both rows at a 0.96 um pitch from
+x = 549.6 to 686.9 um. Every net of a bit has two pins, so wirelength does
+not care where along the corridor the placer puts a bit's cells: in run W6
+it left all 144 second stage registers 746 to 1,963 um from their pins and
+94 input buffers over 200 um from theirs, and the 4.0 ns that each port
+budget leaves went into 1.9 mm of wire.
+
+After global placement and before the scan stitch, ``flow/fbus_place.tcl``
+finds each bit's cells from its two pins through the netlist: the input
+buffer and the first stage register (with the strobes' reset gate between
+them) from the ``fbus_in_`` pin, the output buffer and the second stage
+register from the ``fbus_out_`` pin, and it checks that the first stage
+drives the second, directly or through the second stage's reset gate. It
+stops the flow if a pin, a register or that link is missing. Buffers and
+gates go into the rows at the edge, the registers into the rows past them,
+each cell centred on its own pin's x, the bits taken in pin order in turn
+into the rows of a band filled to 80% of the corridor's width: 3 rows of
+buffers and gates and 21 (north, x 540.0 to 696.5 um) or 23 (south, between
+the halos, x 548.2 to 687.8 um) rows of registers, 91 and 98 um deep. Other
+cells in those rows go just past the band. Both stages' reset gates and the
+bus reset's fanout tree stand by the north pins, so ``fbus_rst_n`` reaches
+every gate without crossing the corridor.
+
+Each bit then has one long net, 1,799 to 1,950 um (mean 1,873 um) from the
+north band to the south band (run FB5). For the 128 data bits it is a
+register to register path of a whole period. For the 16 strobes it also
+carries the path from the ``fbus_rst_n`` pin, whose 4.0 ns input delay
+leaves 3.4 ns, so those nets get ``sg13g2_buf_8`` repeaters from the script
+(one at the gate, then one every 650 um at most, 51 in all), held
+dont_touch, since the timing repair after the tree otherwise sizes them
+down to ``buf_1`` or ``buf_2`` and takes some out (run FB3).
+
+The numbers, at the slow corner:
+
+- Wire: the corridor's vertical layers are Metal2 (2.54 ohm/um,
+  0.169 fF/um) and Metal4 (0.63 ohm/um, 0.166 fF/um), from the kit's
+  ``setRC.tcl``; placement estimates use 2.07 ohm/um and 0.173 fF/um.
+  1.87 mm is 0.31 pF, over the 0.3 pF limit of ``sg13g2_sdfrbpq_1``, and
+  1.18 kohm on Metal4 (distributed delay 0.5 RC = 0.18 ns) or 4.7 kohm on
+  Metal2 (0.74 ns).
+- Drivers, from the slow Liberty (slope of delay over load, and delay at
+  1 fF): ``sg13g2_sdfrbpq_1`` 4.3 kohm, 0.32 ns; ``sg13g2_buf_2`` 2.2 kohm,
+  0.13 ns; ``sg13g2_buf_4`` 1.09 kohm, 0.15 ns; ``sg13g2_buf_8`` 0.54 kohm,
+  0.13 ns, 8 fF of input.
+- Repeater spacing: the textbook optimum sqrt(2 R C_in / (r c)) is 270 um
+  for ``buf_4`` on Metal4, but it leaves out the buffers' own 0.13 to
+  0.15 ns. Counted in, the least delay over 1.87 mm is one segment on
+  Metal4 (0.50 ns with ``buf_8``, 0.69 ns with ``buf_4``) and two of about
+  940 um on Metal2 (0.85 and 1.06 ns). Three ``buf_8`` segments of at most
+  650 um take 0.63 ns on Metal4 and 0.82 ns on Metal2, 0.13 ns over the
+  best on Metal4 and a little under it on Metal2, and keep the slew at the
+  register under 0.1 ns (0.08 ns in FB5), which brings its setup time from
+  0.55 ns, behind the data bits' 0.96 ns slew, to 0.33 ns.
+- Data bits: the placement repair buffers them only for the load limit,
+  one ``buf_2`` half way: the register drives 0.11 pF (0.86 ns, 0.72 ns
+  slew), the buffer 0.30 pF (0.96 ns), 1.95 ns in all, against 8 ns less
+  0.24 ns uncertainty and 0.55 ns setup: sign-off gives +4.90 ns (FB5).
+- Strobes: the pin, the reset tree and the gate take 0.41 ns and four
+  repeaters 0.77 ns, 1.19 ns after the 4.0 ns input delay, against 3.4 ns
+  less the clock's 5% derate: +2.11 ns in the ECO's timer and +1.99 ns in
+  sign-off (FB5), the least foreign bus margin, against +2.65 ns in W6,
+  whose second stage strobes stood far up the corridor, nearer the pin.
+- Input ports: the driving ``buf_4`` and the input buffer 16 um from its
+  pin take 0.2 to 0.3 ns of the 3.4 ns: +2.82 ns in sign-off (FB5, W6
+  +2.53 ns). Hold at the fast corner was then little more than the input
+  buffer, +0.063 ns (W6 +0.071 ns), next to the ECO's 0.05 ns margin, and
+  the ECO's hold buffers there did not stay repaired in FB4 and FB5n, so
+  the flow stopped before GDS. The script therefore puts a
+  ``sg13g2_dlygate4sd3_1`` (about 0.3 ns at the fast corner and 0.7 ns at
+  the slow one, from the kit's Liberty at light load) ahead of each first
+  stage register, in rows of their own between the buffers and the
+  registers, held dont_touch. That costs about 0.7 ns of the 2.8 ns of
+  input setup slack and gives the input hold about 0.3 ns by construction.
+- Output ports: the register 63 um from its pin drives the output buffer,
+  which drives the pin's 20 fF: 0.99 ns after its clock, against
+  8.0 - 4.0 - 0.24 ns less the derate: +2.74 ns in sign-off (W6 +1.26 ns).
+  Hold at the fast corner falls from +0.284 to +0.157 ns.
+
+The one buffer that the repair puts on each data bit's net stands half way
+down it, so in FB5 106 of the 128 stood between y = 1,300 and 1,400 um,
+with the strobes' middle repeaters among them, and they set the worst
+static drop: 4.94 mV (0.41%) against W6's 3.04 mV. Staggering their heights
+bit by bit is the open step.
+
+The cells stay PLACED, not FIRM: legalization moves them where a spare
+module, a padded neighbour or a repair buffer needs the room, the clock
+tree and the repairs legalize around them, and in FB5 the registers moved
+2.9 um on average and 17.2 um at most from where the script put them to the
+final layout. FIRM cells would have had to be legal by construction against
+the spare modules, which are placed after the stitch without looking at
+them. The scan stitch runs after the script, so the chains take the
+registers where they stand; ``flow/scan.tcl`` runs the foreign bus domain
+from the top band down, so that the chain enters it from the core domain's
+last flops at the top and leaves it for the AXI domain's first flops at the
+bottom, with one hop down the corridor inside it (the path into the
+lockup latch of the AXI domain: +1.41 ns in FB3, +2.86 ns in FB5, on
+placement estimates).
+
 Power grid
 ----------
 
@@ -323,10 +426,16 @@ grow out from the net's own Metal4 wire, so a stack moved to a point beside
 that wire is joined to it directly. Joined anywhere else, its Via3 enclosure
 would still touch the wire and close a ring that the wiring check faults. A
 net whose touching metal would still join two parts of its wire is left as
-routed and listed. The patch repeats until a round finds nothing
-to do (at most five rounds, or the flow stops), and the router's rule and
-wiring check must then pass on the result. Release 2.0's tree, with 1,144
-trunk nets, took one round and an empty one (run W3).
+routed and listed, and so is a net whose patched wire no longer joins all
+its pins (a moved stack whose join failed left its old way down as dead
+ends, and their trimming took the whole trunk wire of
+``clknet_3_0__f__00419_`` in run L1). The patch repeats until a round finds
+nothing to do (at most eight rounds, or the flow stops), and the router's
+rule and wiring check must then pass on the result. Release 2.0's tree,
+with 1,144 trunk nets, took one round and an empty one (run W3). Each round
+takes up at most 60 signal nets to make room, and in run L1, whose first
+round left 137 nets for want of room, five rounds still left 13, so
+release 6.0 allows eight.
 
 Scan
 ----

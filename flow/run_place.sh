@@ -96,7 +96,7 @@ stage_inputs=(
   "2_1_floorplan.odb:$root/flow/hooks/fastroute.tcl"
   "2_2_floorplan_macro.odb:$root/flow/macros.tcl $root/flow/hooks/post_macro_place.tcl $root/flow/pins.tcl $root/flow/rules.tcl $root/flow/scan.tcl"
   "2_4_floorplan_pdn.odb:$root/flow/pdn.tcl"
-  "3_3_place_gp.odb:$root/flow/hooks/post_global_place.tcl $root/flow/sram_registers.tcl $root/flow/scan.tcl $root/flow/spares.tcl"
+  "3_3_place_gp.odb:$root/flow/hooks/post_global_place.tcl $root/flow/sram_registers.tcl $root/flow/fbus_place.tcl $root/flow/scan.tcl $root/flow/spares.tcl"
   "3_4_place_resized.odb:$root/flow/hooks/post_resize.tcl $root/flow/unbuffer.tcl"
   "3_5_place_dp.odb:$root/flow/hooks/pre_legalize.tcl $root/flow/tie_share.tcl $root/flow/rules.tcl"
 )

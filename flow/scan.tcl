@@ -151,6 +151,13 @@ proc scan_stitch { } {
     }
     lassign [scan_location $inst] x y
     set band [expr { $y / $band_height }]
+    # The foreign bus flops stand at the top and bottom of the corridor
+    # (flow/fbus_place.tcl), and they run from the top band down, so that
+    # the chain comes to them where the core domain's flops end and leaves
+    # them where the AXI domain's begin
+    if { $domain eq "clk_fbus" } {
+      set band [expr { $scan_bands - 1 - $band }]
+    }
     set along [expr { $band % 2 ? -$x : $x }]
     lappend keyed [list [lsearch $domains $domain] $band $along $inst $domain]
   }

@@ -1,6 +1,11 @@
 source $::env(WCP_FLOW)/sram_registers.tcl
 sram_place_registers 20.0
 
+# Foreign bus cells at their pins before the stitch, so that the chains
+# take them where they will stand
+source $::env(WCP_FLOW)/fbus_place.tcl
+fbus_place
+
 source $::env(WCP_FLOW)/scan.tcl
 scan_stitch
 # Setup repair after the tree took out scan input buffers, and sign-off
