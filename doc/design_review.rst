@@ -783,3 +783,93 @@ of release 4.0 (finding 46 there is the first).
        extraction of its own layout; what remains is 9 ps between the two
        timers, inside the 0.05 ns margin (FN2 sign-off hold +0.073 ns).
      - Runs FN2, SP4, W6
+
+Release 6.0 review
+------------------
+
+The plan of release 6.0 (plan, sections Foreign bus, Area and Spare cells,
+with their scripts and the records of runs FB1 to FB5, RB1 and SG1) was
+read against the requirements by a reader with no part in it. The reader
+ran nothing and read the logs and the placed design of a build of the
+flow as it then stood. Findings 69 to 74 are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 69
+     - No release 6.0 layout had reached GDS on release 6.0's netlist. On
+       that netlist run FB5n stopped because the ECO still repaired hold at
+       ``u_fbus.stage1_data[2]/D`` in its third pass, and the flow without
+       the foreign bus change stopped the same way at an AXI input, so
+       whether the flow finishes depended on the layout. The delay cells
+       ahead of the first stage registers were in no run.
+     - serious
+     - Run L1 took release 6.0's netlist with the fitted spare grid, the
+       repair change and the foreign bus bands (delay cells included) to
+       GDS: the ECO's second pass left +0.090 ns of fast hold and its third
+       found nothing to repair; the trunk patch, which needed six rounds
+       there, may now take eight (plan, section Clock trees). Delay cells
+       at other input groups were not added: the ECO closed them in L1
+       and in run W7, whose flow is L1's.
+     - Runs L1, W7 (sign-off hold at the fast corner by port group)
+   * - 70
+     - The setup repair after the tree decides on the worst slack with a
+       margin of 0, since ``SETUP_SLACK_MARGIN`` is not set, while the
+       plan spoke of 0.05 ns. A layout whose tile SRAM reads start 0.17 ns
+       worse than RB1's at the tree would set off the full repair, whose
+       buffers carry names that the removal does not try, and the layout
+       would quietly regain W6's 1,150 surplus cells.
+     - moderate
+     - Not changed in release 6.0's flow. The plan now states the margin
+       of 0 and the fall-back. The tree stage prints the slack after
+       sizing, and ``make cell-origin`` counts the setup repair's buffers,
+       so a run that falls back shows it. Gating the fall-back on the
+       class of the missing ends is left open.
+     - Runs L1, W7 (``repair: setup WNS ... after sizing`` and the
+       cell-origin count of setup repair buffers)
+   * - 71
+     - The placement repair buffers each foreign bus data bit's corridor
+       net with one ``buf_2``, which drives exactly the kit's 0.3 pF limit,
+       and puts it a third of the way down, at the height of the strobes'
+       middle repeaters. In FB5 106 of the 128 stood between y = 1,300 and
+       1,400 um and set the worst static drop (4.94 mV) and 1.0 mW of
+       power.
+     - moderate
+     - Left open. Sign-off's electrical check holds every net to its
+       limits, and the drop stays far inside the 2% budget. Scripted and
+       staggered data repeaters are the next step.
+     - Runs L1, W7 (electrical, IR drop, power)
+   * - 72
+     - The spare modules are placed without regard to the foreign bus
+       bands, so a logic module lands in a register row of the north band
+       (``spare_099``) and two modules stand in the row past the south band
+       into which the script moves the cells it clears.
+     - minor
+     - Left open. Legalization places the displaced registers next to
+       their aims, and the timing effect is small.
+     - Runs L1, W7 (foreign bus slack at both grades)
+   * - 73
+     - The spare grid counts cells from global placement, when they still
+       overlap the macros, so cells wholly under a tile bank pass the
+       20-cell rule and their modules move up to 184 um to double up with
+       others east of bank B.
+     - minor
+     - Left open. No point is dropped, every module is placed, and the
+       distances to the nearest spare of each kind are reported.
+     - Run SG1 (moved points and distances)
+   * - 74
+     - After global route the removal of the repair's buffers is judged
+       on placement estimates, so it cannot see a limit that only the
+       global routes break, and the ECO must then add that buffer on the
+       extracted layout.
+     - minor
+     - Left open. Sign-off's electrical check judges every net, and the
+       ECO's design repair count shows how often it happens (1 buffer in
+       RB1).
+     - Runs RB1, W7 (electrical, ECO design repair count)

@@ -588,8 +588,8 @@ only buy buffers that routing may make useless (555 of them in run A0).
 The ECO and the trunk patch take at most three turns, and the flow stops
 if the third ECO pass still repairs. Before H1 these were 0.08 ns and
 0.1 ns, and the ECO still left 0.029 ns at sign-off, because a net that the
-trunk patch routed again after it lost 315 ps of hold. The setup margin
-stays 0.05 ns. At 100 MHz it cost nothing with 1.8 ns of slack; at 125 MHz
+trunk patch routed again after it lost 315 ps of hold. The ECO's setup
+margin stays 0.05 ns. At 100 MHz it cost nothing with 1.8 ns of slack; at 125 MHz
 the tile SRAM reads, which no repair reaches, set the slack, and the other
 classes keep 0.28 ns or more (run C2), so it still buys nothing that
 sign-off would not ask for.
@@ -1417,9 +1417,12 @@ Synthesis and repair. Synthesis reads the 8 ns constraints, so it sizes for
 the grade and estimates the layout's wires as before; the netlist has
 27,734 cells of 474,630 um2 against release 3.0's 27,840 and 475,614 um2,
 so the utilization over release 3.0's outline stays 52% (51.93% in run W5). The
-repair after the tree and the ECO keep a setup margin of 0.05 ns and take a
-hold margin of 0.05 ns (section Timing margins); both follow from the gaps
-between the router's timer and sign-off and not from the period.
+ECO keeps a setup margin of 0.05 ns and takes a hold margin of 0.05 ns
+(section Timing margins); both follow from the gaps between the router's
+timer and sign-off and not from the period. The setup repairs after the
+tree and after global route keep none (the flow's ``SETUP_SLACK_MARGIN``
+is not set), and from release 6.0 on the one after the tree only sizes
+unless sizing leaves a negative end (section Area).
 
 Layouts at 125 MHz are judged at the tree stage and at global route, with
 our timing by class (``scripts/timing_classes.tcl``, one corner a session),

@@ -72,10 +72,10 @@ comments and the message numbers of ``flow/fbus_place.tcl`` changed.
   ``u_fbus.stage1_data[21]/D``, an input port path (+0.018 ns in its timer
   against its 0.05 ns margin).
 - FB5: FB4 with repeaters only on the 16 strobe nets, at most 650 um apart,
-  held dont_touch. The ECO settled in its third pass. This is the committed
-  flow.
+  held dont_touch. The ECO settled in its third pass. Release 6.0's
+  flow is FB5's with the delay cells below.
 - FB6: FB5 with a ``buf_1`` before each first stage register (see below;
-  not committed).
+  not taken).
 
 FB5 was judged by ``signoff run ... --only slack,clocks,electrical`` at
 each grade (configurations that point at FB5's DEF and W6's netlist,
@@ -208,7 +208,7 @@ repaired after the trunk patch routes again. Before this lands, the input
 paths need hold margin by construction, and the flow has to finish on
 release 5.1's netlist.
 
-We tried one such step, not committed: a ``buf_1`` held dont_touch before
+We tried one such step, not taken: a ``buf_1`` held dont_touch before
 each first stage register (FB6 on W6's netlist, FB6n on release 5.1's).
 Both flows finished, the ECO settling in its second and third pass; on
 release 5.1's netlist only FB2n and FB6n reached GDS. But in
@@ -230,3 +230,15 @@ come from one sign-off run at 125 MHz (``--only power,ir``,
 ``scripts/power_corners.sh`` and ``scripts/ir_corners.sh`` at the other
 corners. The ECO loop settled in FB1, FB2, FB3, FB5, FB6 and FB6n, not in
 FB4, FB5n and FB0n.
+
+The flow that was taken
+-----------------------
+
+Release 6.0's flow puts a ``sg13g2_dlygate4sd3_1`` ahead of each first
+stage register, held dont_touch, in rows of its own between the band's
+buffers and its registers, so that input hold no longer rests on the ECO.
+Run L1 (record of runs L0 and L1) took that flow to GDS on release 6.0's
+netlist with the fitted spare grid and the repair change: the ECO settled
+in its third pass, the ``fbus_out_`` outputs left the list of worst paths
+at both grades, and the 100 MHz grade's worst is the bus reset into the
+first stage strobes at +1.925 ns, behind the delay cell.

@@ -528,7 +528,7 @@ SRAMs are timed by the kit's Liberty at each corner.
      - not run
      - 612,180
    * - FB1 to FB5
-     - branch ``fbus`` (W6's netlist)
+     - W6's netlist, the flow of e70b965 without the delay cells
      - foreign bus registers at their pins; FB5 (strobe repeaters, scan
        order) to GDS, ``--only slack,clocks,electrical`` PASS at both grades
      - +1.987 (10 ns, ``fbus_rst_n``; ``fbus_out`` +2.741), +0.186 (8 ns),
@@ -539,6 +539,29 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 0
      - 616,256
 
+   * - L0
+     - 6edb10a with the repair change (f03d711's flow)
+     - GDS; fitted spare grid and repair change on release 6.0's netlist,
+       ``--only slack,clocks,electrical`` PASS at both grades
+     - +2.073 (10 ns, ``fbus_out_data[48]``), +0.197 (8 ns)
+     - 0
+     - +0.071
+     - 
+     - not run
+     - 614,107
+   * - L1
+     - e70b965
+     - GDS; release 6.0's flow (foreign bus bands with delay cells, trunk
+       patch guard, eight patch rounds); classes at the tree and global
+       route at 125 MHz, ``--only slack,clocks,electrical`` PASS at both
+       grades, power 57.20 mW and IR 0.30% at 125 MHz
+     - +1.925 (10 ns, ``fbus_rst_n``), +0.212 (8 ns)
+     - 0
+     - +0.094
+     - 0 against real tracks
+     - not run
+     - 618,859
+
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
 :doc:`w1_signoff`, :doc:`t1_trunk_pins`, :doc:`r1_sram_registers`,
@@ -547,5 +570,5 @@ Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`, :doc:`a0_cells`,
 :doc:`c1_clock_tree`, :doc:`h1_hold_gap`, :doc:`x1_spec_points_and_mutants`,
 :doc:`x2_mutants`, :doc:`a1r_rtl_sharing`, :doc:`a1_a5_levers`,
-:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`, :doc:`b1_eco2_bench`, :doc:`fn1_fn2_findings`, :doc:`sp1_sp4_spares`, :doc:`w6_signoff`, :doc:`e3_eco2_signoff`, :doc:`rel5_release`, :doc:`rel51_release`, :doc:`sg1_spare_grid`, :doc:`rb1_repair_buffers`, :doc:`b2_release6_bench`, :doc:`et3_eco_flow`, :doc:`fb1_fbus_registers`. The compliance reports of the released layouts are
+:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`, :doc:`b1_eco2_bench`, :doc:`fn1_fn2_findings`, :doc:`sp1_sp4_spares`, :doc:`w6_signoff`, :doc:`e3_eco2_signoff`, :doc:`rel5_release`, :doc:`rel51_release`, :doc:`sg1_spare_grid`, :doc:`rb1_repair_buffers`, :doc:`b2_release6_bench`, :doc:`et3_eco_flow`, :doc:`fb1_fbus_registers`, :doc:`l0_l1_early`. The compliance reports of the released layouts are
 ``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0) and ``w5_compliance.txt`` (release 4.0) and ``w6_compliance.txt`` (release 5.0).
