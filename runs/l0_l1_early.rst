@@ -145,5 +145,68 @@ costs power: L1's combinational power is 8.85 mW against W6's 6.72 mW at
 125 MHz, from the corridor's buffers, the strobe repeaters and the delay
 cells.
 
+Cells by kind and stage
+-----------------------
+
+``make cell-origin`` on L1, against W6 and RB1 from the record of run RB1.
+Every buffer left that no visible limit or path needs is counted in the
+rows "no visible miss".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - W6
+     - RB1
+     - L1
+   * - Placement repair buffers, in, out, final
+     - 2,265, 971, 943
+     - 2,221, 934, 1,287
+     - 2,316, 933, 1,383
+   * - of which no visible miss without them
+     - 188
+     - 239
+     - 248
+   * - Setup repair buffers and inverters after the tree
+     - 1,150
+     - 0
+     - 0
+   * - Repair buffers after global route, in, out, final
+     - 144, 0, 139
+     - 650, 644, 6
+     - 624, 618, 6
+   * - of which no visible miss without them
+     - 134
+     - 5
+     - 5
+   * - Setup repair cells after global route
+     - 98
+     - 0
+     - 0
+   * - Hold buffers after the tree, after global route, ECO
+     - 534, 99, 450
+     - 536, 122, 328
+     - 519, 80, 428
+   * - Foreign bus delay cells, strobe repeaters
+     - none
+     - none
+     - 144, 51 (3,554 um2)
+   * - Spare cells
+     - 870
+     - 870
+     - 1,010
+   * - All cells, cell area
+     - 34,914, 613,097 um2
+     - 34,373, 612,180 um2
+     - 34,712, 618,859 um2
+
+Against W6, the surplus of the repairs fell by 1,150 setup repair buffers
+after the tree and 129 repair buffers after global route, while the
+placement repair keeps 440 more buffers (1,383 against 943), since the
+setup repair after the tree no longer rebuilds its trees: 849 of them form
+the scan enable's tree. The cell area rose by 5,762 um2: 3,554 um2 of foreign
+bus cells, 1,639 um2 of spare cells on the fitted grid, and 569 um2 net
+over the other kinds, which this record does not break down further.
+
 Not run on L0 or L1: DRC, LVS, equivalence, gate-level simulation, the
 own checks and the views. Run W7 runs them all on L1's flow.

@@ -29,6 +29,8 @@ KINDS = (
     ("lockup_latch", "lockup latches", "scan stitching"),
     ("scan_port_buffer", "scan port buffers", "scan stitching"),
     ("spare", "spare cells and their tie cells", "global placement, after scan stitching (spares.tcl)"),
+    ("fbus_hold", "foreign bus delay cells ahead of the first stage", "global placement (fbus_place.tcl)"),
+    ("fbus_repeater", "foreign bus strobe repeaters", "global placement (fbus_place.tcl)"),
     ("port_buffer", "port buffers", "global placement (port buffering)"),
     ("place_repair", "placement repair buffers", "placement (repair_design)"),
     ("clock_tree", "clock tree buffers and inverters", "clock tree synthesis"),
@@ -160,6 +162,10 @@ def classify(name, row, stage, synth_master, clock_cells):
         return "synthesis" if master == synth_master else "synthesis_resized"
     if name.startswith("spare_"):
         return "spare" if stage == "base/3_3_place_gp" else None
+    if name.startswith(("fbus_hold", "fbus_repeater")):
+        if stage != "base/3_3_place_gp" or not BUFFER.match(master) and not master.startswith("sg13g2_dlygate"):
+            return None
+        return "fbus_hold" if name.startswith("fbus_hold") else "fbus_repeater"
     if row["type"] == "CORE_ANTENNACELL" or master.startswith("sg13g2_antenna"):
         return "antenna" if stage in ("base/5_1_grt", "base/5_2_route", "eco/6_0_timing") else None
     is_buffer = bool(BUFFER.match(master))
