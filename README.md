@@ -80,22 +80,33 @@ address handshake (all releases).
 
 - Release 6.0 is not signed off until run W7 gives SIGNOFF PASS for both
   grades and the own checks pass.
-- The setup repair after the tree still puts back about 1,150 buffers
-  (finding 3 of the review of release 4.0): sizing alone closes every end,
-  and the repair's buffering step rebuilds the design repair's splits of
-  nets of 7 or 8 loads anyway. Sizing first moved them to the repair after
-  global routing (run FN1); not taken. Release 6.0 addresses this, see run
-  W7.
-- The 100 MHz grade's worst setup is a foreign bus output of a northern bit
-  (+1.261 ns in release 5.0, against +2.102 ns in release 4.0), since its
-  register drives the 1.9 mm wire to its pin. Release 6.0 addresses this,
-  see run W7.
+- The repairs' surplus buffers (finding 3 of the review of release 4.0):
+  release 6.0's setup repair after the tree sizes first and added no
+  buffer, and the removal after global route takes out what that repair's
+  splits leave (runs RB1, L1). The placement repair still keeps 248
+  buffers that serve no visible limit in the final layout (run L1), kept
+  for slew or the setup floor before the tree's sizing. The repair's rule
+  that splits long nets of 7 or 8 loads is inside the repair and no
+  setting reaches it, so the removal runs after each repair that adds them.
+- The foreign bus: release 6.0 places both register stages at their pins
+  and the `fbus_out_` outputs left the worst paths, but the 100 MHz grade's
+  worst setup is now the bus reset `fbus_rst_n` into the strobes,
+  +1.925 ns (run L1), below release 4.0's +2.1 ns. The reset must cross
+  the 1.9 mm corridor within its input budget to reach the second stage,
+  and the first stage's path now passes the delay cell that gives the
+  inputs their hold margin. Only an RTL change (the second stage's reset
+  taken from the first stage) or a smaller input delay would give it back.
+  The bus costs about 1.7 mW at 125 MHz against release 5.0 (run L1).
+- The placement repair puts each foreign bus data bit's corridor buffer a
+  third of the way down, at the capacitance limit and at the height of the
+  strobes' middle repeaters, which sets the worst static drop; scripted,
+  staggered repeaters are the next step (design review 71).
+- Findings 70, 72, 73 and 74 of the release 6.0 review stay open with
+  their reasons (design review).
 - A register added by a metal-only ECO would be off the scan chains (the
   spare flops are plain flops, whose three inputs fit the ties). No ECO has
   yet taken a spare flop or routed a new clock leaf, so the skew cost of
   that is unmeasured.
-- The spare grid does not divide the core, and 8 module points with no
-  free sites are dropped, not moved.
 - Our equivalence job was not seen to give a counterexample on a wrong
   ECO netlist (a netlist with the mask pin tied low ran into its time-out,
   which counts as a failure). The ECO stage's antenna check has now been
@@ -106,8 +117,8 @@ address handshake (all releases).
 - The mutant proofs rest on input contracts that come from reading the
   neighbouring units, and scan mode is outside the lanes proof (run X2).
 - The kit's density rules were not run by any release's DRC.
-- The long bench runs run among the own checks, outside the sign-off
-  command's bench, at 100 MHz only.
+- The long bench runs run among the own checks at 100 MHz; at 125 MHz they
+  run with `make long-runs GRADE=125` outside the own checks (run B2).
 
 ## Use
 
@@ -143,20 +154,6 @@ ECO at both grades with `signoff/wcp_eco.toml` and `signoff/wcp125_eco.toml`
 (`doc/eco.rst`). `make eco-regression` and `make eco-antenna` run the
 flow's own cases on release 5.0's layout (run ET3).
 
-`make cordic-formal` proves by induction that the gated CORDIC gives the
-ungated pipeline's outputs (phase for every wanted beat), and
-`make cordic-exhaustive` compares the CORDIC with release 1.1's over all
-2^32 inputs. `make trace-compare` runs every bench run on release 2.0's RTL
-(or 1.1's, with `TRACE_RELEASE=1.1`) and on this one and compares every
-signal that both have. `make mutants-formal` proves that the surviving
-mutants of the sign-off draw change no port of their unit, and
-`make reader-latency` shows the reader's latency check fire on copies of
-the RTL with one stage more and one fewer. `make cell-origin` counts the
-cells of the final layout by kind and by the stage that added them, and
-`make outline` writes the fixed outline from the frozen netlist (once, at
-RTL freeze). These run outside CI, in about 1 to 8 minutes each, and the
-proofs need SymbiYosys with Z3.
-
 `make views` builds the hand-off views in `build/views`: the GDS with the
 SRAMs merged in, the LEF abstract, the netlist and SPEF at the slow,
 typical and fast corners, and for each speed grade the Liberty models and
@@ -174,6 +171,10 @@ These run outside CI, in about 1 to 8 minutes each:
 | `make reader-latency` | shows the reader's latency check fire on copies of the RTL with one stage more and one fewer |
 | `make cell-origin` | counts the cells of the final layout by kind and by the stage that added them |
 | `make outline` | writes the fixed outline from the frozen netlist (once, at RTL freeze) |
+| `make bench125` | runs the bench entries of the 125 MHz design file at 8 ns |
+| `make long-runs GRADE=100` or `125` | runs the long bench runs (about 20 minutes each) at either grade |
+| `make release-rtl`, `make release-equiv` | compare release 6.0's RTL with release 5.1's file by file, and prove it through the synthesized netlist |
+| `make row-error-bench` | runs the row-error test on release 5.0's RTL, where it must fail, and on this RTL at 10 and 8 ns |
 
 ## Tools
 
