@@ -335,6 +335,15 @@ The numbers, at the slow corner:
   8.0 - 4.0 - 0.24 ns less the derate: +2.74 ns in sign-off (W6 +1.26 ns).
   Hold at the fast corner falls from +0.284 to +0.157 ns.
 
+The figures above are FB5's, on release 5.0's netlist and without the
+delay cells. Release 6.0's layout (run L1, whose final DEF and netlist run
+W7 rebuilt byte for byte) has the delay cells: the bus reset into the
+first stage strobes, which now passes one, is the 100 MHz grade's worst
+path at +1.925 ns, the second stage strobes read +1.989 ns, the
+``fbus_out_`` outputs left the list of worst paths at both grades, and
+fast-corner hold is +0.094 ns over the whole block (a tile SRAM write data
+pin), the foreign bus inputs no longer among the worst.
+
 The one buffer that the repair puts on each data bit's net stands half way
 down it, so in FB5 106 of the 128 stood between y = 1,300 and 1,400 um,
 with the strobes' middle repeaters among them, and they set the worst
