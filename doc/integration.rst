@@ -80,13 +80,15 @@ that hold their pins and the setup repair's surplus buffers are taken out.
 A chip that took release 5.0 or 5.1 therefore needs a full mask set for
 release 6.0.
 
-Run W7 has not been run, so the figures of release 6.0 are not known yet.
-Its clock arrivals will differ from release 5.0's with the new layout, and
-the chip balances its clocks to the arrivals below once W7 gives them.
-Until then the other figures in these notes are those of releases 5.0 and
-5.1.
+Run W7's candidate layout passed the sign-off command at both grades but
+failed two of our own checks (core-clock trunk wire on Metal3, and one
+clock net pair under the clock rule's spacing), so release 6.0 is not
+released and the chip should not take this layout. Its figures below are
+for planning only: the mended layout will have clock arrivals of its own,
+and the chip balances its clocks to those. The other figures in these
+notes are release 5.0's and 5.1's unless a table names run W7.
 
-.. list-table:: Mean clock insertion delay (ns), release 6.0 (run W7, pending)
+.. list-table:: Mean clock insertion delay (ns), release 6.0 candidate (run W7)
    :header-rows: 1
 
    * - Clock
@@ -94,17 +96,46 @@ Until then the other figures in these notes are those of releases 5.0 and
      - Typical
      - Fast
    * - ``clk_core``
-     - see run W7
-     - see run W7
-     - see run W7
+     - 1.541
+     - 0.970
+     - 0.650
    * - ``clk_axi``
-     - see run W7
-     - see run W7
-     - see run W7
+     - 1.624
+     - 1.020
+     - 0.689
    * - ``clk_fbus``
-     - see run W7
-     - see run W7
-     - see run W7
+     - 1.469
+     - 0.930
+     - 0.633
+
+.. list-table:: Release 6.0 candidate at a glance (run W7, sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz
+     - 125 MHz
+   * - Setup, slow corner (worst path)
+     - +1.925 ns (``fbus_rst_n`` into a first stage strobe)
+     - +0.212 ns (a tile SRAM read)
+   * - Hold, fast corner
+     - +0.094 ns
+     - +0.094 ns
+   * - Power on the workload, typical
+     - 47.04 mW
+     - 57.20 mW
+   * - Static IR drop, typical
+     - 0.29% (3.51 mV)
+     - 0.30% (3.61 mV)
+   * - Sign-off clock skew, port skew
+     - 0.211 ns, 0.094 ns
+     - 0.211 ns, 0.094 ns
+
+The foreign bus now passes the block as two register stages at its pin
+edges: the first stage and its input buffers stand by the north
+``fbus_in_`` pins, each input with a delay cell ahead of its register, and
+the second stage and its output buffers by the south ``fbus_out_`` pins.
+The port budgets are unchanged; the chip sees the same 4.0 ns input and
+output delays against ``clk_fbus``'s mean arrival.
 
 Outline and placement
 ---------------------

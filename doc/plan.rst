@@ -444,7 +444,17 @@ rule and wiring check must then pass on the result. Release 2.0's tree,
 with 1,144 trunk nets, took one round and an empty one (run W3). Each round
 takes up at most 60 signal nets to make room, and in run L1, whose first
 round left 137 nets for want of room, five rounds still left 13, so
-release 6.0 allows eight.
+release 6.0 allows eight. The nets that a round leaves stay as the router
+drew them, which is allowed only for the two root nets whose ports are on
+Metal2. In run W7 (L1's layout) nine more trunk nets found the place of a
+Via3 taken by another trunk net's Metal4, for example
+``clknet_0__00453_`` over the input pin of its own driver, and two more
+had no room for Metal4 or notches that did not close, so 2.19 um of trunk
+wire stayed on Metal3 and the compliance report fails. The patch takes up
+only signal nets, and trying the blocked nets first does not help once the
+blocking trunk is fixed wiring. Either the patch must move a blocking
+trunk's Metal4 off the pin, or the legalization of the trunk cells must
+keep a buffer's input and output stacks apart; this is open.
 
 Scan
 ----

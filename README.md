@@ -15,47 +15,55 @@ through it in two register stages.
 erratum (ECO 2) now in the RTL and so in every mask. It keeps release
 4.0's outline and pins and the spare-cell fabric of release 5.0, on a new
 layout in which the foreign bus registers are placed at the edges that
-hold their pins and the setup repair's surplus buffers are taken out. That
-layout is run W7, which has not been run, so **release 6.0 is not signed
-off** and its results below are placeholders. Releases 1.0 to 5.1 are
-described in the [release notes](doc/releases.rst).
+hold their pins and the repairs' surplus buffers are taken out. Run W7
+(`make signoff RECORD=1` in a clean clone of commit e70b965) gave SIGNOFF
+PASS for `wcp` (100 MHz) and `wcp125` (125 MHz), 29 checks each, and the
+release bars (`--release` on W7's build at commit 99d857c, run REL6) gave
+SIGNOFF PASS, 30 checks each. **Two of our own checks failed on that
+layout, so release 6.0 is not released**: the compliance report finds
+2.19 um of core-clock trunk wire on Metal3 (40 pieces on five nets that
+the trunk patch left as routed), against the requirement of Metal4 and
+Metal5 only, and one clock net pair is under the clock rule's spacing
+(run W7, section Result). A new layout with the trunk patch mended is
+needed. Releases 1.0 to 5.1 are described in the
+[release notes](doc/releases.rst); release 5.1 stays the latest
+released layout.
 
-![Routed layout of release 5.0 (run W6)](runs/wcp_w6_routed.png)
+![Routed layout of the release 6.0 candidate (run W7)](runs/wcp_w7_routed.png)
 
-*Routed layout of release 5.0, run W6. Release 6.0's layout from run W7
-will take its place.*
+*Routed layout of the release 6.0 candidate, run W7 (commit e70b965).*
 
 ## Targets and results
 
-Results will come from the sign-off command's report of run W7 for `wcp`
-(100 MHz) and `wcp125` (125 MHz), unless a row names one of the project's
-own scripts. Every cell marked **W7, pending** is a placeholder, not a
-result. The SRAMs are timed by the kit's Liberty at each corner, and both
-grades judge one layout.
+Results are the sign-off command's report of run W7 for `wcp` (100 MHz)
+and `wcp125` (125 MHz), unless a row names one of the project's own
+scripts, which ran in the same clone as part of `make signoff`. The SRAMs
+are timed by the kit's Liberty at each corner, and both grades judge one
+layout.
 
-| Target | Limit, 100 MHz / 125 MHz | Release 6.0 (W7), 100 / 125 MHz |
+| Target | Limit, 100 MHz / 125 MHz | Release 6.0 candidate (W7), 100 / 125 MHz |
 |---|---|---|
-| Setup, slow corner, all modes | >= 0 | **W7, pending** |
-| Hold, fast and slow corners, all modes | >= 0 | **W7, pending** |
-| Sustained input rate | >= 390,000 / 488,000 rows/s | **W7, pending** |
-| Power (workload, typical corner) | at most 51.9 / 64.9 mW (goals) | **W7, pending** (`scripts/power_corners.sh` at the corners) |
-| Cells | planned 32,000, at most 64,000 | **W7, pending** |
-| Frozen layout (ECO) | 0 cells added, moved, removed; nets rerouted as planned | not applicable (a new layout, not an ECO) |
-| Outline | fixed at release 3.0's | **W7, pending** (`scripts/check_floorplan.py`) |
-| Starting utilization | 52% | **W7, pending** (`scripts/utilization.tcl`) |
-| Core clock insertion delay | <= 2.7 / 2.16 ns | **W7, pending** (`scripts/clock_report.sh`) |
-| Core clock skew (every sink against its planned arrival) | <= 0.6 / 0.48 ns | **W7, pending** (`scripts/clock_report.sh`) |
-| Static IR drop | <= 2% per rail | **W7, pending** (`scripts/ir_corners.sh` at the corners) |
-| Scan chains | 8, within 10% | **W7, pending** (`scripts/scan_shift.sh`) |
-| Reader latency | <= 5 cycles | **W7, pending** |
-| Port budgets and skew at port registers | specification | **W7, pending** |
-| Hand-off views against sign-off | within 2 ps (own check) | **W7, pending** (`scripts/views_compare.py`) |
-| DRC (with the extra rules) and LVS | clean | **W7, pending** |
-| Final netlist against the RTL | equivalent | **W7, pending** (`make equiv-final`) |
-| Coverage | at least release 3.0's | **W7, pending** |
-| Mutants | 26 of 30, 14 of 20 control | **W7, pending** |
-| Compliance report | clean | **W7, pending** |
-| Sign-off command | SIGNOFF PASS | **W7, pending** |
+| Setup, slow corner, all modes | >= 0 | +1.925 ns (`fbus_rst_n` into a first stage strobe) / +0.212 ns (a tile SRAM read) |
+| Hold, fast and slow corners, all modes | >= 0 | +0.094 ns, +0.252 ns |
+| Sustained input rate | >= 390,000 / 488,000 rows/s | 390,625 / 488,281 rows/s |
+| Power (workload, typical corner) | at most 51.9 / 64.9 mW (goals) | 47.04 / 57.20 mW; 39.26 mW slow and 57.93 mW fast at 100 MHz (`scripts/power_corners.sh`) |
+| Cells | planned 32,000, at most 64,000 | 27,753 synthesized, 34,712 placed (1,010 spare cells) |
+| Outline | fixed at release 3.0's | unchanged, die 1,431.36 x 1,999.62 um |
+| Starting utilization | 52% | 52.37% with the spares, 51.95% without (`scripts/utilization.tcl`) |
+| Core clock insertion delay | <= 2.7 / 2.16 ns | latest 1.664 ns (`scripts/clock_report.sh`) |
+| Core clock skew (every sink against its planned arrival) | <= 0.6 / 0.48 ns | 0.197 ns; 0.661 ns without the tile SRAMs' planned advance (`scripts/clock_report.sh`) |
+| Static IR drop | <= 2% per rail | 0.29% / 0.30% typical (sign-off); 0.27% fast at 100 MHz (`scripts/ir_corners.sh`) |
+| Scan chains | 8, within 10% | 8 of 658 or 659 flops, all shifted end to end (`scripts/scan_shift.sh`) |
+| Reader latency | <= 5 cycles | exactly 5 cycles (the bench's reader check, in W7's bench at both grades) |
+| Port budgets and skew at port registers | specification | pass, 0.094 ns |
+| Hand-off views against sign-off | within 2 ps (own check) | within 2.0 ps in all 39 groups at each grade (`scripts/views_compare.py`) |
+| DRC (with the extra rules) and LVS | clean | clean |
+| Final netlist against the RTL | equivalent | proved (`make equiv-final`); sign-off's equiv and rtl pass |
+| Coverage | at least release 3.0's | 99.53% lines, 97.69% branches |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 at both grades |
+| Compliance report | clean | **fails**: 2.19 um of trunk wire on Metal3 on five nets (`runs/w7_compliance.txt`) |
+| Clock rule spacing (own check) | no ruled clock net under its spacing | **fails**: one pair at 0.432 um against 0.55 um on Metal4 (`scripts/clock_spacing.py`) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks each (W7); release bars 30 checks each (REL6) |
 
 ## Errata
 
@@ -78,8 +86,14 @@ address handshake (all releases).
 
 ## Open items
 
-- Release 6.0 is not signed off until run W7 gives SIGNOFF PASS for both
-  grades and the own checks pass.
+- Release 6.0 is not released: run W7's layout fails our compliance
+  report (2.19 um of core-clock trunk wire on Metal3 on five nets) and our
+  clock spacing check (one pair at 0.432 um against 0.55 um). In the trunk
+  patch's last turn nine trunk nets found the place of their Via3 taken by
+  another trunk net's Metal4 (for example `clknet_0__00453_` over the input
+  pin of its own driver), which the patch cannot take up as it does signal
+  nets. The patch or the legalization of the trunk cells must be mended and
+  the layout signed off again (run W7, section Result).
 - The repairs' surplus buffers (finding 3 of the review of release 4.0):
   release 6.0's setup repair after the tree sizes first and added no
   buffer, and the removal after global route takes out what that repair's
@@ -132,6 +146,9 @@ core clock period of 8 ns), synthesis and its equivalence proof, the flow
 through global placement with the spare cells, the equivalence proof of
 the placed netlist, the early sign-off run on the placed design, the
 floorplan check and the reset-structure check.
+CI ran it as `.ci/run` in a clean clone of commit e70b965 with an empty
+HOME: 10 passed, 0 failed, in 12 min 23 s (beside run W7's layout stage,
+so the machine was not quiet).
 
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
