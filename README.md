@@ -146,9 +146,10 @@ core clock period of 8 ns), synthesis and its equivalence proof, the flow
 through global placement with the spare cells, the equivalence proof of
 the placed netlist, the early sign-off run on the placed design, the
 floorplan check and the reset-structure check.
-CI ran it as `.ci/run` in a clean clone of commit e70b965 with an empty
-HOME: 10 passed, 0 failed, in 12 min 23 s (beside run W7's layout stage,
-so the machine was not quiet).
+CI runs it as `.ci/run`. In a clean clone of commit 4fc0ab8 with an empty
+HOME on an otherwise idle machine it gave 10 passed, 0 failed, in
+14 min 33 s (at e70b965, beside run W7's layout stage, 10 passed in
+12 min 23 s).
 
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
