@@ -103,7 +103,8 @@ trunk=$WCP_WORK/trunk
 hash=$(content_hash "$hash" "$root/flow/eco.tcl" "$root/flow/views_extract.tcl" \
   "$root/scripts/views_spef.py" "$root/flow/hooks/pre_global_route.tcl" "$root/flow/hooks/fastroute.tcl" \
   "$root/flow/rules.tcl" "$root/constraints/wcp_func.sdc" "$root/constraints/wcp_shift.sdc" \
-  "$root/flow/trunk_export.tcl" "$root/flow/trunk_patch.py" "$root/flow/trunk_import.tcl" "$(config_value WCP_ROUTER_CHECK)")
+  "$root/flow/trunk_export.tcl" "$root/flow/trunk_patch.py" "$root/flow/trunk_import.tcl" "$(config_value WCP_ROUTER_CHECK)" \
+  "$(config_value WCP_ROUTER_HOOK)")
 
 run_eco() {
   local routed=$1 log=$2
@@ -123,19 +124,21 @@ patch_trunks() {
   mkdir -p "$trunk"
   WCP_DB=$eco/6_0_timing.odb WCP_SDC_FUNC=$root/constraints/wcp_func.sdc WCP_FLOW=$root/flow WCP_TRUNK=$trunk \
     SLOW_LIB_FILES="$slow_libs" run_tool "$trunk/export.log" "$root/flow/trunk_export.tcl"
-  for round in 1 2 3 4 5 6 7 8; do
+  for round in $(seq 1 12); do
     python3 "$root/flow/trunk_patch.py" --def "$trunk/trunk_routed.def" --pins "$trunk/trunk_pins.txt" \
       --tech "$kit/lef/sg13g2_tech.lef" --out "$trunk/trunk_patched.def" --reroute "$trunk/trunk_reroute.txt" \
       >"$trunk/patch_$round.log" || { echo "run_all: the trunk patch failed, see $trunk/patch_$round.log" >&2; exit 1; }
     grep -v "^trunk: left" "$trunk/patch_$round.log"
-    # A round that only takes up signal nets still needs them routed again
-    if grep -q "^trunk: .* 0 patched, .* 0 signal nets taken up" "$trunk/patch_$round.log" && [ $round -gt 1 ]; then
+    # A round that only takes up nets still needs them routed again
+    if grep -q "^trunk: .* 0 patched, .* 0 signal nets taken up .* 0 trunk nets taken up .*, 0 for a ruled net" \
+        "$trunk/patch_$round.log" && [ $round -gt 1 ]; then
       converged=1
       break
     fi
     MIN_ROUTING_LAYER=$(config_value MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(config_value MAX_ROUTING_LAYER) \
       WCP_FLOW=$root/flow WCP_TRUNK=$trunk PLATFORM_DIR=$kit ADDITIONAL_LEFS="$(config_value ADDITIONAL_LEFS)" \
-      WCP_ROUTER_CHECK="$(config_value WCP_ROUTER_CHECK)" run_tool "$trunk/import_$round.log" "$root/flow/trunk_import.tcl"
+      WCP_ROUTER_CHECK="$(config_value WCP_ROUTER_CHECK)" WCP_ROUTER_HOOK="$(config_value WCP_ROUTER_HOOK)" \
+      run_tool "$trunk/import_$round.log" "$root/flow/trunk_import.tcl"
     grep "^trunk:" "$trunk/import_$round.log"
   done
   # Nets patched at the default spacing, for the clock spacing check

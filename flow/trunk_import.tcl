@@ -21,7 +21,15 @@ if { [llength $reroute] } {
     }
   }
   close $listing
-  set_dont_touch [get_nets [lmap net $trunk { $net getName }]]
+  # Trunk nets taken up, for another trunk's pin stack or for a ruled net
+  # within their own rule's spacing, are routed again as in the first
+  # routing, on the trunk layers with their rule; every other trunk stays
+  # as it is.
+  set trunk_names [lmap net $trunk { $net getName }]
+  set retraced [lmap name $reroute { expr { $name in $trunk_names ? $name : [continue] } }]
+  set signals [lmap name $reroute { expr { $name in $trunk_names ? [continue] : $name } }]
+  set kept [lmap name $trunk_names { expr { $name in $retraced ? [continue] : $name } }]
+  set_dont_touch [get_nets $kept]
 
   # The router keeps a fixed wire's rule only against nets that it routes
   # with a rule of their own, so the nets taken up get the clock rule's
@@ -43,20 +51,33 @@ if { [llength $reroute] } {
   if { [$block findNonDefaultRule trunk_neighbour] eq "NULL" } {
     create_ndr -name trunk_neighbour -spacing [dict filter $spacings key Metal*]
   }
-  foreach name $reroute {
+  foreach name $signals {
     assign_ndr -ndr trunk_neighbour -net $name
+  }
+  # A trunk taken up that has no rule of its own keeps the same spacing
+  # from the fixed trunks that have one
+  foreach name $retraced {
+    if { [[$block findNet $name] getNonDefaultRule] eq "NULL" } {
+      assign_ndr -ndr trunk_neighbour -net $name
+    }
   }
 
   # The router puts in antenna diodes as it routes, and the padding that
   # keeps them off the padded cells is lost with the DEF
   source $::env(WCP_FLOW)/rules.tcl
   rules_pad_dense_masters
+  if { [llength $retraced] } {
+    set_routing_layers -clock $::rules_trunk_layers
+    set ::wcp_trunk_nets [lmap name $retraced { $block findNet $name }]
+    source $::env(WCP_ROUTER_HOOK)
+  }
 
   source $::env(WCP_FLOW)/hooks/fastroute.tcl
   global_route
   detailed_route -output_drc $::env(WCP_TRUNK)/reroute_drc.rpt -droute_end_iter 64 -verbose 1
-  unset_dont_touch [get_nets [lmap net $trunk { $net getName }]]
-  puts "trunk: [llength $reroute] nets routed again with [dict filter $spacings key Metal*] um of spacing"
+  unset_dont_touch [get_nets $kept]
+  puts "trunk: [llength $signals] nets routed again with [dict filter $spacings key Metal*] um of spacing"
+  puts "trunk: [llength $retraced] trunk nets routed again on $::rules_trunk_layers"
 }
 
 # Rule check of the router, from the tools' layer

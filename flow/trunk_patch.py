@@ -11,9 +11,12 @@ another trunk's Metal4 or the power grid blocks a jog, the stack is joined
 over Metal5 instead, on a free track between the reserved ones, or it moves
 to another point of the same pin and is joined from there. A jog or a patch
 that would come within spacing of another net is not drawn, and that net
-keeps its wire and is listed. Trunk nets are written back as fixed wiring,
+keeps its wire and is listed. Where another trunk's routed Metal4 takes the
+place of a stack, that trunk keeps only its own pin stacks and the router
+routes it again around the completed stack. Trunk nets are written back as fixed wiring,
 so that routing the nets taken up again leaves them as they are. Signal nets
-that the router has brought within a ruled trunk's spacing are taken up too.
+that the router has brought within a ruled trunk's spacing are taken up too,
+and where such a net already has the rule, the trunk is routed again.
 """
 
 import argparse
@@ -217,6 +220,7 @@ def via_cut(name, vias):
 class Index:
     def __init__(self):
         self.cells = defaultdict(list)
+        self.keys = defaultdict(set)
         self.ripped = set()
         self.taken = []
         self.strict = True
@@ -257,6 +261,12 @@ class Index:
         for gx in range((x1 - spacing) // BUCKET, (x2 + spacing) // BUCKET + 1):
             for gy in range((y1 - spacing) // BUCKET, (y2 + spacing) // BUCKET + 1):
                 self.cells[(layer, gx, gy)].append((owner, box, spacing, wide))
+                self.keys[owner].add((layer, gx, gy))
+
+    def remove(self, owner):
+        """Every shape of one owner, taken out of the index."""
+        for key in self.keys.pop(owner, ()):
+            self.cells[key] = [entry for entry in self.cells[key] if entry[0] != owner]
 
     def clash(self, owner, layer, box, spacing=SPACING):
         """First other net within the larger of the two shapes' spacings."""
@@ -432,14 +442,11 @@ def main():
     left = []
     relaxed = []
     counts = defaultdict(int)
-    for name, pins in trunk.items():
-        if name not in nets:
-            raise PatchError(f"trunk net {name} is not in the DEF")
+    def attempt(name):
+        """Patch one trunk net: None when it is patched or needs nothing,
+        else the reason it is left."""
         first, last, header, elements = nets[name]
-        low_ports = port_layers.get(name, set()) & set(LOWER)
-        if low_ports:
-            left.append(f"{name}: its port is on {', '.join(sorted(low_ports))}")
-            continue
+        pins = trunk[name]
         mark, counts_before = index.mark(), dict(counts)
         result = patch_net(name, pins, elements, vias, widths, areas, index, counts, ruled.get(name), tracks=tracks,
                            ports=port_shapes.get(name, []))
@@ -447,7 +454,7 @@ def main():
             if name in retapered:
                 patched[name] = (first, last, header, elements)
                 counts["tapered"] += 1
-            continue
+            return None
         if isinstance(result, str) and name in ruled:
             # Last resort: the default spacing alone, as the patch drew before
             # the rule was kept. The spacing check then lists the place.
@@ -464,17 +471,70 @@ def main():
             index.undo(mark)
             counts.clear()
             counts.update(counts_before)
-            left.append(f"{name}: {result}")
-            continue
+            return result
         patched[name] = (first, last, header, result)
+        return None
+
+    def index_elements(name, elements):
+        for element in elements:
+            for layer, *box in element_boxes(element, vias):
+                index.add(name, layer, tuple(box), shape_spacing(element, layer, ruled.get(name)))
+
+    blocked = []
+    for name in trunk:
+        if name not in nets:
+            raise PatchError(f"trunk net {name} is not in the DEF")
+        low_ports = port_layers.get(name, set()) & set(LOWER)
+        if low_ports:
+            left.append(f"{name}: its port is on {', '.join(sorted(low_ports))}")
+            continue
+        reason = attempt(name)
+        if reason is not None:
+            blocked.append((name, reason))
+
+    # A stack whose place another trunk's routed Metal4 takes, as where a
+    # trunk runs over the pin of the next trunk cell down the tree: the
+    # other trunk keeps only its own pin stacks, the stack is completed and
+    # fixed, and the router then routes the other trunk again around it, on
+    # Metal4 and Metal5 as in the first routing. The next round patches it.
+    retraced = {}
+    for name, reason in blocked:
+        match = re.fullmatch(r"no room for .* \((\S+) on Metal4\)", reason)
+        other = match.group(1) if match else None
+        if other is None or other == name or other not in trunk or other not in nets \
+                or port_layers.get(other, set()) & set(LOWER):
+            left.append(f"{name}: {reason}")
+            continue
+        fresh = other not in retraced
+        if fresh:
+            routed = (patched[other] if other in patched else nets[other])[3]
+            stacks = pin_stacks(routed, trunk[other], vias)
+            index.remove(other)
+            index_elements(other, stacks)
+        again = attempt(name)
+        if again is None:
+            if fresh:
+                retraced[other] = stacks
+                if other in patched:
+                    counts["tapered"] -= patched[other][3] is nets[other][3]
+                    del patched[other]
+                if other in relaxed:
+                    relaxed.remove(other)
+            continue
+        if fresh:
+            index.remove(other)
+            index_elements(other, routed)
+        left.append(f"{name}: {reason}")
 
     # Signal nets that the router left within a ruled trunk's spacing are
     # taken up and routed again with that spacing. A net that already has a
     # rule was routed so and is not taken up again, so the rounds end.
     crowding = set()
+    crowded = set()
+    crowded_trunks = 0
     free_nets = {name for name in index.rippable if "+ NONDEFAULTRULE" not in nets[name][2]}
     for name, rule in ruled.items():
-        if name in relaxed:
+        if name in relaxed or name in retraced:
             continue
         for element in (patched[name] if name in patched else nets[name])[3]:
             if element[4]:
@@ -486,11 +546,28 @@ def main():
                     if other in free_nets and other not in index.ripped and len(index.ripped) < RIP_LIMIT:
                         index.rip(other)
                         crowding.add(other)
+                    elif other in index.rippable and other not in free_nets and other not in index.ripped:
+                        crowded.add(name)
+
+    # A net routed with the rule can still come closer than it to a fixed
+    # trunk, where the router draws a piece of it at the default rule (the
+    # first 0.29 um of Metal4 above a Via3, in runs W7 and TP2). Routing it
+    # again gives the same, so the trunk keeps only its pin stacks and the
+    # router routes the trunk again with its rule around that net instead.
+    for name in sorted(crowded):
+        if name in port_layers or name not in trunk:
+            continue
+        retraced[name] = pin_stacks((patched[name] if name in patched else nets[name])[3], trunk[name], vias)
+        if name in patched:
+            counts["tapered"] -= patched[name][3] is nets[name][3]
+            del patched[name]
+        crowded_trunks += 1
 
     out = []
     skip_until = -1
     by_first = {value[0]: (key, value) for key, value in patched.items()}
     ripped_first = {nets[name][0]: name for name in index.ripped}
+    retraced_first = {nets[name][0]: name for name in retraced}
     # Loaded as routed wiring, a trunk whose stack or jog comes closer to a
     # neighbour than the clock's non-default spacing is routed again by the
     # router, set_dont_touch or not, and gets its steps on Metal2 and Metal3
@@ -502,6 +579,20 @@ def main():
         if number in ripped_first:
             first, last, header, _ = nets[ripped_first[number]]
             out.append(f"    {header} ;")
+            skip_until = last
+            continue
+        if number in retraced_first:
+            name = retraced_first[number]
+            first, last, header, _ = nets[name]
+            elements = retraced[name]
+            if not elements:
+                out.append(f"    {header} ;")
+            else:
+                out.append(f"    {header}")
+                for position, element in enumerate(elements):
+                    keyword = "+ ROUTED" if position == 0 else "NEW"
+                    end = " ;" if position == len(elements) - 1 else ""
+                    out.append(f"      {keyword} {element_text(element)}{end}")
             skip_until = last
             continue
         if number in by_first:
@@ -519,21 +610,43 @@ def main():
     with open(args.out, "w") as output:
         output.write("\n".join(out))
     with open(args.reroute, "w") as output:
-        output.write("".join(f"{name}\n" for name in sorted(index.ripped)))
+        output.write("".join(f"{name}\n" for name in sorted(index.ripped | set(retraced))))
 
     print(f"trunk: {len(trunk)} trunk nets, {len(patched) - counts['tapered']} patched, {counts['stacks']} stacks completed, "
           f"{counts['moved']} moved within their pins, {counts['jogs']} Metal4 jogs, {counts['fills']} notches filled, {counts['removed']} shapes below "
           f"Metal4 removed, {len(index.ripped)} signal nets taken up ({len(crowding)} for a ruled trunk's spacing), "
           f"{len(left)} left as routed, "
           f"{counts['tapered']} more ruled nets with their pin stacks tapered, {counts['access']} ruled jogs tapered as pin access, "
-          f"{counts['dead']} dead ends trimmed, {counts['lifts']} joins over Metal5")
+          f"{counts['dead']} dead ends trimmed, {counts['lifts']} joins over Metal5, "
+          f"{len(retraced) - crowded_trunks} trunk nets taken up for another trunk's pin stack, "
+          f"{crowded_trunks} for a ruled net within their rule's spacing")
     if tracks is None:
         print("trunk: no Metal5 tracks with the reserved tracks' obstructions in the DEF, so nothing is joined over Metal5")
+    for name in sorted(retraced):
+        cause = "a ruled net within its spacing" if name in crowded else "another trunk's pin stack"
+        print(f"trunk: taken up {name}, routed again around {cause}")
     for entry in left:
         print(f"trunk: left {entry}")
     for name in relaxed:
         print(f"trunk: {name} patched at the default spacing, since its rule's spacing left no room")
     return 0
+
+
+def pin_stacks(elements, pins, vias):
+    """A trunk's pin stacks alone: Via1 to Via3 above a point of one of its
+    pins, and the Metal2 and Metal3 patches that touch them."""
+    stacks = [element for element in elements if element[0] == "via" and element[2] is not None
+              and via_cut(element[3], vias) in ("Via1", "Via2", "Via3")
+              and any(inside(element[2], pin[1:]) for pin in pins)]
+    boxes = [(layer, box) for element in stacks for layer, *box in element_boxes(element, vias)]
+    patches = [element for element in elements if element[0] == "rect" and element[1] in ("Metal2", "Metal3")
+               and any(layer == element[1] and touching(box, other)
+                       for layer, box in boxes for _, *other in element_boxes(element, vias))]
+    return stacks + patches
+
+
+def touching(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
 
 
 def inside(point, box):
@@ -692,7 +805,7 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
                 boxes = [(layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
                          for layer, x1, y1, x2, y2 in vias[longer] if layer == "Metal2"]
                 if not all(free(layer, tuple(box), True) for layer, *box in boxes):
-                    return f"no room for Metal2 at {point}"
+                    return f"no room for Metal2 at {point} ({clashes[-1]})"
                 kept[kept.index(via1)] = ("via", via1[1], point, longer, True)
             added.append(("via", "Metal2", point, chosen, True))
         if "Via3" not in cuts:
@@ -705,7 +818,7 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
                 boxes = [(layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
                          for layer, x1, y1, x2, y2 in vias[longer] if layer == "Metal3"]
                 if not all(free(layer, tuple(box), True) for layer, *box in boxes):
-                    return f"no room for Metal3 at {point}"
+                    return f"no room for Metal3 at {point} ({clashes[-1]})"
                 kept[kept.index(via2)] = ("via", via2[1], point, longer, True)
             chosen = next((option for option in ("Via3_XY_s", "Via3_YX_s", "Via3_XY") if via_room(option, point)),
                           None)
@@ -1012,31 +1125,37 @@ def patch_net(name, pins, elements, vias, widths, areas, index, counts, rule=Non
                  for via_layer, x1, y1, x2, y2 in vias[longer] if via_layer == layer]
         spacing = SPACING if via[4] else metal5_spacing if layer == "Metal5" else wire_spacing
         if not all(free(layer, box, spacing=spacing) for box in boxes):
-            return f"no room for {layer} at {point}"
+            return f"no room for {layer} at {point} ({clashes[-1]})"
         result[result.index(via)] = ("via", via[1], point, longer, via[4] or cut != "Via4")
         if layer_area(result, vias, layer, point) < areas[layer]:
             return f"{layer} under its minimum area at {point}"
 
-    # Notches on Metal4 and Metal5 where a jog or a join meets the net's own shapes
+    # Notches on Metal4 and Metal5 where a jog or a join meets the net's own
+    # shapes. A fill that closes against a tapered shape, such as a jog of pin
+    # access length, lies between that shape and the other one and is pin
+    # access too: it is tapered and keeps the default spacing.
     for layer, spacing in (("Metal4", wire_spacing), ("Metal5", metal5_spacing)):
-        own = [box for element in result for shape_layer, *box in element_boxes(element, vias) if shape_layer == layer]
-        changed = [box for element in added for shape_layer, *box in element_boxes(element, vias) if shape_layer == layer]
+        own = [(tuple(box), element[4]) for element in result
+               for shape_layer, *box in element_boxes(element, vias) if shape_layer == layer]
+        changed = [(tuple(box), element[4]) for element in added
+                   for shape_layer, *box in element_boxes(element, vias) if shape_layer == layer]
         filled = set()
         while changed:
-            box = changed.pop()
-            for other in list(own):
+            box, box_taper = changed.pop()
+            for other, other_taper in list(own):
                 fill = notch_fill(box, other)
                 if fill is None or fill in filled:
                     continue
                 filled.add(fill)
                 if len(filled) > 20:
                     return f"{layer} notches that do not close"
-                if not free(layer, fill, spacing=spacing):
-                    return f"no room to fill a {layer} notch at {fill[:2]}"
+                taper = rule is None or box_taper or other_taper
+                if not free(layer, fill, spacing=SPACING if taper else spacing):
+                    return f"no room to fill a {layer} notch at {fill[:2]} ({clashes[-1]})"
                 x, y = fill[0], fill[1]
-                result.append(("rect", layer, (x, y), (0, 0, fill[2] - x, fill[3] - y), rule is None))
-                own.append(fill)
-                changed.append(fill)
+                result.append(("rect", layer, (x, y), (0, 0, fill[2] - x, fill[3] - y), taper))
+                own.append((fill, taper))
+                changed.append((fill, taper))
                 counts["fills"] += 1
 
     # The joins follow centre lines, but an enclosure or a fill can still
