@@ -439,22 +439,37 @@ routed and listed, and so is a net whose patched wire no longer joins all
 its pins (a moved stack whose join failed left its old way down as dead
 ends, and their trimming took the whole trunk wire of
 ``clknet_3_0__f__00419_`` in run L1). The patch repeats until a round finds
-nothing to do (at most eight rounds, or the flow stops), and the router's
+nothing to do (at most twelve rounds, or the flow stops), and the router's
 rule and wiring check must then pass on the result. Release 2.0's tree,
 with 1,144 trunk nets, took one round and an empty one (run W3). Each round
-takes up at most 60 signal nets to make room, and in run L1, whose first
-round left 137 nets for want of room, five rounds still left 13, so
-release 6.0 allows eight. The nets that a round leaves stay as the router
-drew them, which is allowed only for the two root nets whose ports are on
-Metal2. In run W7 (L1's layout) nine more trunk nets found the place of a
-Via3 taken by another trunk net's Metal4, for example
-``clknet_0__00453_`` over the input pin of its own driver, and two more
-had no room for Metal4 or notches that did not close, so 2.19 um of trunk
-wire stayed on Metal3 and the compliance report fails. The patch takes up
-only signal nets, and trying the blocked nets first does not help once the
-blocking trunk is fixed wiring. Either the patch must move a blocking
-trunk's Metal4 off the pin, or the legalization of the trunk cells must
-keep a buffer's input and output stacks apart; this is open.
+takes up at most 60 signal nets to make room; in run L1, whose first round
+left 137 nets for want of room, five rounds still left 13, so release 6.0
+allowed eight. The nets that a round leaves
+stay as the router drew them, which is allowed only for the two root nets
+whose ports are on Metal2. In run W7 (L1's layout) nine more trunk nets
+found the place of a Via3 taken by another trunk net's Metal4, for example
+``clknet_0__00453_`` running over the clock gate output pin that drives its
+own buffer, and one more had no room for Metal4 beside its own input net's
+wire, so 2.19 um of trunk wire stayed on Metal3 and the compliance report
+failed. The patch could take up only signal nets, and trying the blocked
+nets first did not help, since the blocking trunk was fixed wiring. Since
+run TP1 the patch takes up the blocking trunk instead: it keeps only that
+trunk's own pin stacks, completes the blocked stack, and the router routes
+the blocking trunk again around it on Metal4 and Metal5, with its own rule
+or, where it has none, the clock rule's spacing that the signal nets taken
+up get (run TP1 routed two such trunks without a rule at the default
+spacing beside a ruled one, which the spacing check found). The next round
+patches the trunk routed again. A net routed with the clock rule can still
+come within a ruled trunk's spacing, because the router draws the first
+0.29 um of Metal4 above a Via3 at the default rule (``_00485_`` in run W7,
+``net1600`` in run TP2). The patch does not take such a net up again,
+since it already has the rule and the rounds must end; it takes up the
+trunk, and the router routes the trunk with its rule around the net. A notch fill that closes against a tapered pin access jog is pin
+access too and is tapered. In run TP3 the patch took up 16 trunk nets in
+these two ways (one of them twice) over eight rounds and left only the two root nets and one
+``clk_axi`` leaf net whose notches do not close; the flow allows twelve
+rounds. The compliance report and the clock spacing check then pass
+(run TP3).
 
 Scan
 ----
