@@ -94,6 +94,43 @@ by 245 tracks, all with free tracks, and detailed routing ended with no
 violation. The removal after global route took out 618 of 624 repair
 buffers and after placement 933 of 2,316.
 
+Clock insertion and skew at the tree stage and after global route
+------------------------------------------------------------------
+
+Computed later (in the session of runs TP1 to TP3) on L1's own stage
+databases, which are also W7's and W8's: ``4_cts.odb`` and ``5_1_grt.odb``
+written out as DEFs, then ``CORE_PERIOD_NS=8 scripts/clock_report.sh DEF
+placement``, which times the clock network on placement estimates of its
+wires in both modes at both corners. Both stages give the same figures,
+since nothing changes the clock network between them and both are
+estimated from placement. All four mode and corner runs pass against the
+125 MHz limits (2.16 ns, 0.48 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``, func and shift alike
+     - Slow corner
+     - Fast corner
+   * - Latest insertion
+     - 1.951 ns
+     - 1.030 ns
+   * - Skew, every sink against its planned arrival (tile SRAMs at the
+       mean register arrival less 0.55 ns)
+     - 0.152 ns
+     - 0.341 ns
+   * - Spread over every sink without the planned advance
+     - 0.678 ns
+     - 0.370 ns
+   * - Tile SRAM clocks ahead of the mean register arrival
+     - 0.590 to 0.606 ns (window 0.40 to 0.70 ns)
+     - 0.274 to 0.293 ns (the window holds at the slow corner)
+
+On the routed layout (run W7, sign-off extraction) the latest insertion
+is 1.664 ns and the skew against the planned arrivals 0.197 ns: the
+placement estimates read the insertion about 0.29 ns later and the skew
+0.05 ns smaller.
+
 Sign-off figures
 ----------------
 
