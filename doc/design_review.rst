@@ -817,7 +817,7 @@ flow as it then stood. Findings 69 to 74 are its own.
        there, may now take eight (plan, section Clock trees). Delay cells
        at other input groups were not added: the ECO closed them in L1
        and in run W7, whose flow is L1's.
-     - Runs L1, W7 (sign-off hold at the fast corner by port group)
+     - Runs L1, W7, W8 (sign-off hold at the fast corner by port group)
    * - 70
      - The setup repair after the tree decides on the worst slack with a
        margin of 0, since ``SETUP_SLACK_MARGIN`` is not set, while the
@@ -831,7 +831,7 @@ flow as it then stood. Findings 69 to 74 are its own.
        sizing, and ``make cell-origin`` counts the setup repair's buffers,
        so a run that falls back shows it. Gating the fall-back on the
        class of the missing ends is left open.
-     - Runs L1, W7 (``repair: setup WNS ... after sizing`` and the
+     - Runs L1, W7, W8 (``repair: setup WNS ... after sizing`` and the
        cell-origin count of setup repair buffers)
    * - 71
      - The placement repair buffers each foreign bus data bit's corridor
@@ -844,7 +844,7 @@ flow as it then stood. Findings 69 to 74 are its own.
      - Left open. Sign-off's electrical check holds every net to its
        limits, and the drop stays far inside the 2% budget. Scripted and
        staggered data repeaters are the next step.
-     - Runs L1, W7 (electrical, IR drop, power)
+     - Runs L1, W7, W8 (electrical, IR drop, power)
    * - 72
      - The spare modules are placed without regard to the foreign bus
        bands, so a logic module lands in a register row of the north band
@@ -853,7 +853,7 @@ flow as it then stood. Findings 69 to 74 are its own.
      - minor
      - Left open. Legalization places the displaced registers next to
        their aims, and the timing effect is small.
-     - Runs L1, W7 (foreign bus slack at both grades)
+     - Runs L1, W7, W8 (foreign bus slack at both grades)
    * - 73
      - The spare grid counts cells from global placement, when they still
        overlap the macros, so cells wholly under a tile bank pass the
@@ -872,4 +872,4 @@ flow as it then stood. Findings 69 to 74 are its own.
      - Left open. Sign-off's electrical check judges every net, and the
        ECO's design repair count shows how often it happens (1 buffer in
        RB1).
-     - Runs RB1, W7 (electrical, ECO design repair count)
+     - Runs RB1, W7, W8 (electrical, ECO design repair count)

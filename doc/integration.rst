@@ -12,8 +12,8 @@ rerunning ``make signoff`` and the commands given here.
 Releases
 --------
 
-Release 5.1 is the latest signed-off release, and release 6.0 follows it
-(section Release 6.0). Release 5.1 is release 5.0 with ECO 2, which
+Release 6.0 is the latest signed-off release (section Release 6.0, run
+W8), and the chip takes it with a full mask set. Release 5.1 is release 5.0 with ECO 2, which
 fixes the first erratum of the interface specification (a row error on the
 beat accepted at the edge at which the core domain enters reset could be
 lost from ``STATUS.ROW_ERROR``; section Resets, Row error at a core reset).
@@ -73,22 +73,23 @@ Release 6.0 is release 5.1's function with ECO 2's change made in the RTL,
 so the fix of the first erratum is in every mask of the release, base
 layers included, and not in the Metal and Via masks alone. Its outline,
 pins and pin order are release 4.0's, as in releases 5.0 and 5.1, so it
-drops into the chip's floorplan as they did. It carries over release 5.0's
-fabric of spare cells (section Spare cells and metal-only ECOs) on a new
-layout, run W7, in which the foreign bus registers are placed at the edges
-that hold their pins and the setup repair's surplus buffers are taken out.
-A chip that took release 5.0 or 5.1 therefore needs a full mask set for
-release 6.0.
+drops into the chip's floorplan as they did (the floorplan check against
+the pin groups passes). It carries over release 5.0's fabric of spare
+cells (section Spare cells and metal-only ECOs; 1,010 cells in 101
+modules on a grid fitted to the core) on a new layout, run W8, in which
+the foreign bus registers are placed at the edges that hold their pins and
+the setup repair's surplus buffers are taken out. A chip that took release
+5.0 or 5.1 therefore needs a full mask set for release 6.0.
 
-Run W7's candidate layout passed the sign-off command at both grades but
-failed two of our own checks (core-clock trunk wire on Metal3, and one
-clock net pair under the clock rule's spacing), so release 6.0 is not
-released and the chip should not take this layout. Its figures below are
-for planning only: the mended layout will have clock arrivals of its own,
-and the chip balances its clocks to those. The other figures in these
-notes are release 5.0's and 5.1's unless a table names run W7.
+Run W8 passed the sign-off command at both grades and every one of our
+own checks. The chip balances its clocks to the arrivals below, which
+replace release 5.0's in section Clocks for release 6.0; the power and
+drop figures below replace those of section Power. The other figures in
+these notes are release 5.0's and 5.1's unless a table names run W8. An
+earlier candidate layout (run W7) failed two of our own checks and was not
+released; its arrivals, given here before, are not to be balanced to.
 
-.. list-table:: Mean clock insertion delay (ns), release 6.0 candidate (run W7)
+.. list-table:: Mean clock insertion delay (ns), release 6.0 (run W8)
    :header-rows: 1
 
    * - Clock
@@ -96,39 +97,49 @@ notes are release 5.0's and 5.1's unless a table names run W7.
      - Typical
      - Fast
    * - ``clk_core``
-     - 1.541
-     - 0.970
-     - 0.650
+     - 1.553
+     - 0.984
+     - 0.665
    * - ``clk_axi``
-     - 1.624
-     - 1.020
-     - 0.689
+     - 1.619
+     - 1.017
+     - 0.687
    * - ``clk_fbus``
-     - 1.469
-     - 0.930
-     - 0.633
+     - 1.553
+     - 1.005
+     - 0.700
 
-.. list-table:: Release 6.0 candidate at a glance (run W7, sign-off)
+These are the mean arrivals at the port registers, from the port, as in
+section Clocks, the same at both grades. The latest ``clk_core`` register
+is clocked 1.671 ns after the port at the slow corner, the tile SRAMs
+0.525 to 0.553 ns ahead of the mean register arrival, and the skew as the
+specification means it is 0.195 ns (0.658 ns without the planned advance)
+(``scripts/clock_report.sh``, run W8).
+
+.. list-table:: Release 6.0 at a glance (run W8, sign-off)
    :header-rows: 1
 
    * - Figure
      - 100 MHz
      - 125 MHz
    * - Setup, slow corner (worst path)
-     - +1.925 ns (``fbus_rst_n`` into a first stage strobe)
-     - +0.212 ns (a tile SRAM read)
+     - +1.917 ns (``fbus_rst_n`` into a first stage strobe)
+     - +0.213 ns (a tile SRAM read)
    * - Hold, fast corner
-     - +0.094 ns
-     - +0.094 ns
+     - +0.093 ns
+     - +0.093 ns
    * - Power on the workload, typical
-     - 47.04 mW
-     - 57.20 mW
+     - 47.05 mW
+     - 57.21 mW
+   * - Power, slow and fast corners (``scripts/power_corners.sh``)
+     - 39.28, 57.95 mW
+     - 47.71, 70.55 mW
    * - Static IR drop, typical
-     - 0.29% (3.51 mV)
-     - 0.30% (3.61 mV)
+     - 0.297% (3.57 mV)
+     - 0.305% (3.66 mV)
    * - Sign-off clock skew, port skew
-     - 0.211 ns, 0.094 ns
-     - 0.211 ns, 0.094 ns
+     - 0.199 ns, 0.097 ns
+     - 0.199 ns, 0.097 ns
 
 The foreign bus now passes the block as two register stages at its pin
 edges: the first stage and its input buffers stand by the north

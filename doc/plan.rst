@@ -342,7 +342,12 @@ first stage strobes, which now passes one, is the 100 MHz grade's worst
 path at +1.925 ns, the second stage strobes read +1.989 ns, the
 ``fbus_out_`` outputs left the list of worst paths at both grades, and
 fast-corner hold is +0.094 ns over the whole block (a tile SRAM write data
-pin), the foreign bus inputs no longer among the worst.
+pin), the foreign bus inputs no longer among the worst. In release 6.0's
+signed-off layout (run W8, whose layout differs from L1's only from the
+trunk patch on) the bus reset path reads +1.917 ns, since the ``clk_fbus``
+trunk that the patch had routed again clocks the bus registers 84 ps later
+(sign-off's mean arrival at the port registers), and fast-corner hold is
++0.093 ns.
 
 The one buffer that the repair puts on each data bit's net stands half way
 down it, so in FB5 106 of the 128 stood between y = 1,300 and 1,400 um,

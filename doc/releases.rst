@@ -1,10 +1,10 @@
 Release notes
 =============
 
-Every release of ``wcp`` up to 5.1 is one layout that the sign-off command
-passed, and each is rebuilt from a commit of this repository. Release 6.0
-is not released: its candidate layout passed the sign-off command but
-failed two of our own checks. Releases 1.0 to 3.0
+Every release of ``wcp`` is one layout that the sign-off command passed,
+and each is rebuilt from a commit of this repository. Release 6.0's first
+candidate layout (run W7) passed the sign-off command but failed two of
+our own checks; its second (run W8) is the release. Releases 1.0 to 3.0
 were signed off at 100 MHz, and from release 4.0 on one layout is signed
 off at both speed grades, 100 MHz and 125 MHz. Figures come from the
 sign-off command's report of the run named with them, unless a figure
@@ -19,10 +19,10 @@ depend on the clock are given once.
      - What it is
      - Signed off by
      - Rebuilt at
-   * - 6.0 (not released)
+   * - 6.0
      - release 5.1's function in the RTL, new layout
-     - candidate W7, REL6; two own checks fail
-     - e70b965, ``make signoff``
+     - runs W8, REL7
+     - e0acd22, ``make signoff``
    * - 5.1
      - release 5.0 with ECO 2, metal only
      - runs E3, REL51
@@ -74,18 +74,25 @@ anew. The foreign bus registers are placed at the edges that hold their
 pins, and the buffers that the setup repair after the clock tree puts back
 without need are taken out.
 
-Its candidate layout, run W7 (``make signoff RECORD=1`` in a clean clone at
-commit e70b965), gave SIGNOFF PASS for ``wcp`` and ``wcp125``, 29 checks
-each, with DRC and its extra rules and LVS clean, and the release bars
-(run REL6, ``--release`` on W7's build at commit 99d857c) gave SIGNOFF
-PASS, 30 checks each. Two of our own checks failed on it: the compliance
-report finds 2.19 um of core-clock trunk wire on Metal3 on five nets, and
-one clock net pair is under the clock rule's spacing. So release 6.0 is
-not released, and a new layout is needed once the trunk patch is mended
-(run W7). Its figures, for comparison: setup +1.925 / +0.212 ns, hold
-+0.094 ns, power 47.04 / 57.20 mW, 34,712 cells of 618,859 um2, IR drop
-0.29% / 0.30%, latest ``clk_core`` insertion 1.664 ns, skew 0.197 ns
-against the planned arrivals.
+Run W8 (``make signoff RECORD=1`` in a clean clone at commit e0acd22)
+gave SIGNOFF PASS for ``wcp`` and ``wcp125``, 29 checks each, with DRC and
+its extra rules and LVS clean, and all 16 of our own checks passed; the
+release bars (run REL7, ``--release`` on W8's build at commit 622eecb)
+gave SIGNOFF PASS, 30 checks each. Setup +1.917 / +0.213 ns, hold +0.093 ns, power
+47.05 / 57.21 mW, 34,816 cells of 619,634 um2, IR drop 0.297% / 0.305%,
+latest ``clk_core`` insertion 1.671 ns, skew 0.195 ns against the planned
+arrivals (run W8).
+
+The first candidate, run W7 (commit e70b965, release bars run REL6), passed
+the sign-off command at both grades but failed our compliance report
+(2.19 um of core-clock trunk wire on Metal3 on five nets) and our clock
+spacing check (one pair under the clock rule's spacing), so it was not
+released. The trunk patch was mended (runs TP1 to TP3): a trunk whose
+Metal4 blocks another trunk's pin stack, or that a net routed with the
+clock rule comes too close to, is routed again by the router. W8's layout
+differs from W7's only from the trunk patch on. W7's figures: setup +1.925
+/ +0.212 ns, hold +0.094 ns, power 47.04 / 57.20 mW, 34,712 cells of
+618,859 um2.
 
 Release 5.1
 -----------

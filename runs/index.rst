@@ -616,6 +616,26 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 
      - not run
      - 619,634 (flow)
+   * - W8
+     - e0acd22
+     - ``make signoff RECORD=1`` in a clean clone: SIGNOFF PASS for
+       ``wcp`` and ``wcp125``, 29 checks each; own checks 16 of 16; release
+       6.0
+     - +1.917 (10 ns), +0.213 (8 ns)
+     - 0
+     - +0.093
+     - 
+     - 0
+     - 619,634
+   * - REL7
+     - 622eecb on W8's build
+     - ``--release`` for both grades: SIGNOFF PASS, 30 checks each (record 16 of 16)
+     - +1.917, +0.213
+     - 0
+     - +0.093
+     - 
+     - 0
+     - 619,634
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
@@ -625,5 +645,5 @@ Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`, :doc:`a0_cells`,
 :doc:`c1_clock_tree`, :doc:`h1_hold_gap`, :doc:`x1_spec_points_and_mutants`,
 :doc:`x2_mutants`, :doc:`a1r_rtl_sharing`, :doc:`a1_a5_levers`,
-:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`, :doc:`b1_eco2_bench`, :doc:`fn1_fn2_findings`, :doc:`sp1_sp4_spares`, :doc:`w6_signoff`, :doc:`e3_eco2_signoff`, :doc:`rel5_release`, :doc:`rel51_release`, :doc:`sg1_spare_grid`, :doc:`rb1_repair_buffers`, :doc:`b2_release6_bench`, :doc:`et3_eco_flow`, :doc:`fb1_fbus_registers`, :doc:`l0_l1_early`, :doc:`w7_signoff`, :doc:`tp1_tp3_trunk_patch`. The compliance reports of the released layouts are
-``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0) and ``w5_compliance.txt`` (release 4.0) and ``w6_compliance.txt`` (release 5.0) and ``w7_compliance.txt`` (the release 6.0 candidate, which fails).
+:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`, :doc:`b1_eco2_bench`, :doc:`fn1_fn2_findings`, :doc:`sp1_sp4_spares`, :doc:`w6_signoff`, :doc:`e3_eco2_signoff`, :doc:`rel5_release`, :doc:`rel51_release`, :doc:`sg1_spare_grid`, :doc:`rb1_repair_buffers`, :doc:`b2_release6_bench`, :doc:`et3_eco_flow`, :doc:`fb1_fbus_registers`, :doc:`l0_l1_early`, :doc:`w7_signoff`, :doc:`tp1_tp3_trunk_patch`, :doc:`w8_signoff`. The compliance reports of the released layouts are
+``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0) and ``w5_compliance.txt`` (release 4.0) and ``w6_compliance.txt`` (release 5.0) and ``w7_compliance.txt`` (the first release 6.0 candidate, which fails) and ``w8_compliance.txt`` (release 6.0).

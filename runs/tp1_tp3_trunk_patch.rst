@@ -114,7 +114,8 @@ default spacing and names in its log, as the check allows.
      - 34,816, 619,634 um2
 
 With the ``clk_fbus`` trunk ``clknet_1_0_0_clk_fbus`` routed again, the
-bus registers are clocked 36 ps later on the mean, and the bus reset path
-at 100 MHz lost 8 ps. TP3 has 104 cells more than W7 (the ECO's repairs on
+bus registers are clocked 36 ps later on the mean by the flow's report
+(84 ps by sign-off's mean arrival at the port registers, 1.553 against
+1.469 ns, run W8), and the bus reset path at 100 MHz lost 8 ps. TP3 has 104 cells more than W7 (the ECO's repairs on
 the wires routed again; not broken down by kind). Power, IR drop, DRC and
 the other sign-off checks were not run on TP3; run W8 gives them.

@@ -15,55 +15,51 @@ through it in two register stages.
 erratum (ECO 2) now in the RTL and so in every mask. It keeps release
 4.0's outline and pins and the spare-cell fabric of release 5.0, on a new
 layout in which the foreign bus registers are placed at the edges that
-hold their pins and the repairs' surplus buffers are taken out. Run W7
-(`make signoff RECORD=1` in a clean clone of commit e70b965) gave SIGNOFF
-PASS for `wcp` (100 MHz) and `wcp125` (125 MHz), 29 checks each, and the
-release bars (`--release` on W7's build at commit 99d857c, run REL6) gave
-SIGNOFF PASS, 30 checks each. **Two of our own checks failed on that
-layout, so release 6.0 is not released**: the compliance report finds
-2.19 um of core-clock trunk wire on Metal3 (40 pieces on five nets that
-the trunk patch left as routed), against the requirement of Metal4 and
-Metal5 only, and one clock net pair is under the clock rule's spacing
-(run W7, section Result). A new layout with the trunk patch mended is
-needed. Releases 1.0 to 5.1 are described in the
-[release notes](doc/releases.rst); release 5.1 stays the latest
-released layout.
+hold their pins and the repairs' surplus buffers are taken out. Run W8
+(`make signoff RECORD=1` in a clean clone of commit e0acd22) gave SIGNOFF
+PASS for `wcp` (100 MHz) and `wcp125` (125 MHz), 29 checks each, and all
+16 of our own checks passed; the release bars (`--release` on W8's build
+at commit 622eecb, run REL7) gave SIGNOFF PASS, 30 checks each. An earlier candidate
+(run W7) passed the sign-off command but failed our compliance report and
+clock spacing check; the trunk patch was mended for W8 (runs TP1 to TP3).
+Releases 1.0 to 5.1 are described in the
+[release notes](doc/releases.rst).
 
-![Routed layout of the release 6.0 candidate (run W7)](runs/wcp_w7_routed.png)
+![Routed layout of release 6.0 (run W8)](runs/wcp_w8_routed.png)
 
-*Routed layout of the release 6.0 candidate, run W7 (commit e70b965).*
+*Routed layout of release 6.0, run W8 (commit e0acd22).*
 
 ## Targets and results
 
-Results are the sign-off command's report of run W7 for `wcp` (100 MHz)
+Results are the sign-off command's report of run W8 for `wcp` (100 MHz)
 and `wcp125` (125 MHz), unless a row names one of the project's own
 scripts, which ran in the same clone as part of `make signoff`. The SRAMs
 are timed by the kit's Liberty at each corner, and both grades judge one
 layout.
 
-| Target | Limit, 100 MHz / 125 MHz | Release 6.0 candidate (W7), 100 / 125 MHz |
+| Target | Limit, 100 MHz / 125 MHz | Release 6.0 (W8), 100 / 125 MHz |
 |---|---|---|
-| Setup, slow corner, all modes | >= 0 | +1.925 ns (`fbus_rst_n` into a first stage strobe) / +0.212 ns (a tile SRAM read) |
-| Hold, fast and slow corners, all modes | >= 0 | +0.094 ns, +0.252 ns |
+| Setup, slow corner, all modes | >= 0 | +1.917 ns (`fbus_rst_n` into a first stage strobe) / +0.213 ns (a tile SRAM read) |
+| Hold, fast and slow corners, all modes | >= 0 | +0.093 ns, +0.256 ns |
 | Sustained input rate | >= 390,000 / 488,000 rows/s | 390,625 / 488,281 rows/s |
-| Power (workload, typical corner) | at most 51.9 / 64.9 mW (goals) | 47.04 / 57.20 mW; 39.26 mW slow and 57.93 mW fast at 100 MHz (`scripts/power_corners.sh`) |
-| Cells | planned 32,000, at most 64,000 | 27,753 synthesized, 34,712 placed (1,010 spare cells) |
+| Power (workload, typical corner) | at most 51.9 / 64.9 mW (goals) | 47.05 / 57.21 mW; 39.28 mW slow and 57.95 mW fast at 100 MHz (`scripts/power_corners.sh`) |
+| Cells | planned 32,000, at most 64,000 | 27,753 synthesized, 34,816 placed (1,010 spare cells) |
 | Outline | fixed at release 3.0's | unchanged, die 1,431.36 x 1,999.62 um |
 | Starting utilization | 52% | 52.37% with the spares, 51.95% without (`scripts/utilization.tcl`) |
-| Core clock insertion delay | <= 2.7 / 2.16 ns | latest 1.664 ns (`scripts/clock_report.sh`) |
-| Core clock skew (every sink against its planned arrival) | <= 0.6 / 0.48 ns | 0.197 ns; 0.661 ns without the tile SRAMs' planned advance (`scripts/clock_report.sh`) |
-| Static IR drop | <= 2% per rail | 0.29% / 0.30% typical (sign-off); 0.27% fast at 100 MHz (`scripts/ir_corners.sh`) |
+| Core clock insertion delay | <= 2.7 / 2.16 ns | latest 1.671 ns (`scripts/clock_report.sh`) |
+| Core clock skew (every sink against its planned arrival) | <= 0.6 / 0.48 ns | 0.195 ns; 0.658 ns without the tile SRAMs' planned advance (`scripts/clock_report.sh`) |
+| Static IR drop | <= 2% per rail | 0.297% / 0.305% typical (sign-off); 0.273% fast at 100 MHz (`scripts/ir_corners.sh`) |
 | Scan chains | 8, within 10% | 8 of 658 or 659 flops, all shifted end to end (`scripts/scan_shift.sh`) |
-| Reader latency | <= 5 cycles | exactly 5 cycles (the bench's reader check, in W7's bench at both grades) |
-| Port budgets and skew at port registers | specification | pass, 0.094 ns |
+| Reader latency | <= 5 cycles | exactly 5 cycles (the bench's reader check, in W8's bench at both grades) |
+| Port budgets and skew at port registers | specification | pass, 0.097 ns |
 | Hand-off views against sign-off | within 2 ps (own check) | within 2.0 ps in all 39 groups at each grade (`scripts/views_compare.py`) |
 | DRC (with the extra rules) and LVS | clean | clean |
 | Final netlist against the RTL | equivalent | proved (`make equiv-final`); sign-off's equiv and rtl pass |
 | Coverage | at least release 3.0's | 99.53% lines, 97.69% branches |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 at both grades |
-| Compliance report | clean | **fails**: 2.19 um of trunk wire on Metal3 on five nets (`runs/w7_compliance.txt`) |
-| Clock rule spacing (own check) | no ruled clock net under its spacing | **fails**: one pair at 0.432 um against 0.55 um on Metal4 (`scripts/clock_spacing.py`) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks each (W7); release bars 30 checks each (REL6) |
+| Compliance report | clean | clean: no trunk wire below Metal4 (`runs/w8_compliance.txt`) |
+| Clock rule spacing (own check) | no ruled clock net under its spacing | pass; one pair that the trunk patch names as drawn at the default spacing (`scripts/clock_spacing.py`) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks each (W8); release bars SIGNOFF PASS, 30 checks each (REL7) |
 
 ## Errata
 
@@ -86,14 +82,13 @@ address handshake (all releases).
 
 ## Open items
 
-- Release 6.0 is not released: run W7's layout fails our compliance
-  report (2.19 um of core-clock trunk wire on Metal3 on five nets) and our
-  clock spacing check (one pair at 0.432 um against 0.55 um). In the trunk
-  patch's last turn nine trunk nets found the place of their Via3 taken by
-  another trunk net's Metal4 (for example `clknet_0__00453_` over the input
-  pin of its own driver), which the patch cannot take up as it does signal
-  nets. The patch or the legalization of the trunk cells must be mended and
-  the layout signed off again (run W7, section Result).
+- The trunk patch needed eight of its twelve rounds in run W8 and had the
+  router route 16 trunk nets again (runs TP1 to TP3). It leaves
+  `clknet_leaf_3_clk_axi`, a `clk_axi` net outside the core-clock trunk
+  rule, with its router wire on Metal2 and Metal3 because its Metal4
+  notches do not close, and one clock net pair drawn at the default
+  spacing, which the spacing check lists. A layout with more crowding at
+  the trunk pins could need more rounds.
 - The repairs' surplus buffers (finding 3 of the review of release 4.0):
   release 6.0's setup repair after the tree sizes first and added no
   buffer, and the removal after global route takes out what that repair's
@@ -105,7 +100,7 @@ address handshake (all releases).
 - The foreign bus: release 6.0 places both register stages at their pins
   and the `fbus_out_` outputs left the worst paths, but the 100 MHz grade's
   worst setup is now the bus reset `fbus_rst_n` into the strobes,
-  +1.925 ns (run L1), below release 4.0's +2.1 ns. The reset must cross
+  +1.917 ns (run W8), below release 4.0's +2.1 ns. The reset must cross
   the 1.9 mm corridor within its input budget to reach the second stage,
   and the first stage's path now passes the delay cell that gives the
   inputs their hold margin. Only an RTL change (the second stage's reset
@@ -146,19 +141,19 @@ core clock period of 8 ns), synthesis and its equivalence proof, the flow
 through global placement with the spare cells, the equivalence proof of
 the placed netlist, the early sign-off run on the placed design, the
 floorplan check and the reset-structure check.
-CI runs it as `.ci/run`. In a clean clone of commit 4fc0ab8 with an empty
-HOME on an otherwise idle machine it gave 10 passed, 0 failed, in
-14 min 33 s (at e70b965, beside run W7's layout stage, 10 passed in
-12 min 23 s).
+CI runs it as `.ci/run`. In a clean clone of commit 0bb64c3 with an empty
+HOME, beside run W8's layout and sign-off, it gave 10 passed, 0 failed, in
+13 min 54 s (at 4fc0ab8 on an otherwise idle machine, 14 min 33 s).
 
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
 the hand-off views and the final equivalence proof. It then runs the whole
 sign-off command for both speed grades side by side, `signoff/wcp.toml`
 (100 MHz) into `build/signoff-full` and `signoff/wcp125.toml` (125 MHz) into
-`build/signoff-full125` (3 h 16 min from a clean checkout in run W6, on a
-machine that ran ECO 2's two sign-off runs at the same time; the DRC deck
-took about 2 h 30 min of it in each run). The project's own checks follow.
+`build/signoff-full125` (3 h 2 min from a clean checkout in run W8: the
+layout to GDS in 16 minutes, the two sign-off runs ended after 2 h 13 min,
+most of it in the DRC decks, and the own checks took 49 minutes more).
+The project's own checks follow.
 Those in `scripts/own_checks.txt` run once, and those that depend on the
 clock (clock report, power and IR drop at the corners, the views against
 sign-off) run once for each grade from `scripts/own_checks_grade.txt`. With
@@ -207,8 +202,9 @@ that each one runs.
 
 ## Earlier releases
 
-Each earlier release is rebuilt by checking out its commit and running its
-target. The release notes give each release's figures, runs and changes.
+Release 6.0 is rebuilt by `make signoff` at commit e0acd22, as in run W8;
+the later commits change only records and documents. Each earlier release
+is rebuilt by checking out its commit and running its target. The release notes give each release's figures, runs and changes.
 
 | Release | Commit | Command | As in runs |
 |---|---|---|---|
