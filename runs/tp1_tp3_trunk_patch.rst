@@ -69,7 +69,8 @@ flow allows twelve rounds and counts a round with a trunk taken up as not
 converged. The patch took up 16 trunk nets (17 times: 15 for another
 trunk's pin stack, 2 for a ruled net within spacing,
 ``clknet_1_0_0_clk_fbus`` and ``clknet_3_1_0_clk_core``) and converged in
-the eighth round; the two later ECO passes found nothing more for it.
+the eighth round; after the ECO's second pass its rounds found nothing to
+do, and the third pass found nothing to repair.
 
 ::
 

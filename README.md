@@ -141,9 +141,9 @@ core clock period of 8 ns), synthesis and its equivalence proof, the flow
 through global placement with the spare cells, the equivalence proof of
 the placed netlist, the early sign-off run on the placed design, the
 floorplan check and the reset-structure check.
-CI runs it as `.ci/run`. In a clean clone of commit 0bb64c3 with an empty
-HOME, beside run W8's layout and sign-off, it gave 10 passed, 0 failed, in
-13 min 54 s (at 4fc0ab8 on an otherwise idle machine, 14 min 33 s).
+CI runs it as `.ci/run`. In a clean clone of commit 6736f4a with an empty
+HOME on an otherwise idle machine it gave 10 passed, 0 failed, in
+14 min 12 s (at 0bb64c3, beside run W8, 13 min 54 s).
 
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
