@@ -60,10 +60,11 @@ module wcp #(
   logic axi_reset;
   logic fbus_reset;
 
-  // The AXI slave must stop accepting before the core domain enters reset.
-  // A notice two core cycles ahead covers both phases of clk_axi.
+  // The AXI slave must stop accepting at the clk_axi edge before the core
+  // domain enters reset. Its readies load at clk_axi edges, so the notice
+  // must come three core cycles ahead to cover both phases of clk_axi.
   wcp_reset_sync #(
-    .STAGES (4)
+    .STAGES (5)
   ) u_rst_core (
     .clk          (clk_core),
     .rst_async_n  (rst_core_n),
@@ -117,6 +118,7 @@ module wcp #(
   logic         beat_ping_end;
   logic [11:0]  row_index;
   logic         bank_release;
+  logic         end_sent;
 
   wcp_ingress u_ingress (
     .clk              (clk_core),
@@ -137,6 +139,7 @@ module wcp #(
     .stall_count      (stall_count),
     .config_loaded    (config_loaded),
     .bank_release     (bank_release),
+    .end_sent         (end_sent),
     .config_busy      (config_busy),
     .sync_state       (sync_state),
     .taken_ping       (taken_ping),
@@ -310,6 +313,7 @@ module wcp #(
   logic [2:0]   bank_rows;
   logic [15:0]  bank_roll;
   logic         bank_last;
+  logic [11:0]  ended_ping;
 
   wcp_bank_ctrl u_bank_ctrl (
     .clk            (clk_core),
@@ -332,7 +336,8 @@ module wcp #(
     .read_quad      (bank_quad),
     .read_rows      (bank_rows),
     .read_roll      (bank_roll),
-    .read_last      (bank_last)
+    .read_last      (bank_last),
+    .ended_ping     (ended_ping)
   );
 
   // Tiles
@@ -416,6 +421,7 @@ module wcp #(
     .bank_rows    (bank_rows),
     .bank_roll    (bank_roll),
     .bank_last    (bank_last),
+    .ended_ping   (ended_ping),
     .bank_release (bank_release),
     .read_enable0 (tile_read_enable0),
     .read_enable1 (tile_read_enable1),
@@ -455,52 +461,54 @@ module wcp #(
     .rec_ready (rec_ready),
     .rec_valid (rec_valid),
     .rec_data  (rec_data),
-    .rec_last  (rec_last)
+    .rec_last  (rec_last),
+    .end_sent  (end_sent)
   );
 
   // Register file
   wcp_axil_regs #(
     .CORDIC_ITERATIONS (CORDIC_ITERATIONS)
   ) u_regs (
-    .clk              (clk_axi),
-    .reset            (axi_reset),
-    .core_reset       (core_reset_notice),
-    .scan_en          (scan_en),
-    .awvalid          (axi_awvalid),
-    .awready          (axi_awready),
-    .awaddr           (axi_awaddr),
-    .wvalid           (axi_wvalid),
-    .wready           (axi_wready),
-    .wdata            (axi_wdata),
-    .wstrb            (axi_wstrb),
-    .bvalid           (axi_bvalid),
-    .bready           (axi_bready),
-    .bresp            (axi_bresp),
-    .arvalid          (axi_arvalid),
-    .arready          (axi_arready),
-    .araddr           (axi_araddr),
-    .rvalid           (axi_rvalid),
-    .rready           (axi_rready),
-    .rdata            (axi_rdata),
-    .rresp            (axi_rresp),
-    .shadow_coef      (shadow_coef),
-    .shadow_threshold (shadow_threshold),
-    .shadow_roll      (shadow_roll),
-    .commit_pending   (commit_pending),
-    .commit_taken     (commit_taken),
-    .config_busy      (config_busy),
-    .sync_state       (sync_state),
-    .taken_ping       (taken_ping),
-    .ping_number      (ping_number),
-    .row_error_event  (row_error_event),
-    .stall_event      (stall_event),
-    .stall_count      (stall_count),
-    .gain_req         (gain_req),
-    .gain_write       (gain_write),
-    .gain_addr        (gain_addr),
-    .gain_wdata       (gain_wdata),
-    .gain_ack         (gain_ack),
-    .gain_rdata       (gain_rdata)
+    .clk               (clk_axi),
+    .reset             (axi_reset),
+    .core_reset_notice (core_reset_notice),
+    .core_reset        (core_reset),
+    .scan_en           (scan_en),
+    .awvalid           (axi_awvalid),
+    .awready           (axi_awready),
+    .awaddr            (axi_awaddr),
+    .wvalid            (axi_wvalid),
+    .wready            (axi_wready),
+    .wdata             (axi_wdata),
+    .wstrb             (axi_wstrb),
+    .bvalid            (axi_bvalid),
+    .bready            (axi_bready),
+    .bresp             (axi_bresp),
+    .arvalid           (axi_arvalid),
+    .arready           (axi_arready),
+    .araddr            (axi_araddr),
+    .rvalid            (axi_rvalid),
+    .rready            (axi_rready),
+    .rdata             (axi_rdata),
+    .rresp             (axi_rresp),
+    .shadow_coef       (shadow_coef),
+    .shadow_threshold  (shadow_threshold),
+    .shadow_roll       (shadow_roll),
+    .commit_pending    (commit_pending),
+    .commit_taken      (commit_taken),
+    .config_busy       (config_busy),
+    .sync_state        (sync_state),
+    .taken_ping        (taken_ping),
+    .ping_number       (ping_number),
+    .row_error_event   (row_error_event),
+    .stall_event       (stall_event),
+    .stall_count       (stall_count),
+    .gain_req          (gain_req),
+    .gain_write        (gain_write),
+    .gain_addr         (gain_addr),
+    .gain_wdata        (gain_wdata),
+    .gain_ack          (gain_ack),
+    .gain_rdata        (gain_rdata)
   );
 
   // Foreign bus

@@ -3,12 +3,15 @@
 // raises its ready for one cycle, captures the request, executes it in the
 // next cycle and holds the response until the master takes it. GAIN accesses
 // go to the curve unit over a four-phase handshake, and a core reset during
-// one ends it at once with SLVERR.
+// one ends it at once with SLVERR. The notice of a core reset arrives three
+// core cycles ahead of it, so the readies, which load at clk_axi edges, are
+// already low at the clk_axi edge before the core domain enters reset.
 module wcp_axil_regs #(
   parameter int CORDIC_ITERATIONS = 12
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         core_reset_notice,
   input  logic         core_reset,
   input  logic         scan_en,
 
@@ -103,8 +106,8 @@ module wcp_axil_regs #(
   end
 
   // A GAIN write ends when the curve unit acknowledges it, or at once when
-  // the core domain is in reset.
-  assign write_gain_end = write_waiting && (core_reset || write_gain_done);
+  // the core domain is about to enter reset.
+  assign write_gain_end = write_waiting && (core_reset_notice || write_gain_done);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -113,7 +116,7 @@ module wcp_axil_regs #(
       write_waiting <= 1'b0;
       write_valid   <= 1'b0;
     end else begin
-      write_ready   <= write_idle && awvalid && wvalid && !core_reset;
+      write_ready   <= write_idle && awvalid && wvalid && !core_reset_notice;
       write_execute <= write_ready;
       write_waiting <= (write_execute && write_to_gain && write_enable) || (write_waiting && !write_gain_end);
       write_valid   <= (write_execute && !(write_to_gain && write_enable)) || write_gain_end || (write_valid && !bready);
@@ -143,7 +146,7 @@ module wcp_axil_regs #(
     end else if (write_execute) begin
       write_error <= !write_listed;
     end else if (write_gain_end) begin
-      write_error <= core_reset;
+      write_error <= core_reset_notice;
     end
   end
 
@@ -300,7 +303,7 @@ module wcp_axil_regs #(
   assign read_idle     = !(read_ready || read_execute || read_waiting || read_valid);
   assign read_to_gain  = read_addr[11:10] == 2'b01 && read_addr[1:0] == 2'b00;
   assign read_to_coef  = read_addr[11:6] == 6'b000001 && read_addr[1:0] == 2'b00;
-  assign read_gain_end = read_waiting && (core_reset || read_gain_done);
+  assign read_gain_end = read_waiting && (core_reset_notice || read_gain_done);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -309,7 +312,7 @@ module wcp_axil_regs #(
       read_waiting <= 1'b0;
       read_valid   <= 1'b0;
     end else begin
-      read_ready   <= read_idle && arvalid && !core_reset;
+      read_ready   <= read_idle && arvalid && !core_reset_notice;
       read_execute <= read_ready;
       read_waiting <= (read_execute && read_to_gain) || (read_waiting && !read_gain_end);
       read_valid   <= (read_execute && !read_to_gain) || read_gain_end || (read_valid && !rready);
@@ -330,6 +333,8 @@ module wcp_axil_regs #(
   end
 
   // Register read
+  // Core-domain fields follow the core domain's own reset, so a read that
+  // samples them before the core domain enters reset still sees them.
   logic [11:0] core_taken_ping;
   logic [11:0] core_ping_number;
   logic        core_sync_state;
@@ -387,8 +392,8 @@ module wcp_axil_regs #(
       read_data  <= register_data;
       read_error <= !register_listed;
     end else begin
-      read_data  <= core_reset ? '0 : {16'd0, gain_rdata};
-      read_error <= core_reset;
+      read_data  <= core_reset_notice ? '0 : {16'd0, gain_rdata};
+      read_error <= core_reset_notice;
     end
   end
 
@@ -401,10 +406,10 @@ module wcp_axil_regs #(
   logic start_read;
   logic gain_done;
 
-  assign channel_free    = !gain_req && !gain_ack && !core_reset;
+  assign channel_free    = !gain_req && !gain_ack && !core_reset_notice;
   assign start_write     = channel_free && write_waiting && (!read_waiting || !gain_write);
   assign start_read      = channel_free && read_waiting && !start_write;
-  assign gain_done       = gain_req && gain_ack && !core_reset;
+  assign gain_done       = gain_req && gain_ack && !core_reset_notice;
   assign write_gain_done = gain_done && gain_write;
   assign read_gain_done  = gain_done && !gain_write;
 
@@ -415,7 +420,7 @@ module wcp_axil_regs #(
     end else if (start_write || start_read) begin
       gain_req   <= 1'b1;
       gain_write <= start_write;
-    end else if (gain_ack || core_reset) begin
+    end else if (gain_ack || core_reset_notice) begin
       gain_req   <= 1'b0;
     end
   end

@@ -1,9 +1,11 @@
-// Tile bank control. It opens a bank at every ping start and at the first
-// sample of decimated rows 4, 8, 12 and so on, closing the previous bank with
-// four rows, and closes the open bank at the ping end with the rows it holds.
-// Each closed bank keeps its ping number, its first decimated row (in fours),
-// row count, roll offset and last-of-ping mark until the reader releases it.
-// Banks alternate, so the reader takes them in order with its own pointer.
+// Tile bank control. A ping opens a bank at the first sample of its
+// decimated rows 0, 4, 8 and so on, and each opening after the first closes
+// the previous bank with four rows. The ping end closes the open bank with
+// the rows it holds, so a ping without decimated rows opens no bank, and
+// ended_ping tells the reader that its end record is due. Each closed bank
+// keeps its ping number, its first decimated row (in fours), row count, roll
+// offset and last-of-ping mark until the reader releases it. Banks
+// alternate, so the reader takes them in order with its own pointer.
 module wcp_bank_ctrl (
   input  logic        clk,
   input  logic        reset,
@@ -28,11 +30,13 @@ module wcp_bank_ctrl (
   output logic [10:0] read_quad,
   output logic [2:0]  read_rows,
   output logic [15:0] read_roll,
-  output logic        read_last
+  output logic        read_last,
+  output logic [11:0] ended_ping
 );
 
   // Filling bank
   logic        open_bank;
+  logic        bank_open;
   logic [2:0]  rows;
   logic [10:0] quad;
   logic [12:0] row_number;
@@ -42,7 +46,7 @@ module wcp_bank_ctrl (
   logic [2:0]  rows_after;
 
   // A bank holding four rows is closed by the first sample of the next row
-  assign opening = thr_valid && thr_index == 8'd0 && rows[2];
+  assign opening = thr_valid && thr_index == 8'd0 && (rows[2] || !bank_open);
   assign write_bank = opening ? !open_bank : open_bank;
   assign write_row = opening ? 2'd0 : rows[1:0];
   assign rows_after = (opening ? 3'd0 : rows) + {2'b00, thr_valid && thr_row_last};
@@ -50,17 +54,22 @@ module wcp_bank_ctrl (
   always_ff @(posedge clk) begin
     if (reset) begin
       open_bank <= 1'b1;
+      bank_open <= 1'b0;
       rows <= 3'd0;
       config_loaded <= 1'b0;
     end else begin
       config_loaded <= thr_ping_start && thr_ping_take;
-      if (thr_ping_start) begin
+      if (thr_ping_start || thr_ping_end) begin
+        bank_open <= 1'b0;
+      end else if (opening) begin
+        bank_open <= 1'b1;
+      end
+      if (opening) begin
         open_bank <= !open_bank;
+      end
+      if (thr_ping_start) begin
         rows <= 3'd0;
       end else begin
-        if (opening) begin
-          open_bank <= !open_bank;
-        end
         rows <= rows_after;
       end
     end
@@ -114,7 +123,7 @@ module wcp_bank_ctrl (
   logic        closing;
   logic        read_pointer;
 
-  assign closing = opening || thr_ping_end;
+  assign closing = bank_open && (opening || thr_ping_end);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -155,6 +164,24 @@ module wcp_bank_ctrl (
   assign read_rows = closed_rows[read_pointer];
   assign read_roll = closed_roll[read_pointer];
   assign read_last = closed_last[read_pointer];
+
+  // Last ping ended
+  logic ended_clk;
+
+  wcp_clock_gate u_ended_gate (
+    .clk         (clk),
+    .enable      (reset || thr_ping_end),
+    .test_enable (scan_en),
+    .gated_clk   (ended_clk)
+  );
+
+  always_ff @(posedge ended_clk) begin
+    if (reset) begin
+      ended_ping <= 12'hfff;
+    end else begin
+      ended_ping <= ping;
+    end
+  end
 
   // Checks start after the first reset, since the start state is arbitrary
   // and a lone flag could start set.

@@ -1,11 +1,12 @@
 // Beamformer stream ingress.
 // We register every accepted beat once, count beats and rows ourselves and tag
 // the beats of a ping with start, take and end flags that travel with the data.
-// After a reset the beats are discarded up to the first ping end marker. The
-// ping's first beat also copies the shadow configuration into the staged set
-// when a commit is pending, and bf_ready is computed one cycle ahead so that
-// the first beat of a row that needs a free tile bank is never accepted early.
-// Such a held first beat is a stall, which we count per row for software.
+// After a reset the beats are discarded up to the end of a row marked as a
+// ping's last. The ping's first beat also copies the shadow configuration into
+// the staged set when a commit is pending. bf_ready is computed one cycle
+// ahead, so that a row that needs a free tile bank, or a ping that finds 16
+// pings waiting for their end records, is never started early. Such a held
+// first beat is a stall, which we count per row for software.
 module wcp_ingress (
   input  logic         clk,
   input  logic         reset,
@@ -27,6 +28,7 @@ module wcp_ingress (
   output logic [15:0]  stall_count,
   input  logic         config_loaded,
   input  logic         bank_release,
+  input  logic         end_sent,
   output logic         config_busy,
   output logic         sync_state,
   output logic [11:0]  taken_ping,
@@ -45,50 +47,64 @@ module wcp_ingress (
 );
 
   logic        ready_q;
+  logic        sync_marked;
   logic [7:0]  beat_count;
   logic [11:0] row_count;
   logic        row_overflow;
   logic        last_row;
   logic        ping_first;
   logic [1:0]  free_banks;
+  logic [4:0]  pings_waiting;
   logic        force_take;
   logic        take_delayed;
   logic        error_delayed;
   logic [191:0] staged_coef;
 
   logic accept;
+  logic resume;
   logic counting;
   logic first_beat;
   logic last_beat;
   logic bank_row;
   logic next_bank_row;
   logic needs_bank;
+  logic needs_room;
   logic take;
   logic ping_end;
   logic row_error;
   logic no_free_bank;
+  logic no_room;
   logic hold_same;
   logic hold_next;
+  logic [4:0] waiting_next;
 
+  // A beat without bf_ping_last after discarded beats that carried it
+  // before any bf_row_last is taken as beat 0 of row 0, as a lone start-up
+  // beat with bf_ping_last alone asks.
   assign bf_ready = ready_q & ~reset;
   assign accept   = bf_valid & ready_q;
-  assign counting = accept & ~sync_state;
+  assign resume   = sync_state & sync_marked & ~bf_ping_last;
+  assign counting = accept & (~sync_state | resume);
 
   // Position of the beat at the port
+  // Rows 32k + 15 complete the first decimation window of a bank.
   assign first_beat    = beat_count == 8'd0;
   assign last_beat     = beat_count == 8'd255;
-  assign bank_row      = row_count[4:0] == 5'd15 && (row_count[11:5] != 7'd0 || row_overflow);
-  assign next_bank_row = row_count[4:0] == 5'd14 && (row_count[11:5] != 7'd0 || row_overflow);
-  assign needs_bank    = first_beat & (ping_first | bank_row);
+  assign bank_row      = row_count[4:0] == 5'd15;
+  assign next_bank_row = row_count[4:0] == 5'd14;
+  assign needs_bank    = first_beat & bank_row;
+  assign needs_room    = first_beat & ping_first;
 
   assign take      = counting & ping_first & (force_take | commit_pending) & ~config_busy;
   assign ping_end  = counting & last_beat & (last_row | bf_ping_last);
   assign row_error = counting & (last_beat ^ bf_row_last);
 
   // Ready for the next cycle, with and without a transfer in this one
+  assign waiting_next = pings_waiting + {4'd0, ping_end} - {4'd0, end_sent};
+  assign no_room      = waiting_next[4];
   assign no_free_bank = free_banks == 2'd0 && !bank_release;
-  assign hold_same    = ~sync_state & needs_bank & no_free_bank;
-  assign hold_next    = (sync_state ? bf_ping_last : last_beat & (bf_ping_last | last_row | next_bank_row)) & no_free_bank;
+  assign hold_same    = ~sync_state & (needs_bank & no_free_bank | needs_room & no_room);
+  assign hold_next    = ~sync_state & last_beat & ((bf_ping_last | last_row) ? no_room : next_bank_row & no_free_bank);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -101,13 +117,17 @@ module wcp_ingress (
   // Discard state and beat position
   always_ff @(posedge clk) begin
     if (reset) begin
-      sync_state <= 1'b1;
-      beat_count <= 8'd0;
-      last_row   <= 1'b0;
-      ping_first <= 1'b1;
-    end else if (accept && sync_state) begin
-      sync_state <= ~bf_ping_last;
+      sync_state  <= 1'b1;
+      sync_marked <= 1'b0;
+      beat_count  <= 8'd0;
+      last_row    <= 1'b0;
+      ping_first  <= 1'b1;
+    end else if (accept && sync_state && !resume) begin
+      sync_state  <= ~(bf_ping_last & bf_row_last);
+      sync_marked <= bf_ping_last & ~bf_row_last;
     end else if (counting) begin
+      sync_state  <= 1'b0;
+      sync_marked <= 1'b0;
       beat_count <= beat_count + 8'd1;
       ping_first <= 1'b0;
       if (ping_end) begin
@@ -165,12 +185,15 @@ module wcp_ingress (
     end
   end
 
-  // Tile bank credits
+  // Tile bank credits, and pings whose end records have not left
+  // The count stops at 16, since a ping's first beat then waits.
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_banks <= 2'd2;
+      free_banks    <= 2'd2;
+      pings_waiting <= 5'd0;
     end else begin
-      free_banks <= free_banks + {1'b0, bank_release} - {1'b0, counting & needs_bank};
+      free_banks    <= free_banks + {1'b0, bank_release} - {1'b0, counting & needs_bank};
+      pings_waiting <= waiting_next;
     end
   end
 
@@ -234,7 +257,7 @@ module wcp_ingress (
   logic stall_cycle;
   logic stall_delayed;
 
-  assign stall_cycle = bf_valid & ~bf_ready & ~reset & ~sync_state & needs_bank;
+  assign stall_cycle = bf_valid & ~bf_ready & ~reset & ~sync_state & (needs_bank | needs_room);
 
   always_ff @(posedge clk) begin
     stall_delayed <= stall_cycle;

@@ -20,7 +20,8 @@ module wcp_packer (
   output logic        rec_valid,
   input  logic        rec_ready,
   output logic [63:0] rec_data,
-  output logic        rec_last
+  output logic        rec_last,
+  output logic        end_sent
 );
 
   // Record formats, without bits 62:60, which are always 0
@@ -105,5 +106,15 @@ module wcp_packer (
 
   // No record leaves while the core domain is in reset
   assign rec_valid = out_valid && !reset;
+
+  // End record sent, registered here because the ingress that counts it
+  // sits at the far edge of the block
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      end_sent <= 1'b0;
+    end else begin
+      end_sent <= rec_last && rec_ready;
+    end
+  end
 
 endmodule

@@ -1,5 +1,6 @@
 // Beam-pointing reader. For each closed bank it walks the stabilized beams
-// s = 0 to 511 and, for each, the bank's rows, one position a cycle. With
+// s = 0 to 511 and, for each, the bank's rows, one position a cycle. A ping
+// that ended without a bank still gets its end record, in ping order. With
 // m = s + (roll >>> 8) and f = roll & 255 it reads beam m and m+1, one from
 // each lane (lane 0 at index ceil(m/2), lane 1 at floor(m/2)), swaps them
 // back into beam order and interpolates the amplitude. The read pipeline never
@@ -19,6 +20,7 @@ module wcp_reader #(
   input  logic [2:0]  bank_rows,
   input  logic [15:0] bank_roll,
   input  logic        bank_last,
+  input  logic [11:0] ended_ping,
   output logic        bank_release,
 
   output logic        read_enable0,
@@ -82,6 +84,13 @@ module wcp_reader #(
   logic        pipe_busy;
   logic        drop;
 
+  // Pings in order: the last one whose end record was queued, and whether
+  // the bank at the read pointer belongs to the next one
+  logic [11:0] sent_ping;
+  logic [11:0] next_ping;
+  logic        bank_next;
+  logic        empty_start;
+
   assign pop = rd_valid && rd_ready;
   assign credit = total != QUEUE_DEPTH[2:0] || pop;
 
@@ -90,7 +99,10 @@ module wcp_reader #(
   assign last_position = last_row && beam == 9'd511;
   assign issue = state == WALK && exists && credit;
   assign advance = state == WALK && (!exists || credit);
-  assign start = state == IDLE && bank_ready && total == 3'd0 && !bank_release;
+  assign next_ping = sent_ping + 12'd1;
+  assign bank_next = bank_ready && bank_ping == next_ping;
+  assign start = state == IDLE && bank_next && total == 3'd0 && !bank_release;
+  assign empty_start = state == IDLE && !bank_next && ended_ping != sent_ping && total == 3'd0 && !bank_release;
   assign end_push = state == FINISH && !pipe_busy && credit;
 
   always_ff @(posedge clk) begin
@@ -102,12 +114,9 @@ module wcp_reader #(
       case (state)
         IDLE: begin
           if (start) begin
-            if (bank_rows == 3'd0) begin
-              bank_release <= 1'b1;
-              state <= bank_last ? FINISH : IDLE;
-            end else begin
-              state <= WALK;
-            end
+            state <= WALK;
+          end else if (empty_start) begin
+            state <= FINISH;
           end
         end
         WALK: begin
@@ -128,23 +137,37 @@ module wcp_reader #(
     end
   end
 
-  // Bank taken at its start
+  // Bank taken at its start, or the next ping's end record alone
   logic info_clk;
 
   wcp_clock_gate u_info_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (start || empty_start),
     .test_enable (scan_en),
     .gated_clk   (info_clk)
   );
 
   always_ff @(posedge info_clk) begin
-    info_bank <= bank_id;
-    info_ping <= bank_ping;
-    info_quad <= bank_quad;
-    info_rows <= bank_rows;
-    info_last <= bank_last;
-    fraction <= bank_roll[7:0];
+    if (start) begin
+      info_bank <= bank_id;
+      info_ping <= bank_ping;
+      info_quad <= bank_quad;
+      info_rows <= bank_rows;
+      info_last <= bank_last;
+      fraction <= bank_roll[7:0];
+    end else begin
+      info_ping <= next_ping;
+      info_quad <= 11'd0;
+      info_rows <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_ping <= 12'hfff;
+    end else if (end_push) begin
+      sent_ping <= info_ping;
+    end
   end
 
   // Walk position. The row steps with every position, the beam and source
@@ -383,6 +406,10 @@ module wcp_reader #(
 
   queue_room: assert property (@(posedge clk) disable iff (reset || checks_armed != 8'hA5)
     push |-> queue_count != QUEUE_DEPTH[2:0] || pop);
+
+  // Every bank holds at least the decimated row that opened it
+  bank_rows_held: assert property (@(posedge clk) disable iff (reset || checks_armed != 8'hA5)
+    start |-> bank_rows != 3'd0);
 
   // Read data and latency. When a tile read address register (read_address
   // in wcp_tile) loads, the words at that address give the queue entry that
