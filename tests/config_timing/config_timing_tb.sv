@@ -59,6 +59,9 @@ module config_timing_tb;
   // Flagged samples of one decimated row with THRESHOLD_LOW: beams 0, 16, ..., 496
   localparam int FLAGGED_PER_ROW = 32;
 
+  // Pings that can wait for their end records before a first beat is held
+  localparam int PINGS_WAITING_LIMIT = 16;
+
   real    period_ns;
   real    drive_delay;
   string  test_name;
@@ -170,7 +173,36 @@ module config_timing_tb;
   int     end_samples [4096];
   int     ping_samples;
 
+  // Pings waiting for end records
+  int     pings_ended;
+  int     end_records_done;
+  int     end_records_before;
+  longint end_record_edge;
+  bit     synced;
+  bit     at_ping_start;
+
+  // Seen after edge n, a first beat is held exactly when the pings ended by
+  // edge n, less the end records that left by edge n - 1, reach the limit.
+  function automatic int pings_waiting();
+    return pings_ended - end_records_before;
+  endfunction
+
   always @(negedge clk_core) begin
+    if (rst_core_n && synced && at_ping_start && bf_valid
+        && bf_ready !== (pings_waiting() < PINGS_WAITING_LIMIT))
+      fail($sformatf("first beat of ping %0d: bf_ready %b with %0d pings waiting for end records",
+                     pings_ended, bf_ready, pings_waiting()));
+    end_records_before = end_records_done;
+    if (bf_valid && bf_ready && rst_core_n) begin
+      at_ping_start = 1'b0;
+      if (bf_row_last && bf_ping_last) begin
+        if (synced)
+          pings_ended++;
+        synced = 1'b1;
+        at_ping_start = 1'b1;
+      end
+    end
+
     if (bf_valid && bf_ready)
       beat_accept_edge = edge_count + 1;
     if (axi_bvalid && !bvalid_before)
@@ -193,6 +225,8 @@ module config_timing_tb;
     end
     if (rec_valid && rec_ready && rst_core_n) begin
       if (rec_last) begin
+        end_records_done++;
+        end_record_edge = edge_count + 1;
         end_samples[rec_data[59:48]] = ping_samples;
         if (rec_data[31:0] != ping_samples)
           fail($sformatf("end record %h counts %0d samples, %0d were sent", rec_data, rec_data[31:0], ping_samples));
@@ -629,9 +663,10 @@ module config_timing_tb;
       take_probe(when, ADDR_STATUS, offset);
   endtask
 
-  // Record stream held: ping X leaves more records than the reader holds,
-  // so its bank stays taken, and ping Y takes the second bank. The probed
-  // ping then takes the commit while the records are still held.
+  // Record stream held: the ping of 16 rows before leaves more records than
+  // the reader holds, so its bank stays taken. The probed ping of one row
+  // opens no bank and finds one ping waiting, so it takes the commit at once
+  // while the records are still held.
   task automatic held_records_probe(input int read_offset);
     int ping;
     rec_ready = 1'b0;
@@ -644,27 +679,27 @@ module config_timing_tb;
     take_probe($sformatf("records held, ping %0d", ping), ADDR_STATUS, read_offset);
   endtask
 
-  // Both banks taken, so the probed ping's first beat waits, and the commit
-  // comes during the wait. The take and CONFIG_BUSY start only when the beat
-  // is accepted.
+  // Sixteen one-row pings wait for their end records behind the held record
+  // stream, so the probed ping's first beat waits, and the commit comes during
+  // the wait. One-row pings open no tile bank, so the count of waiting pings
+  // is the only thing that holds the beat. The take and CONFIG_BUSY start only
+  // when the beat is accepted, two edges after the first end record leaves.
   int stall_probes_busy;
   int stall_probes_free;
 
   task automatic stalled_probe(input int release_delay);
     int ping;
     int taken_before;
+    int records_before;
+    int count;
     longint take_edge;
     longint read_edge;
     logic [31:0] status;
     int offset;
 
     rec_ready = 1'b0;
-    axi_write(ADDR_THRESHOLD, THRESHOLD_LOW);
-    axi_write(ADDR_CTRL, 32'h1);
-    send_ping(16);
-    send_ping(1);
-    last_taken = next_ping - 2;
     taken_before = last_taken;
+    repeat (PINGS_WAITING_LIMIT) send_ping(1);
     ping = next_ping;
     repeat (50) core_tick();
 
@@ -677,26 +712,43 @@ module config_timing_tb;
     axi_write(ADDR_CTRL, 32'h1);
     repeat (300) core_tick();
     if (beat_accept_edge > last_beat_edge)
-      fail("stall: the first beat was accepted with both banks taken");
+      fail($sformatf("stall: the first beat was accepted with %0d pings waiting for end records", pings_waiting()));
     read_reg(ADDR_STATUS, status);
     if (pending_of(status) !== 1'b1 || busy_of(status) !== 1'b0 || taken_of(status) != taken_before)
       fail($sformatf("stall: STATUS %h while the first beat waits, expected the commit pending and no take", status));
 
-    // Release the records; the bench sees bf_ready rise one edge before the take
+    // Release the records and plan the take from the first end record out
     repeat (release_delay) core_tick();
+    records_before = end_records_done;
     rec_ready = 1'b1;
-    while (!bf_ready)
+    count = 0;
+    while (end_records_done == records_before) begin
       core_tick();
-    take_edge = edge_count + 1;
+      if (++count > 100) begin
+        fail("stall: no end record left after the release");
+        finish_bench();
+      end
+    end
+    take_edge = end_record_edge + 2;
     offset = axi_edge(take_edge + busy_cycles - 2) ? busy_cycles - 2 : busy_cycles - 1;
     read_edge = take_edge + offset;
     fork
       probe_read($sformatf("stall, release delay %0d", release_delay), ADDR_STATUS, read_edge, take_edge,
                  busy_cycles, ping, taken_before);
       begin
-        core_tick();
+        count = 0;
+        do begin
+          core_tick();
+          if (++count > 100) begin
+            fail("stall: first beat still held after the release");
+            finish_bench();
+          end
+        end while (beat_accept_edge <= last_beat_edge);
         if (beat_accept_edge != take_edge)
-          fail($sformatf("stall: first beat accepted at %0d, expected %0d", beat_accept_edge, take_edge));
+          fail($sformatf("stall: first beat accepted at %0d, expected %0d, two edges after the first end record out",
+                         beat_accept_edge, take_edge));
+        $display("stall, release delay %0d: first end record out at %0d, first beat accepted at %0d",
+                 release_delay, take_edge - 2, beat_accept_edge);
         bf_valid = 1'b0;
         for (int beat = 1; beat < 256; beat++)
           send_beat(beat_data(beat), beat == 255, beat == 255);
@@ -776,6 +828,12 @@ module config_timing_tb;
     error_count = 0;
     next_ping = 0;
     ping_samples = 0;
+    pings_ended = 0;
+    end_records_done = 0;
+    end_records_before = 0;
+    end_record_edge = 0;
+    synced = 1'b0;
+    at_ping_start = 1'b0;
     foreach (end_samples[index])
       end_samples[index] = -1;
     beat_accept_edge = 0;
