@@ -765,12 +765,18 @@ Resets
      - the byte enables of both foreign bus stages
 
 The lengths hold while the clocks run. Each asynchronous reset is asserted
-and released inside the block on its own clock. Either can be asserted alone
-at any time, and while either is active the AXI slave accepts nothing. After
-every core reset the block discards beamformer beats up to and including the
-next ``bf_ping_last``, so a beamformer that starts after the reset should
-send one beat with ``bf_ping_last`` set first. The full outcome of each reset
-is in the interface specification, section Resets.
+and released inside the block on its own clock. The core domain enters reset
+at the fifth rising ``clk_core`` edge at which ``rst_core_n`` is low (the
+fourth in release 6.0 and earlier), and the AXI slave accepts nothing after
+the ``clk_axi`` edge before it. Either reset can be asserted alone at any
+time, and while either is active the AXI slave accepts nothing. After every
+core reset the block discards beamformer beats up to and including the next
+beat with both ``bf_ping_last`` and ``bf_row_last`` set, the end of the
+beamformer's last row of a ping, so a beamformer that goes on through the
+reset is taken up again at its next ping. A beamformer that starts after the
+reset should send one beat with ``bf_ping_last`` set first, with or without
+``bf_row_last``. The full outcome of each reset is in the interface
+specification, section Resets.
 
 Port budgets
 ------------

@@ -134,7 +134,7 @@ never withdraws valid or changes data before its transfer.
 Speed grades
 ------------
 
-Releases 4.0 to 6.0 are each one design at two speed grades, which
+Releases 4.0 to 7.0 are each one design at two speed grades, which
 differ only in the clocks and the budgets that the chip gives the block at
 its ports. Every
 cycle count in this document (latencies, reset lengths, commit timing, the
@@ -206,15 +206,30 @@ exactly 256 beats.
 
 After every core reset, power-up included, the ingress is out of step with
 the beamformer. It then accepts and discards every beat up to and including
-the next beat with ``bf_ping_last`` set (``STATUS.SYNC`` reads 1 meanwhile).
-The beat after that is beat 0 of row 0 of a new ping. A beamformer that has
-just started can send a single beat with ``bf_ping_last`` set to end this
-state at once.
+the next beat with both ``bf_ping_last`` and ``bf_row_last`` set, the end of
+a ping's last row however many of its beats carry ``bf_ping_last``
+(``STATUS.SYNC`` reads 1 meanwhile). The beat after that is beat 0 of row 0
+of a new ping. A discarded beat with ``bf_ping_last`` alone that is followed
+by a beat without ``bf_ping_last`` also ends the state, and that beat is then
+beat 0 of row 0. So a beamformer that has just started can end this state at
+once with a single beat that carries ``bf_ping_last``, with or without
+``bf_row_last``.
 
 ``bf_ready`` is low while the core domain is in reset. Otherwise it is high,
-except at the first beat of a row that needs a new tile bank while none is
-free (see the tile section). With ``rec_ready`` held high, no bank is ever
-missing, so a row takes 256 cycles.
+except at two kinds of first beat:
+
+- the first beat of a row that opens a tile bank while both banks are taken
+  (see Corner turn and beam-pointing reader);
+- the first beat of a ping while 16 pings wait for their end records. Let
+  P(e) be the number of pings whose last beat was accepted at or before edge
+  e, and E(e) the number of end records sent (``rec_valid``, ``rec_ready``
+  and ``rec_last`` high) at or before edge e - 1, both counted from the last
+  core reset. ``bf_ready`` is low in the cycle after edge e at a ping's first
+  beat exactly when P(e) - E(e) is 16.
+
+With ``rec_ready`` held high neither happens, so a row takes 256 cycles at
+any ping length and the block takes the sustained input rate of the speed
+grades table.
 
 Pings are numbered from 0 after each core reset, counting only pings that
 were processed (not the discarded one). The ping number wraps at 4,096.
@@ -252,12 +267,13 @@ Commit timing
 
 The take happens at the ``clk_core`` edge that accepts the ping's first beat
 (``bf_valid`` and ``bf_ready`` high), called T here. A first beat that waits
-for a tile bank is taken at the edge that finally accepts it, not when it is
-first presented. A ``CTRL.COMMIT`` write takes effect at the ``clk_axi`` edge
-at which its ``axi_bvalid`` rises, called E, and a register read samples at
-the ``clk_axi`` edge of its address handshake (``axi_arvalid`` and
-``axi_arready`` high), called A. Edges are counted in ``clk_core`` cycles, and
-E and A always fall on ``clk_axi`` edges.
+(see Beamformer stream) is taken at the edge that finally accepts it, not
+when it is first presented. A register write takes effect at the ``clk_axi``
+edge at which its ``axi_bvalid`` rises, called E (a ``CTRL.COMMIT`` or a
+``STATUS`` clear), and a register read samples at the ``clk_axi`` edge of its
+address handshake (``axi_arvalid`` and ``axi_arready`` high), called A. Edges
+are counted in ``clk_core`` cycles, and E and A always fall on ``clk_axi``
+edges.
 
 .. list-table::
    :header-rows: 1
@@ -313,11 +329,12 @@ back after a ping of 16 rows give 31 cycles.
 
 Back-pressure on the record stream does not stretch ``CONFIG_BUSY``. The
 pipeline from the ingress to the tile banks never stalls, so the rule above
-holds whatever ``rec_ready`` does. Back-pressure can only hold the ping's
-first beat for a free tile bank, and then T moves to the edge that accepts
-the beat. While the beat waits, ``COMMIT_PENDING`` reads 1, ``CONFIG_BUSY``
-reads 0 and ``TAKEN_PING`` keeps the number of the previous take, and a
-commit whose ``axi_bvalid`` rises during the wait applies to the waiting ping.
+holds whatever ``rec_ready`` does. Back-pressure can hold the ping's first
+beat only while 16 pings wait for their end records (see Beamformer stream),
+and then T moves to the edge that accepts the beat. While the beat waits,
+``COMMIT_PENDING`` reads 1, ``CONFIG_BUSY`` reads 0 and ``TAKEN_PING`` keeps
+the number of the previous take, and a commit whose ``axi_bvalid`` rises
+during the wait applies to the waiting ping.
 
 Software may rely on every row of the table and on the bound of 17 + N
 ``clk_core`` cycles (31) for ``CONFIG_BUSY``. The exact length follows N and
@@ -349,7 +366,10 @@ has completed. For the row whose gain is computed in the cycles in which the
 write lands, either value may be used. A write of breakpoint k therefore
 takes effect in a known row only while the row being sent is below
 16 (k - 2). The gain of row 0 comes from a copy of g[0] that every write of
-breakpoint 0 updates. Every other row reads g[k] and g[k+1] (g[255] alone for
+breakpoint 0 updates. Row 0 uses the copy as it stands at T: a write of
+breakpoint 0 whose ``axi_bvalid`` rises by T + 1 applies to it, one whose
+``axi_bvalid`` rises after T + 2 does not, and at T + 2 either value may be
+used. Every other row reads g[k] and g[k+1] (g[255] alone for
 k = 255) from the SRAM, which is not reset, so those breakpoints must have
 been written.
 
@@ -415,18 +435,19 @@ Corner turn and beam-pointing reader
 ------------------------------------
 
 Each lane has two tile banks of 1,024 words, each holding up to four
-decimated rows of that lane's 256 beams. A bank is opened at the first beat
-of row 0 of every ping, and again at the first beat of every row
-32k + 15 (k >= 1) of the ping, which completes the first window of bank k.
-Opening bank k >= 1 closes bank k-1 with four rows. The ping's end closes
-its open bank with the rows it holds (0 to 4) and marks it as the ping's
-last. A closed bank carries its ping number, the number of its first
+decimated rows of that lane's 256 beams. A ping opens bank k at the first
+beat of its row 32k + 15 (k >= 0), which completes the first window of that
+bank. Opening bank k >= 1 closes bank k-1 with four rows. The ping's end
+closes its open bank with the rows it holds (1 to 4) and marks it as the
+ping's last. A ping of fewer than 16 rows has no decimated row and opens no
+bank. A closed bank carries its ping number, the number of its first
 decimated row, its row count and the roll offset that the ping took.
 
-A bank is free once the reader has finished it. When a row needs a bank
-and both are taken, the ingress holds ``bf_ready`` low at that row's first
-beat until one is free. Such a stall sets ``STATUS.STALL``, and ``STALLS``
-counts the rows it delayed (see the register map).
+A bank is free once the reader has finished it. When a row opens a bank and
+both are taken, the ingress holds ``bf_ready`` low at that row's first beat
+until one is free. Such a stall, like a first beat held for end records
+(see Beamformer stream), sets ``STATUS.STALL``, and ``STALLS`` counts the
+rows it delayed (see the register map).
 
 The reader handles closed banks in order. For each bank it walks the
 stabilized beams s = 0 to 511, and for each s the bank's rows in order
@@ -438,8 +459,9 @@ stabilized beams s = 0 to 511, and for each s the bank's rows in order
 
 and its phase and flag are those of beam m if f < 128, and of beam m+1
 otherwise. A sample that exists and is flagged is sent as a sample record.
-After the last bank of a ping (even one with no rows), the reader sends the
-ping's end record.
+After the last bank of a ping, the reader sends the ping's end record. A
+ping without a bank gets its end record, with 0 decimated rows and 0
+samples, after the previous ping's end record.
 
 The reader's latency from its tile address register to its output register
 is at most 5 clock cycles.
@@ -496,7 +518,9 @@ Register map
 ------------
 
 Byte addresses on the AXI4-Lite port. A write with any byte strobe set
-writes the whole register, and a write with all strobes low changes nothing.
+writes the whole register, and a write with all strobes low changes nothing
+and is answered OKAY at a listed address, GAIN included, also around a core
+reset.
 Addresses not listed, and addresses that are not a multiple of 4, return
 SLVERR, with read data 0, and a write there changes nothing. Writes to
 read-only registers are answered OKAY and change nothing.
@@ -588,10 +612,12 @@ write. An event while the AXI domain is in reset may be lost.
 
 A stall event is a ``clk_core`` cycle in which ``bf_valid`` is high at the
 first beat of a row, the core domain is out of reset, the ingress is past
-its discard state, and ``bf_ready`` is low because the row needs a tile bank
-and none is free. Every stall event sets STALL. STALLS counts each row
-whose first beat had at least one stall event, once, however long the
-wait, and stays at 65,535 once it gets there. Bits 31:16 of STALLS read 0.
+its discard state, and ``bf_ready`` is low (see Beamformer stream: the row
+opens a tile bank and none is free, or the row starts a ping while 16 pings
+wait for their end records). Every stall event sets STALL. STALLS counts
+each row whose first beat had at least one stall event, once, at its first
+stall event, however long the wait, and stays at 65,535 once it gets
+there. Bits 31:16 of STALLS read 0.
 Because a source never withdraws valid, the stall events of one row are
 consecutive cycles, which end when the beat is accepted or the core domain
 is reset.
@@ -635,28 +661,37 @@ Resets
      - foreign bus data
 
 Both asynchronous resets are asserted and released inside the block on their
-own domain's clock. While either of them is active, the AXI slave accepts
-nothing (``axi_awready``, ``axi_wready`` and ``axi_arready`` low). The slave
-stops accepting from the ``clk_axi`` edge before the core domain enters reset,
-and starts again once both domains are out of reset.
+own domain's clock. The core domain enters reset at R, the fifth rising
+``clk_core`` edge at which ``rst_core_n`` is low, and the AXI domain at the
+second rising ``clk_axi`` edge at which ``rst_axi_n`` is low. While either
+domain is in reset, the AXI slave accepts nothing (``axi_awready``,
+``axi_wready`` and ``axi_arready`` low). It accepts no access after the
+``clk_axi`` edge before R (R - 2 or R - 1), may accept one at that edge, and
+starts again once both domains are out of reset.
 
 - A GAIN access that was accepted before a core reset completes with SLVERR
   (read data 0), and the curve SRAM is left either written or untouched,
   never with a half-cleared address. Register accesses already accepted
-  complete normally.
-- An access accepted before an AXI reset is dropped with its response. A GAIN
-  write that had reached the core side completes there in full.
-- After a core reset the first processed ping takes the shadow set.
+  complete normally. A register read samples the core-domain fields one
+  ``clk_core`` cycle after A, so a read accepted at R - 2 or earlier returns
+  their values from before the reset, and one accepted at R - 1 returns them
+  as 0.
+- An access accepted up to the edge at which the AXI domain enters reset is
+  dropped with its response, and none is accepted after it. A GAIN write
+  that had reached the core side completes there in full.
+- After a core reset the first processed ping takes the shadow set. A take
+  at R may leave the commit pending; the first ping after the reset takes
+  the shadow set either way.
 - The reset values are reached from any state, and every output is known
   after each reset's minimum length.
 
 Row error at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core domain enters reset at the fourth rising ``clk_core`` edge at which
-``rst_core_n`` is low; call that edge R. ``bf_ready`` is low from R on, so the
-last beat that the ingress can accept before the reset is accepted at R, and
-the one before it at R-1 at the earliest.
+R is the fifth rising ``clk_core`` edge at which ``rst_core_n`` is low.
+``bf_ready`` is low from R on, so the last beat that the ingress can accept
+before the reset is accepted at R, and the one before it at R-1 at the
+earliest.
 
 A row error is seen on the beat at the edge that accepts it (edge A). The
 ingress holds it for the AXI domain as an event that is high for the two
@@ -711,9 +746,11 @@ scan flop and opens every clock gate. Both are 0 in functional use.
 Errata
 ------
 
-The first holds for releases 1.0 to 5.0 and is fixed in releases 5.1 and
-6.0. The other two hold for every release. The function is unchanged in
-releases 2.0 to 5.0, and each holds at both speed grades.
+The first holds for releases 1.0 to 5.0 and is fixed in release 5.1. The
+next four hold for releases 1.0 to 6.0 and are fixed in release 7.0. The
+last holds for every release. The function is unchanged in releases 2.0 to
+5.0, and each holds at both speed grades. In releases 1.0 to 6.0, R is the
+fourth rising ``clk_core`` edge at which ``rst_core_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -732,16 +769,39 @@ releases 2.0 to 5.0, and each holds at both speed grades.
        Resets, Row error at a core reset), when R+1 is not a ``clk_axi``
        edge. Software that resets the core domain should not rely on
        ROW_ERROR for the rows just before the reset.
-     - 1.0 to 5.0; fixed in 5.1 and 6.0 (section Resets, Row error at a
-       core reset)
-   * - "The slave stops accepting from the ``clk_axi`` edge before the core
-       domain enters reset" can be read as "no access is accepted at that
-       edge" or as "none after it". The RTL follows the second reading.
-     - A register read presented at that edge is accepted and answers
-       OKAY. Its core-domain fields read either their value before the
-       reset or 0, as for a read while the core domain is in reset. A GAIN
-       access accepted there completes with SLVERR, as above.
-     - all
+     - 1.0 to 5.0; fixed in 5.1 (section Resets, Row error at a core
+       reset)
+   * - A ping takes a tile bank at the first beat of its row 0, although
+       it writes nothing there before its row 15. After a ping that closes
+       a full bank shortly before its end (32k + 16 to 32k + 23 rows,
+       k >= 1), or a short ping after one with decimated rows, both banks
+       can still be taken when the next ping starts.
+     - With ``rec_ready`` held high, the first beat of such a next ping
+       waits for the reader, up to 2,048 cycles (1,825 after a ping of 48
+       rows), which counts as a stall in ``STATUS.STALL`` and
+       ``STALLS``. The input rate of such sequences is below the sustained
+       rate of the speed grades table.
+     - 1.0 to 6.0; fixed in 7.0 (section Corner turn and beam-pointing
+       reader)
+   * - After a core reset the discard state ends at the first beat with
+       ``bf_ping_last`` set, wherever it lies in the row.
+     - A beamformer that sets ``bf_ping_last`` on more beats of a ping's
+       last row than beat 255 is framed off by the rest of that row after
+       a core reset: ``STATUS.ROW_ERROR`` is set by well-formed rows, and
+       every record mixes beams of two rows, until a later core reset
+       whose discard state ends on a last row marked on beat 255 alone.
+     - 1.0 to 6.0; fixed in 7.0 (section Beamformer stream)
+   * - The AXI slave's readies load at ``clk_axi`` edges from a notice that
+       rises two ``clk_core`` cycles before R.
+     - When R is a ``clk_axi`` edge, an access is still accepted at R: a
+       register read answers OKAY with its core-domain fields 0, a GAIN
+       access SLVERR.
+     - 1.0 to 6.0; fixed in 7.0 (section Resets)
+   * - The same notice zeroes the core-domain fields of a register read.
+     - A read accepted at the last ``clk_axi`` edge at or before R - 2
+       returns ``STATUS.CONFIG_BUSY``, ``SYNC``, ``TAKEN_PING``, ``PINGS``
+       and ``STALLS`` as 0, although the core domain is not yet in reset.
+     - 1.0 to 6.0; fixed in 7.0 (section Resets)
    * - The start of the 8-cycle window in which core-domain events become
        visible to reads is not defined (the read's address handshake, its
        data capture or its response). The testbench measures from the

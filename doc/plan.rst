@@ -49,17 +49,25 @@ mode the tester drives all three clocks in phase at 25 MHz.
 
 Each asynchronous reset passes a two-flop synchronizer (``wcp_reset_sync``)
 on its own clock, which asserts and releases it there. The core reset then
-passes two more flops, and the AXI slave stops accepting on a notice taken
-after the second, two core cycles before the core domain enters reset. That
-covers both phases of ``clk_axi``, so no AXI transfer is accepted at an edge at
-which the core domain is already in reset. Every flop is reset
+passes three more flops, and the AXI slave stops accepting on a notice taken
+after the second, three core cycles before the core domain enters reset at
+R. The readies are registers that load at ``clk_axi`` edges, so the notice
+must be seen at the ``clk_axi`` edge two cycles before R when R is a
+``clk_axi`` edge: with R at edge 5 and the notice rising after edge 2, the
+readies load 0 at edge 3 or 4, whichever is a ``clk_axi`` edge, and no access
+is accepted after the ``clk_axi`` edge before R at either phase. Gating the
+readies with a ``clk_core`` signal that changes between ``clk_axi`` edges
+would not meet the ``axi_`` output budget (9 ns of 20 ns), so the notice is
+earlier instead. The register fields of the core domain are zeroed by the
+core domain's own reset, not by the notice, so a read accepted at R - 2,
+which samples them after edge R - 1, still sees them. Every flop is reset
 synchronously through its D input, so that a reset of one domain is timed
 like any data path into the other and into the ports. In test mode the
 synchronizer is bypassed and the port drives the domain's reset. The
 minimum reset lengths of the interface specification follow from this: two
-cycles through the synchronizer, two more for the core notice, one to
-clear, and one ``clk_axi`` cycle so that the AXI side sees the core reset and
-closes a curve access. We state 8 core cycles and 4 AXI cycles.
+cycles through the synchronizer, three more to R, one to clear, and one
+``clk_axi`` cycle so that the AXI side sees the core reset and closes a
+curve access. We state 8 core cycles and 4 AXI cycles.
 
 Units and pipeline
 ------------------
@@ -720,12 +728,10 @@ little:
        its module's ``tielo`` gives it (ECO 2, release 5.1).
      - one ``inv``
    * - An access at the ``clk_axi`` edge before a core reset is accepted
-     - Not planned as an ECO. A notice one edge earlier would need one more
-       register at the end of the core reset synchronizer, which moves the
-       edge at which the core domain enters reset and so the specification's
-       reset timing and minimum lengths, and puts a flop that scan does not
-       reach on the test-mode reset path. The RTL follows one reading of the
-       specification, which the erratum states.
+     - Not an ECO. A notice one edge earlier needs one more register at the
+       end of the core reset synchronizer, which moves the edge at which the
+       core domain enters reset and so the specification's reset timing.
+       Release 7.0 has it, on a new layout.
      - none
    * - The start of the 8-cycle window is not defined
      - The specification names the address handshake, which the RTL and
@@ -1594,10 +1600,38 @@ Banks
 
 ``bank_release`` is a one-cycle pulse from the reader when it has finished a
 bank. The ingress keeps a count of free banks (2 after reset) and takes one
-at the first beat of row 0 of each ping and of each row 32k + 15 (k >= 1); it
-holds ``bf_ready`` low at that beat while the count is 0. From release 1.1
-on, such a held beat also sets ``STATUS.STALL`` and counts in ``STALLS``
-(ECO 1; see the ECO 1 plan).
+at the first beat of each row 32k + 15 (k >= 0), the row whose decimated row
+is the first of a bank, and it holds ``bf_ready`` low at that beat while the
+count is 0. The bank control opens a bank at the first sample of decimated
+rows 0, 4, 8 and so on, so a ping of fewer than 16 rows, which has no
+decimated row, opens none. Its end only moves ``ended_ping``, the number of
+the last ping that ended. The reader keeps the number of the last ping whose
+end record it queued, and when the bank at its pointer is not the next
+ping's and ``ended_ping`` is ahead, it queues the next ping's end record
+alone (0 rows, 0 samples), so end records keep ping order.
+
+Until release 6.0 a ping took its first bank at row 0, 15 rows before it
+writes into it. A ping of 48 rows closes bank 0 with four rows at row 47 and
+bank 1 with one row at its end, and the reader needs 2,048 cycles for bank 0
+(512 positions a decimated row), so the next ping's row 0 found both taken
+and waited with ``rec_ready`` high. Taken at row 15, the bank is free in
+time. The reader is behind by at most 2,304 cycles when a ping ends: a bank
+closed with four rows at row 32k + 15 still needs up to 1,792 cycles when
+the ping ends one row later, and the last bank 512 more. The next ping opens
+its first bank 15 rows, 3,840 cycles, after its start, and its second 32
+rows later, so with ``rec_ready`` high both are free.
+
+Pings without a bank queue nothing in the tile banks, so under back-pressure
+their end records could pile up without limit, and ping numbers would alias
+after 4,096. The ingress counts the pings that have ended and whose end
+records have not left (``pings_waiting``, from the packer's registered
+``end_sent``), and holds a ping's first beat while the count is 16. With
+``rec_ready`` high the count stays at or below about 11: in the 2,304 cycles
+of the reader's largest lag, nine one-row pings end besides the ping that
+caused it, and the reader queues the end record of a ping without a bank a
+few cycles after the previous one leaves. Such a held beat is a stall like a
+held bank row. From release 1.1 on, every stall sets ``STATUS.STALL`` and
+counts in ``STALLS`` (ECO 1; see the ECO 1 plan).
 
 Reader to packer
 ~~~~~~~~~~~~~~~~
