@@ -246,6 +246,14 @@ TRACE_RELEASE ?= 2.0
 trace-compare:
 	tests/trace_compare/run.sh $(BUILD)/trace_compare/$(TRACE_RELEASE) "" $(TRACE_RELEASE)
 
+# Port tests of release 7.0's rules on rtl/ and on release 6.0's RTL
+# (commit fbc62e4, taken from git) at 10 and 8 ns, outside CI: each test must
+# pass on rtl/ and fail on release 6.0's (about 30 seconds)
+.PHONY: port-faults
+
+port-faults:
+	scripts/port_faults_release.sh $(BUILD)/port_faults fbc62e4
+
 # Cells of the final layout by kind and by the stage that added them, with
 # their power on the workload at 100 MHz when power_corners.sh has run (run A0)
 .PHONY: cell-origin

@@ -92,6 +92,23 @@ plusargs = [
   "+test=busy",
 ]
 
+# Release 7.0's rules at the ports: no tile bank missing with rec_ready held
+# high after pings of every length band, the places and the exact count at
+# which a first beat may wait, the discard state after a core reset with each
+# marking of a ping's last row, and the AXI slave and its core-domain fields
+# around a core reset at both clk_axi phases. The 3,184-row rate run
+# (+test=rate_long) runs in make port-faults.
+[[extra_bench]]
+top = "port_faults_tb"
+files = ["tests/port_faults/port_faults_tb.sv"]
+plusargs = [
+  "+test=bank_rate",
+  "+test=bank_hold",
+  "+test=resync",
+  "+test=axi_reset_accept",
+  "+test=read_before_reset",
+]
+
 # Power budget of the 125 MHz grade on the workload at the typical corner:
 # release 2.0's 51.9 mW scaled with the clock rate (51.9 x 1.25)
 [[goal]]
