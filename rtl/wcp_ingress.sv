@@ -47,7 +47,6 @@ module wcp_ingress (
 );
 
   logic        ready_q;
-  logic        sync_marked;
   logic [7:0]  beat_count;
   logic [11:0] row_count;
   logic        row_overflow;
@@ -61,7 +60,6 @@ module wcp_ingress (
   logic [191:0] staged_coef;
 
   logic accept;
-  logic resume;
   logic counting;
   logic first_beat;
   logic last_beat;
@@ -78,13 +76,9 @@ module wcp_ingress (
   logic hold_next;
   logic [4:0] waiting_next;
 
-  // A beat without bf_ping_last after discarded beats that carried it
-  // before any bf_row_last is taken as beat 0 of row 0, as a lone start-up
-  // beat with bf_ping_last alone asks.
   assign bf_ready = ready_q & ~reset;
   assign accept   = bf_valid & ready_q;
-  assign resume   = sync_state & sync_marked & ~bf_ping_last;
-  assign counting = accept & (~sync_state | resume);
+  assign counting = accept & ~sync_state;
 
   // Position of the beat at the port
   // Rows 32k + 15 complete the first decimation window of a bank.
@@ -117,17 +111,13 @@ module wcp_ingress (
   // Discard state and beat position
   always_ff @(posedge clk) begin
     if (reset) begin
-      sync_state  <= 1'b1;
-      sync_marked <= 1'b0;
-      beat_count  <= 8'd0;
-      last_row    <= 1'b0;
-      ping_first  <= 1'b1;
-    end else if (accept && sync_state && !resume) begin
-      sync_state  <= ~(bf_ping_last & bf_row_last);
-      sync_marked <= bf_ping_last & ~bf_row_last;
+      sync_state <= 1'b1;
+      beat_count <= 8'd0;
+      last_row   <= 1'b0;
+      ping_first <= 1'b1;
+    end else if (accept && sync_state) begin
+      sync_state <= ~(bf_ping_last & bf_row_last);
     end else if (counting) begin
-      sync_state  <= 1'b0;
-      sync_marked <= 1'b0;
       beat_count <= beat_count + 8'd1;
       ping_first <= 1'b0;
       if (ping_end) begin
