@@ -873,3 +873,118 @@ flow as it then stood. Findings 69 to 74 are its own.
        ECO's design repair count shows how often it happens (1 buffer in
        RB1).
      - Runs RB1, W7, W8 (electrical, ECO design repair count)
+
+Release 7.0 review
+------------------
+
+The changes of release 7.0 (the tile bank taken at a ping's row 15, the
+count of pings waiting for their end records, the discard state after a
+core reset, and the fifth stage of the core reset synchronizer) were
+reviewed from the requirements, the plan and the interface specification
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 75
+     - The discard state also ended on a beat without ``bf_ping_last``
+       after discarded beats with ``bf_ping_last`` alone, for a start-up
+       beat with that marker alone. A beamformer that marks beats 0 and
+       255 of a last row, and a core reset that ends in row 10 of a
+       40-row ping, give beat 1 of row 39 as beat 0 of ping 0, and every
+       row after it is framed one beat off. No rule on the markers can
+       tell such a row from a lone start-up beat and a ping.
+     - serious
+     - The clause is dropped: the state ends only after a beat with both
+       markers, and the start-up beat must carry both (interface
+       specification, section Beamformer stream; integration notes,
+       section Resets).
+     - ``+test=resync`` (port tests): last rows marked with gaps, on
+       every beat, on beat 255, a reset released in the marked row, and a
+       lone beat with ``bf_ping_last`` alone, which no longer ends the
+       state
+   * - 76
+     - If the test for row 32k + 15 read the row count that stops at
+       4,095, no credit would be taken at row 4,111 and later, and a bank
+       would open over one that the reader is still in.
+     - serious, if so built
+     - The test reads the low five bits of the row counter, which wraps;
+       only the gain's row index saturates. The plan and the
+       specification say so.
+     - ``+test=long +case=long_curve`` (pings of 4,112 rows, in the long
+       runs); no run holds ``rec_ready`` low past row 4,095
+   * - 77
+     - The reader's test "the bank at its pointer is not the next ping's"
+       left open whether a free bank with a stale ping number matches;
+       after a core reset, or 4,096 pings later, it would wait for a bank
+       that never closes.
+     - minor
+     - The plan states that only a closed bank counts and that both ping
+       numbers are 4,095 after reset; at most 16 pings wait, so no number
+       aliases.
+     - ``+test=bank_rate`` and ``+test=bank_hold`` (port tests), the
+       locked bench's reset runs
+   * - 78
+     - The register map's STALLS row said "whose first beat waited for a
+       tile bank", while the stall events also count a first beat held
+       for end records.
+     - minor
+     - The row refers to the stall events.
+     - ``+test=bank_hold`` (STALLS against the bench's count)
+   * - 79
+     - P(e) of section Beamformer stream could be read to count the
+       discarded ping, which would put the hold one ping early.
+     - minor
+     - P counts processed pings only.
+     - ``+test=bank_hold``
+   * - 80
+     - "While the beat waits, COMMIT_PENDING reads 1" is false when no
+       commit was written since the last take.
+     - minor
+     - "a pending commit stays pending".
+     - ``+test=busy`` (commit-timing bench)
+   * - 81
+     - A start-up beat with ``bf_ping_last`` alone before a one-row ping
+       marked on every beat lost that ping.
+     - minor
+     - Removed with the fix of 75.
+     - ``+test=resync``
+   * - 82
+     - The plan did not say what opens the AXI readies again after a
+       core reset; if the notice fell three cycles before the reset, an
+       access would be accepted while the core domain is in reset.
+     - minor
+     - The plan states that the notice stays high while any stage after
+       the first is low, so it falls with the reset itself.
+     - the locked bench's ``reset_core`` and ``reset_min`` runs (an
+       access in the first cycle after each reset; readies low in reset)
+   * - 83
+     - With every flop reset through its D input, the core-domain fields
+       still hold their values in the cycle after R, so a read accepted
+       at R - 1 would not read 0 unless the read path forces it.
+     - minor
+     - The plan states that the read path forces them to 0 while the
+       core domain's reset is high.
+     - ``+test=read_before_reset`` (0 at A = R - 1)
+   * - 84
+     - "A GAIN access that was accepted before a core reset completes
+       with SLVERR" gave no outcome when the curve unit's acknowledge and
+       the reset meet at one ``clk_axi`` edge.
+     - minor
+     - SLVERR unless the curve access ended by the last ``clk_axi`` edge
+       at or before R - 3; the SRAM is written in full or not at all.
+     - the locked bench's GAIN accesses cut by a core reset at every
+       offset; ``+test=axi_reset_accept``
+   * - 85
+     - The plan derived the minimum core reset length from the
+       synchronizer's latency, which does not shorten the time in reset.
+     - note
+     - Derived from what it must cover: five low edges to reach R, one
+       to clear, one ``clk_axi`` cycle; still 8 cycles.
+     - the locked bench's ``reset_min`` run

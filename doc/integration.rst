@@ -774,9 +774,12 @@ core reset the block discards beamformer beats up to and including the next
 beat with both ``bf_ping_last`` and ``bf_row_last`` set, the end of the
 beamformer's last row of a ping, so a beamformer that goes on through the
 reset is taken up again at its next ping. A beamformer that starts after the
-reset should send one beat with ``bf_ping_last`` set first, with or without
-``bf_row_last``. The full outcome of each reset is in the interface
-specification, section Resets.
+reset should first send one beat with both ``bf_ping_last`` and
+``bf_row_last`` set. Up to release 6.0 a beat with ``bf_ping_last`` alone
+ended the discard state; from release 7.0 such a beat is discarded like any
+other, and the block then discards the beamformer's first ping as well. The
+full outcome of each reset is in the interface specification, section
+Resets.
 
 Port budgets
 ------------

@@ -209,11 +209,9 @@ the beamformer. It then accepts and discards every beat up to and including
 the next beat with both ``bf_ping_last`` and ``bf_row_last`` set, the end of
 a ping's last row however many of its beats carry ``bf_ping_last``
 (``STATUS.SYNC`` reads 1 meanwhile). The beat after that is beat 0 of row 0
-of a new ping. A discarded beat with ``bf_ping_last`` alone that is followed
-by a beat without ``bf_ping_last`` also ends the state, and that beat is then
-beat 0 of row 0. So a beamformer that has just started can end this state at
-once with a single beat that carries ``bf_ping_last``, with or without
-``bf_row_last``.
+of a new ping. Nothing else ends the state, and a beat with
+``bf_ping_last`` alone does not. A beamformer that has just started can end
+it at once with a single beat that carries both markers.
 
 ``bf_ready`` is low while the core domain is in reset. Otherwise it is high,
 except at two kinds of first beat:
@@ -221,10 +219,10 @@ except at two kinds of first beat:
 - the first beat of a row that opens a tile bank while both banks are taken
   (see Corner turn and beam-pointing reader);
 - the first beat of a ping while 16 pings wait for their end records. Let
-  P(e) be the number of pings whose last beat was accepted at or before edge
-  e, and E(e) the number of end records sent (``rec_valid``, ``rec_ready``
-  and ``rec_last`` high) at or before edge e - 1, both counted from the last
-  core reset. ``bf_ready`` is low in the cycle after edge e at a ping's first
+  P(e) be the number of processed pings (not the discarded one) whose last
+  beat was accepted at or before edge e, and E(e) the number of end records
+  sent (``rec_valid``, ``rec_ready`` and ``rec_last`` high) at or before edge
+  e - 1, both counted from the last core reset. ``bf_ready`` is low in the cycle after edge e at a ping's first
   beat exactly when P(e) - E(e) is 16.
 
 With ``rec_ready`` held high neither happens, so a row takes 256 cycles at
@@ -331,10 +329,10 @@ Back-pressure on the record stream does not stretch ``CONFIG_BUSY``. The
 pipeline from the ingress to the tile banks never stalls, so the rule above
 holds whatever ``rec_ready`` does. Back-pressure can hold the ping's first
 beat only while 16 pings wait for their end records (see Beamformer stream),
-and then T moves to the edge that accepts the beat. While the beat waits,
-``COMMIT_PENDING`` reads 1, ``CONFIG_BUSY`` reads 0 and ``TAKEN_PING`` keeps
-the number of the previous take, and a commit whose ``axi_bvalid`` rises
-during the wait applies to the waiting ping.
+and then T moves to the edge that accepts the beat. While the beat waits, a
+pending commit stays pending, ``CONFIG_BUSY`` reads 0 and ``TAKEN_PING``
+keeps the number of the previous take, and a commit whose ``axi_bvalid``
+rises during the wait applies to the waiting ping.
 
 Software may rely on every row of the table and on the bound of 17 + N
 ``clk_core`` cycles (31) for ``CONFIG_BUSY``. The exact length follows N and
@@ -436,8 +434,8 @@ Corner turn and beam-pointing reader
 
 Each lane has two tile banks of 1,024 words, each holding up to four
 decimated rows of that lane's 256 beams. A ping opens bank k at the first
-beat of its row 32k + 15 (k >= 0), which completes the first window of that
-bank. Opening bank k >= 1 closes bank k-1 with four rows. The ping's end
+beat of its row 32k + 15 (k >= 0, also past row 4,095), which completes the
+first window of that bank. Opening bank k >= 1 closes bank k-1 with four rows. The ping's end
 closes its open bank with the rows it holds (1 to 4) and marks it as the
 ping's last. A ping of fewer than 16 rows has no decimated row and opens no
 bank. A closed bank carries its ping number, the number of its first
@@ -583,7 +581,7 @@ else is the same in both releases.
      - RO
      - 0
      - bits 15:0 the number of rows, since the last core reset, whose first
-       beat waited for a tile bank; stops at 65,535
+       beat was held (see the stall events below); stops at 65,535
    * - 0x040 to 0x07C
      - COEF0 to COEF15
      - RW
@@ -669,9 +667,10 @@ domain is in reset, the AXI slave accepts nothing (``axi_awready``,
 ``clk_axi`` edge before R (R - 2 or R - 1), may accept one at that edge, and
 starts again once both domains are out of reset.
 
-- A GAIN access that was accepted before a core reset completes with SLVERR
-  (read data 0), and the curve SRAM is left either written or untouched,
-  never with a half-cleared address. Register accesses already accepted
+- A GAIN access whose curve access has not ended by the last ``clk_axi``
+  edge at or before R - 3 completes with SLVERR (read data 0), and the
+  curve SRAM is left either written or untouched, never with a
+  half-cleared address. Register accesses already accepted
   complete normally. A register read samples the core-domain fields one
   ``clk_core`` cycle after A, so a read accepted at R - 2 or earlier returns
   their values from before the reset, and one accepted at R - 1 returns them

@@ -58,16 +58,22 @@ readies load 0 at edge 3 or 4, whichever is a ``clk_axi`` edge, and no access
 is accepted after the ``clk_axi`` edge before R at either phase. Gating the
 readies with a ``clk_core`` signal that changes between ``clk_axi`` edges
 would not meet the ``axi_`` output budget (9 ns of 20 ns), so the notice is
-earlier instead. The register fields of the core domain are zeroed by the
-core domain's own reset, not by the notice, so a read accepted at R - 2,
-which samples them after edge R - 1, still sees them. Every flop is reset
+earlier instead. The notice stays high while any stage after the first is
+low, so it falls with the core reset itself, and the readies open again at
+the first ``clk_axi`` edge at which both domains are out of reset. The
+register fields of the core domain are forced to 0 in the read path while
+the core domain's own reset is high, not on the notice, so a read accepted
+at R - 2, which samples them after edge R - 1, still sees them, and one
+accepted at R - 1 reads 0. Every flop is reset
 synchronously through its D input, so that a reset of one domain is timed
 like any data path into the other and into the ports. In test mode the
 synchronizer is bypassed and the port drives the domain's reset. The
-minimum reset lengths of the interface specification follow from this: two
-cycles through the synchronizer, three more to R, one to clear, and one
-``clk_axi`` cycle so that the AXI side sees the core reset and closes a
-curve access. We state 8 core cycles and 4 AXI cycles.
+minimum reset lengths of the interface specification follow from this.
+The core domain stays in reset for as many cycles as ``rst_core_n`` is
+low, whatever the depth of the synchronizer, but R needs five low edges,
+then one edge to clear, and one ``clk_axi`` cycle so that the AXI side sees
+the core reset and closes a curve access: 5 + 1 + 2, so we state 8 core
+cycles, and 4 AXI cycles.
 
 Units and pipeline
 ------------------
@@ -1602,13 +1608,17 @@ Banks
 bank. The ingress keeps a count of free banks (2 after reset) and takes one
 at the first beat of each row 32k + 15 (k >= 0), the row whose decimated row
 is the first of a bank, and it holds ``bf_ready`` low at that beat while the
-count is 0. The bank control opens a bank at the first sample of decimated
+count is 0. The test uses the low five bits of the row counter, which wraps
+past row 4,095; only the gain's row index saturates there. The bank control opens a bank at the first sample of decimated
 rows 0, 4, 8 and so on, so a ping of fewer than 16 rows, which has no
 decimated row, opens none. Its end only moves ``ended_ping``, the number of
 the last ping that ended. The reader keeps the number of the last ping whose
-end record it queued, and when the bank at its pointer is not the next
-ping's and ``ended_ping`` is ahead, it queues the next ping's end record
-alone (0 rows, 0 samples), so end records keep ping order.
+end record it queued (both numbers are 4,095 after reset), and when the bank
+at its pointer is not closed with the next ping's number and ``ended_ping``
+differs from the last queued number, it queues the next ping's end record alone (0
+rows, 0 samples), so end records keep ping order. A free bank keeps a stale
+ping number but never counts, and at most 16 pings wait, so the numbers do
+not alias.
 
 Until release 6.0 a ping took its first bank at row 0, 15 rows before it
 writes into it. A ping of 48 rows closes bank 0 with four rows at row 47 and
