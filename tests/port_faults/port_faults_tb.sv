@@ -69,6 +69,8 @@ module port_faults_tb;
   localparam int MARK_LAST_BEAT = 0;
   localparam int MARK_WHOLE_ROW = 1;
   localparam int MARK_FROM_100  = 2;
+  localparam int MARK_ENDS      = 3;
+  localparam int MARK_TO_127    = 4;
 
   real    period_ns;
   real    drive_delay;
@@ -509,6 +511,8 @@ module port_faults_tb;
     case (mark)
       MARK_WHOLE_ROW: return 1'b1;
       MARK_FROM_100:  return beat >= 100;
+      MARK_ENDS:      return beat == 0 || beat == 255;
+      MARK_TO_127:    return beat <= 127 || beat == 255;
       default:        return beat == 255;
     endcase
   endfunction
@@ -809,68 +813,126 @@ module port_faults_tb;
     longint since;
     since = edge_count;
     while (sent_firsts.size() <= sent_before)
-      tick_within(since, 20000, $sformatf("%s: first 17-row ping not started", when));
+      tick_within(since, 20000, $sformatf("%s: first ping after the discard not started", when));
     repeat (16) core_tick();
     write_reg(ADDR_STATUS, STATUS_ROW_ERROR);
     repeat (12) core_tick();
     expect_sync($sformatf("%s, first ping under way", when), 1'b0);
   endtask
 
-  task automatic resync_trial(input string name, input int mark, input bit lone);
-    int pings;
-    int lengths [$];
+  // A SYNC of 1 counts only if the port has not yet sent the beat that ends
+  // the discard state, so the read must come back before that beat
+  task automatic expect_discarding(input string when);
+    expect_sync(when, 1'b1);
+    if (framed)
+      fail($sformatf("%s: the discard check came too late", when));
+  endtask
+
+  task automatic expect_clean_end(input string name, input int lengths [$]);
     logic [31:0] status;
-
-    pings = 4;
-    core_reset();
-    sent_firsts.delete();
-    if (!lone) begin
-      send_beat(1'b1, 1'b1);
-      fork
-        begin
-          send_ping(20, mark);
-          repeat (pings) send_ping(17, mark);
-        end
-        begin
-          longint since;
-          since = edge_count;
-          while (!(port_row == 5 && port_beat == 100))
-            tick_within(since, 3000, $sformatf("%s: row 5 not reached", name));
-          core_reset();
-          clear_records();
-          repeat (40) core_tick();
-          expect_sync($sformatf("%s, row %0d after the reset", name, port_row), 1'b1);
-          if (sent_firsts.size() > 1 || port_row >= 18)
-            fail($sformatf("%s: the discard check came too late", name));
-          clear_row_error(name, 1);
-        end
-      join
-    end else begin
-      clear_records();
-      repeat (40) core_tick();
-      expect_sync($sformatf("%s, before the lone beat", name), 1'b1);
-      send_beat(1'b0, 1'b1);
-      fork
-        repeat (pings) send_ping(17, mark);
-        clear_row_error(name, 0);
-      join
-    end
-
-    repeat (pings) lengths.push_back(17);
     expect_end_records(name, lengths);
     read_reg(ADDR_STATUS, status);
-    $display("%s: STATUS %h after %0d pings of 17 rows", name, status, pings);
+    $display("%s: STATUS %h after %0d pings", name, status, lengths.size());
     if (status[2] !== 1'b0 || status[3] !== 1'b0)
       fail($sformatf("%s: STATUS %h, ROW_ERROR %b and SYNC %b after the pings, expected both 0",
                      name, status, status[2], status[3]));
   endtask
 
+  // Pings of equal length after a start-up beat, with a second core reset at
+  // beat reset_beat of row reset_row of ping reset_ping (counted from 0).
+  // The pings of lengths follow the one that the reset cuts.
+  task automatic resync_trial(input string name, input int mark, input int rows, input int reset_ping,
+                              input int reset_row, input int reset_beat, input int lengths [$]);
+    core_reset();
+    sent_firsts.delete();
+    send_beat(1'b1, 1'b1);
+    fork
+      begin
+        repeat (reset_ping + 1) send_ping(rows, mark);
+        foreach (lengths[index])
+          send_ping(lengths[index], mark);
+      end
+      begin
+        longint since;
+        since = edge_count;
+        while (!(sent_firsts.size() == reset_ping + 1 && port_row == reset_row && port_beat == reset_beat))
+          tick_within(since, 256 * rows * (reset_ping + 1) + 1000,
+                      $sformatf("%s: row %0d, beat %0d of ping %0d not reached", name, reset_row, reset_beat, reset_ping));
+        core_reset();
+        clear_records();
+        repeat (40) core_tick();
+        expect_discarding($sformatf("%s, row %0d, beat %0d after the reset", name, port_row, port_beat));
+        clear_row_error(name, reset_ping + 1);
+      end
+    join
+    expect_clean_end(name, lengths);
+  endtask
+
+  // One beat with bf_ping_last after the core reset. With bf_row_last as
+  // well it ends the discard state at once. Alone it does not, and the ping
+  // of rows_discarded rows after it must be discarded through its last beat.
+  task automatic lone_trial(input string name, input bit row_last, input int rows_discarded, input int lengths [$]);
+    core_reset();
+    sent_firsts.delete();
+    clear_records();
+    repeat (40) core_tick();
+    expect_sync($sformatf("%s, before the lone beat", name), 1'b1);
+    send_beat(row_last, 1'b1);
+    repeat (12) core_tick();
+
+    if (row_last) begin
+      expect_sync($sformatf("%s, after the lone beat", name), 1'b0);
+      fork
+        foreach (lengths[index])
+          send_ping(lengths[index]);
+        clear_row_error(name, 0);
+      join
+    end else begin
+      expect_discarding($sformatf("%s, after the lone beat", name));
+      fork
+        begin
+          send_ping(rows_discarded);
+          foreach (lengths[index])
+            send_ping(lengths[index]);
+        end
+        begin
+          longint since;
+          since = edge_count;
+          while (!(sent_firsts.size() == 1 && port_row == rows_discarded - 1 && port_beat == 100))
+            tick_within(since, 256 * rows_discarded + 1000, $sformatf("%s: last row of the first ping not reached", name));
+          expect_discarding($sformatf("%s, last row of the first ping", name));
+          clear_row_error(name, 1);
+        end
+      join
+    end
+    expect_clean_end(name, lengths);
+  endtask
+
   task automatic run_resync();
+    int seventeen [$];
+    int ones [$];
+    seventeen = '{17, 17, 17, 17};
+    ones = '{1, 1, 1, 1, 1, 1, 1, 1};
     write_gains(3);
-    resync_trial("ping_last on the whole last row", MARK_WHOLE_ROW, 1'b0);
-    resync_trial("ping_last on beat 255", MARK_LAST_BEAT, 1'b0);
-    resync_trial("ping_last on beats 100 to 255", MARK_FROM_100, 1'b0);
-    resync_trial("lone start-up beat", MARK_LAST_BEAT, 1'b1);
+
+    // Reset in row 5 of a 20-row ping
+    resync_trial("ping_last on the whole last row", MARK_WHOLE_ROW, 20, 0, 5, 100, seventeen);
+    resync_trial("ping_last on beat 255", MARK_LAST_BEAT, 20, 0, 5, 100, seventeen);
+    resync_trial("ping_last on beats 100 to 255", MARK_FROM_100, 20, 0, 5, 100, seventeen);
+    resync_trial("ping_last on beats 0 and 255", MARK_ENDS, 20, 0, 5, 100, seventeen);
+    resync_trial("ping_last on beats 0 to 127 and 255", MARK_TO_127, 20, 0, 5, 100, seventeen);
+
+    // Reset in the marked row
+    resync_trial("reset at beat 64 of the last row, ping_last on beats 0 to 127 and 255",
+                 MARK_TO_127, 20, 0, 19, 64, seventeen);
+    resync_trial("reset at beat 100 of the last row, ping_last on beats 0 and 255",
+                 MARK_ENDS, 20, 0, 19, 100, seventeen);
+    resync_trial("one-row pings with ping_last on every beat, reset at beat 100 of the third",
+                 MARK_WHOLE_ROW, 1, 2, 0, 100, ones);
+
+    // Lone start-up beats
+    lone_trial("lone start-up beat with both markers", 1'b1, 0, seventeen);
+    lone_trial("lone start-up beat with ping_last alone", 1'b0, 40, seventeen);
   endtask
 
   //--------------------------------------------------------------------------
