@@ -573,7 +573,10 @@ arrival (run C2), so after the tree is built a flow script clocks each tile
 SRAM ahead of the registers. It takes the macro's clock pin off an earlier
 net of the tree through a tap of one or two cells, the first beside a tree
 cell within 300 um of the pin and the second at the pin, and keeps the tap
-whose advance is nearest to the aim at placement. Each nanosecond of advance
+whose advance is nearest to the aim at placement. Where no tree net that
+near arrives early enough, the cells 300 to 450 um away are tried next: in
+release 7.0's placement the nets near ``u_tile1.g_bank[1]`` all arrived
+0.02 ns or more after the aim, and its tap stands 361 um away. Each nanosecond of advance
 (measured on late arrivals) gains about 0.9 ns of read slack, less than 1
 because the macro no longer shares its upper tree with its registers, so
 the common-path credit falls. To leave 0.1 ns of read slack the advance
