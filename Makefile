@@ -239,7 +239,9 @@ cordic-exhaustive:
 	tests/cordic_exhaustive/run.sh $(BUILD)/cordic/exhaustive
 
 # Every bench run traced on an earlier release's RTL (TRACE_RELEASE, 2.0 or
-# 1.1) and on this RTL, compared signal by signal outside CI (about 5 minutes)
+# 1.1) and on this RTL, compared signal by signal outside CI (about 5
+# minutes). It compares releases of one function and runs at release 6.0's
+# commit, fbc62e4; release 7.0 changes what the ports show.
 .PHONY: trace-compare
 TRACE_RELEASE ?= 2.0
 
@@ -284,7 +286,10 @@ GRADE ?= 100
 long-runs:
 	scripts/long_runs_grade.sh $(GRADE) $(BUILD)/long_runs/$(GRADE)
 
-# Release 6.0 against releases 5.0 and 5.1, outside CI
+# Release 6.0 against releases 5.0 and 5.1, outside CI. These hold for
+# release 6.0's RTL and run at its commit, fbc62e4; from release 7.0 on
+# rtl/ differs from release 5.1's, and the locked bench's row_error_reset
+# places R one edge early.
 # release-rtl-src rebuilds release 5.0's RTL from its commit, and release
 # 5.1's from it with that commit's eco/rtl.patch. release-rtl compares rtl/
 # with the RTL of RELEASE_COMPARE file by file, and release-equiv proves
