@@ -12,8 +12,11 @@ rerunning ``make signoff`` and the commands given here.
 Releases
 --------
 
-Release 6.0 is the latest signed-off release (section Release 6.0, run
-W8), and the chip takes it with a full mask set. Release 5.1 is release 5.0 with ECO 2, which
+Release 7.0 (section Release 7.0, run W9) mends four faults of release
+6.0's ports in the RTL, but it is not signed off: the sign-off command
+leaves three runs of the locked testbench open, which still judge release
+6.0's rules. Release 6.0 is the latest signed-off release (section Release
+6.0, run W8), and the chip takes it with a full mask set. Release 5.1 is release 5.0 with ECO 2, which
 fixes the first erratum of the interface specification (a row error on the
 beat accepted at the edge at which the core domain enters reset could be
 lost from ``STATUS.ROW_ERROR``; section Resets, Row error at a core reset).
@@ -65,6 +68,94 @@ Figures below are from run W6 (release 5.0) and run E3 (release 5.1) where they 
 The figures of releases 1.0, 1.1 and 2.0 are in their records (runs W2, E2
 and W3); commit 71891f9 rebuilds releases 1.0 and 1.1 (``make signoff``,
 ``make eco1-signoff``).
+
+Release 7.0
+-----------
+
+Release 7.0 mends four faults that release 6.0 showed at its ports, each in
+the RTL: a ping takes its first tile bank at row 15, so with ``rec_ready``
+held high no first beat ever waits; the discard state after a core reset
+ends after a beat with both ``bf_ping_last`` and ``bf_row_last``; the core
+domain enters reset at the fifth rising ``clk_core`` edge at which
+``rst_core_n`` is low, and the AXI slave accepts nothing after the
+``clk_axi`` edge before it; and a register read sees the core-domain fields
+unless it is accepted at R - 1 (interface specification, sections
+Beamformer stream, Corner turn and beam-pointing reader, Resets and
+Errata). A ping's first beat now also waits, under back-pressure, while 16
+pings wait for their end records.
+
+Two of the changes reach the chip. The beamformer's start-up beat after a
+core reset must carry both markers: a beat with ``bf_ping_last`` alone no
+longer ends the discard state, and the block then discards the
+beamformer's first ping as well (section Resets). And R, the edge at which
+the core domain enters reset, comes one ``clk_core`` cycle later; the
+minimum reset length is unchanged.
+
+Its outline, pins and pin order are release 6.0's (the PINS section and
+the die of the final DEF are byte for byte those of release 6.0 rebuilt at
+commit fbc62e4), on a new layout, run W9. The fabric of spare cells
+follows the same rules and is smaller (88 modules and 880 cells against
+101 and 1,010), because its grid puts modules by the density of global
+placement. A chip that took release 6.0 needs a full mask set for release
+7.0.
+
+Run W9 passed every check of the sign-off command at both grades but the
+locked bench's three runs and coverage and mutants, which stand open, and
+every one of our own checks. Should the chip take release 7.0, it balances
+its clocks to the arrivals below, which replace release 6.0's; the other
+figures of these notes are release 6.0's unless a table names run W9.
+
+.. list-table:: Mean clock insertion delay (ns), release 7.0 (run W9)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 1.473
+     - 0.948
+     - 0.654
+   * - ``clk_axi``
+     - 1.400
+     - 0.876
+     - 0.588
+   * - ``clk_fbus``
+     - 1.465
+     - 0.948
+     - 0.665
+
+These are the mean arrivals at the port registers, from the port, the same
+at both grades (sign-off report of run W9). The latest ``clk_core``
+register is clocked 1.705 ns after the port at the slow corner, the tile
+SRAMs 0.431 to 0.548 ns ahead of the mean register arrival, and the skew as
+the specification means it is 0.329 ns (0.401 ns at the fast corner, 0.754
+ns without the planned advance) (``scripts/clock_report.sh``, run W9).
+
+.. list-table:: Release 7.0 at a glance (run W9, sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz
+     - 125 MHz
+   * - Setup, slow corner (worst path)
+     - +1.974 ns (``fbus_rst_n`` into a first stage strobe)
+     - +0.161 ns (a tile SRAM read)
+   * - Hold, fast corner
+     - +0.081 ns
+     - +0.081 ns
+   * - Power on the workload, typical
+     - 46.87 mW
+     - 57.03 mW
+   * - Power, slow and fast corners (``scripts/power_corners.sh``)
+     - 39.14, 57.73 mW
+     - 47.57, 70.34 mW
+   * - Static IR drop, typical
+     - 0.390% (4.68 mV)
+     - 0.406% (4.87 mV)
+   * - Sign-off clock skew, port skew
+     - 0.318 ns, 0.178 ns
+     - 0.318 ns, 0.178 ns
 
 Release 6.0
 -----------

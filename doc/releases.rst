@@ -1,8 +1,11 @@
 Release notes
 =============
 
-Every release of ``wcp`` is one layout that the sign-off command passed,
-and each is rebuilt from a commit of this repository. Release 6.0's first
+Every release of ``wcp`` up to 6.0 is one layout that the sign-off
+command passed, and each is rebuilt from a commit of this repository.
+Release 7.0's layout (run W9) passed every check but three runs of the
+locked testbench, which judge release 6.0's rules, and coverage and
+mutants, which need every run to pass, so it is not signed off. Release 6.0's first
 candidate layout (run W7) passed the sign-off command but failed two of
 our own checks; its second (run W8) is the release. Releases 1.0 to 3.0
 were signed off at 100 MHz, and from release 4.0 on one layout is signed
@@ -19,6 +22,11 @@ depend on the clock are given once.
      - What it is
      - Signed off by
      - Rebuilt at
+   * - 7.0
+     - four port faults of release 6.0 mended in the RTL, new layout;
+       not signed off (SIGNOFF OPEN)
+     - run W9 (open: three locked bench runs, coverage, mutants)
+     - 89de05d, ``make signoff``
    * - 6.0
      - release 5.1's function in the RTL, new layout
      - runs W8, REL7
@@ -62,6 +70,56 @@ Those commits hold the bench of their day, and up to release 3.0's also
 its limits files, which differ from today's locked files. The sign-off
 command's ``lock`` check will therefore fail there, and the rest of the run
 rebuilds and judges the release as its record says.
+
+Release 7.0
+-----------
+
+Release 7.0 mends four faults that release 6.0 showed at its ports, each
+in the RTL and each with a port test that fails on release 6.0's RTL and
+passes on release 7.0's (run B3):
+
+- A ping took its first tile bank at row 0, 15 rows before it writes into
+  it, so with ``rec_ready`` held high a ping after one that closed a full
+  bank shortly before its end waited for the reader (1,825 cycles after a
+  ping of 48 rows; 387,157 rows/s at 100 MHz over pings of 80, 80, 1,008,
+  1,008 and 1,008 rows). A ping now opens its first bank at row 15, and
+  one of fewer than 16 rows opens none; the reader sends such a ping's end
+  record in ping order. A ping's first beat waits, under back-pressure,
+  while 16 pings wait for their end records.
+- After a core reset the discard state ended at the first beat with
+  ``bf_ping_last``; it now ends after a beat with both ``bf_ping_last`` and
+  ``bf_row_last``, so a beamformer that marks more of its last row than
+  beat 255 is framed right. A start-up beat must carry both markers.
+- The AXI slave accepted an access at R when R was a ``clk_axi`` edge. The
+  core reset synchronizer has a fifth stage, so R is the fifth rising
+  ``clk_core`` edge at which ``rst_core_n`` is low, and the slave accepts
+  nothing after the ``clk_axi`` edge before R.
+- A read accepted three cycles before R returned the core-domain fields as
+  0; they now follow the core domain's own reset, so only a read accepted
+  at R - 1 reads them as 0.
+
+The register map and ID are unchanged. The outline, pins and pin order are
+release 6.0's, on a new layout whose spare fabric follows the same rules
+(88 modules, 880 cells). The tile SRAM clock tap now also looks 300 to
+450 um from the macro when no nearer tree net serves (runs W9a and D1).
+
+Run W9 (``make signoff RECORD=1`` in a clean clone at commit 89de05d) gave
+SIGNOFF OPEN for ``wcp`` and ``wcp125``: 25 checks passed each, DRC with
+the extra rules and LVS clean, and all 16 of our own checks passed. Open
+are the locked bench's runs ``gaps``, ``axi,fbus,row_error_reset`` and
+``stall,stall_random`` on the RTL and the netlists, which judge release
+6.0's rules (a first-beat hold only at rows 0 and 32k + 15 with k >= 1, R
+four edges after ``rst_core_n`` falls, tile banks filled by one-row
+pings), and coverage and mutants, which need every run to pass; they stand
+in ``tb/pending``. In a scratch copy without those runs coverage is 99.54%
+of lines and 98.03% of branches and 29 of 30 and 19 of 20 mutants are
+caught (run C1). Setup +1.974 / +0.161 ns, hold +0.081 ns, power 46.87 /
+57.03 mW, 35,212 cells of 618,612 um2, IR drop 0.390% / 0.406%, latest
+``clk_core`` insertion 1.705 ns, skew 0.329 ns against the planned arrivals
+(run W9). No release bars were run.
+
+The first W9 (run W9a, commit 720d287) stopped at the clock tree: no tree
+net within 300 um of one tile SRAM arrived early enough for its tap.
 
 Release 6.0
 -----------

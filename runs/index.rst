@@ -636,6 +636,71 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 
      - 0
      - 619,634
+   * - B3
+     - 5a401c5 to 720d287 (development build)
+     - port tests on release 6.0's and 7.0's RTL (all pass on 7.0's, all
+       fail on 6.0's, at 10 and 8 ns); the locked bench on 7.0's RTL: 9
+       of 12 runs and the 5 power-case runs pass, 3 judge 6.0's rules
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L2
+     - 9080d8e (development build)
+     - GDS of release 7.0's first RTL; compliance and clock spacing PASS,
+       ``--only slack,clocks,electrical`` PASS at both grades
+     - +1.910 (10 ns), +0.214 (8 ns)
+     - 0
+     - +0.087
+     - 
+     - not run
+     - 624,881 (flow)
+   * - W9a
+     - 720d287
+     - ``make signoff RECORD=1`` in a clean clone: stopped at the clock
+       tree, no tree net within 300 um could clock one tile SRAM early
+       enough
+     - 
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+   * - D1
+     - 720d287 with the tap's second band (the flow of 89de05d)
+     - GDS; compliance, clock spacing and the 125 MHz clock report PASS,
+       ``--only slack,clocks,electrical`` PASS at both grades
+     - +1.974 (10 ns), +0.161 (8 ns)
+     - 0
+     - +0.081
+     - 
+     - not run
+     - 618,612 (flow)
+   * - W9
+     - 89de05d
+     - ``make signoff RECORD=1`` in a clean clone: SIGNOFF OPEN for
+       ``wcp`` and ``wcp125``, 25 checks passed each, open only the
+       pending locked bench runs with coverage and mutants; own checks 16
+       of 16; release 7.0, not signed off
+     - +1.974 (10 ns), +0.161 (8 ns)
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 618,612
+   * - C1
+     - 720d287 in a scratch copy
+     - coverage and mutants with the three locked runs that judge 6.0's
+       rules left out: 99.54% lines, 98.03% branches, 29 of 30 and 19 of
+       20 mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
@@ -645,5 +710,5 @@ Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`, :doc:`a0_cells`,
 :doc:`c1_clock_tree`, :doc:`h1_hold_gap`, :doc:`x1_spec_points_and_mutants`,
 :doc:`x2_mutants`, :doc:`a1r_rtl_sharing`, :doc:`a1_a5_levers`,
-:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`, :doc:`b1_eco2_bench`, :doc:`fn1_fn2_findings`, :doc:`sp1_sp4_spares`, :doc:`w6_signoff`, :doc:`e3_eco2_signoff`, :doc:`rel5_release`, :doc:`rel51_release`, :doc:`sg1_spare_grid`, :doc:`rb1_repair_buffers`, :doc:`b2_release6_bench`, :doc:`et3_eco_flow`, :doc:`fb1_fbus_registers`, :doc:`l0_l1_early`, :doc:`w7_signoff`, :doc:`tp1_tp3_trunk_patch`, :doc:`w8_signoff`. The compliance reports of the released layouts are
-``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0) and ``w5_compliance.txt`` (release 4.0) and ``w6_compliance.txt`` (release 5.0) and ``w7_compliance.txt`` (the first release 6.0 candidate, which fails) and ``w8_compliance.txt`` (release 6.0).
+:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`, :doc:`b1_eco2_bench`, :doc:`fn1_fn2_findings`, :doc:`sp1_sp4_spares`, :doc:`w6_signoff`, :doc:`e3_eco2_signoff`, :doc:`rel5_release`, :doc:`rel51_release`, :doc:`sg1_spare_grid`, :doc:`rb1_repair_buffers`, :doc:`b2_release6_bench`, :doc:`et3_eco_flow`, :doc:`fb1_fbus_registers`, :doc:`l0_l1_early`, :doc:`w7_signoff`, :doc:`tp1_tp3_trunk_patch`, :doc:`w8_signoff`, :doc:`b3_release7_bench`, :doc:`l2_d1_release7_layout`, :doc:`w9_signoff`. The compliance reports of the released layouts are
+``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0) and ``w5_compliance.txt`` (release 4.0) and ``w6_compliance.txt`` (release 5.0) and ``w7_compliance.txt`` (the first release 6.0 candidate, which fails) and ``w8_compliance.txt`` (release 6.0) and ``w9_compliance.txt`` (release 7.0, not signed off).

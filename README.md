@@ -11,55 +11,62 @@ for roll and sends the flagged samples to the record DMA. It is built on
 IHP SG13G2 with nine kit SRAMs, and the chip's DDR write-data bus passes
 through it in two register stages.
 
-**Release 6.0** has release 5.1's function, with the fix of the first
-erratum (ECO 2) now in the RTL and so in every mask. It keeps release
-4.0's outline and pins and the spare-cell fabric of release 5.0, on a new
-layout in which the foreign bus registers are placed at the edges that
-hold their pins and the repairs' surplus buffers are taken out. Run W8
-(`make signoff RECORD=1` in a clean clone of commit e0acd22) gave SIGNOFF
-PASS for `wcp` (100 MHz) and `wcp125` (125 MHz), 29 checks each, and all
-16 of our own checks passed; the release bars (`--release` on W8's build
-at commit 622eecb, run REL7) gave SIGNOFF PASS, 30 checks each. An earlier candidate
-(run W7) passed the sign-off command but failed our compliance report and
-clock spacing check; the trunk patch was mended for W8 (runs TP1 to TP3).
-Releases 1.0 to 5.1 are described in the
-[release notes](doc/releases.rst).
+**Release 7.0** mends four faults that release 6.0 showed at its ports: a
+ping took its first tile bank at row 0, so with `rec_ready` held high a
+ping could wait up to 2,048 cycles for the reader; after a core reset a
+beamformer that marks more than beat 255 of a ping's last row was framed
+one beat off; the AXI slave accepted an access at the edge at which the
+core domain enters reset; and a read accepted three cycles before that
+edge returned the core-domain fields as 0. Each is mended in the RTL
+(interface specification, sections Beamformer stream, Corner turn and
+beam-pointing reader, Resets, Errata), on a new layout with release 6.0's
+outline and pins and a spare fabric by the same rules. Run W9 (`make
+signoff RECORD=1` in a clean clone of commit 89de05d) gave SIGNOFF OPEN
+for `wcp` (100 MHz) and `wcp125` (125 MHz): 25 checks passed each, DRC
+with the extra rules and LVS clean, and all 16 of our own checks passed.
+Release 7.0 is therefore **not signed off**: three runs of the locked
+testbench still judge release 6.0's rules, and coverage and mutants need
+every run to pass, so those items stand in `tb/pending` (section Open
+items gives the bench changes they need). Release 6.0 (run W8, commit
+e0acd22) stays the latest signed-off release. All releases are described
+in the [release notes](doc/releases.rst).
 
-![Routed layout of release 6.0 (run W8)](runs/wcp_w8_routed.png)
+![Routed layout of release 7.0 (run W9)](runs/wcp_w9_routed.png)
 
-*Routed layout of release 6.0, run W8 (commit e0acd22).*
+*Routed layout of release 7.0, run W9 (commit 89de05d), not signed off.*
 
 ## Targets and results
 
-Results are the sign-off command's report of run W8 for `wcp` (100 MHz)
+Results are the sign-off command's report of run W9 for `wcp` (100 MHz)
 and `wcp125` (125 MHz), unless a row names one of the project's own
 scripts, which ran in the same clone as part of `make signoff`. The SRAMs
 are timed by the kit's Liberty at each corner, and both grades judge one
-layout.
+layout. Release 6.0's figures (run W8) are in the release notes.
 
-| Target | Limit, 100 MHz / 125 MHz | Release 6.0 (W8), 100 / 125 MHz |
+| Target | Limit, 100 MHz / 125 MHz | Release 7.0 (W9), 100 / 125 MHz |
 |---|---|---|
-| Setup, slow corner, all modes | >= 0 | +1.917 ns (`fbus_rst_n` into a first stage strobe) / +0.213 ns (a tile SRAM read) |
-| Hold, fast and slow corners, all modes | >= 0 | +0.093 ns, +0.256 ns |
-| Sustained input rate | >= 390,000 / 488,000 rows/s | 390,625 / 488,281 rows/s |
-| Power (workload, typical corner) | at most 51.9 / 64.9 mW (goals) | 47.05 / 57.21 mW; 39.28 mW slow and 57.95 mW fast at 100 MHz (`scripts/power_corners.sh`) |
-| Cells | planned 32,000, at most 64,000 | 27,753 synthesized, 34,816 placed (1,010 spare cells) |
-| Outline | fixed at release 3.0's | unchanged, die 1,431.36 x 1,999.62 um |
-| Starting utilization | 52% | 52.37% with the spares, 51.95% without (`scripts/utilization.tcl`) |
-| Core clock insertion delay | <= 2.7 / 2.16 ns | latest 1.671 ns (`scripts/clock_report.sh`) |
-| Core clock skew (every sink against its planned arrival) | <= 0.6 / 0.48 ns | 0.195 ns; 0.658 ns without the tile SRAMs' planned advance (`scripts/clock_report.sh`) |
-| Static IR drop | <= 2% per rail | 0.297% / 0.305% typical (sign-off); 0.273% fast at 100 MHz (`scripts/ir_corners.sh`) |
-| Scan chains | 8, within 10% | 8 of 658 or 659 flops, all shifted end to end (`scripts/scan_shift.sh`) |
-| Reader latency | <= 5 cycles | exactly 5 cycles (the bench's reader check, in W8's bench at both grades) |
-| Port budgets and skew at port registers | specification | pass, 0.097 ns |
+| Setup, slow corner, all modes | >= 0 | +1.974 ns (`fbus_rst_n` into a first stage strobe) / +0.161 ns (a tile SRAM read) |
+| Hold, fast and slow corners, all modes | >= 0 | +0.081 ns, +0.228 ns |
+| Sustained input rate | >= 390,000 / 488,000 rows/s | 390,625 / 488,281 rows/s on the workload; the same over pings of 80, 80, 1,008, 1,008 and 1,008 rows (`make port-faults`, run B3), where release 6.0 gave 387,157 / 483,947 |
+| Power (workload, typical corner) | at most 51.9 / 64.9 mW (goals) | 46.87 / 57.03 mW; 39.14 mW slow and 57.73 mW fast at 100 MHz (`scripts/power_corners.sh`) |
+| Cells | planned 32,000, at most 64,000 | 27,902 synthesized, 35,212 placed (880 spare cells) |
+| Outline | fixed at release 3.0's | unchanged, die 1,431.36 x 1,999.62 um; pins byte for byte release 6.0's |
+| Starting utilization | 52% | 52.38% with the spares, 52.01% without (`scripts/utilization.tcl`) |
+| Core clock insertion delay | <= 2.7 / 2.16 ns | latest 1.705 ns (`scripts/clock_report.sh`) |
+| Core clock skew (every sink against its planned arrival) | <= 0.6 / 0.48 ns | 0.329 ns slow, 0.401 ns fast; 0.754 ns without the tile SRAMs' planned advance (`scripts/clock_report.sh`) |
+| Static IR drop | <= 2% per rail | 0.390% / 0.406% typical (sign-off); 0.374% fast at 125 MHz (`scripts/ir_corners.sh`) |
+| Scan chains | 8, within 10% | 8 of 662 or 663 flops, all shifted end to end (`scripts/scan_shift.sh`) |
+| Reader latency | <= 5 cycles | exactly 5 cycles (the bench's reader check, in W9's bench at both grades) |
+| Port budgets and skew at port registers | specification | pass, 0.178 ns |
 | Hand-off views against sign-off | within 2 ps (own check) | within 2.0 ps in all 39 groups at each grade (`scripts/views_compare.py`) |
 | DRC (with the extra rules) and LVS | clean | clean |
 | Final netlist against the RTL | equivalent | proved (`make equiv-final`); sign-off's equiv and rtl pass |
-| Coverage | at least release 3.0's | 99.53% lines, 97.69% branches |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 at both grades |
-| Compliance report | clean | clean: no trunk wire below Metal4 (`runs/w8_compliance.txt`) |
-| Clock rule spacing (own check) | no ruled clock net under its spacing | pass; one pair that the trunk patch names as drawn at the default spacing (`scripts/clock_spacing.py`) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks each (W8); release bars SIGNOFF PASS, 30 checks each (REL7) |
+| Bench | every run passes | open: 3 of the locked bench's 12 runs judge release 6.0's rules (14 of 17 runs pass, 18 of 24 on the netlists); the port tests and every other run pass |
+| Coverage | at least release 3.0's | open, no figure while a run fails; 99.54% lines, 98.03% branches without the three runs (run C1, a scratch copy) |
+| Mutants | 26 of 30, 14 of 20 control | open, no figure while a run fails; 29 of 30, 19 of 20 without the three runs (run C1) |
+| Compliance report | clean | clean: no trunk wire below Metal4 (`runs/w9_compliance.txt`) |
+| Clock rule spacing (own check) | no ruled clock net under its spacing | pass (`scripts/clock_spacing.py`) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed each, open: bench, gatesim, coverage, mutants (W9); release 6.0: SIGNOFF PASS (W8, REL7) |
 
 ## Errata
 
@@ -67,40 +74,71 @@ The interface specification's section Errata gives each with what software
 sees and the releases it holds for. A row error on the beat accepted at the
 edge at which the core domain enters reset can be lost from
 `STATUS.ROW_ERROR` when the next edge is not a `clk_axi` edge (releases 1.0
-to 5.0, fixed in 5.1 and 6.0). A register read at the `clk_axi` edge before
-the core domain enters reset is accepted, and its core-domain fields read
-either their value before the reset or 0 (all releases). The start of the
-8-cycle window in which core-domain events become visible is not defined,
-so software should allow 8 `clk_core` cycles from the event to the read's
-address handshake (all releases).
+to 5.0, fixed in 5.1). Four more hold for releases 1.0 to 6.0 and are
+fixed in 7.0: with `rec_ready` held high a ping's first beat can wait up
+to 2,048 cycles for a tile bank; after a core reset a beamformer that marks
+more than beat 255 of a ping's last row is framed one beat off; an access
+is accepted at the edge at which the core domain enters reset when that is
+a `clk_axi` edge; and a read accepted two or three cycles before that edge
+returns the core-domain fields as 0. The start of the 8-cycle window in
+which core-domain events become visible is not defined, so software should
+allow 8 `clk_core` cycles from the event to the read's address handshake
+(all releases).
 
-| Erratum | 1.0 | 1.1 | 2.0 | 3.0 | 4.0 | 5.0 | 5.1 | 6.0 |
-|---|---|---|---|---|---|---|---|---|
-| Row error lost at a core reset | open | open | open | open | open | open | fixed | fixed |
-| Read at the edge before a core reset | open | open | open | open | open | open | open | open |
-| Start of the 8-cycle window | open | open | open | open | open | open | open | open |
+| Erratum | 1.0 | 1.1 | 2.0 | 3.0 | 4.0 | 5.0 | 5.1 | 6.0 | 7.0 |
+|---|---|---|---|---|---|---|---|---|---|
+| Row error lost at a core reset | open | open | open | open | open | open | fixed | fixed | fixed |
+| First beat waits with `rec_ready` high | open | open | open | open | open | open | open | open | fixed |
+| Framing after a core reset | open | open | open | open | open | open | open | open | fixed |
+| Access accepted at the edge of a core reset | open | open | open | open | open | open | open | open | fixed |
+| Core fields read 0 before a core reset | open | open | open | open | open | open | open | open | fixed |
+| Start of the 8-cycle window | open | open | open | open | open | open | open | open | open |
+
+Release 7.0 also changes two things that the chip sees: the beamformer's
+start-up beat after a core reset must carry both `bf_ping_last` and
+`bf_row_last` (a beat with `bf_ping_last` alone is discarded, and with it
+the beamformer's first ping), and the core domain enters reset at the fifth
+rising `clk_core` edge at which `rst_core_n` is low, not the fourth
+(integration notes, section Resets).
 
 ## Open items
 
-- The trunk patch needed eight of its twelve rounds in run W8 and had the
-  router route 16 trunk nets again (runs TP1 to TP3). It leaves
-  `clknet_leaf_3_clk_axi`, a `clk_axi` net outside the core-clock trunk
-  rule, with its router wire on Metal2 and Metal3 because its Metal4
-  notches do not close, and one clock net pair drawn at the default
-  spacing, which the spacing check lists. A layout with more crowding at
-  the trunk pins could need more rounds.
+- Release 7.0 is not signed off. The locked testbench (`tb/wcp_tb.sv`,
+  which the project may not change) still judges three of release 6.0's
+  rules, and its runs `gaps`, `axi,fbus,row_error_reset` and
+  `stall,stall_random` fail on release 7.0's RTL and netlists (run B3,
+  run W9): its tracker allows a first-beat hold only at rows 0 and
+  32k + 15 with k >= 1 (`row_opens_bank`) and leaves the discard state on
+  any beat with `bf_ping_last`; `row_error_reset_case` places R four edges
+  after `rst_core_n` falls (`start + 4`); and the stall tests fill both
+  tile banks with one-row pings, so a long ping's row 47 no longer waits
+  and random back-pressure holds fewer than 100 first beats (71). With
+  those three runs failing, coverage and mutants give no figure. The rows
+  stand in `tb/pending`, narrowed from the locked row for an open speed
+  job; coverage and mutants without the three runs are in run C1.
+- Release 7.0's clock tree is wider than release 6.0's: skew against the
+  planned arrivals 0.329 ns slow and 0.401 ns fast (0.195 ns in W8), 0.08 ns
+  inside the 125 MHz limit, and the 125 MHz setup margin fell to +0.161 ns
+  (a tile SRAM read). One tile SRAM's clock tap stands 361 um from its pin,
+  beyond the 300 um that served every earlier layout (run records L2, W9a
+  and D1). Neither was tuned.
+- The trunk patch converged in two rounds in run W9; in run W8 it needed
+  eight of its twelve and had the router route 16 trunk nets again (runs
+  TP1 to TP3). A layout with more crowding at the trunk pins could need
+  more rounds.
 - The repairs' surplus buffers (finding 3 of the review of release 4.0):
   release 6.0's setup repair after the tree sizes first and added no
   buffer, and the removal after global route takes out what that repair's
-  splits leave (runs RB1, L1). The placement repair still keeps 248
-  buffers that serve no visible limit in the final layout (run L1), kept
+  splits leave (runs RB1, L1). The placement repair still kept 248
+  buffers that serve no visible limit in the final layout (run L1; not
+  counted again for release 7.0), kept
   for slew or the setup floor before the tree's sizing. The repair's rule
   that splits long nets of 7 or 8 loads is inside the repair and no
   setting reaches it, so the removal runs after each repair that adds them.
 - The foreign bus: release 6.0 places both register stages at their pins
   and the `fbus_out_` outputs left the worst paths, but the 100 MHz grade's
   worst setup is now the bus reset `fbus_rst_n` into the strobes,
-  +1.917 ns (run W8), below release 4.0's +2.1 ns. The reset must cross
+  +1.974 ns (run W9; +1.917 ns in W8), below release 4.0's +2.1 ns. The reset must cross
   the 1.9 mm corridor within its input budget to reach the second stage,
   and the first stage's path now passes the delay cell that gives the
   inputs their hold margin. Only an RTL change (the second stage's reset
@@ -140,19 +178,21 @@ checks, the lock, design and bench checks of the 125 MHz grade (bench at a
 core clock period of 8 ns), synthesis and its equivalence proof, the flow
 through global placement with the spare cells, the equivalence proof of
 the placed netlist, the early sign-off run on the placed design, the
-floorplan check and the reset-structure check.
-CI runs it as `.ci/run`. In a clean clone of commit 6736f4a with an empty
-HOME on an otherwise idle machine it gave 10 passed, 0 failed, in
-14 min 12 s (at 0bb64c3, beside run W8, 13 min 54 s).
+floorplan check and the reset-structure check. The three locked bench runs
+and coverage and mutants come out open there, as `tb/pending` lists them,
+which the sign-off command does not count as a failure.
+CI runs it as `.ci/run`. In a clean clone of commit 9a2fc7d with an empty
+HOME, beside run W9's sign-off, it gave 10 passed, 0 failed, in 5 min 38 s;
+the later commits change records and documents only.
 
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
 the hand-off views and the final equivalence proof. It then runs the whole
 sign-off command for both speed grades side by side, `signoff/wcp.toml`
 (100 MHz) into `build/signoff-full` and `signoff/wcp125.toml` (125 MHz) into
-`build/signoff-full125` (3 h 2 min from a clean checkout in run W8: the
-layout to GDS in 16 minutes, the two sign-off runs ended after 2 h 13 min,
-most of it in the DRC decks, and the own checks took 49 minutes more).
+`build/signoff-full125` (2 h 23 min from a clean checkout in run W9: the
+layout to GDS in 6 minutes, the two sign-off runs ended 1 h 41 min later,
+most of it in the DRC decks, and the own checks took 36 minutes more).
 The project's own checks follow.
 Those in `scripts/own_checks.txt` run once, and those that depend on the
 clock (clock report, power and IR drop at the corners, the views against
@@ -179,15 +219,16 @@ These run outside CI, in about 1 to 8 minutes each:
 |---|---|
 | `make cordic-formal` | proves by induction that the gated CORDIC gives the ungated pipeline's outputs (phase for every wanted beat) |
 | `make cordic-exhaustive` | compares the CORDIC with release 1.1's over all 2^32 inputs |
-| `make trace-compare` | runs every bench run on release 2.0's RTL (or 1.1's, with `TRACE_RELEASE=1.1`) and on this one, and compares every signal that both have |
-| `make mutants-formal` | proves that the surviving mutants of the sign-off draw change no port of their unit |
+| `make port-faults` | runs the port tests of release 7.0's rules on this RTL, where each must pass, and on release 6.0's (taken from git at fbc62e4), where each must fail, at 10 and 8 ns, with the 3,184-row rate run |
+| `make trace-compare` | runs every bench run on release 2.0's RTL (or 1.1's, with `TRACE_RELEASE=1.1`) and on this one, and compares every signal that both have; releases of one function, so it runs at release 6.0's commit fbc62e4 |
+| `make mutants-formal` | proves that the surviving mutants of release 6.0's sign-off draw (run W8) change no port of their unit |
 | `make reader-latency` | shows the reader's latency check fire on copies of the RTL with one stage more and one fewer |
 | `make cell-origin` | counts the cells of the final layout by kind and by the stage that added them |
 | `make outline` | writes the fixed outline from the frozen netlist (once, at RTL freeze) |
 | `make bench125` | runs the bench entries of the 125 MHz design file at 8 ns |
 | `make long-runs GRADE=100` or `125` | runs the long bench runs (about 20 minutes each) at either grade |
-| `make release-rtl`, `make release-equiv` | compare release 6.0's RTL with release 5.1's file by file, and prove it through the synthesized netlist |
-| `make row-error-bench` | runs the row-error test on release 5.0's RTL, where it must fail, and on this RTL at 10 and 8 ns |
+| `make release-rtl`, `make release-equiv` | compare release 6.0's RTL with release 5.1's file by file, and prove it through the synthesized netlist; they run at release 6.0's commit fbc62e4 |
+| `make row-error-bench` | runs the row-error test on release 5.0's RTL, where it must fail, and on release 6.0's at 10 and 8 ns; it runs at fbc62e4, since the locked test places R one edge early for release 7.0 |
 
 ## Tools
 
@@ -202,12 +243,15 @@ that each one runs.
 
 ## Earlier releases
 
-Release 6.0 is rebuilt by `make signoff` at commit e0acd22, as in run W8;
-the later commits change only records and documents. Each earlier release
-is rebuilt by checking out its commit and running its target. The release notes give each release's figures, runs and changes.
+Release 7.0's layout is rebuilt by `make signoff` at commit 89de05d, as in
+run W9, and release 6.0 by `make signoff` at commit e0acd22, as in run W8;
+the commits after each change only records and documents. Each earlier
+release is rebuilt by checking out its commit and running its target. The release notes give each release's figures, runs and changes.
 
 | Release | Commit | Command | As in runs |
 |---|---|---|---|
+| 7.0 (not signed off) | 89de05d | `make signoff` | W9 |
+| 6.0 | e0acd22 | `make signoff` | W8, REL7 |
 | 5.1 | c97e99b | `make eco2-signoff` (builds release 5.0 first) | E3, REL51 |
 | 5.0 | c97e99b | `make signoff` | W6, REL5 |
 | 4.0 | f321a8c | `make signoff` | W5, REL4 |
@@ -238,6 +282,7 @@ rebuilds and judges the release as its record says.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench, the four-state reset check and the scan shift bench |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
+| `tests/` | the test cases, the commit-timing bench, the port tests of release 7.0's rules and the proofs and comparisons run outside CI |
 | `constraints/` | timing constraints for the `func` and `shift` modes |
 | `flow/` | floorplan, macro, pin, power grid, rule, scan, spare cell, clock, routing, ECO and view scripts |
 | `eco/` | the metal-only ECO stage, its checks and own-check lists, and each ECO's change script in `eco/changes/` |
