@@ -181,9 +181,9 @@ the placed netlist, the early sign-off run on the placed design, the
 floorplan check and the reset-structure check. The three locked bench runs
 and coverage and mutants come out open there, as `tb/pending` lists them,
 which the sign-off command does not count as a failure.
-CI runs it as `.ci/run`. In a clean clone of commit 9a2fc7d with an empty
-HOME, beside run W9's sign-off, it gave 10 passed, 0 failed, in 5 min 38 s;
-the later commits change records and documents only.
+CI runs it as `.ci/run`. In a clean clone of commit 1ce5d4d with an empty
+HOME on an otherwise idle machine it gave 10 passed, 0 failed, in 6 min
+30 s (at 9a2fc7d, beside run W9's sign-off, 5 min 38 s).
 
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
