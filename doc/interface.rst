@@ -218,12 +218,12 @@ except at two kinds of first beat:
 
 - the first beat of a row that opens a tile bank while both banks are taken
   (see Corner turn and beam-pointing reader);
-- the first beat of a ping while 16 pings wait for their end records. Let
-  P(e) be the number of processed pings (not the discarded one) whose last
-  beat was accepted at or before edge e, and E(e) the number of end records
-  sent (``rec_valid``, ``rec_ready`` and ``rec_last`` high) at or before edge
-  e - 1, both counted from the last core reset. ``bf_ready`` is low in the cycle after edge e at a ping's first
-  beat exactly when P(e) - E(e) is 16.
+- the first beat of a ping while 16 pings wait for their end records. Let P(e)
+  be the number of processed pings (not the discarded one) whose last beat was
+  accepted at or before edge e, and E(e) the number of end records sent
+  (``rec_valid``, ``rec_ready`` and ``rec_last`` high) at or before edge
+  e - 1, both counted from the last core reset. ``bf_ready`` is low in the
+  cycle after edge e at a ping's first beat exactly when P(e) - E(e) is 16.
 
 With ``rec_ready`` held high neither happens, so a row takes 256 cycles at
 any ping length and the block takes the sustained input rate of the speed
@@ -667,14 +667,13 @@ domain is in reset, the AXI slave accepts nothing (``axi_awready``,
 ``clk_axi`` edge before R (R - 2 or R - 1), may accept one at that edge, and
 starts again once both domains are out of reset.
 
-- A GAIN access whose curve access has not ended by the last ``clk_axi``
-  edge at or before R - 3 completes with SLVERR (read data 0), and the
-  curve SRAM is left either written or untouched, never with a
-  half-cleared address. Register accesses already accepted
-  complete normally. A register read samples the core-domain fields one
-  ``clk_core`` cycle after A, so a read accepted at R - 2 or earlier returns
-  their values from before the reset, and one accepted at R - 1 returns them
-  as 0.
+- A GAIN access whose curve access has not ended by the last ``clk_axi`` edge
+  at or before R - 3 completes with SLVERR (read data 0), and the curve SRAM
+  is left either written or untouched, never with a half-cleared address.
+  Register accesses already accepted complete normally. A register read
+  samples the core-domain fields one ``clk_core`` cycle after A, so a read
+  accepted at R - 2 or earlier returns their values from before the reset, and
+  one accepted at R - 1 returns them as 0.
 - An access accepted up to the edge at which the AXI domain enters reset is
   dropped with its response, and none is accepted after it. A GAIN write
   that had reached the core side completes there in full.
