@@ -630,6 +630,7 @@ software sees.
      - 5.0
      - 5.1
      - 6.0
+     - 7.0
    * - Row error lost at a core reset
      - open
      - open
@@ -639,7 +640,8 @@ software sees.
      - open
      - fixed
      - fixed
-   * - Read at the edge before a core reset
+     - fixed
+   * - First beat waits with ``rec_ready`` high
      - open
      - open
      - open
@@ -648,7 +650,39 @@ software sees.
      - open
      - open
      - open
+     - fixed
+   * - Framing after a core reset
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - fixed
+   * - Access accepted at the edge of a core reset
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - fixed
+   * - Core fields read 0 before a core reset
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - fixed
    * - Start of the 8-cycle window
+     - open
      - open
      - open
      - open
