@@ -289,7 +289,7 @@ long-runs:
 # Release 6.0 against releases 5.0 and 5.1, outside CI. These hold for
 # release 6.0's RTL and run at its commit, fbc62e4; from release 7.0 on
 # rtl/ differs from release 5.1's, and the locked bench's row_error_reset
-# places R one edge early.
+# places R at release 7.0's edge, one later than release 6.0's.
 # release-rtl-src rebuilds release 5.0's RTL from its commit, and release
 # 5.1's from it with that commit's eco/rtl.patch. release-rtl compares rtl/
 # with the RTL of RELEASE_COMPARE file by file, and release-equiv proves

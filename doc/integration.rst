@@ -12,12 +12,11 @@ rerunning ``make signoff`` and the commands given here.
 Releases
 --------
 
-Release 7.0 (section Release 7.0, run W9) mends four faults of release
-6.0's ports in the RTL, but it is not signed off: the sign-off command
-leaves three runs of the locked testbench open, which still judge release
-6.0's rules. Release 6.0 is the latest signed-off release (section Release
-6.0, run W8), and the chip takes it with a full mask set. Release 5.1 is release 5.0 with ECO 2, which
-fixes the first erratum of the interface specification (a row error on the
+Release 7.0 (section Release 7.0, runs W10 and REL8) mends four faults of
+release 6.0's ports in the RTL and is the latest signed-off release; a chip
+that took release 6.0 takes it with a full mask set. Release 6.0 (section
+Release 6.0, run W8) has release 5.1's function in the RTL. Release 5.1 is
+release 5.0 with ECO 2, which fixes the first erratum of the interface specification (a row error on the
 beat accepted at the edge at which the core domain enters reset could be
 lost from ``STATUS.ROW_ERROR``; section Resets, Row error at a core reset).
 ECO 2 is metal only: it takes one spare inverter of release 5.0's fabric,
@@ -93,19 +92,19 @@ minimum reset length is unchanged.
 
 Its outline, pins and pin order are release 6.0's (the PINS section and
 the die of the final DEF are byte for byte those of release 6.0 rebuilt at
-commit fbc62e4), on a new layout, run W9. The fabric of spare cells
+commit fbc62e4), on a new layout, run W10. The fabric of spare cells
 follows the same rules and is smaller (88 modules and 880 cells against
 101 and 1,010), because its grid puts modules by the density of global
 placement. A chip that took release 6.0 needs a full mask set for release
 7.0.
 
-Run W9 passed every check of the sign-off command at both grades but the
-locked bench's three runs and coverage and mutants, which stand open, and
-every one of our own checks. Should the chip take release 7.0, it balances
-its clocks to the arrivals below, which replace release 6.0's; the other
-figures of these notes are release 6.0's unless a table names run W9.
+Run W10 passed the sign-off command at both grades (SIGNOFF PASS), run
+REL8 its release bars, and every one of our own checks passed. The chip
+balances its clocks to the arrivals below, which replace release 6.0's;
+the other figures of these notes are release 6.0's unless a table names
+run W10.
 
-.. list-table:: Mean clock insertion delay (ns), release 7.0 (run W9)
+.. list-table:: Mean clock insertion delay (ns), release 7.0 (run W10)
    :header-rows: 1
 
    * - Clock
@@ -126,13 +125,13 @@ figures of these notes are release 6.0's unless a table names run W9.
      - 0.665
 
 These are the mean arrivals at the port registers, from the port, the same
-at both grades (sign-off report of run W9). The latest ``clk_core``
+at both grades (sign-off report of run W10). The latest ``clk_core``
 register is clocked 1.705 ns after the port at the slow corner, the tile
 SRAMs 0.431 to 0.548 ns ahead of the mean register arrival, and the skew as
 the specification means it is 0.329 ns (0.401 ns at the fast corner, 0.754
-ns without the planned advance) (``scripts/clock_report.sh``, run W9).
+ns without the planned advance) (``scripts/clock_report.sh``, run W10).
 
-.. list-table:: Release 7.0 at a glance (run W9, sign-off)
+.. list-table:: Release 7.0 at a glance (run W10, sign-off)
    :header-rows: 1
 
    * - Figure

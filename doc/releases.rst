@@ -1,11 +1,8 @@
 Release notes
 =============
 
-Every release of ``wcp`` up to 6.0 is one layout that the sign-off
-command passed, and each is rebuilt from a commit of this repository.
-Release 7.0's layout (run W9) passed every check but three runs of the
-locked testbench, which judge release 6.0's rules, and coverage and
-mutants, which need every run to pass, so it is not signed off. Release 6.0's first
+Every release of ``wcp`` is one layout that the sign-off command passed,
+and each is rebuilt from a commit of this repository. Release 6.0's first
 candidate layout (run W7) passed the sign-off command but failed two of
 our own checks; its second (run W8) is the release. Releases 1.0 to 3.0
 were signed off at 100 MHz, and from release 4.0 on one layout is signed
@@ -23,10 +20,9 @@ depend on the clock are given once.
      - Signed off by
      - Rebuilt at
    * - 7.0
-     - four port faults of release 6.0 mended in the RTL, new layout;
-       not signed off (SIGNOFF OPEN)
-     - run W9 (open: three locked bench runs, coverage, mutants)
-     - 89de05d, ``make signoff``
+     - four port faults of release 6.0 mended in the RTL, new layout
+     - runs W10, REL8
+     - 8d60b2b, ``make signoff``
    * - 6.0
      - release 5.1's function in the RTL, new layout
      - runs W8, REL7
@@ -103,23 +99,15 @@ release 6.0's, on a new layout whose spare fabric follows the same rules
 (88 modules, 880 cells). The tile SRAM clock tap now also looks 300 to
 450 um from the macro when no nearer tree net serves (runs W9a and D1).
 
-Run W9 (``make signoff RECORD=1`` in a clean clone at commit 89de05d) gave
-SIGNOFF OPEN for ``wcp`` and ``wcp125``: 25 checks passed each, DRC with
-the extra rules and LVS clean, and all 16 of our own checks passed. Open
-are the locked bench's runs ``gaps``, ``axi,fbus,row_error_reset`` and
-``stall,stall_random`` on the RTL and the netlists, which judge release
-6.0's rules (a first-beat hold only at rows 0 and 32k + 15 with k >= 1, R
-four edges after ``rst_core_n`` falls, tile banks filled by one-row
-pings), and coverage and mutants, which need every run to pass; they stand
-in ``tb/pending``. In a scratch copy without those runs coverage is 99.54%
-of lines and 98.03% of branches and 29 of 30 and 19 of 20 mutants are
-caught (run C1). Setup +1.974 / +0.161 ns, hold +0.081 ns, power 46.87 /
-57.03 mW, 35,212 cells of 618,612 um2, IR drop 0.390% / 0.406%, latest
-``clk_core`` insertion 1.705 ns, skew 0.329 ns against the planned arrivals
-(run W9). No release bars were run.
-
-The first W9 (run W9a, commit 720d287) stopped at the clock tree: no tree
-net within 300 um of one tile SRAM arrived early enough for its tap.
+Run W10 (``make signoff RECORD=1`` in a clean clone at commit 8d60b2b)
+gave SIGNOFF PASS for ``wcp`` and ``wcp125``, 29 checks each, with DRC with
+the extra rules and LVS clean, and all 16 of our own checks passed; run
+REL8 passed the release bars at both grades, 30 checks each. Setup +1.974
+/ +0.161 ns, hold +0.081 ns, power 46.87 / 57.03 mW, 35,212 cells of
+618,612 um2, IR drop 0.390% / 0.406%, latest ``clk_core`` insertion
+1.705 ns, skew 0.329 ns against the planned arrivals, coverage 99.54% of
+lines and 98.03% of branches, 29 of 30 and 19 of 20 mutants caught (run
+W10).
 
 Release 6.0
 -----------

@@ -701,6 +701,29 @@ SRAMs are timed by the kit's Liberty at each corner.
      - 
      - 
      - 
+   * - W10
+     - 8d60b2b
+     - ``make signoff RECORD=1`` in a clean clone (W9's layout byte for
+       byte, the locked bench of release 7.0's rules): SIGNOFF PASS for
+       ``wcp`` and ``wcp125``, 29 checks each; coverage 99.54% lines,
+       98.03% branches, mutants 29 of 30, 19 of 20; own checks 16 of 16; release
+       7.0
+     - +1.974 (10 ns), +0.161 (8 ns)
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 618,612
+   * - REL8
+     - 8d60b2b on W10's build
+     - ``--release`` for both grades: SIGNOFF PASS, 30 checks each
+       (record 16 of 16)
+     - +1.974, +0.161
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 618,612
 
 Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`f2_route`, :doc:`f3_eco_and_signoff`, :doc:`f4_trunk_layers`,
@@ -710,5 +733,5 @@ Records: :doc:`s1_sizing`, :doc:`p1_placement`, :doc:`f1_clock_tree`,
 :doc:`pw1_pw3_levers`, :doc:`w3_signoff`, :doc:`rel2_release`, :doc:`a0_cells`,
 :doc:`c1_clock_tree`, :doc:`h1_hold_gap`, :doc:`x1_spec_points_and_mutants`,
 :doc:`x2_mutants`, :doc:`a1r_rtl_sharing`, :doc:`a1_a5_levers`,
-:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`, :doc:`b1_eco2_bench`, :doc:`fn1_fn2_findings`, :doc:`sp1_sp4_spares`, :doc:`w6_signoff`, :doc:`e3_eco2_signoff`, :doc:`rel5_release`, :doc:`rel51_release`, :doc:`sg1_spare_grid`, :doc:`rb1_repair_buffers`, :doc:`b2_release6_bench`, :doc:`et3_eco_flow`, :doc:`fb1_fbus_registers`, :doc:`l0_l1_early`, :doc:`w7_signoff`, :doc:`tp1_tp3_trunk_patch`, :doc:`w8_signoff`, :doc:`b3_release7_bench`, :doc:`l2_d1_release7_layout`, :doc:`w9_signoff`. The compliance reports of the released layouts are
-``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0) and ``w5_compliance.txt`` (release 4.0) and ``w6_compliance.txt`` (release 5.0) and ``w7_compliance.txt`` (the first release 6.0 candidate, which fails) and ``w8_compliance.txt`` (release 6.0) and ``w9_compliance.txt`` (release 7.0, not signed off).
+:doc:`w4_signoff`, :doc:`rel3_release`, :doc:`g0_grade125`, :doc:`c2_clock_tree_125`, :doc:`g1_g3_layouts`, :doc:`w5_signoff`, :doc:`rel4_release`, :doc:`b1_eco2_bench`, :doc:`fn1_fn2_findings`, :doc:`sp1_sp4_spares`, :doc:`w6_signoff`, :doc:`e3_eco2_signoff`, :doc:`rel5_release`, :doc:`rel51_release`, :doc:`sg1_spare_grid`, :doc:`rb1_repair_buffers`, :doc:`b2_release6_bench`, :doc:`et3_eco_flow`, :doc:`fb1_fbus_registers`, :doc:`l0_l1_early`, :doc:`w7_signoff`, :doc:`tp1_tp3_trunk_patch`, :doc:`w8_signoff`, :doc:`b3_release7_bench`, :doc:`l2_d1_release7_layout`, :doc:`w9_signoff`, :doc:`w10_signoff`. The compliance reports of the released layouts are
+``w2_compliance.txt`` (release 1.0) and ``e1_compliance.txt`` (ECO 1) and ``w3_compliance.txt`` (release 2.0) and ``w4_compliance.txt`` (release 3.0) and ``w5_compliance.txt`` (release 4.0) and ``w6_compliance.txt`` (release 5.0) and ``w7_compliance.txt`` (the first release 6.0 candidate, which fails) and ``w8_compliance.txt`` (release 6.0) and ``w9_compliance.txt`` (run W9, not signed off) and ``w10_compliance.txt`` (release 7.0).

@@ -20,30 +20,27 @@ core domain enters reset; and a read accepted three cycles before that
 edge returned the core-domain fields as 0. Each is mended in the RTL
 (interface specification, sections Beamformer stream, Corner turn and
 beam-pointing reader, Resets, Errata), on a new layout with release 6.0's
-outline and pins and a spare fabric by the same rules. Run W9 (`make
-signoff RECORD=1` in a clean clone of commit 89de05d) gave SIGNOFF OPEN
-for `wcp` (100 MHz) and `wcp125` (125 MHz): 25 checks passed each, DRC
-with the extra rules and LVS clean, and all 16 of our own checks passed.
-Release 7.0 is therefore **not signed off**: three runs of the locked
-testbench still judge release 6.0's rules, and coverage and mutants need
-every run to pass, so those items stand in `tb/pending` (section Open
-items gives the bench changes they need). Release 6.0 (run W8, commit
-e0acd22) stays the latest signed-off release. All releases are described
+outline and pins and a spare fabric by the same rules. Run W10 (`make
+signoff RECORD=1` in a clean clone of commit 8d60b2b) gave SIGNOFF PASS
+for `wcp` (100 MHz) and `wcp125` (125 MHz), 29 checks each, with DRC
+with the extra rules and LVS clean, and all 16 of our own checks passed;
+run REL8 passed the release bars at both grades. Release 7.0 is the
+latest signed-off release. All releases are described
 in the [release notes](doc/releases.rst).
 
-![Routed layout of release 7.0 (run W9)](runs/wcp_w9_routed.png)
+![Routed layout of release 7.0 (run W10)](runs/wcp_w10_routed.png)
 
-*Routed layout of release 7.0, run W9 (commit 89de05d), not signed off.*
+*Routed layout of release 7.0, run W10 (commit 8d60b2b).*
 
 ## Targets and results
 
-Results are the sign-off command's report of run W9 for `wcp` (100 MHz)
+Results are the sign-off command's report of run W10 for `wcp` (100 MHz)
 and `wcp125` (125 MHz), unless a row names one of the project's own
 scripts, which ran in the same clone as part of `make signoff`. The SRAMs
 are timed by the kit's Liberty at each corner, and both grades judge one
 layout. Release 6.0's figures (run W8) are in the release notes.
 
-| Target | Limit, 100 MHz / 125 MHz | Release 7.0 (W9), 100 / 125 MHz |
+| Target | Limit, 100 MHz / 125 MHz | Release 7.0 (W10), 100 / 125 MHz |
 |---|---|---|
 | Setup, slow corner, all modes | >= 0 | +1.974 ns (`fbus_rst_n` into a first stage strobe) / +0.161 ns (a tile SRAM read) |
 | Hold, fast and slow corners, all modes | >= 0 | +0.081 ns, +0.228 ns |
@@ -56,17 +53,17 @@ layout. Release 6.0's figures (run W8) are in the release notes.
 | Core clock skew (every sink against its planned arrival) | <= 0.6 / 0.48 ns | 0.329 ns slow, 0.401 ns fast; 0.754 ns without the tile SRAMs' planned advance (`scripts/clock_report.sh`) |
 | Static IR drop | <= 2% per rail | 0.390% / 0.406% typical (sign-off); 0.374% fast at 125 MHz (`scripts/ir_corners.sh`) |
 | Scan chains | 8, within 10% | 8 of 662 or 663 flops, all shifted end to end (`scripts/scan_shift.sh`) |
-| Reader latency | <= 5 cycles | exactly 5 cycles (the bench's reader check, in W9's bench at both grades) |
+| Reader latency | <= 5 cycles | exactly 5 cycles (the bench's reader check, in W10's bench at both grades) |
 | Port budgets and skew at port registers | specification | pass, 0.178 ns |
 | Hand-off views against sign-off | within 2 ps (own check) | within 2.0 ps in all 39 groups at each grade (`scripts/views_compare.py`) |
 | DRC (with the extra rules) and LVS | clean | clean |
 | Final netlist against the RTL | equivalent | proved (`make equiv-final`); sign-off's equiv and rtl pass |
-| Bench | every run passes | open: 3 of the locked bench's 12 runs judge release 6.0's rules (14 of 17 runs pass, 18 of 24 on the netlists); the port tests and every other run pass |
-| Coverage | at least release 3.0's | open, no figure while a run fails; 99.54% lines, 98.03% branches without the three runs (run C1, a scratch copy) |
-| Mutants | 26 of 30, 14 of 20 control | open, no figure while a run fails; 29 of 30, 19 of 20 without the three runs (run C1) |
+| Bench | every run passes | pass: the locked bench's 12 runs on the RTL (17 of 17 items) and on the synthesized and final netlists from four starts each (24 of 24) |
+| Coverage | at least release 3.0's | 99.54% of lines (863 of 867), 98.03% of branches (349 of 356) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control |
 | Compliance report | clean | clean: no trunk wire below Metal4 (`runs/w9_compliance.txt`) |
 | Clock rule spacing (own check) | no ruled clock net under its spacing | pass (`scripts/clock_spacing.py`) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed each, open: bench, gatesim, coverage, mutants (W9); release 6.0: SIGNOFF PASS (W8, REL7) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks each (W10); release bars SIGNOFF PASS, 30 checks each (REL8) |
 
 ## Errata
 
@@ -103,26 +100,13 @@ rising `clk_core` edge at which `rst_core_n` is low, not the fourth
 
 ## Open items
 
-- Release 7.0 is not signed off. The locked testbench (`tb/wcp_tb.sv`,
-  which the project may not change) still judges three of release 6.0's
-  rules, and its runs `gaps`, `axi,fbus,row_error_reset` and
-  `stall,stall_random` fail on release 7.0's RTL and netlists (run B3,
-  run W9): its tracker allows a first-beat hold only at rows 0 and
-  32k + 15 with k >= 1 (`row_opens_bank`) and leaves the discard state on
-  any beat with `bf_ping_last`; `row_error_reset_case` places R four edges
-  after `rst_core_n` falls (`start + 4`); and the stall tests fill both
-  tile banks with one-row pings, so a long ping's row 47 no longer waits
-  and random back-pressure holds fewer than 100 first beats (71). With
-  those three runs failing, coverage and mutants give no figure. The rows
-  stand in `tb/pending`, narrowed from the locked row for an open speed
-  job; coverage and mutants without the three runs are in run C1.
 - Release 7.0's clock tree is wider than release 6.0's: skew against the
   planned arrivals 0.329 ns slow and 0.401 ns fast (0.195 ns in W8), 0.08 ns
   inside the 125 MHz limit, and the 125 MHz setup margin fell to +0.161 ns
   (a tile SRAM read). One tile SRAM's clock tap stands 361 um from its pin,
   beyond the 300 um that served every earlier layout (run records L2, W9a
   and D1). Neither was tuned.
-- The trunk patch converged in two rounds in run W9; in run W8 it needed
+- The trunk patch converged in two rounds in run W10; in run W8 it needed
   eight of its twelve and had the router route 16 trunk nets again (runs
   TP1 to TP3). A layout with more crowding at the trunk pins could need
   more rounds.
@@ -138,7 +122,7 @@ rising `clk_core` edge at which `rst_core_n` is low, not the fourth
 - The foreign bus: release 6.0 places both register stages at their pins
   and the `fbus_out_` outputs left the worst paths, but the 100 MHz grade's
   worst setup is now the bus reset `fbus_rst_n` into the strobes,
-  +1.974 ns (run W9; +1.917 ns in W8), below release 4.0's +2.1 ns. The reset must cross
+  +1.974 ns (run W10; +1.917 ns in W8), below release 4.0's +2.1 ns. The reset must cross
   the 1.9 mm corridor within its input budget to reach the second stage,
   and the first stage's path now passes the delay cell that gives the
   inputs their hold margin. Only an RTL change (the second stage's reset
@@ -178,9 +162,7 @@ checks, the lock, design and bench checks of the 125 MHz grade (bench at a
 core clock period of 8 ns), synthesis and its equivalence proof, the flow
 through global placement with the spare cells, the equivalence proof of
 the placed netlist, the early sign-off run on the placed design, the
-floorplan check and the reset-structure check. The three locked bench runs
-and coverage and mutants come out open there, as `tb/pending` lists them,
-which the sign-off command does not count as a failure.
+floorplan check and the reset-structure check.
 CI runs it as `.ci/run`. In a clean clone of commit 1ce5d4d with an empty
 HOME on an otherwise idle machine it gave 10 passed, 0 failed, in 6 min
 30 s (at 9a2fc7d, beside run W9's sign-off, 5 min 38 s).
@@ -190,9 +172,10 @@ the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
 the hand-off views and the final equivalence proof. It then runs the whole
 sign-off command for both speed grades side by side, `signoff/wcp.toml`
 (100 MHz) into `build/signoff-full` and `signoff/wcp125.toml` (125 MHz) into
-`build/signoff-full125` (2 h 23 min from a clean checkout in run W9: the
-layout to GDS in 6 minutes, the two sign-off runs ended 1 h 41 min later,
-most of it in the DRC decks, and the own checks took 36 minutes more).
+`build/signoff-full125` (2 h 47 min from a clean checkout in run W10: the
+layout to GDS in 7 minutes, the two sign-off runs ended 1 h 44 min later,
+most of it in the DRC decks, and the own checks took 55 minutes more,
+beside the release bars of run REL8).
 The project's own checks follow.
 Those in `scripts/own_checks.txt` run once, and those that depend on the
 clock (clock report, power and IR drop at the corners, the views against
@@ -221,14 +204,14 @@ These run outside CI, in about 1 to 8 minutes each:
 | `make cordic-exhaustive` | compares the CORDIC with release 1.1's over all 2^32 inputs |
 | `make port-faults` | runs the port tests of release 7.0's rules on this RTL, where each must pass, and on release 6.0's (taken from git at fbc62e4), where each must fail, at 10 and 8 ns, with the 3,184-row rate run |
 | `make trace-compare` | runs every bench run on release 2.0's RTL (or 1.1's, with `TRACE_RELEASE=1.1`) and on this one, and compares every signal that both have; releases of one function, so it runs at release 6.0's commit fbc62e4 |
-| `make mutants-formal` | proves that the surviving mutants of release 6.0's sign-off draw (run W8) change no port of their unit |
+| `make mutants-formal` | proves that the two surviving mutants of release 7.0's sign-off draw (run W10; survivors 24 and 110, as in run X2) change no port of their unit |
 | `make reader-latency` | shows the reader's latency check fire on copies of the RTL with one stage more and one fewer |
 | `make cell-origin` | counts the cells of the final layout by kind and by the stage that added them |
 | `make outline` | writes the fixed outline from the frozen netlist (once, at RTL freeze) |
 | `make bench125` | runs the bench entries of the 125 MHz design file at 8 ns |
 | `make long-runs GRADE=100` or `125` | runs the long bench runs (about 20 minutes each) at either grade |
 | `make release-rtl`, `make release-equiv` | compare release 6.0's RTL with release 5.1's file by file, and prove it through the synthesized netlist; they run at release 6.0's commit fbc62e4 |
-| `make row-error-bench` | runs the row-error test on release 5.0's RTL, where it must fail, and on release 6.0's at 10 and 8 ns; it runs at fbc62e4, since the locked test places R one edge early for release 7.0 |
+| `make row-error-bench` | runs the row-error test on release 5.0's RTL, where it must fail, and on release 6.0's at 10 and 8 ns; it runs at fbc62e4, since the locked test now places R at release 7.0's edge, one later |
 
 ## Tools
 
@@ -243,14 +226,14 @@ that each one runs.
 
 ## Earlier releases
 
-Release 7.0's layout is rebuilt by `make signoff` at commit 89de05d, as in
-run W9, and release 6.0 by `make signoff` at commit e0acd22, as in run W8;
+Release 7.0's layout is rebuilt by `make signoff` at commit 8d60b2b, as in
+run W10, and release 6.0 by `make signoff` at commit e0acd22, as in run W8;
 the commits after each change only records and documents. Each earlier
 release is rebuilt by checking out its commit and running its target. The release notes give each release's figures, runs and changes.
 
 | Release | Commit | Command | As in runs |
 |---|---|---|---|
-| 7.0 (not signed off) | 89de05d | `make signoff` | W9 |
+| 7.0 | 8d60b2b | `make signoff` | W10, REL8 |
 | 6.0 | e0acd22 | `make signoff` | W8, REL7 |
 | 5.1 | c97e99b | `make eco2-signoff` (builds release 5.0 first) | E3, REL51 |
 | 5.0 | c97e99b | `make signoff` | W6, REL5 |
