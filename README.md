@@ -163,9 +163,10 @@ core clock period of 8 ns), synthesis and its equivalence proof, the flow
 through global placement with the spare cells, the equivalence proof of
 the placed netlist, the early sign-off run on the placed design, the
 floorplan check and the reset-structure check.
-CI runs it as `.ci/run`. In a clean clone of commit 1ce5d4d with an empty
-HOME on an otherwise idle machine it gave 10 passed, 0 failed, in 6 min
-30 s (at 9a2fc7d, beside run W9's sign-off, 5 min 38 s).
+CI runs it as `.ci/run`. In a clean clone of commit 692188f with an empty
+HOME on an otherwise idle machine it gave 10 passed, 0 failed, in 16 min
+8 s, most of it in the mutant check, which runs the whole bench for each
+mutant.
 
 `make signoff` rebuilds everything from the committed files: synthesis,
 the layout to GDS (clock trees, routing, timing ECO and the trunk patch),
