@@ -61,7 +61,7 @@ layout. Release 6.0's figures (run W8) are in the release notes.
 | Bench | every run passes | pass: the locked bench's 12 runs on the RTL (17 of 17 items) and on the synthesized and final netlists from four starts each (24 of 24) |
 | Coverage | at least release 3.0's | 99.54% of lines (863 of 867), 98.03% of branches (349 of 356) |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control |
-| Compliance report | clean | clean: no trunk wire below Metal4 (`runs/w9_compliance.txt`) |
+| Compliance report | clean | clean: no trunk wire below Metal4 (`runs/w10_compliance.txt`) |
 | Clock rule spacing (own check) | no ruled clock net under its spacing | pass (`scripts/clock_spacing.py`) |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks each (W10); release bars SIGNOFF PASS, 30 checks each (REL8) |
 
